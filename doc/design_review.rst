@@ -1,0 +1,192 @@
+=======================
+Peach-XIP Design Review
+=======================
+
+1 Review of the plan
+====================
+
+This table keeps the result of reviewing the plan before design work. The
+plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it step by step and by recomputing its budgets, and
+only faults with a failing case were kept. Rows DR-01 to DR-13 come from that
+review. Rows DR-14 to DR-16 come from a second review of the configuration
+and reset paths, held to the same rules. Every fix is part of the Peach-XIP
+Specification.
+
+Testbench runs are named by their plusargs (``test=NAME``), the protocol
+models by their files, and the project's own scripts by the report that each
+produces. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - Bank 0 installs line X at one value of the replacement counter and
+       displaces line B. Bank 1 installs X three cycles later at another
+       value and displaces line A. The tag copies now differ, a read of B
+       fetches it again, and bank 1 then holds B in two ways.
+     - medium
+     - The way is chosen once per line, from tag words that are identical in
+       both banks and a counter value sampled when both banks accept, and
+       the line is written into both banks in lock step. An install whose
+       tag read finds the line rewrites that way.
+     - ``test=review``, with both tag copies compared through hits on both
+       halves after installs under contention, ``test=protocol``,
+       proto/miss_messages.m, proto/bank_pipeline.m
+   * - DR-02
+     - All six fill buffers are busy, and a miss to line X waits behind a
+       miss that is waiting for a buffer. The buffer of X is released and
+       reused, then the X miss matches nothing and fetches X into a second
+       way.
+     - medium
+     - A miss is matched against the fill buffers when it enters the miss
+       table. An install that finds its line rewrites the same way.
+     - proto/miss_messages.m (two buffers), ``test=review`` with every fill
+       buffer busy, ``test=protocol``
+   * - DR-03
+     - The display port streams uncached lines and fills a shared miss queue.
+       The bank stops lookups, and the CPU's hits wait on fills that they do
+       not need.
+     - medium
+     - The miss table holds one entry for every port and return slot (32),
+       so it always accepts a miss.
+     - ``test=review``, with one port streaming misses and another port's
+       hit latency held
+   * - DR-04
+     - Beat 0 of a burst matches a complete fill buffer, and its forward
+       reaches the port on the same edge as the bank hit of beat 1. The
+       three-input return mux takes one of them, the other slot never fills,
+       and R stops for good.
+     - high
+     - The return slots have two write ports, one for bank results and one
+       for the fill forward.
+     - ``test=review``, with a burst that starts in a line waiting for
+       install, ``test=protocol``, proto/miss_messages.m,
+       proto/bank_pipeline.m
+   * - DR-05
+     - A core reset alone clears the shadow registers, the ports reopen after
+       the 256-cycle sweep, and the CPU's first fetch gets SLVERR or uses
+       TABLE_BASE 0, which can install wrong bytes as a valid line.
+     - high
+     - The ports stay closed until the sweep and the reload of every
+       register from the ring's master copy have both ended. Symbols are
+       kept in the lane tables and are not reloaded.
+     - ``test=core_reset``, with an AR held from the first cycle after the
+       reset
+   * - DR-06
+     - Flip-flops behind a clock gate whose enable is cleared by reset never
+       see their synchronous reset, so a fill buffer valid bit or a return
+       slot can leave reset unknown or stale.
+     - high
+     - Gated registers hold data only and have no reset. Valid bits and
+       state machines run on the free clock.
+     - four-state reset simulation (no control output unknown after reset),
+       ``test=core_reset``
+   * - DR-07
+     - Firmware disables the cache during a long miss stream of the 2D
+       engine. The write waits for an idle miss path that never comes, and
+       the ring, which cannot stall, loses the writes that follow.
+     - high
+     - The ring keeps a dirty flag for every register, so no register write
+       is lost and the latest value wins. A received write closes the ports,
+       so the miss path drains and the write is applied (DR-14 replaces the
+       plan's stop of fill buffer allocation). A symbol write that finds one
+       pending is dropped and flagged in STATUS[8].
+     - ``test=config``, with a burst of writes during a long miss burst
+   * - DR-08
+     - ``core_rst_n`` falls between two edges. At the next edge arready is
+       still high from its synchronously reset flip-flop, so an AR is
+       accepted and then dropped.
+     - medium
+     - The ready outputs are ANDed with the reset synchroniser output, which
+       asserts asynchronously.
+     - ``test=core_reset``, with an AR presented on the edge at which the
+       reset asserts and an assertion on arready at every edge in reset
+   * - DR-09
+     - A header with the raw flag set and an entry length of 20 leaves the
+       parser waiting for 14 bytes that never come, and the port stalls for
+       good. An erased table entry requests 63 bytes past the top of the
+       flash space.
+     - medium
+     - Entries and headers are checked before dispatch (raw 34 bytes, coded
+       6 to 33 with quarters of 1 to 12, inside the 26-bit space). A failure
+       answers SLVERR, and every requested byte is still drained.
+     - ``test=corrupt`` on the ``corrupt`` case, each fault answered SLVERR
+       and the next access correct
+   * - DR-10
+     - A ring copy of the 256 symbols is 2,048 flip-flops, about 12% of the
+       cell area, and too many for the end of one of eight equal scan
+       chains.
+     - medium
+     - Symbols have no ring copy. They are written through to the lane
+       tables and read back from lane 0.
+     - synthesis cell report, scan chain length report
+   * - DR-11
+     - A lone hit fills its slot at E4, moves to the R register at E5 and is
+       accepted at E6. That is six cycles, with no margin left for the later
+       range invalidation change.
+     - medium
+     - A beat for a port whose head slot is free goes straight into the R
+       register at E4.
+     - ``test=hits``, whose figure hit_latency_cycles the locked goal holds
+       to at most 6 (5 expected)
+   * - DR-12
+     - With the tree's insertion delay charged to them, the flash outputs'
+       500 ps leave no margin.
+     - medium
+     - Partly taken. Port budgets count from the mean clock arrival at the
+       block's registers, so the insertion delay is not charged, and every
+       port register must be clocked within 30 ps of that mean. The tree is
+       planned at no more than 300 ps of insertion and 30 ps of skew at the
+       slow corner, and both are measured at the first clock tree build.
+     - clock insertion and skew report at the port registers, sign-off
+       clocks check
+   * - DR-13
+     - The requirements put every pin on M5 and M7, both vertical, while the
+       ring, clocks, resets and scan use the west edge.
+     - note
+     - The west-edge pins are M5 and M7 shapes on the edge, reached by vias.
+     - pin side and layer report
+   * - DR-14
+     - Port 3 has an accepted burst of 32 beats (16 lines), and its first
+       lines are in fill buffers. The ring is reset alone, TABLE_BASE returns
+       to 0 and is sent to the core, and the waiting write stops allocation
+       only until the allocated fills finish. Once it is applied, the later
+       lines of the burst read their entries from the wrong flash address or
+       decode with cleared counts, and return SLVERR, or wrong bytes with
+       OKAY that are also installed. A software disable followed by symbol
+       writes has the same fault.
+     - high
+     - A received write closes the ports to new bursts and is applied only
+       after every accepted burst has delivered its last beat and the miss
+       path is idle. Dirty registers go to the core in address order, so
+       CONTROL = 0 is applied first after a ring reset.
+     - ``test=ring_reset``, with a ring reset during a long miss burst,
+       ``test=config``, with a disable during a long miss burst
+   * - DR-15
+     - Lines fetched through old offset entries survive an invalidate all.
+       The tag sweep runs while lookups and allocation continue, so an old
+       offset entry can install a stale line behind the sweep.
+     - high
+     - Invalidate all is applied with the block idle and closed, sweeps both
+       tag copies and the offset tags, and the ports stay closed until the
+       sweep ends.
+     - ``test=invalidate``, with the offset table moved before the
+       invalidate and every later beat checked against the new table
+   * - DR-16
+     - A reset of one side of the toggle handshake can silently lose a symbol
+       write, or with a ring reset invent one.
+     - high
+     - A four-phase level handshake. A core reset clears the acknowledge, so
+       the unfinished write is repeated, which is harmless because writes
+       are idempotent. A ring reset clears the request, and the core applies
+       a captured write only after four more cycles with the request high,
+       so no write is invented.
+     - ``test=core_reset``, with core resets while symbol transfers are in
+       flight, ``test=ring_reset``, with a ring reset during a transfer

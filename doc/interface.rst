@@ -1,0 +1,528 @@
+====================
+Peach-XIP Interface
+====================
+
+1 Overview
+==========
+
+Peach-XIP is seen from outside through four AXI4 read-only host ports, a
+flash request port to the xSPI controller, a daisy-chained register ring, two
+clocks with their resets, and scan. The host, flash and scan ports are timed
+on ``core_clk`` (1.0 GHz), and the ring ports on ``ring_clk`` (100 MHz,
+asynchronous to the core). In the tables below N is 0 to 3, for the CPU
+instruction, CPU data, 2D engine and display controller ports in that order.
+Formats, the pipelines and the sizes are given in the Peach-XIP
+Specification, to which the section numbers marked "specification" refer.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and scan
+---------------------------
+
+The clock, reset and scan pins are listed in the following table.
+
+=============== ====== ===== ================================================
+Signal          Width  Dir   Description
+=============== ====== ===== ================================================
+core_clk        1      in    core clock, 1.0 GHz, 100 MHz in scan shift
+core_rst_n      1      in    core reset, active low, asynchronous assertion
+ring_clk        1      in    ring clock, 100 MHz, asynchronous to core_clk
+ring_rst_n      1      in    ring reset, active low, asynchronous assertion
+scan_en         1      in    scan shift enable, test enable of the clock gates
+scan_mode       1      in    scan mode, bypasses the reset synchronisers
+scan_in         8      in    scan chain inputs
+scan_out        8      out   scan chain outputs, low while scan_mode is low
+=============== ====== ===== ================================================
+
+2.2 Host ports
+--------------
+
+Each host port carries an AR group and an R group, listed below. The address
+is the byte offset into the 64 MB window.
+
+=============== ====== ===== =====================================================
+Signal          Width  Dir   Description
+=============== ====== ===== =====================================================
+portN_arvalid   1      in    address valid
+portN_arready   1      out   address ready
+portN_arid      4      in    burst ID, returned on portN_rid
+portN_araddr    26     in    byte address in the window
+portN_arlen     8      in    beats minus one (0 to 255)
+portN_arsize    3      in    bytes per beat is 2^arsize, 0 to 4 legal
+portN_arburst   2      in    0 FIXED, 1 INCR, 2 WRAP, 3 reserved
+portN_rvalid    1      out   read data valid
+portN_rready    1      in    read data ready
+portN_rid       4      out   ID of the burst
+portN_rdata     128    out   the 16-byte block that holds the beat address
+portN_rresp     2      out   0 OKAY, 2 SLVERR
+portN_rlast     1      out   last beat of the burst
+=============== ====== ===== =====================================================
+
+2.3 Flash port
+--------------
+
+The flash port, listed below, leads to the xSPI controller and runs on
+``core_clk``.
+
+================ ====== ===== ====================================================
+Signal           Width  Dir   Description
+================ ====== ===== ====================================================
+flash_req_valid  1      out   request valid
+flash_req_ready  1      in    request ready
+flash_req_addr   26     out   first byte address in flash
+flash_req_bytes  6      out   byte count, 8 for an entry, 6 to 34 for a record
+flash_rsp_valid  1      in    return word valid
+flash_rsp_ready  1      out   return word ready
+flash_rsp_data   32     in    four bytes of the stream, first byte in bits 7:0
+================ ====== ===== ====================================================
+
+2.4 Ring
+--------
+
+The ring ports are listed below.
+
+================ ====== ===== ====================================================
+Signal           Width  Dir   Description
+================ ====== ===== ====================================================
+ring_in_data     8      in    byte from the previous node
+ring_in_frame    1      in    high on every byte of a frame
+ring_out_data    8      out   byte to the next node
+ring_out_frame   1      out   high on every byte of a frame
+================ ====== ===== ====================================================
+
+2.5 Pin placement
+-----------------
+
+The north edge follows the order of the memory interconnect, whose pins are
+already placed. The groups run west to east as the following table gives,
+each group lists its signals in the order of the tables above, and every bus
+has bit 0 westmost.
+
+======== ======================================================================
+Edge     Groups from west to east, or from south to north
+======== ======================================================================
+north    port0 AR, port0 R, port1 AR, port1 R, port2 AR, port2 R, port3 AR,
+         port3 R, flash request, flash return
+west     ring, clocks, resets and scan, in the order of the floorplan's pin
+         order file
+======== ======================================================================
+
+Signal pins are on M5 and M7 on every edge. Supply pins are the M9 straps.
+
+3 Host ports
+============
+
+3.1 Address acceptance
+----------------------
+
+``portN_arready`` is a flip-flop ANDed with the core reset synchroniser
+output, and it may be high without ``portN_arvalid``. The flip-flop is set for
+the next cycle only while all of the following hold:
+
+- the reset sweep and the reload of the configuration have finished
+  (STATUS[0]),
+- no invalidate-all sweep is running,
+- no configuration item is waiting to be applied (specification, Section
+  6.2),
+- the port's AR skid register will be free.
+
+The AND gate takes ``portN_arready`` low as soon as a core reset asserts, so
+no burst is taken on the edge at which the reset begins. Because the
+flip-flop follows the other conditions one cycle late, a burst can be accepted
+in the cycle in which a configuration item arrives. Such a burst counts as
+accepted before the item, and the item waits for it.
+
+A port holds at most two accepted bursts that have not been issued in full,
+one in its burst sequencer and one in its skid register. The AR fields must
+stay stable while ``portN_arvalid`` is high and ``portN_arready`` low, as AXI
+requires.
+
+3.2 Beat addresses
+------------------
+
+Beat n of a burst has the address given in the following table, with
+S = 2^arsize. Addresses are taken modulo 2^26, and the 4 KB boundary rule is
+not checked.
+
+=========== ===================================================================
+Burst       Address of beat n
+=========== ===================================================================
+FIXED       araddr for every beat
+INCR        araddr for beat 0, then (araddr aligned down to S) + n x S
+WRAP        the boundary is araddr aligned down to (arlen + 1) x S, and beat n
+            is boundary + ((araddr - boundary + n x S) mod ((arlen + 1) x S))
+=========== ===================================================================
+
+A WRAP burst is legal only with arlen 1, 3, 7 or 15 and araddr aligned to S.
+
+3.3 Beat data
+-------------
+
+Every beat returns the whole 16-byte aligned block that holds its address,
+whatever arsize is. Byte k of ``portN_rdata`` (bits 8k+7:8k) is window byte
+(beat address with bits 3:0 cleared) + k. A narrow burst therefore receives
+the same block on every beat that falls into it, and the host takes its own
+byte lanes. Each beat is a separate lookup, so a FIXED burst to one line
+looks the line up once for every beat.
+
+3.4 Responses
+-------------
+
+Every beat carries ``portN_rid`` equal to the burst's arid and
+``portN_rresp`` of OKAY (0) or SLVERR (2), and ``portN_rlast`` is high on
+beat arlen only. On SLVERR ``portN_rdata`` is zero. Responses are given per
+beat, so one burst can mix OKAY and SLVERR beats when it crosses a line with
+an error. The specification lists the conditions for SLVERR in its Section 9.
+Once ``portN_rvalid`` is high it stays high, with rid, rdata, rresp and rlast
+stable, until ``portN_rready`` is high.
+
+3.5 Ordering
+------------
+
+Each port answers its bursts in AR order and the beats of a burst in order,
+whatever the IDs are. The order between ports is free. A miss on one port
+delays the other ports only through the shared bank arbitration, the single
+forward path and the fill buffers. Each bank grants the four ports in
+round-robin order, the port after the last one granted first, so a port that
+wants a bank waits for at most three grants to other ports.
+
+3.6 Illegal bursts and the disabled cache
+-----------------------------------------
+
+A burst with arburst 3, with arsize above 4, or an illegal WRAP burst is
+accepted and answered with SLVERR on each of its arlen + 1 beats, with rdata 0
+and rlast on the last beat. It makes no lookup and no flash request. While
+CONTROL.enable is 0 every burst is answered in the same way, including bursts
+to lines that are cached. The enable in force is the one applied when the
+burst enters the burst sequencer, which is also the one in force at its AR
+handshake, because a configuration item is applied only when no burst is
+outstanding.
+
+3.7 Latency and throughput
+--------------------------
+
+The first beat of a burst that hits is available five cycles after the AR
+handshake, so with ``portN_rready`` high the first R handshake comes five
+cycles after the AR handshake. A port issues one beat per cycle while it has a
+free return slot, and the two banks each deliver one beat per cycle, so two
+ports that use different banks stream at one beat per cycle each. A miss adds
+the time of the offset lookup, the flash fetch and the decode. Its beats are
+forwarded as their halves complete, and a port's later hits wait behind them
+in AR order.
+
+4 Flash port
+============
+
+4.1 Requests
+------------
+
+The block makes the two kinds of request listed below, and no other. The
+formats are given in the specification, Section 4.
+
+=============== ======================================== ===============
+Request         flash_req_addr                            flash_req_bytes
+=============== ======================================== ===============
+offset entry    (TABLE_BASE + 8 x A[25:7]) mod 2^26       8
+line record     base + len0 + ... + len(k-1)              lenk, 6 to 34
+=============== ======================================== ===============
+
+A request is made when ``flash_req_valid`` and ``flash_req_ready`` are both
+high on a ``core_clk`` edge. The address and count stay stable while
+``flash_req_valid`` is high and ``flash_req_ready`` low. A record is
+requested only after its entry has passed its check, and a record whose
+header later fails is still read in full. The block has at most four
+requests outstanding.
+
+4.2 Returns
+-----------
+
+The controller returns ceil(flash_req_bytes / 4) words for every request, in
+request order, without gaps between the words of one request that the block
+relies on. Word j of a request holds the bytes at flash_req_addr + 4j to
+flash_req_addr + 4j + 3, in bits 7:0, 15:8, 23:16 and 31:24 in that order,
+whatever the alignment of the address. The bytes of the last word beyond the
+byte count are ignored.
+
+A word is taken when ``flash_rsp_valid`` and ``flash_rsp_ready`` are both
+high on a ``core_clk`` edge, and the controller holds the word while
+``flash_rsp_ready`` is low. The block reserves room for every word that it
+requests, so ``flash_rsp_ready`` is low only during a core reset and in the
+first cycle after it.
+
+5 Register ring
+===============
+
+5.1 Frames and timing
+---------------------
+
+The frame layout and the commands are given in the specification, Section 5.
+The ring ports are sampled and driven on the rising edge of ``ring_clk``, one
+byte per cycle. ``ring_in_frame`` is high on every byte of a frame, and at
+least one idle cycle separates two frames. A frame that is passed on appears
+on ``ring_out`` two cycles after it entered, with its hop count decremented,
+or unchanged if it is a response. A consumed frame leaves ``ring_out`` idle
+for its bytes.
+
+A read is answered with a response frame of 7 bytes (hop count 0, command
+0x82 or 0x84, the read's address, and the data in little-endian order with
+the unused upper bits 0). A register read is ready in the cycle after the
+read frame ends. A symbol read is ready after its transfer to the core
+(specification, Section 6.2). The response starts once ``ring_out`` has been
+idle for one cycle. Bytes that arrive while it goes out are held in an 8-byte
+buffer, and idle runs between later frames shrink to one cycle until the delay
+is worked off. A passing frame is therefore delayed by at most 8 cycles, and
+no frame is lost, cut or merged.
+
+5.2 Registers
+-------------
+
+The registers are 32 bits wide. Bits not listed read 0 and ignore writes,
+addresses without a register read 0 and ignore writes, and addresses 0x10 to
+0x17 are reserved for the range invalidation change. A read returns the ring
+domain's copy, which may not yet be applied in the core (STATUS[1]). The
+registers are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 10 8 46
+
+   * - Address
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - CONTROL
+     - [0]
+     - read, write
+     - 0
+     - enable. While 0 every burst is answered with SLVERR and no flash
+       request is made.
+   * -
+     -
+     - [1]
+     - write
+     - 0
+     - invalidate all. Writing 1 clears every line and offset entry by a
+       sweep of 256 cycles, with the ports closed. Reads 0.
+   * - 0x01
+     - TABLE_BASE
+     - [25:0]
+     - read, write
+     - 0
+     - flash byte address of the offset table
+   * - 0x02 to 0x0D
+     - COUNT1 to COUNT12
+     - [8:0]
+     - read, write
+     - 0
+     - COUNT[L] for L = address - 1, the number of codes of length L
+   * - 0x0E
+     - STATUS
+     - [0]
+     - read
+     - 0
+     - core ready. The core is out of reset and its sweep and reload have
+       ended. Synchronised to the ring clock.
+   * -
+     -
+     - [1]
+     - read
+     - 0
+     - configuration pending. A register or symbol write has been received
+       and not yet applied in the core (a dirty register, the pending symbol
+       write or an unfinished transfer).
+   * -
+     -
+     - [8]
+     - read, write 1 to clear
+     - 0
+     - symbol write overrun. A symbol write found the pending symbol
+       register occupied and was dropped.
+   * -
+     -
+     - [9]
+     - read, write 1 to clear
+     - 0
+     - dropped frame. A consumed frame had the wrong length or an unknown
+       command.
+   * -
+     -
+     - [10]
+     - read, write 1 to clear
+     - 0
+     - dropped read. A read arrived while another read was outstanding.
+   * - 0x10 to 0x17
+     - reserved
+     -
+     -
+     -
+     - read 0, writes ignored
+
+The symbols have no register. A symbol write frame (command 0x03) sets
+SYM[address] to data[7:0] in every lane, and a symbol read frame (command
+0x04) returns SYM[address] from lane 0. The symbol tables have no reset value.
+
+5.3 Configuration sequence
+--------------------------
+
+Register writes reach the core one at a time under the rule of the
+specification, Section 6.2. Software configures the block as follows.
+
+1. Write TABLE_BASE and COUNT1 to COUNT12.
+2. Write one symbol for each code, SYM[0] onward, with symbol write frames at
+   least 16 ``ring_clk`` cycles apart, or check STATUS[8] afterwards.
+3. Read STATUS until bit 1 is 0.
+4. Write CONTROL with enable set, and with invalidate all set if lines or
+   offset entries were cached under another configuration.
+
+A later change of TABLE_BASE, a count or a symbol while the cache is enabled
+is applied between bursts, but lines and entries cached before it stay valid
+until software invalidates all.
+
+6 Reset behaviour at the ports
+==============================
+
+The ports behave during and after a reset as the following table gives. A
+reset of one domain does not reach the other (specification, Section 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Ports
+     - core reset
+     - ring reset
+   * - portN AR
+     - arready low from the assertion, with no burst taken on that edge, and
+       low after release until the sweep and the reload end (1.1 to 1.4 us
+       with the ring running, longer while the ring is in reset)
+     - arready low while a configuration item from the ring's reset values
+       waits to be applied, otherwise unaffected
+   * - portN R
+     - rvalid low from the first core_clk edge in reset. Bursts accepted
+       before the reset receive no further beats.
+     - bursts accepted before the reset complete with the old
+       configuration. Bursts accepted after CONTROL = 0 is applied receive
+       SLVERR.
+   * - flash
+     - flash_req_valid low from the first core_clk edge in reset,
+       flash_rsp_ready low from the assertion. The xSPI controller is reset
+       with the block, so no return is outstanding afterwards.
+     - unaffected. Fills in progress complete.
+   * - ring
+     - unaffected. Frames are passed, and register reads and writes are
+       served. STATUS[0] reads 0 until the ports open.
+     - ring_out_frame low from the first ring_clk edge in reset. Frames
+       arriving in reset are ignored, as is the tail of a frame that the
+       reset cut. A frame starting in the first cycle after release is
+       taken. Registers return to their reset values, and a pending symbol
+       write or outstanding read is lost.
+   * - scan_out
+     - low while scan_mode is low
+     - low while scan_mode is low
+
+7 Timing budgets at the ports
+=============================
+
+Port budgets count from the mean clock arrival at the block's registers, and
+every port register is clocked within 30 ps of that mean. Every input goes
+into a flip-flop within a few gates. Every output comes straight from a
+flip-flop, except the ready outputs (a flip-flop ANDed with the reset
+synchroniser output) and ``scan_out`` (gated by ``scan_mode``). Inputs are
+driven by a BUFx2 cell, and every port is loaded with 5 fF. The budgets are
+given in the following table, where the inside budget is the period less the
+outside delay and the setup uncertainty.
+
+=============================== ====== ========= ========== ===========
+Ports                           Mode   Period    Outside    Inside
+=============================== ====== ========= ========== ===========
+portN inputs and outputs        func   1 ns      400 ps     570 ps
+flash inputs and outputs        func   1 ns      500 ps     470 ps
+ring inputs and outputs         func   10 ns     4.5 ns     5.2 ns
+scan inputs and outputs         func   1 ns      450 ps     520 ps
+every port on core_clk          shift  10 ns     4.5 ns     5.47 ns
+ring ports                      shift  10 ns     4.5 ns     5.2 ns
+=============================== ====== ========= ========== ===========
+
+The reset inputs are asynchronous. Their assertion reaches the synchroniser
+and the ready gates within one period of their clock, and their release is
+retimed by the synchroniser.
+
+8 Requests that meet
+====================
+
+Where two requests meet on one address or resource, the outcome is as the
+following table gives. Where the order is free, every order given is a
+correct result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Two ports miss on one line
+     - The later miss attaches to the fill buffer of the earlier one, and the
+       line is fetched once. Each port receives its beats with the line's
+       data. The order of the two ports' beats is free.
+   * - The two banks miss on one line in one cycle
+     - Both misses share one fill buffer, and the line is fetched once.
+   * - Two lines of one 128-byte group miss
+     - They share one entry fetch, then each line's record is fetched.
+   * - A hit against an install in one set
+     - No lookup drives the macros in the install's tag read or write cycle.
+       A lookup that read the set before the write sees the old tags. It
+       either hits a line that is still there, with that line's correct
+       data, or misses on the line being installed and is forwarded from the
+       fill buffer. A lookup after the write sees the new tags. The beat
+       carries the window's data in every case.
+   * - A forward and a hit for one port in one cycle
+     - Both are written, through the two write ports of the return slots,
+       and the port returns them in AR order.
+   * - A miss against a full set of fill buffers
+     - The miss waits in the miss table, which always has room, and is
+       answered once a buffer frees and its line has been fetched. Lookups
+       continue meanwhile, and the port keeps issuing while it has free
+       slots. A line never occupies two ways.
+   * - Bursts of two ports
+     - The order between ports is free. Within a port the bursts complete in
+       AR order.
+   * - A ring write against a fill
+     - The write closes the ports to new bursts. Fills and every accepted
+       burst complete with the old configuration, including lines not yet
+       requested, and the write is applied when the miss path is idle.
+   * - A ring write against a core reset
+     - A write that the core had not acknowledged is applied again after the
+       reset, and the reload then sends every register again. A symbol write
+       is repeated in the same way. No write is lost.
+   * - A ring reset against a ring write
+     - A pending symbol write is lost. A transfer that the core had captured
+       but not started to apply is dropped, and one already being applied
+       completes. No write appears that the ring did not receive.
+   * - A register write while the same register is waiting or in transfer
+     - The latest value wins and is sent after the transfer under way.
+   * - A symbol write while another is pending
+     - The later one is dropped, and STATUS[8] is set.
+   * - A symbol write while the cache is enabled
+     - It is accepted. The ports close, accepted bursts finish with the old
+       symbol, the symbol is written, and later bursts decode with it. Lines
+       already cached keep their bytes until software invalidates all.
+   * - Invalidate all under traffic
+     - It is applied with the block idle and closed. The ports stay closed
+       for the 256-cycle sweep of the line tags and the offset tags, and no
+       line fetched before it stays valid.
+   * - A read while another read is outstanding
+     - The later one is dropped, and STATUS[10] is set.
+   * - A read response against a passing frame
+     - The response waits for one idle output cycle. Passing bytes that
+       arrive meanwhile are delayed by up to 8 cycles, and no frame is lost.
+   * - An AR on the edge at which a core reset asserts
+     - It is not accepted, because arready falls with the reset.
+   * - An AR in the first cycle after a reset ends
+     - A core reset keeps arready low until the sweep and the reload end, so
+       the AR waits. A ring reset does not affect it.
+   * - A frame in the first ring cycle after a ring reset ends
+     - It is taken.

@@ -1,0 +1,1079 @@
+========================
+Peach-XIP Specification
+========================
+
+1 Design
+========
+
+Peach-XIP is the execute-in-place flash cache of the display microcontroller.
+Four AXI4 read hosts (CPU instruction, CPU data, 2D engine and display
+controller) read a 64 MB flash window through a 32 KB cache of four ways, 256
+sets and 32-byte lines. Lines are stored in flash in compressed form and are
+expanded on a miss. The cache is split into two banks by line half. Bank 0
+holds bytes 0 to 15 of every line and bank 1 bytes 16 to 31, so one 128-bit
+beat is one bank entry, and a 4x2 crossbar connects every port to both banks.
+Each bank keeps its own copy of the tags and looks up independently, and a hit
+streams one beat per bank per cycle.
+
+On a miss, the offset cache gives the flash address of the line's record and
+fetches the entry of the offset table first if it does not hold it. The flash
+interface requests the record from the xSPI controller, the record parser
+checks it and hands its four quarters to the decode lanes, and the lanes
+expand one byte per cycle each into one of six fill buffers. A waiting beat is
+forwarded to its port as soon as its two quarters are complete, and the whole
+line is then installed in both banks. Configuration and the code table arrive
+over a register ring that runs on its own 100 MHz clock.
+
+The offset table follows the line address table of "Executing Compressed
+Programs on An Embedded RISC Architecture", Section 3.2, and the offset cache
+takes the place of the address buffer of Section 3.3. The bounded Huffman
+code, and the storage of a line in plain form when coding does not shorten it,
+follow Section 2.2 of the same paper. The entry layout, the code bound and the
+record format below are this design's own.
+
+The block is one flat level, ``peach_xip``, in ASAP7 at 1.0 GHz. The
+parameter ``LANES`` (2 to 4, planned 4) sets the number of decode lanes and of
+symbol table macros, and is frozen by the rule of Section 11.8.
+
+1.1 Units
+---------
+
+Each unit is one module in its own file and is instantiated at full size, as
+the following table lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 8 56
+
+   * - Unit
+     - Module
+     - Count
+     - Function
+   * - Host port
+     - ``host_port``
+     - 4
+     - AR skid register, burst sequencer (one beat address per cycle), eight
+       return slots in issue order, R output register
+   * - Crossbar
+     - ``bank_crossbar``
+     - 1
+     - round-robin arbitration of the four ports into each bank, return
+       routing
+   * - Cache bank
+     - ``cache_bank``
+     - 2
+     - request register, tag copy and four data macros, tag compare and way
+       select, output register, line install, tag sweep
+   * - Fill engine
+     - ``fill_engine``
+     - 1
+     - holds the six units below
+   * - Miss unit
+     - ``miss_unit``
+     - 1
+     - miss table of 32 entries, six fill buffers with line match, forward
+       and install scheduling
+   * - Offset cache
+     - ``offset_cache``
+     - 1
+     - entry lookup, record address, entry fetch and install, offset tag
+       sweep
+   * - Flash interface
+     - ``flash_interface``
+     - 1
+     - request queue, return steering, record staging in two buffers
+   * - Record parser
+     - ``record_parser``
+     - 1
+     - header check, quarter dispatch to the lanes, raw copy
+   * - Decode lane
+     - ``decode_lane``
+     - LANES
+     - bit window, code length, canonical index, symbol lookup
+   * - Code table
+     - ``code_table``
+     - 1
+     - first code, base index and limit per length, symbol table writes and
+       the ring's symbol reads
+   * - Ring node
+     - ``ring_node``
+     - 1
+     - frame handling, master registers, read responses
+   * - Configuration transfer
+     - ``config_sync``
+     - 1
+     - handshake from ring to core, core shadow registers, reload after a
+       core reset
+   * - Library
+     - ``reset_sync``, ``bit_sync``, ``clock_gate``, ``sram_256x128``,
+       ``sram_256x64``, ``sram_256x32``
+     -
+     - reset synchroniser, two-flop synchroniser, integrated clock gate and
+       the macro wrappers
+
+1.2 Floorplan
+-------------
+
+The data flow sets the floorplan. Every port reaches both banks, and the fill
+engine forwards to every port and installs into both banks, so the fill
+engine sits in the middle between the banks. The macros stand in one row on
+the south edge, and the logic strip between the row and the north edge holds
+the port slices under their pins, the crossbar and return muxes, the miss
+unit and fill buffers in the centre, the lanes above their symbol tables and
+the flash interface at the east end. The ring node and configuration transfer
+sit at the west end beside their pins. The sketch below is not to scale.
+
+::
+
+   north edge:  port 0 AR R | port 1 AR R | port 2 AR R | port 3 AR R | flash
+   +-------------------------------------------------------------------------+
+   | port slices, crossbar and return muxes under their pins                 |
+   | ring node  |   miss unit, fill buffers, lanes, code table   | flash intf  |
+   +-------------------------------------------------------------------------+
+   | bank 0: 4 data, tag | symbol tables, offset tags, offset ways | bank 1   |
+   |                     |                                         | tag, data|
+   +-------------------------------------------------------------------------+
+   west edge: ring, core_clk, ring_clk, resets, scan
+
+The 42-um macros are stacked in pairs to the 84 um of the data macros. Each
+macro has its signal pins on its west edge on M4, so the row pairs macros
+across shared channels, one macro of each pair mirrored. The order, the
+channels and their widths are derived in Section 11.2. Channel mouths carry
+soft placement blockages, and the rows beside the two tag macros are kept at
+low density with spare cells for the later range invalidation change.
+
+Signal pins are on M5 and M7 on every edge. The west-edge pins are M5 and M7
+shapes on the edge, reached by vias. Section 2.5 of the Peach-XIP Interface
+gives the pin order.
+
+1.3 Clocking
+------------
+
+The block has two clocks, given in the following table. Each clock has its
+own reset synchroniser.
+
+=========== ============ ============ ================================================
+Clock       Function     Shift        Use
+=========== ============ ============ ================================================
+core_clk    1.0 GHz      100 MHz      host ports, flash port, cache, fill engine
+ring_clk    100 MHz      100 MHz      ring node and the ring side of the transfer
+=========== ============ ============ ================================================
+
+The core clock enters on the west edge. Its tree is planned at no more than
+300 ps of insertion and 30 ps of skew at the slow corner, and both figures are
+measured at the first clock tree build. The macros' clock pins join the
+register tree after it is built, so that macros and flip-flops share one
+insertion delay. The ring clock has its own small tree in the west. Port
+budgets count from the mean clock arrival at the block's registers, so the
+insertion delay is not charged to them, and every port register must be
+clocked within 30 ps of that mean.
+
+The flash port runs on ``core_clk``. The xSPI controller, which is outside the
+block, crosses to its 200 MHz flash clock, and the core clock is five times
+that clock.
+
+Clock gates are ``clock_gate`` cells (the kit's integrated clock gate) with
+their test enable on ``scan_en``. They gate data registers only, among them
+those of the lanes, the fill buffers, the return slots, the R outputs and the
+bank output registers. A gated register has no reset. Valid bits and state
+machines run on the free clock, so that every synchronous reset takes
+effect.
+
+The domains meet only at the crossings listed in the following table. Every
+crossing is a level that a ``bit_sync`` takes through two flip-flops, or a
+payload that is held static while its qualifying level is high. Paths between
+the domains are bounded to one core period, so that the bits of a held word
+arrive within one capture edge of each other, and they have no hold check.
+
+=========================== ============ ==============================================
+Signal                      Direction    Method
+=========================== ============ ==============================================
+request                     ring to core two-flop synchroniser
+request payload             ring to core static while request is high, captured by the
+                                         core after it sees request high
+acknowledge                 core to ring two-flop synchroniser
+symbol read data            core to ring static while acknowledge is high, through
+                                         two-flop synchronisers beside the
+                                         acknowledge
+reload request              core to ring two-flop synchroniser
+reload seen (echo)          ring to core two-flop synchroniser
+core ready (STATUS[0])      core to ring two-flop synchroniser
+=========================== ============ ==============================================
+
+2 Address map
+=============
+
+The host ports carry the 26-bit byte offset into the flash window, which the
+interconnect has already decoded. The window address splits into the fields
+below.
+
+=============== ========== ===================================================
+Field           Bits       Use
+=============== ========== ===================================================
+tag             [25:13]    line tag, 13 bits, in the tag copies
+set             [12:5]     set index of both banks
+bank            [4]        bank 0 for bytes 0 to 15, bank 1 for bytes 16 to 31
+byte            [3:0]      byte within the beat
+line address    [25:5]     fill buffer match and install
+group index     [14:7]     offset cache set (four lines per entry)
+group tag       [25:15]    offset cache tag, 11 bits
+line in group   [6:5]      line k of the entry, 0 to 3
+table index     [25:7]     offset table entry number
+=============== ========== ===================================================
+
+The flash is a separate 64 MB byte space with 26-bit addresses. It holds the
+offset table at TABLE_BASE and the line records that the table points to. The
+table covers the whole window with 2^19 entries of 8 bytes. Only the part that
+software uses needs to be written, because an erased entry fails its check
+(Section 9).
+
+3 Memories
+==========
+
+The block holds 17 macros at LANES = 4 (15 at LANES = 2), listed below. Every
+macro sits behind a wrapper, and every wrapper instance name contains ``ram``
+so that scripts find macros by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 13 8 47
+
+   * - Macro
+     - Kit cell
+     - Wrapper
+     - Count
+     - Word
+   * - Data, one per way and bank
+     - fakeram_256x128
+     - sram_256x128
+     - 8
+     - bank b, way w, set s holds line bytes 16b to 16b+15, byte k in bits
+       8k+7:8k
+   * - Tag copy, one per bank
+     - fakeram_256x64
+     - sram_256x64
+     - 2
+     - way w field in bits 16w+15:16w, with valid in [15], reserved [14:13]
+       written 0, tag in [12:0]
+   * - Offset ways
+     - fakeram_256x64
+     - sram_256x64
+     - 2
+     - one offset table entry, in the layout of Section 4.1
+   * - Offset tags
+     - fakeram7_256x32
+     - sram_256x32
+     - 1
+     - way w field in bits 16w+15:16w, with valid in [15], reserved [14:11]
+       written 0, group tag in [10:0]
+   * - Symbol table, one per lane
+     - fakeram7_256x32
+     - sram_256x32
+     - LANES
+     - canonical index to symbol, symbol in [7:0], [31:8] written 0
+
+Reserved bits are written as zero and ignored on read. They are kept for the
+later range invalidation change. Both tag copies always hold the same line in
+the same way, because the way is chosen once for each line from identical tag
+words (Section 7.5).
+
+The macros read in one cycle. Read data is valid after the clock edge that
+samples the enable high, and a write stores the write data while the read
+output holds the old word. The output is undefined in the cycle after the
+enable was low, so no unit uses it then. The macros have no bit mask, so a tag
+update is a read of the whole word followed by a write of the whole word.
+Simulation uses the project's own macro models, which store the write data and
+give an unknown output after a cycle with the enable low, because the kit's
+models merge a write into the old word.
+
+No macro is reset. A core reset clears the valid bits of both tag copies and
+of the offset tags by a sweep, and the symbol tables keep their contents
+across every reset.
+
+4 Flash formats
+===============
+
+4.1 Offset table entry
+----------------------
+
+The entry of window address A is the 8 bytes at TABLE_BASE + 8 x A[25:7],
+modulo 2^26, read as a little-endian 64-bit word E. Its fields are given in
+the following table.
+
+=========== ================================================================
+Bits        Field
+=========== ================================================================
+E[25:0]     base, the flash byte address of the record of line 0 of the group
+E[31:26]    len0, record length of line 0 in bytes
+E[37:32]    len1
+E[43:38]    len2
+E[49:44]    len3
+E[63:50]    reserved, written 0, ignored
+=========== ================================================================
+
+The record of line k (k = A[6:5]) starts at base + len0 + ... + len(k-1) and
+is lenk bytes long. The entry is checked before the record is requested. The
+check passes when lenk lies in 6 to 34 and start + lenk is at most 2^26,
+computed without wrap. An erased entry (all ones) fails with a length of 63. A
+failing entry is still installed in the offset cache, and the line is answered
+as Section 9 states. A table placed so that one entry crosses the top of the
+flash space is outside this specification.
+
+4.2 Line record
+---------------
+
+A record is a two-byte little-endian header H (byte 0 or byte 1 shifted left
+by 8) followed by the body. Its fields are given below.
+
+=========== ================================================================
+Bits        Field
+=========== ================================================================
+H[15]       raw flag
+H[14:12]    written 0, ignored
+H[11:8]     q2, bytes of quarter 2 (coded record)
+H[7:4]      q1, bytes of quarter 1 (coded record)
+H[3:0]      q0, bytes of quarter 0 (coded record)
+=========== ================================================================
+
+A raw record holds the 32 plain line bytes after the header and must be
+exactly 34 bytes long. Header bits other than the raw flag are ignored in a
+raw record. A coded record holds quarters 0, 1, 2 and 3 in turn, each starting
+on a byte, and quarter q expands to line bytes 8q to 8q+7. The length of
+quarter 3 is q3 = lenk - 2 - q0 - q1 - q2. A coded record passes its header
+check when lenk lies in 6 to 33 and every qi lies in 1 to 12. The encoder
+stores a line raw when coding would not make the record shorter than 34 bytes,
+or when a quarter would need more than 12 bytes. Eight codes of at most 12
+bits fit in 12 bytes, which bounds a quarter.
+
+4.3 Quarter bit stream
+----------------------
+
+Codes are packed most significant bit first. The first code of a quarter
+starts at bit 7 of its first byte, and each code follows the previous one
+without a gap. After the eighth code the remaining bits of the last byte are
+padding and are ignored. Bits beyond the end of the quarter are read as 0. A
+quarter fails to decode when a 12-bit window matches no code, or when the
+eight codes do not end in the quarter's last byte (the number of bytes that
+the codes touch differs from qi).
+
+4.4 Canonical code
+------------------
+
+The code is a canonical Huffman code with lengths 1 to 12. COUNT[L] is the
+number of codes of length L (0 to 256, with a sum of at most 256), and SYM[0]
+onward are the symbols in canonical order, by length and then by symbol value.
+The code table derives three values for every length, and the lanes decode a
+12-bit window W (the next 12 bits of the quarter, most significant bit first)
+as follows. ::
+
+   code[1]  = 0
+   code[L]  = (code[L-1] + COUNT[L-1]) << 1         first code of length L
+   base[L]  = COUNT[1] + ... + COUNT[L-1]            first canonical index of length L
+   limit[L] = (code[L] + COUNT[L]) << (12 - L)       13-bit value
+
+   length   = smallest L with W < limit[L]           no such L: decode error
+   index    = base[L] + (W >> (12 - L)) - code[L]
+   symbol   = SYM[index]
+
+The i-th code of length L is code[L] + i and stands for SYM[base[L] + i]. A
+length with no codes has the same limit as the length before it, so it is
+never chosen. A code table whose Kraft sum exceeds 1, or whose counts add to
+more than 256, is a configuration error that the hardware does not check, and
+the decoded bytes are then not specified.
+
+The following example has three codes of length 2 and two of length 3.
+
+=========== ======= ======= ========= ===================================
+Length L    COUNT   code    base      limit
+=========== ======= ======= ========= ===================================
+1           0       0       0         0
+2           3       0       0         3 << 10 = 3072
+3           2       6       3         8 << 9 = 4096
+=========== ======= ======= ========= ===================================
+
+A window of 1100 0000 0000 (3072) is not below limit[2] but is below
+limit[3], so its length is 3 and its index is 3 + 6 - 6 = 3. The codes are
+00, 01 and 10 for SYM[0] to SYM[2], and 110 and 111 for SYM[3] and SYM[4].
+
+The Python reference model builds the table from symbol counts with lengths
+bounded to 12, and software loads it over the ring at boot (the counts, then
+one symbol write for each code).
+
+5 Ring frames
+=============
+
+The ring carries one byte per ``ring_clk`` cycle. ``ring_in_frame`` is high
+on every byte of a frame and low between frames, with at least one idle cycle
+between frames. A frame is laid out as in the following table.
+
+=========== =================================================================
+Byte        Contents
+=========== =================================================================
+0           hop count
+1           command
+2           register address, or canonical symbol index
+3 to 6      data, little-endian 32 bits (frames of length 7 only)
+=========== =================================================================
+
+The commands and their frame lengths are given below.
+
+=========================== ======= ======= =====================================================
+Command                     Value   Length  Meaning
+=========================== ======= ======= =====================================================
+register write              0x01    7       write data to register ``address``
+register read               0x02    3       read register ``address``
+symbol write                0x03    7       write data[7:0] as SYM[``address``] in every lane
+symbol read                 0x04    3       read SYM[``address``] from lane 0's table
+register read response      0x82    7       data is the register value, hop count 0
+symbol read response        0x84    7       data[7:0] is the symbol, hop count 0
+=========================== ======= ======= =====================================================
+
+A node registers the stream twice, so ``ring_out`` follows ``ring_in`` by two
+``ring_clk`` cycles. The second stage is needed because a request for this
+node and a response both carry hop count 0 and are told apart only by the
+command byte. A request frame with hop count 0 is consumed, and the output
+stays idle for its bytes. Any other request is passed on with its hop count
+decremented by one. A response frame (command bit 7 set) is passed on
+unchanged. A consumed frame is executed in the idle cycle after its last byte.
+A consumed frame of the wrong length or with an unknown command is dropped and
+flagged in STATUS.
+
+One read may be outstanding at the node. Its response frame carries the read's
+address in byte 2 and starts once the output has been idle for one cycle.
+Bytes that arrive while the response goes out wait in an 8-byte buffer, and
+runs of idle cycles shrink to one until the delay is worked off, so a passing
+frame is delayed by up to 8 cycles and never lost.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+The ring node decodes the 8-bit register address as the following table
+shows. The fields, reset values and access of each register are given in the
+Peach-XIP Interface, Section 5.2.
+
+=============== =============== =================================================
+Address         Register        Master copy
+=============== =============== =================================================
+0x00            CONTROL         ring domain, shadow in the core
+0x01            TABLE_BASE      ring domain, shadow in the core
+0x02 to 0x0D    COUNT1..COUNT12 ring domain, shadow in the core
+0x0E            STATUS          ring domain
+0x0F            none            reads 0, writes ignored
+0x10 to 0x17    reserved        kept for the range invalidation change, read 0,
+                                writes ignored
+0x18 to 0xFF    none            read 0, writes ignored
+=============== =============== =================================================
+
+Symbols have no ring copy. A symbol write is held in one pending symbol
+register until it is transferred, and it is then written into every lane's
+table. A symbol read takes lane 0's table.
+
+6.2 Configuration transfer
+--------------------------
+
+The ring domain keeps a dirty flag for CONTROL, TABLE_BASE and each count. A
+register write sets the register and its flag, so a later write to the same
+register replaces the value still waiting and the latest value wins. The
+configuration transfer moves one item at a time to the core, choosing in this
+order: the dirty register with the lowest address, then the reload done of
+Section 8.1, then the pending symbol write, then a symbol read. CONTROL is
+therefore sent first after a ring reset. Invalidate all travels once, with the
+next CONTROL value sent after the write that requested it.
+
+The transfer is a four-phase level handshake. The ring raises ``request`` with
+a held payload (kind, index and value) only after it has seen its
+synchronised ``acknowledge`` low in two cycles in a row, so that a late
+second acknowledge of the same item after a core reset is not taken as the
+answer to the next one. The core captures the payload when it first sees
+``request`` high and raises ``cfg_hold``, which closes the host ports to new
+bursts. The core applies the item once every accepted burst has delivered its
+last beat and the miss path is idle, which it takes as four consecutive
+samples of ``core_busy`` low, starting in the cycle after ``cfg_hold`` rose.
+It then raises ``acknowledge`` and drops ``cfg_hold``. The ring drops
+``request`` when it sees ``acknowledge``, and the core drops ``acknowledge``
+when it sees ``request`` low. Accepted bursts therefore finish with the old
+configuration, and later bursts see the new one. Symbol writes and symbol
+reads pass through the same steps, so they too close the ports while they
+wait, and they reach the lane tables only while the lanes are idle.
+
+A CONTROL item with invalidate all set starts a sweep of both tag copies and
+of the offset tags, 256 cycles long. The block is idle and closed when the
+sweep starts, and the ports stay closed until it ends, so no lookup or
+allocation runs during the sweep and no line fetched through an old offset
+entry can be installed behind it.
+
+A ring reset clears ``request``. A core reset clears ``acknowledge``, so an
+item that the core had not acknowledged is sent again and applied again, which
+is harmless because every item is idempotent. The core applies a captured item
+only after it has seen ``request`` high for four more cycles, so a capture
+that a ring reset overtook is dropped. An item whose application has already
+started when the ring resets is completed but not acknowledged.
+
+The following table gives the length of one transfer with the core idle (out
+of reset, no accepted burst unfinished, no sweep).
+
+=============================================== ==========================
+Step                                            Time
+=============================================== ==========================
+request to the core, through two flip-flops     up to 3 core cycles
+capture, then four quiet samples and apply      6 core cycles
+acknowledge to the ring, through two flip-flops 2 to 3 ring cycles
+request low to the core and acknowledge low     up to 4 core cycles
+acknowledge low to the ring, seen twice         3 to 4 ring cycles
+one transfer, request to next request           7 to 9 ring cycles
+=============================================== ==========================
+
+When the core is busy, the transfer waits in addition until the accepted
+bursts have delivered their last beats, which depends on the hosts' rready.
+Symbol write frames that start at least 16 ``ring_clk`` cycles apart are
+always accepted while the core is idle and no register write is waiting,
+because the pending symbol register is freed when its transfer starts and one
+transfer takes at most 9 cycles. Closer frames may find it occupied. Such a
+frame is dropped and sets STATUS[8]. The testbench measures the shortest
+spacing that is accepted.
+
+Software must see STATUS[1] low before it writes CONTROL with enable set,
+because dirty registers are sent ahead of the pending symbol write and in
+address order. A CONTROL write that arrives while counts or a symbol are still
+waiting would otherwise enable the cache before they are applied. After
+TABLE_BASE, a count or a symbol changes, software must invalidate all before
+it relies on the new values, because cached lines and offset entries are
+kept.
+
+7 Pipelines
+===========
+
+7.1 Hit path
+------------
+
+A hit takes five cycles from the AR handshake to the first R handshake. The
+bound is six, and the spare cycle is kept for timing and for the later range
+invalidation change. The edges of the hit path are listed below, where edge
+En ends the cycle in which the work of its row is done.
+
+======= ================================ ===========================================================
+Edge    Register loaded                  Work in the cycle before the edge
+======= ================================ ===========================================================
+E0      burst register of the port       AR handshake (the burst loads straight in when idle)
+E1      bank request register            beat address, round-robin crossbar grant
+E2      macro inputs sampled             address and enable driven to the tag and data macros
+E3      bank output register             macro read, tag compare, way select
+E4      port R register                  return mux of bank 0, bank 1 and the fill forward
+E5      (none)                           first R handshake
+======= ================================ ===========================================================
+
+A lookup reads the tag word and the four data words of its set in the same
+macro cycle, so it sees either the old or the new contents of the set and
+never a mix. Each loss in the crossbar's arbitration adds one cycle. Two
+ports that address different banks proceed in the same cycle.
+
+7.2 Issue, return slots and order
+---------------------------------
+
+Each port has eight return slots and allocates one, in issue order, for every
+beat that it sends to a bank. It issues only while a slot is free, so no bank
+result is ever dropped. A result for the slot at the head is loaded straight
+into the R register when the R register is free, which keeps the five cycles
+of Section 7.1. Otherwise the beat is written into its slot. The slots have
+two write ports, one for bank results and one for the fill forward, so a hit
+and a forward can reach one port in the same cycle. Slots drain to R in order,
+so one port's responses stay in AR order whatever their IDs. A miss blocks
+only its own port, and only once that port's slots are used up.
+
+A burst that is illegal, or that arrives while the cache is disabled, issues
+no lookup. It still takes one slot per beat, and each slot is filled at once
+with an SLVERR beat.
+
+7.3 Miss path
+-------------
+
+A bank that misses presents the port, slot and line address one cycle after
+its output register loads. The miss table has one entry for every port and
+slot (32 in all), so it always accepts, and a bank never stops lookups for
+want of space. The miss path then runs the following steps.
+
+1. The miss is matched against the six fill buffers as it enters the table. A
+   match attaches it to that buffer. Two misses to one line in one cycle, from
+   the two banks, share one buffer. A buffer allocated in one cycle matches
+   misses presented from the next cycle on.
+2. A miss that matches nothing allocates a free buffer. When none is free it
+   waits in the table until one is. When a buffer is allocated to a line,
+   every miss waiting on that line attaches to it in the same cycle, so
+   misses that waited together share one buffer. Should two buffers ever
+   fetch one line, the second install finds the line and rewrites the same
+   way (Section 7.5), so a line never occupies two ways.
+3. The offset cache is read with the group index and tag. On an entry miss
+   the 8-byte entry is fetched and installed. One entry fetch is out at a
+   time, and a miss that arrives meanwhile waits and is looked up again
+   after the install, so two misses in one 128-byte group share one entry
+   fetch.
+4. The entry is checked and the record is requested (Section 4.1). The record
+   is staged in one of two buffers, its header is checked (Section 4.2), and
+   its quarters are dispatched. Quarter q goes to lane q mod LANES, and with
+   fewer than four lanes the quarters of the requested beat go first. A raw
+   record is copied straight into the fill buffer.
+5. As soon as both quarters of a beat are in the buffer, every beat waiting on
+   that half is forwarded, one per cycle over the single forward path, into
+   its port's slot.
+6. When all four quarters are in, the line is installed (Section 7.5). A miss
+   that attaches to a complete buffer before it is released is forwarded from
+   the buffer.
+
+An entry replaces an invalid way of the offset cache first, else the way
+that a toggle names. The choice changes only timing.
+
+7.4 Decode lane
+---------------
+
+The lane's bit-position loop is the critical loop of the fill path. In one
+cycle the 12-bit window is compared with the twelve limits, the smallest
+matching length is chosen, and the window advances by that length. The index
+computation and the symbol table read follow in later stages, off the loop.
+A lane therefore expands one byte per cycle, or eight cycles for a quarter
+after its bytes have arrived.
+
+7.5 Install and release
+-----------------------
+
+The install writes the line into both banks in lock step. Cycle a is the cycle
+in which both banks accept the install, and the steps below follow from it.
+
+=========== ====================================================================
+Cycle       Step
+=========== ====================================================================
+a           both banks accept, and no lookup is granted in this cycle
+a + 1       tag word read, driven to the tag macro (no lookup uses the macros)
+a + 2       way chosen and tag word formed, no lookup granted
+w = a + 3   tag word and data written (no lookup uses the macros)
+w + 1       a lookup that drove the macros in w - 1 or earlier presents its miss
+w + 2       last cycle in which the fill buffer matches a presented miss
+w + 3       earliest release of the fill buffer, once every attached miss is answered
+=========== ====================================================================
+
+The way is chosen from the tag word that the install read. A way that already
+holds the line is rewritten, else the lowest invalid way is taken, else the
+way given by the miss unit's free-running counter as sampled at cycle a. Both
+banks read identical tag words and take the same counter value, so they
+choose the same way. A lookup that read the old tags and missed presents its
+miss by w + 1 at the latest, finds the line in the fill buffer and is
+forwarded from there. A lookup that drives the macros in w + 1 or later sees
+the new tags and hits. A line with a decode error is not installed, and its
+buffer is released once its waiting beats have been answered. A miss that
+arrives after that release fetches the line again and is answered again by
+the rule of Section 9.
+
+7.6 Model-checked rules
+-----------------------
+
+The miss path was model-checked before its RTL with two Murphi models, which
+``make model`` runs outside CI. proto/miss_messages.m covers the messages
+between ports, banks, the miss unit and the fill buffers without timing, and
+proto/bank_pipeline.m follows the bank pipeline cycle by cycle from lookup
+through install and fill buffer release. Besides the rules of Sections 7.2 to
+7.5, the models fixed the following rules for the miss unit.
+
+1. Waiting misses take freed buffers in any order.
+2. A buffer is released only after its install has been written, or its
+   record has failed, and every attached miss has received its forward. A
+   miss that attaches after the line is complete, even after the install, is
+   forwarded from the buffer. A forward may come before or after the
+   install.
+3. A buffer whose record failed keeps matching until it is released, and a
+   miss that attaches to it receives SLVERR by the rule of Section 9. The
+   line is not fetched again for the misses attached to it.
+4. A miss may reach the miss unit after its line was installed and its
+   buffer released. It fetches the line again, and the install rewrites the
+   way that holds it.
+5. A return slot is written exactly once, while it waits for its own beat,
+   and the RTL asserts this.
+
+The message model was run as ``proto/run.sh miss_messages`` and, with a known
+fault planted in a copy for each further row, as ``proto/run.sh --faults
+miss_messages``. The results are given in the following table. The design
+gave no counterexample, and every planted fault was caught, so the properties
+are not vacuous.
+
+================================================== =============================== =========== ======
+Run                                                Result                          States      Time
+================================================== =============================== =========== ======
+design                                             no error                        6,272,820   155 s
+waiting misses stop matching                       one buffer per line violated    18,158      < 1 s
+no match when a miss enters                        one buffer per line violated    172         < 1 s
+install ignores a way that holds the line          one way per line violated       15,695      1 s
+each bank installs alone (plan before review)      tag copies disagree             11,182      < 1 s
+return slots with one write port                   deadlock                        38,429      1 s
+================================================== =============================== =========== ======
+
+The properties are one fill buffer per line, no waiting miss while its line
+has a buffer, one way per line in each bank, equal tag copies, data that
+matches its tag, every response in a waiting slot of its own beat with its
+own line's data or SLVERR, slots draining in AR order, no miss entering a
+table entry in use, and no stuck state. The model is cut down to 2 ports with
+2 slots each, 2 banks, one set of 2 ways, 2 fill buffers and 3 lines of that
+set. It leaves out the following:
+
+- timing, which the pipeline model covers,
+- the offset cache, the flash interface, the parser and the lanes, so a fill
+  is one step that ends with the whole line or a failure, and a half forwarded
+  before the other half is decoded is not modelled,
+- the R register and rready,
+- bursts, since each beat is issued on its own and a port's beats take the
+  banks in turn,
+- issue while another port's beats of an earlier round are in flight, since
+  ports issue in rounds of two beats,
+- configuration writes, resets, the sweeps and invalidate all,
+- the full sizes of 4 ports, 8 slots, 6 buffers, 4 ways and 256 sets.
+
+The results of the pipeline model are not yet recorded in this
+specification. Each trace of a planted fault is a directed testbench case run
+by ``test=protocol``.
+
+8 Resets
+========
+
+Each domain has its own reset synchroniser, which asserts asynchronously and
+releases on the second clock edge. All other flip-flops reset synchronously,
+and clock-gated data registers have no reset. The ready outputs
+(``portN_arready`` and ``flash_rsp_ready``) are a flip-flop ANDed with the
+synchroniser output, so no transfer is accepted on the edge at which a reset
+begins. The core reset never reaches the ring domain, and the ring reset never
+reaches the core domain.
+
+8.1 Core reset alone
+--------------------
+
+The host ports and the flash return close at once, and every core flip-flop
+except the gated data registers resets at the first core clock edge in
+reset. Bursts in progress are
+abandoned, so bursts accepted before the reset receive no further beats, and
+the system resets their hosts with the core or discards those reads. The xSPI
+controller is reset by ``core_rst_n`` with this block, so no flash return is
+outstanding across the reset. The shadow registers return to zero, which
+disables the cache.
+
+After release, the tag copies and the offset tags are cleared by a sweep of
+256 cycles. The core first finishes an item that the ring was still
+requesting, then raises its reload request. The ring marks CONTROL,
+TABLE_BASE and COUNT1..COUNT12 dirty, sends them, and ends with a reload done
+item. The ports open when the sweep and the reload are both done, which with
+the ring running is about 15 transfers, or 1.1 to 1.4 us, after release. If
+the ring is itself in reset, the core waits. The symbol tables, the ring
+registers and the STATUS flags keep their contents, and STATUS[0] reads 0
+until the ports open.
+
+8.2 Ring reset alone
+--------------------
+
+``ring_out_frame`` goes low at the first ring clock edge in reset, and frames
+that arrive during the reset are ignored. After release the node ignores the
+tail of a frame that the reset cut, and it takes a frame that starts in the
+first cycle after release. The master registers return to their reset values
+and are all marked dirty, the STATUS flags clear, and a pending symbol write
+or outstanding read is lost.
+
+The core keeps running and keeps its cached lines and offset entries. It
+receives CONTROL = 0 first, then TABLE_BASE = 0 and the zero counts, each
+under the rule of Section 6.2. Bursts accepted before the reset therefore
+complete with the old configuration, and every later burst is answered with
+SLVERR until software enables the cache again.
+
+8.3 Both resets
+---------------
+
+When both domains are reset, as at power-up, the core sweeps and waits for the
+ring, and the ports open after the ring has sent its reset values. The cache
+is then disabled until software configures and enables it.
+
+9 Error responses
+=================
+
+The block answers every error with SLVERR on the beats concerned, with rdata
+0, and never stalls on one. The conditions are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 26 20
+
+   * - Condition
+     - Beats answered SLVERR
+     - Flash traffic
+     - Install
+   * - arburst 3, arsize above 4, or a WRAP burst with a length other than
+       2, 4, 8 or 16 beats or an address not aligned to the beat size
+     - every beat of the burst
+     - none
+     - none
+   * - cache disabled (CONTROL.enable 0)
+     - every beat of the burst
+     - none
+     - none
+   * - entry check fails (Section 4.1)
+     - every beat of the line
+     - the entry on an entry miss, the record is not requested
+     - entry installed, line not installed
+   * - header check fails (Section 4.2)
+     - every beat of the line
+     - all lenk record bytes are still read
+     - line not installed
+   * - quarter fails to decode (Section 4.3)
+     - every beat of the failing half, and every beat of the other half
+       not yet forwarded when the failure is found, including beats that
+       attach later
+     - all record bytes
+     - line not installed
+
+A beat that was forwarded before a failure in the other half was found keeps
+its OKAY response and correct data. A beat of the half that decoded correctly
+may therefore receive OKAY with correct data or SLVERR, depending on the
+timing of the two halves, while the failing half always receives SLVERR. A
+line with any error is never installed, so every later access misses and is
+answered again by the same rule.
+
+On the ring, a consumed frame of the wrong length or with an unknown command
+sets STATUS[9], a read that arrives while another is outstanding sets
+STATUS[10], and a symbol write that finds the pending symbol register
+occupied sets STATUS[8]. Each such frame is dropped.
+
+10 Modes and scan
+=================
+
+The block has two timing modes, ``func`` and ``shift``. In ``func``,
+``scan_en`` and ``scan_mode`` are low and the clocks run at their function
+rates. In ``shift``, ``scan_en`` and ``scan_mode`` are high and both clocks
+run at 100 MHz. Capture uses the functional paths, which ``func`` times at the
+tighter period.
+
+Every flip-flop is on one of eight chains whose lengths differ by at most one,
+except the reset synchronisers, whose asynchronous flip-flops have no scan
+twin in the kit and which ``scan_mode`` bypasses (the synchroniser output then
+follows the reset pin). The ring-domain flip-flops sit at the end of the last
+chain behind a lockup latch, and no chain ends on the first stage of a
+synchroniser. ``scan_out`` is held low while ``scan_mode`` is low. The RTL
+ties ``scan_out`` low and leaves ``scan_in`` unused, and the layout flow
+replaces the flip-flops by scan flip-flops, stitches the chains by location
+and adds the output gating. With the test enable on ``scan_en``, every clock
+gate passes its clock during shift. Each chain holds the flip-flop count of
+the first synthesis divided by eight, rounded up.
+
+11 Sizes and margins
+====================
+
+11.1 Die outline
+----------------
+
+The outline is 5:2 with its long side north and a starting utilisation of 52%,
+counted as cells and macros over the core. The macro area follows from the kit
+cells below.
+
+=================== =============== ======= ===============
+Kit cell            Size (um)       Count   Area (um2)
+=================== =============== ======= ===============
+fakeram_256x128     16.72 x 84      8       11,235.8
+fakeram_256x64      16.72 x 42      4       2,809.0
+fakeram7_256x32     8.36 x 42       5       1,755.6
+total                                       15,800.4
+=================== =============== ======= ===============
+
+The cell area is the plan's estimate of about 6,200 um2 for 48,000 cells until
+the first synthesis is recorded, and its figure will then replace it. The
+core area is therefore (15,800 + 6,200) / 0.52 = 42,300 um2. A 5:2 core would
+be 325 x 130 um. The outline requirement applies to the die, which adds the
+floorplan's core margin m on every side (2.16 um, eight rows, in the first
+floorplan), so the die height H follows from (2.5 H - 2m)(H - 2m) = 42,300.
+This gives a die of 333 x 133 um and a core of 328.5 x 128.8 um. The outline
+is fixed at RTL freeze from the synthesised cell area by the same formula.
+
+11.2 Macro row and channels
+---------------------------
+
+Each macro has its signal pins on its west edge on M4 and obstructs M1 to M4
+over its whole area, so routes can cross a macro on M5 to M7 only. Every
+macro is paired with a neighbour across a channel that both face, the western
+macro of a pair mirrored about its vertical axis (MY). The row from west to
+east is given below, with each channel's pin count and width.
+
+================================== ======= ====== ============================
+Macros (west to east)              Orient  Pins   Channel to the east (um)
+================================== ======= ====== ============================
+bank 0 data way 0                  MY      267    17.2 (534 pins)
+bank 0 data way 1                  R0      267    none, back to back
+bank 0 data way 2                  MY      267    17.2 (534 pins)
+bank 0 data way 3                  R0      267    none, back to back
+bank 0 tag copy                    MY      139    9.3 (289 pins)
+symbol tables, lanes 0 and 1       R0      150    none, back to back
+symbol tables, lanes 2 and 3       MY      150    7.3 (225 pins)
+offset tags                        R0      75     none, back to back
+offset ways 0 and 1                MY      278    13.4 (417 pins)
+bank 1 tag copy                    R0      139    none, back to back
+bank 1 data way 0                  MY      267    17.2 (534 pins)
+bank 1 data way 1                  R0      267    none, back to back
+bank 1 data way 2                  MY      267    17.2 (534 pins)
+bank 1 data way 3                  R0      267    row end
+================================== ======= ====== ============================
+
+The channel width is the pin count divided by the vertical tracks that the
+channel offers. M3, M5 and M7 give 27.8, 20.8 and 15.6 tracks per um. The
+power straps take about 9% of M5, and half of the remainder is planned for
+signals, which leaves 31.2 tracks per um. The widths include the macro halos
+on both sides. Routes that climb over the macros on M5 and M7 relieve the
+channels, so the widths are an upper bound that the congestion map of the
+first placement checks. The row is 209.0 um of macros, 98.8 um of channels and
+10.8 um of halos at the five back-to-back joints (2.16 um each), 318.6 um in
+all, and it leaves 9.9 um of the 328.5 um core for the two row ends. With
+fewer lanes the middle group loses one column of 8.36 um per missing pair of
+symbol tables, and its channel shrinks with the pin count. The logic strip
+above the row is 128.8 - 84 - 1.1 = 43.7 um high.
+
+11.3 North edge
+---------------
+
+The north edge carries the four host ports and the flash port, counted in the
+following table.
+
+=================== ======= ======= ======= ========================
+Group               AR/req  R/rsp   Total   Span at uniform pitch
+=================== ======= ======= ======= ========================
+host port (each)    45      137     182     74.1 um
+flash port          34      34      68      27.7 um
+all                                 796     324 um
+=================== ======= ======= ======= ========================
+
+The die edge is 333 um, and pins keep 4.32 um from each corner, which leaves
+324 um and an average pitch of 0.41 um. Signal pins are on M5 (0.048-um track
+pitch) and M7 (0.064 um). With every pin at least four tracks from the next on
+its own layer, the edge holds 6,750 / 4 + 5,060 / 4 = 2,950 pins, so the 796
+pins use 27% of it. The edge is therefore not limited by pin
+count. The routing behind it is, because the four 128-bit return paths, the
+crossbar and the forward path share the 43.7-um strip, which is why the port
+slices sit directly under their pins.
+
+11.4 Cycle budget
+-----------------
+
+Timing is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and
+at the fast corner for hold. The kit's macro views are typical only and are
+derated by 10%. The budget of a register-to-register path in one 1-ns cycle is
+derived below.
+
+=============================================================== =========
+Item                                                            ps
+=============================================================== =========
+period                                                          1000
+setup uncertainty                                               -30
+clock skew (planned bound)                                      -30
+OCV on the unshared clock path (5% of about 150 ps, both ends)  -15
+capture setup of an LVT flip-flop at SS                         -20
+OCV on the data path (5% of the remainder)                      -43
+left for clock to output, logic and wire                        862
+=============================================================== =========
+
+About 850 ps is planned for clock to output, logic and wire, which keeps 12 ps
+in hand. A macro read costs 218 ps typical, 240 ps derated, and a macro input
+needs 50 ps of setup, 55 ps derated. The main paths are estimated in the
+following table. Wire delays are estimates until the first placement.
+
+=========================================================== ============= =======
+Path                                                        Estimate (ps) Spare
+=========================================================== ============= =======
+port burst register to bank request register, up to 250 um  450           400
+bank request register to macro inputs                       250           600
+macro read, tag compare and way select to output register   650           200
+bank output or forward register to port R register, 300 um  450           400
+install tag read to tag write register (way choice)         500           350
+lane bit-position loop                                      600           250
+=========================================================== ============= =======
+
+LVT is the base threshold. SLVT is used only by timing repair, on at most 32%
+of the cells.
+
+11.5 Power grid and IR drop
+---------------------------
+
+The static drop may reach 3% of 0.7 V, which is 21 mV, on each rail. The block
+is one level, so the whole budget is its own, measured from its M9 supply
+pins. The macro loads are 3 mW per 256x128, 2 mW per 256x64 and 1.2 mW per
+256x32, or 38 mW and 54 mA for the 17 macros. The densest is the 256x32 at 4.9
+uA/um2. The grid below is sized for a uniform 5 uA/um2 over the whole core,
+which allows the logic about 93 mW beside the macros, and the power run on the
+sustained workload must show the logic below that.
+
+=========== =========== =========== ================== ===========================
+Layer       Direction   Width (um)  Pitch per net (um) Connects to
+=========== =========== =========== ================== ===========================
+M1, M2      rails       0.018       0.54               cell rows, M5 by via stacks
+M5          vertical    0.12        4.32               M2, macro M4 pins, M6
+M6          horizontal  0.288       10.8               M5, M9 by via stacks
+M8          horizontal  1.0         10.8               M9
+M9          vertical    1.0         10.8               block supply pins
+=========== =========== =========== ================== ===========================
+
+A VDD and VSS pair of M5 straps every 4.32 um puts at least one strap of each
+net across the narrowest macro (8.36 um) to reach its M4 supply pins. The drop
+at 5 uA/um2 is estimated per level in the following table, with sheet
+resistances taken from the kit's RC figures at minimum width (M1 1.27, M2
+0.83, M5 0.46 and M6 0.38 ohm per square) and via resistances from the same
+source. A strap fed from both ends over a length P, carrying the current of a
+band of width B, drops J B P^2 r / 8, with r its resistance per um.
+
+=============================================== =========
+Level                                           mV
+=============================================== =========
+M6 between M9 straps (P 10.8, B 10.8)           1.0
+M9 to M6 via stacks, 8 cuts, 0.58 mA each       1.7
+M5 between M6 straps (P 10.8, B 4.32)           1.2
+M6 to M5 vias, 2 cuts, 0.23 mA each             1.4
+M5 to M2 via stacks, 12 uA each                 0.5
+rails between M5 straps (P 4.32, B 0.54)        0.2
+total                                           6.0
+=============================================== =========
+
+The estimate of 6 mV leaves a factor of 3.5 to the 21-mV limit for local
+current peaks and the unknown logic load. M8 adds a parallel path that the
+estimate leaves out. The sign-off check at the workload's power is the
+measurement.
+
+11.6 Hit latency
+----------------
+
+The hit path of Section 7.1 takes five cycles from the AR handshake to the
+first R handshake, against a bound of six. It keeps five only because a beat
+for a port with an empty head slot goes straight into the R register, and the
+testbench reports it as ``FIGURE hit_latency_cycles``.
+
+11.7 Fill rate
+--------------
+
+The xSPI controller delivers 32 bits per 5-ns flash cycle, which is 0.8
+compressed bytes per core cycle. The requirement sets the expanded rate that
+the fill path must cover at 1.3 bytes per cycle, which corresponds to records
+of about 62% of the line. With four lanes the peak is 4 bytes per cycle, three
+times the need. A lane decodes the quarters given to it in turn, so a line
+needs 8 x ceil(4 / LANES) cycles of lane time. Three lanes give no more than
+two for a single line, because one lane decodes two quarters. Raw lines bypass
+the lanes and are limited by the flash to 32 bytes per 34, or 0.75 bytes per
+cycle. The testbench reports the peak as ``FIGURE fill_peak_bytes_per_cycle``,
+with a flash model that is not the bottleneck.
+
+11.8 Lane count
+---------------
+
+LANES may be 2, 3 or 4, and every value covers the fill rate, as the table
+below shows. The first synthesis is run at each of the three values, and the
+value whose cell count lies nearest 48,000 is frozen. The cell counts and
+areas in the table are not yet measured, and the synthesis run that measures
+them will fill them in and name itself here.
+
+======= ============== ========== =============== ================ ==================
+LANES   Macro area     Macros     Lane-limited    Cells            Cell area (um2)
+        (um2)                     rate (B/cycle)
+======= ============== ========== =============== ================ ==================
+2       15,098.2       15         2.0             not yet measured not yet measured
+3       15,449.3       16         2.0             not yet measured not yet measured
+4       15,800.4       17         4.0             not yet measured not yet measured
+======= ============== ========== =============== ================ ==================
+
+The outline of Section 11.1 is then recomputed from the frozen value's macro
+and cell areas.
