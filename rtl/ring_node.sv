@@ -323,16 +323,25 @@ module ring_node (
   // Transfer offer
   // --------------------------------------------------------------------------
 
-  // Order: dirty registers from the lowest address, reload done, the
-  // pending symbol write, then a symbol read.
+  // A disable goes ahead of everything, and an enable waits behind the table
+  // registers and a pending symbol, so the core never runs enabled on a table
+  // that is still on its way.
   logic [3:0] dirty_index;
+  logic       control_first;
+  logic       table_dirty;
+
+  assign control_first = dirty[0] & ~control_enable;
+  assign table_dirty = |dirty[REGISTERS-1:1];
 
   always_comb begin
     dirty_index = 4'd0;
-    for (int i = REGISTERS - 1; i >= 0; i--) begin
+    for (int i = REGISTERS - 1; i >= 1; i--) begin
       if (dirty[i]) begin
         dirty_index = 4'(i);
       end
+    end
+    if (control_first) begin
+      dirty_index = 4'd0;
     end
   end
 
@@ -341,20 +350,25 @@ module ring_node (
     offer_kind = KIND_SYMBOL_READ;
     offer_index = response_address;
     offer_value = 26'd0;
-    if (|dirty) begin
+    if (control_first | table_dirty) begin
       offer_kind = KIND_REGISTER;
       offer_index = {4'd0, dirty_index};
       offer_value = register_view[dirty_index];
       if (dirty_index == 4'd0) begin
         offer_value[1] = invalidate_pending;
       end
-    end else if (reload_pending & reload_armed) begin
-      offer_kind = KIND_RELOAD_DONE;
-      offer_index = 8'd0;
     end else if (symbol_pending) begin
       offer_kind = KIND_SYMBOL_WRITE;
       offer_index = symbol_index;
       offer_value = {18'd0, symbol_value};
+    end else if (dirty[0]) begin
+      offer_kind = KIND_REGISTER;
+      offer_index = 8'd0;
+      offer_value = register_view[0];
+      offer_value[1] = invalidate_pending;
+    end else if (reload_pending & reload_armed) begin
+      offer_kind = KIND_RELOAD_DONE;
+      offer_index = 8'd0;
     end else if (read_state != READ_OFFER) begin
       offer_valid = 1'b0;
     end
