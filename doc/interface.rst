@@ -177,6 +177,14 @@ an error. The specification lists the conditions for SLVERR in its Section 9.
 Once ``portN_rvalid`` is high it stays high, with rid, rdata, rresp and rlast
 stable, until ``portN_rready`` is high.
 
+A failed table entry or record header gives SLVERR on every beat of the line.
+A quarter that fails to decode gives SLVERR only on the beats of its own half
+of the line, which is bytes 0 to 15 for quarters 0 and 1 and bytes 16 to 31
+for quarters 2 and 3. The beats of the other half receive OKAY with correct
+data when its quarters decode, whatever the timing of the beats and the lane
+count. Such a line is not cached, and every later access to it fetches the
+record again and receives the same responses.
+
 3.5 Ordering
 ------------
 
@@ -467,7 +475,9 @@ correct result.
    * - Two ports miss on one line
      - The later miss attaches to the fill buffer of the earlier one, and the
        line is fetched once. Each port receives its beats with the line's
-       data. The order of the two ports' beats is free.
+       data, or for a line whose record fails, with the response of the
+       beat's own half (Section 3.4). The order of the two ports' beats is
+       free.
    * - The two banks miss on one line in one cycle
      - Both misses share one fill buffer, and the line is fetched once.
    * - Two lines of one 128-byte group miss

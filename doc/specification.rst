@@ -682,7 +682,7 @@ through install and fill buffer release. Besides the rules of Sections 7.2 to
    forwarded from the buffer. A forward may come before or after the
    install.
 3. A buffer whose record failed keeps matching until it is released, and a
-   miss that attaches to it receives SLVERR by the rule of Section 9. The
+   miss that attaches to it is answered by the rule of Section 9. The
    line is not fetched again for the misses attached to it.
 4. A miss may reach the miss unit after its line was installed and its
    buffer released. It fetches the line again, and the install rewrites the
@@ -717,8 +717,9 @@ set. It leaves out the following:
 
 - timing, which the pipeline model covers,
 - the offset cache, the flash interface, the parser and the lanes, so a fill
-  is one step that ends with the whole line or a failure, and a half forwarded
-  before the other half is decoded is not modelled,
+  is one step that ends with the whole line or a failure of the whole line,
+  and neither a half forwarded before the other half is decoded nor a failure
+  of one half alone is modelled,
 - the R register and rready,
 - bursts, since each beat is issued on its own and a port's beats take the
   banks in turn,
@@ -819,18 +820,19 @@ The block answers every error with SLVERR on the beats concerned, with rdata
      - all lenk record bytes are still read
      - line not installed
    * - quarter fails to decode (Section 4.3)
-     - every beat of the failing half, and every beat of the other half
-       not yet forwarded when the failure is found, including beats that
-       attach later
+     - every beat of the half that holds the quarter
      - all record bytes
      - line not installed
 
-A beat that was forwarded before a failure in the other half was found keeps
-its OKAY response and correct data. A beat of the half that decoded correctly
-may therefore receive OKAY with correct data or SLVERR, depending on the
-timing of the two halves, while the failing half always receives SLVERR. A
-line with any error is never installed, so every later access misses and is
-answered again by the same rule.
+Half 0 of a line holds quarters 0 and 1 (bytes 0 to 15, the bank 0 beats),
+and half 1 holds quarters 2 and 3 (bytes 16 to 31, the bank 1 beats). Every
+quarter of a dispatched record is decoded to its end, even after another
+quarter has failed. The response of each half therefore depends only on the
+record, and not on timing or on LANES. A beat whose own two quarters decode
+receives OKAY with correct data whenever it reaches the fill buffer while the
+buffer holds the line, including a beat that attaches late. A line with any
+failed check is not installed, and a later access to it misses, fetches the
+record again and receives the same responses.
 
 On the ring, a consumed frame of the wrong length or with an unknown command
 sets STATUS[9], a read that arrives while another is outstanding sets

@@ -11,7 +11,7 @@ from pathlib import Path
 
 from .huffman import MAX_LENGTH, SYMBOLS, CodeTable
 from .image import LINE_BYTES, Image, clean_plans, corrupt_plans, lay_out, mismatches
-from .record import Fault, is_raw
+from .record import HALF_BYTES, Fault, is_raw
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES_DIR = ROOT / "tests" / "cases"
@@ -188,12 +188,16 @@ def case_files(case: Case) -> dict[str, str]:
         flash.append(f"@{address:08x}")
         flash += [f"{value:02x}" for value in content]
 
+    # Half 0 (bank 0 beats) in the low digit, half 1 in the high one
     window = []
     lines = []
-    for response in case.responses:
-        good = not isinstance(response, Fault)
-        window += [f"{value:02x}" for value in (response if good else bytes(LINE_BYTES))]
-        lines.append("0" if good else "2")
+    for halves in case.responses:
+        digits = ""
+        for half in halves:
+            good = not isinstance(half, Fault)
+            window += [f"{value:02x}" for value in (half if good else bytes(HALF_BYTES))]
+            digits = ("0" if good else "2") + digits
+        lines.append(digits)
 
     code = [f"{table.counts[length]:03x}" for length in range(1, MAX_LENGTH + 1)]
     code += [f"{symbol:02x}" for symbol in table.symbols]
@@ -232,7 +236,8 @@ def statistics(case: Case) -> dict:
     placed = [plan for plan in image.plans if plan.base is None]
     record_bytes = sum(sum(plan.lengths) for plan in placed)
     records = [content for plan in placed for content in plan.contents]
-    faults = Counter(response.name for response in case.responses if isinstance(response, Fault))
+    faults = Counter(half.name for halves in case.responses for half in halves if isinstance(half, Fault))
+    failed = Counter(tuple(isinstance(half, Fault) for half in halves) for halves in case.responses)
     return {
         "window_bytes": image.window_size,
         "record_bytes": record_bytes,
@@ -243,8 +248,11 @@ def statistics(case: Case) -> dict:
         "counts": image.table.counts[1:],
         "table_base": image.table_base,
         "flash_top": image.flash.top(),
-        "slverr_lines": sum(faults.values()),
-        "faults": dict(sorted(faults.items())),
+        "slverr_lines": len(case.responses) - failed[(False, False)],
+        "slverr_both": failed[(True, True)],
+        "slverr_half0": failed[(True, False)],
+        "slverr_half1": failed[(False, True)],
+        "half_faults": dict(sorted(faults.items())),
         "injections": dict(sorted(Counter(plan.kind for plan in image.plans if plan.kind).items())),
     }
 

@@ -5,9 +5,9 @@
 from dataclasses import dataclass, field
 
 from .huffman import CodeTable, decode_bits
-from .record import (HEADER_BYTES, MAX_QUARTER_BYTES, MIN_RECORD_BYTES, QUARTER_BYTES,
-                     RAW_FLAG, RAW_RECORD_BYTES, Fault, decode_record, encode_line,
-                     header_value, is_raw, quarter_lengths)
+from .record import (HALF_BYTES, HALVES, HEADER_BYTES, MAX_QUARTER_BYTES, MIN_RECORD_BYTES,
+                     QUARTER_BYTES, RAW_FLAG, RAW_RECORD_BYTES, Fault, decode_halves, decode_record,
+                     encode_line, header_value, is_raw, quarter_lengths, whole_line)
 
 SPACE_BYTES = 1 << 26
 LINE_BYTES = 32
@@ -84,20 +84,25 @@ class Flash:
 # Line response
 # ----------------------------------------------------------------------------
 
-def line_response(flash: Flash, table_base: int, table: CodeTable, address: int) -> bytes | Fault:
-    """Plain 32-byte line at a window address, or the check that fails it."""
+def line_halves(flash: Flash, table_base: int, table: CodeTable, address: int) -> list[bytes | Fault]:
+    """Plain bytes or the failed check of each half of the line at a window address."""
     base, lengths, _ = unpack_entry(flash.read(entry_address(table_base, address), ENTRY_BYTES))
     k = address >> 5 & (GROUP_LINES - 1)
     length = lengths[k]
     if not MIN_RECORD_BYTES <= length <= RAW_RECORD_BYTES:
-        return Fault.ENTRY_LENGTH
+        return [Fault.ENTRY_LENGTH] * HALVES
 
     # start computed without wrap
     start = base + sum(lengths[:k])
     if start + length > SPACE_BYTES:
-        return Fault.ENTRY_SPACE
+        return [Fault.ENTRY_SPACE] * HALVES
 
-    return decode_record(table, flash.read(start, length))
+    return decode_halves(table, flash.read(start, length))
+
+
+def line_response(flash: Flash, table_base: int, table: CodeTable, address: int) -> bytes | Fault:
+    """Plain 32-byte line at a window address, or the first check that fails it."""
+    return whole_line(line_halves(flash, table_base, table, address))
 
 
 # ----------------------------------------------------------------------------
@@ -112,7 +117,7 @@ class GroupPlan:
     base: int | None = None
     reserved: int = 0
     erased: bool = False
-    expected: list[Fault | None] = field(default_factory=lambda: [None] * GROUP_LINES)
+    expected: list[list[Fault | None]] = field(default_factory=lambda: [[None] * HALVES for _ in range(GROUP_LINES)])
     replaced: dict[int, bytes] = field(default_factory=dict)
     kind: str = ""
 
@@ -125,8 +130,9 @@ class Image:
     window_size: int
     plans: list[GroupPlan]
 
-    def responses(self) -> list[bytes | Fault]:
-        return [line_response(self.flash, self.table_base, self.table, address)
+    def responses(self) -> list[list[bytes | Fault]]:
+        """Both halves of every covered line."""
+        return [line_halves(self.flash, self.table_base, self.table, address)
                 for address in range(0, self.window_size, LINE_BYTES)]
 
 
@@ -189,24 +195,25 @@ def _raw_lines(plan: GroupPlan) -> list[int]:
     return [k for k in range(GROUP_LINES) if is_raw(plan.contents[k])]
 
 
-def _set_line(plan: GroupPlan, k: int, content: bytes, fault: Fault | None, kind: str) -> GroupPlan:
+def _set_line(plan: GroupPlan, k: int, content: bytes, fault: Fault | None, kind: str,
+              halves: tuple[int, ...] = (0, 1)) -> GroupPlan:
     plan.contents[k] = content
     plan.lengths[k] = len(content)
-    plan.expected[k] = fault
+    plan.expected[k] = [fault if h in halves else None for h in range(HALVES)]
     plan.kind = kind
     return plan
 
 
 def inject_entry_erased(plan, table, line):
     plan.erased = True
-    plan.expected = [Fault.ENTRY_LENGTH] * GROUP_LINES
+    plan.expected = [[Fault.ENTRY_LENGTH] * HALVES for _ in range(GROUP_LINES)]
     plan.kind = "entry_erased"
     return plan
 
 
 def inject_entry_space(plan, table, line):
     plan.base = SPACE_BYTES - 4
-    plan.expected = [Fault.ENTRY_SPACE] * GROUP_LINES
+    plan.expected = [[Fault.ENTRY_SPACE] * HALVES for _ in range(GROUP_LINES)]
     plan.kind = "entry_space"
     return plan
 
@@ -215,7 +222,7 @@ def inject_entry_space_edge(plan, table, line):
     # Line 0 ends exactly at the top and reads erased flash as a raw record of 0xFF bytes.
     plan.base = SPACE_BYTES - RAW_RECORD_BYTES
     plan.lengths[0] = RAW_RECORD_BYTES
-    plan.expected = [None] + [Fault.ENTRY_SPACE] * (GROUP_LINES - 1)
+    plan.expected = [[None] * HALVES] + [[Fault.ENTRY_SPACE] * HALVES for _ in range(GROUP_LINES - 1)]
     plan.replaced = {0: bytes([ERASED]) * LINE_BYTES}
     plan.kind = "entry_space_edge"
     return plan
@@ -291,15 +298,23 @@ def inject_last_quarter_empty(plan, table, line):
     return None
 
 
-def inject_quarter_shift(plan, table, line):
-    # Quarter 0 takes the first byte of quarter 1, so its codes end a byte early.
-    for k in _coded_lines(plan):
-        record = plan.contents[k]
-        lengths = quarter_lengths(record)
-        if lengths[0] <= MAX_QUARTER_BYTES - 1 and lengths[1] >= 2:
-            header = header_value(record) + 1 - (1 << 4)
-            return _set_line(plan, k, _with_header(record, header), Fault.QUARTER_END, "quarter_end")
-    return None
+def inject_quarter_shift(quarter):
+    # Quarter 0 or 2 takes the first byte of the next quarter, so its codes end
+    # a byte early. The next quarter is in the same half, and the other half
+    # keeps its bytes and decodes.
+    def inject(plan, table, line):
+        for k in _coded_lines(plan):
+            record = plan.contents[k]
+            lengths = quarter_lengths(record)
+            if lengths[quarter] <= MAX_QUARTER_BYTES - 1 and lengths[quarter + 1] >= 2:
+                header = header_value(record) + (1 << 4 * quarter)
+                if quarter + 1 < 3:
+                    header -= 1 << 4 * (quarter + 1)
+                kind = "quarter_end" if quarter == 0 else f"quarter_end_q{quarter}"
+                return _set_line(plan, k, _with_header(record, header), Fault.QUARTER_END, kind,
+                                 (quarter // 2,))
+        return None
+    return inject
 
 
 def inject_quarter_shift_down(plan, table, line):
@@ -311,20 +326,24 @@ def inject_quarter_shift_down(plan, table, line):
         if lengths[0] >= 2 and lengths[1] <= MAX_QUARTER_BYTES - 1:
             changed = _with_header(record, header_value(record) - 1 + (1 << 4))
             if decode_record(table, changed) is Fault.QUARTER_END:
-                return _set_line(plan, k, changed, Fault.QUARTER_END, "quarter_end_early")
+                return _set_line(plan, k, changed, Fault.QUARTER_END, "quarter_end_early", (0,))
     return None
 
 
-def inject_undecodable(plan, table, line):
-    for k in _coded_lines(plan):
-        record = bytearray(plan.contents[k])
-        lengths = quarter_lengths(record)
-        for q in (3, 2, 1, 0):
-            if lengths[q] >= 2:
-                start = HEADER_BYTES + sum(lengths[:q])
+def inject_undecodable(quarter):
+    # Erased bytes at the start of one quarter, which the reserved all-ones
+    # window never decodes. Only that quarter's half fails.
+    def inject(plan, table, line):
+        for k in _coded_lines(plan):
+            record = bytearray(plan.contents[k])
+            lengths = quarter_lengths(record)
+            if lengths[quarter] >= 2:
+                start = HEADER_BYTES + sum(lengths[:quarter])
                 record[start:start + 2] = b"\xff\xff"
-                return _set_line(plan, k, bytes(record), Fault.UNDECODABLE, "undecodable")
-    return None
+                return _set_line(plan, k, bytes(record), Fault.UNDECODABLE, f"undecodable_q{quarter}",
+                                 (quarter // 2,))
+        return None
+    return inject
 
 
 def inject_ignored_header_bits(plan, table, line):
@@ -365,17 +384,17 @@ INJECTIONS = [
     ("entry_length_0", inject_entry_length(0)),
     ("raw_flag_on_coded", inject_raw_flag_on_coded),
     ("quarter_q0_0", inject_quarter_field(0, 0)),
-    ("undecodable", inject_undecodable),
+    ("undecodable_q3", inject_undecodable(3)),
     ("entry_space", inject_entry_space),
     ("entry_length_5", inject_entry_length(5)),
     ("raw_truncated", inject_raw_truncated),
     ("quarter_q1_13", inject_quarter_field(1, 13)),
-    ("quarter_end", inject_quarter_shift),
+    ("quarter_end", inject_quarter_shift(0)),
     ("ignored_header_bits", inject_ignored_header_bits),
     ("entry_length_35", inject_entry_length(35)),
     ("raw_flag_cleared", inject_raw_flag_cleared),
     ("quarter_q2_15", inject_quarter_field(2, 15)),
-    ("undecodable", inject_undecodable),
+    ("undecodable_q0", inject_undecodable(0)),
     ("entry_space_edge", inject_entry_space_edge),
     ("entry_length_62", inject_entry_length(62)),
     ("quarter_q3_long", inject_last_quarter_range),
@@ -385,10 +404,12 @@ INJECTIONS = [
     ("entry_erased", inject_entry_erased),
     ("raw_flag_on_coded", inject_raw_flag_on_coded),
     ("raw_flag_cleared", inject_raw_flag_cleared),
-    ("undecodable", inject_undecodable),
+    ("undecodable_q2", inject_undecodable(2)),
     ("ignored_entry_bits", inject_ignored_entry_bits),
     ("entry_space", inject_entry_space),
-    ("quarter_end", inject_quarter_shift),
+    ("quarter_end", inject_quarter_shift(0)),
+    ("undecodable_q1", inject_undecodable(1)),
+    ("quarter_end_q2", inject_quarter_shift(2)),
 ]
 
 
@@ -409,17 +430,19 @@ def corrupt_plans(table: CodeTable, window: bytes) -> list[GroupPlan]:
 
 
 def mismatches(image: Image, window: bytes) -> list[str]:
-    """Lines whose response differs from what their plan intends."""
+    """Halves whose response differs from what their plan intends."""
     problems = []
-    for line, response in enumerate(image.responses()):
+    for line, halves in enumerate(image.responses()):
         plan = image.plans[line // GROUP_LINES]
         k = line % GROUP_LINES
-        fault = plan.expected[k]
-        if fault is not None:
-            if response is not fault:
-                problems.append(f"line {line}: {plan.kind} gives {response!r}, not {fault.name}")
-            continue
-        wanted = plan.replaced.get(k, window[LINE_BYTES * line:LINE_BYTES * (line + 1)])
-        if response != wanted:
-            problems.append(f"line {line}: {plan.kind or 'clean'} gives {response!r}")
+        wanted_line = plan.replaced.get(k, window[LINE_BYTES * line:LINE_BYTES * (line + 1)])
+        for h, response in enumerate(halves):
+            fault = plan.expected[k][h]
+            if fault is not None:
+                if response is not fault:
+                    problems.append(f"line {line} half {h}: {plan.kind} gives {response!r}, not {fault.name}")
+                continue
+            wanted = wanted_line[HALF_BYTES * h:HALF_BYTES * (h + 1)]
+            if response != wanted:
+                problems.append(f"line {line} half {h}: {plan.kind or 'clean'} gives {response!r}")
     return problems

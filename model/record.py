@@ -9,6 +9,8 @@ from .huffman import MAX_LENGTH, CodeTable, decode_bits, encode_bits
 LINE_BYTES = 32
 QUARTER_BYTES = 8
 QUARTERS = 4
+HALVES = 2
+HALF_BYTES = LINE_BYTES // HALVES
 HEADER_BYTES = 2
 RAW_RECORD_BYTES = HEADER_BYTES + LINE_BYTES
 MIN_RECORD_BYTES = HEADER_BYTES + QUARTERS
@@ -88,34 +90,68 @@ def is_raw(record: bytes) -> bool:
 # Checked decoder
 # ----------------------------------------------------------------------------
 
-def decode_record(table: CodeTable, record: bytes) -> bytes | Fault:
-    """Plain line of a record of exactly the entry's length, or the first failed check."""
+def check_header(record: bytes) -> Fault | None:
+    """Failed check of the record length or header, which covers the whole line."""
     if not MIN_RECORD_BYTES <= len(record) <= RAW_RECORD_BYTES:
         return Fault.ENTRY_LENGTH
 
     # raw record
     if is_raw(record):
-        if len(record) != RAW_RECORD_BYTES:
-            return Fault.RAW_LENGTH
-        return bytes(record[HEADER_BYTES:])
+        return Fault.RAW_LENGTH if len(record) != RAW_RECORD_BYTES else None
 
     # coded header
     if len(record) == RAW_RECORD_BYTES:
         return Fault.CODED_LENGTH
-    lengths = quarter_lengths(record)
-    if any(not 1 <= length <= MAX_QUARTER_BYTES for length in lengths):
+    if any(not 1 <= length <= MAX_QUARTER_BYTES for length in quarter_lengths(record)):
         return Fault.QUARTER_LENGTH
+    return None
 
-    # quarters
-    line = bytearray()
+
+def decode_quarter(table: CodeTable, quarter: bytes) -> bytes | Fault:
+    decoded = decode_bits(table, quarter, QUARTER_BYTES)
+    if decoded is None:
+        return Fault.UNDECODABLE
+    data, bits = decoded
+    if -(-bits // 8) != len(quarter):
+        return Fault.QUARTER_END
+    return data
+
+
+def decode_halves(table: CodeTable, record: bytes) -> list[bytes | Fault]:
+    """Plain bytes or the first failed check of each 16-byte half of the line.
+
+    A header fault fails both halves. Every quarter is decoded, and a half
+    fails only on a fault of one of its own two quarters.
+    """
+    fault = check_header(record)
+    if fault is not None:
+        return [fault] * HALVES
+    if is_raw(record):
+        body = record[HEADER_BYTES:]
+        return [bytes(body[HALF_BYTES * h:HALF_BYTES * (h + 1)]) for h in range(HALVES)]
+
+    quarters = []
     start = HEADER_BYTES
-    for length in lengths:
-        decoded = decode_bits(table, record[start:start + length], QUARTER_BYTES)
-        if decoded is None:
-            return Fault.UNDECODABLE
-        data, bits = decoded
-        if -(-bits // 8) != length:
-            return Fault.QUARTER_END
-        line += data
+    for length in quarter_lengths(record):
+        quarters.append(decode_quarter(table, record[start:start + length]))
         start += length
-    return bytes(line)
+
+    halves = []
+    for h in range(HALVES):
+        pair = quarters[2 * h:2 * h + 2]
+        faults = [quarter for quarter in pair if isinstance(quarter, Fault)]
+        halves.append(faults[0] if faults else pair[0] + pair[1])
+    return halves
+
+
+def whole_line(halves: list[bytes | Fault]) -> bytes | Fault:
+    """The line when both halves decode, else the first half's fault."""
+    for half in halves:
+        if isinstance(half, Fault):
+            return half
+    return b"".join(halves)
+
+
+def decode_record(table: CodeTable, record: bytes) -> bytes | Fault:
+    """Plain line of a record of exactly the entry's length, or the first failed check."""
+    return whole_line(decode_halves(table, record))

@@ -81,7 +81,7 @@ module miss_unit #(
   logic [BUFFERS-1:0][20:0]       buffer_line;
   logic [BUFFERS-1:0]             buffer_beat;
   logic [BUFFERS-1:0][3:0]        decoded;
-  logic [BUFFERS-1:0]             failed;
+  logic [BUFFERS-1:0][1:0]        failed;
   logic [BUFFERS-1:0][3:0][63:0]  quarter_data;
 
   logic [BUFFERS-1:0]             free;
@@ -372,11 +372,11 @@ module miss_unit #(
   logic                    select_clk;
   logic [127:0]            select_data;
 
-  // A beat is ready once its two quarters are in, or at once if the line failed
+  // A beat is ready once its two quarters are in, or at once if its half failed
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
       for (int k = 0; k < 2; k++) begin
-        beat_ready[b][k] = failed[b] | (decoded[b][2*k] & decoded[b][2*k+1]);
+        beat_ready[b][k] = failed[b][k] | (decoded[b][2*k] & decoded[b][2*k+1]);
       end
     end
     for (int e = 0; e < ENTRIES; e++) begin
@@ -437,7 +437,7 @@ module miss_unit #(
       if (select_valid) begin
         fwd_port  <= select_entry[4:3];
         fwd_slot  <= select_entry[2:0];
-        fwd_error <= failed[select_buffer];
+        fwd_error <= failed[select_buffer][select_beat];
       end
     end
   end
@@ -450,7 +450,7 @@ module miss_unit #(
   );
 
   always_ff @(posedge select_clk) begin
-    fwd_data <= failed[select_buffer] ? 128'd0 : select_data;
+    fwd_data <= failed[select_buffer][select_beat] ? 128'd0 : select_data;
   end
 
   // --------------------------------------------------------------------------
@@ -566,19 +566,20 @@ module miss_unit #(
 
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
     logic [3:0]  reported;
-    logic        error_now;
+    logic [1:0]  error_now;
     logic        line_clk;
     logic [20:0] line;
 
-    // Quarters reported by the lanes, with or without error
+    // Quarters reported by the lanes, with or without error. An entry or
+    // header fault fails both halves, a quarter only its own half.
     always_comb begin
       reported  = '0;
-      error_now = (entry_error_valid & (entry_error_buffer == 3'(b)))
-                | (record_error_valid & (record_error_buffer == 3'(b)));
+      error_now = {2{(entry_error_valid & (entry_error_buffer == 3'(b)))
+                   | (record_error_valid & (record_error_buffer == 3'(b)))}};
       for (int q = 0; q < 4; q++) begin
-        reported[q] = lane_valid[q % LANES] & (lane_buffer[3*(q % LANES) +: 3] == 3'(b))
-                    & (lane_quarter[2*(q % LANES) +: 2] == 2'(q));
-        error_now   = error_now | (reported[q] & lane_error[q % LANES]);
+        reported[q]      = lane_valid[q % LANES] & (lane_buffer[3*(q % LANES) +: 3] == 3'(b))
+                         & (lane_quarter[2*(q % LANES) +: 2] == 2'(q));
+        error_now[q / 2] = error_now[q / 2] | (reported[q] & lane_error[q % LANES]);
       end
     end
 
@@ -586,7 +587,7 @@ module miss_unit #(
       if (!rst_n) begin
         state[b]       <= FREE;
         decoded[b]     <= '0;
-        failed[b]      <= 1'b0;
+        failed[b]      <= '0;
         buffer_beat[b] <= 1'b0;
       end else begin
         case (state[b])
@@ -594,7 +595,7 @@ module miss_unit #(
             if (allocated[b]) begin
               state[b]       <= LOOKUP;
               decoded[b]     <= '0;
-              failed[b]      <= 1'b0;
+              failed[b]      <= '0;
               buffer_beat[b] <= (retry_allocate & first_free[b]) ? entry_beat[retry_entry] : (miss_allocate[1] & miss_target[1][b]);
             end
           end
@@ -605,17 +606,15 @@ module miss_unit #(
           end
           FETCH: begin
             decoded[b] <= decoded[b] | reported;
-            if (error_now) begin
-              failed[b] <= 1'b1;
-            end
+            failed[b]  <= failed[b] | error_now;
             // An entry or header failure dispatches no quarter
             if ((entry_error_valid && entry_error_buffer == 3'(b)) || (record_error_valid && record_error_buffer == 3'(b))) begin
               decoded[b] <= 4'b1111;
             end
-            if (decoded[b] == 4'b1111 && !failed[b]) begin
+            if (decoded[b] == 4'b1111 && failed[b] == 2'b00) begin
               state[b] <= INSTALL;
             end
-            if (decoded[b] == 4'b1111 && failed[b] && !referenced[b] && !attaching[b]) begin
+            if (decoded[b] == 4'b1111 && failed[b] != 2'b00 && !referenced[b] && !attaching[b]) begin
               state[b] <= FREE;
             end
           end
@@ -694,6 +693,7 @@ module miss_unit #(
       two_misses_two_entries: assert (!(miss_valid[0] && miss_valid[1]) || miss_entry[0] != miss_entry[1]);
       install_accept_while_offered: assert (!inst_accept || inst_valid);
       install_written_while_busy: assert (!inst_written || install_busy);
+      install_without_error: assert (!inst_valid || failed[install_buffer] == 2'b00);
     end
   end
 

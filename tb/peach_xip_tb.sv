@@ -444,9 +444,11 @@ module peach_xip_tb;
   // to a line that was cold when it was asked for, and the flash returns a
   // word every cycle, more than the lanes can expand, so the beats delivered
   // follow the lanes' output. Each R beat is 16 line bytes. Beats are summed
-  // over a sliding window of 256 core cycles, some 30 lines, and the busiest
-  // window lying wholly inside the fill phase gives the peak.
-  localparam int FILL_WINDOW = 256;
+  // over a sliding window of 1024 core cycles, and the busiest window lying
+  // wholly inside the fill phase gives the peak. Lines decoded before a
+  // window and forwarded inside it can overstate the rate by at most six
+  // fill buffers of 32 bytes, 0.19 bytes per cycle at this window.
+  localparam int FILL_WINDOW = 1024;
 
   int  window_history [FILL_WINDOW];
   int  window_sum = 0;

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import re
+from collections import Counter
 from pathlib import Path
 
 import pytest
@@ -10,7 +11,7 @@ import pytest
 from model.axi import INCR, SLVERR, Window, read_burst
 from model.generate import CASES, CASES_DIR, README, write_cases
 from model.huffman import CodeTable
-from model.image import Flash, line_response
+from model.image import Flash, line_halves, line_response
 from model.record import Fault, is_raw
 
 
@@ -101,7 +102,7 @@ def test_file_format(name):
     window = read_lines(folder / "window.memh")
     assert len(window) == size and all(re.fullmatch(r"[0-9a-f]{2}", line) for line in window)
     lines = read_lines(folder / "lines.memh")
-    assert len(lines) == size // 32 and set(lines) <= {"0", "2"}
+    assert len(lines) == size // 32 and set(lines) <= {"00", "02", "20", "22"}
 
     flash = read_lines(folder / "flash.memh")
     assert (folder / "flash.memh").stat().st_size < 1_000_000
@@ -118,13 +119,15 @@ def test_files_agree_with_each_other(name):
     table_base, size, _ = params
     assert flash.top() <= 1 << 20
     window = bytes(int(line, 16) for line in read_lines(folder / "window.memh"))
-    lines = [int(line) for line in read_lines(folder / "lines.memh")]
+    lines = [int(line, 16) for line in read_lines(folder / "lines.memh")]
     for line in range(size // 32):
-        response = line_response(flash, table_base, table, 32 * line)
-        if lines[line] == 0:
-            assert response == window[32 * line:32 * (line + 1)]
-        else:
-            assert isinstance(response, Fault) and window[32 * line:32 * (line + 1)] == bytes(32)
+        halves = line_halves(flash, table_base, table, 32 * line)
+        for h in range(2):
+            expected = window[32 * line + 16 * h:32 * line + 16 * (h + 1)]
+            if lines[line] >> 4 * h & 0xF == 0:
+                assert halves[h] == expected
+            else:
+                assert isinstance(halves[h], Fault) and expected == bytes(16)
     assert line_response(flash, table_base, table, size) is Fault.ENTRY_LENGTH
 
     # a burst across the end of the covered window
@@ -139,7 +142,7 @@ def test_files_agree_with_each_other(name):
 def test_program_case_mostly_coded(generated):
     case = generated[1]["program"]
     assert case.image.window_size == 64 * 1024
-    assert not any(isinstance(response, Fault) for response in case.responses)
+    assert not any(isinstance(half, Fault) for halves in case.responses for half in halves)
     records = [content for plan in case.image.plans for content in plan.contents]
     raw = sum(map(is_raw, records)) / len(records)
     assert 0.01 < raw < 0.25
@@ -148,7 +151,25 @@ def test_program_case_mostly_coded(generated):
 def test_corrupt_case_size_and_faults(generated):
     case = generated[1]["corrupt"]
     assert case.image.window_size == 16 * 1024
-    assert {response for response in case.responses if isinstance(response, Fault)} == set(Fault)
+    faults = {half for halves in case.responses for half in halves if isinstance(half, Fault)}
+    assert faults == set(Fault)
+
+
+def test_corrupt_case_fails_each_half_alone(generated):
+    out, cases = generated
+    lines = Counter(read_lines(out / "corrupt" / "lines.memh"))
+    assert lines["02"] >= 3 and lines["20"] >= 3 and lines["22"] > 0
+
+    # the good half of such a line keeps its plain bytes
+    case = cases["corrupt"]
+    window = read_lines(out / "corrupt" / "window.memh")
+    for line, halves in enumerate(case.responses):
+        failed = [isinstance(half, Fault) for half in halves]
+        if failed.count(True) == 1:
+            good = failed.index(False)
+            start = 32 * line + 16 * good
+            assert bytes(int(value, 16) for value in window[start:start + 16]) == halves[good]
+            assert halves[good] == case.window[start:start + 16]
 
 
 def test_lengths_case_uses_every_length(generated):

@@ -10,8 +10,8 @@ import pytest
 from model.generate import build_case, program_window
 from model.huffman import CodeTable
 from model.image import (GROUP_BYTES, SPACE_BYTES, Flash, clean_plans, entry_address, lay_out,
-                         line_response, mismatches, pack_entry, unpack_entry)
-from model.record import Fault, encode_line
+                         line_halves, line_response, mismatches, pack_entry, unpack_entry)
+from model.record import Fault, encode_line, quarter_lengths
 
 WINDOW = program_window(random.Random(5), 2 * 1024)
 TABLE = CodeTable.from_counts(Counter(WINDOW))
@@ -97,7 +97,8 @@ def test_record_start_is_base_plus_earlier_lengths():
 def test_clean_image_reads_back():
     image = lay_out(TABLE, clean_plans(TABLE, WINDOW), record_base=0x800)
     assert image.table_base % 256 == 0
-    assert image.responses() == [WINDOW[address:address + 32] for address in range(0, len(WINDOW), 32)]
+    assert image.responses() == [[WINDOW[address:address + 16], WINDOW[address + 16:address + 32]]
+                                 for address in range(0, len(WINDOW), 32)]
     assert mismatches(image, WINDOW) == []
 
 
@@ -130,21 +131,60 @@ def test_mismatches_reports_a_changed_record():
 def test_corrupt_case_hits_every_check():
     case = build_case("corrupt")
     assert mismatches(case.image, case.window) == []
-    faults = Counter(response for response in case.responses if isinstance(response, Fault))
+    faults = Counter(half for halves in case.responses for half in halves if isinstance(half, Fault))
     assert set(faults) == set(Fault)
 
     kinds = {plan.kind for plan in case.image.plans if plan.kind}
     for kind in ("entry_erased", "entry_space", "entry_space_edge", "raw_length", "coded_length",
-                 "quarter_end", "quarter_end_early", "undecodable", "ignored_bits", "ignored_padding",
-                 "ignored_entry_bits"):
+                 "quarter_end", "quarter_end_q2", "quarter_end_early", "undecodable_q0", "undecodable_q1",
+                 "undecodable_q2", "undecodable_q3", "ignored_bits", "ignored_padding", "ignored_entry_bits"):
         assert kind in kinds
+
+
+def test_corrupt_case_quarter_faults_stay_in_their_half():
+    case = build_case("corrupt")
+    halves_of = {"quarter_end": (0,), "quarter_end_early": (0,), "undecodable_q0": (0,), "undecodable_q1": (0,),
+                 "quarter_end_q2": (1,), "undecodable_q2": (1,), "undecodable_q3": (1,)}
+    seen = set()
+    for group, plan in enumerate(case.image.plans):
+        if plan.kind not in halves_of:
+            continue
+        for k in range(4):
+            line = 4 * group + k
+            failed = tuple(h for h, half in enumerate(case.responses[line]) if isinstance(half, Fault))
+            if failed:
+                assert failed == halves_of[plan.kind]
+                good = 1 - failed[0]
+                assert case.responses[line][good] == case.window[32 * line + 16 * good:32 * line + 16 * (good + 1)]
+                seen.add(plan.kind)
+    assert seen == set(halves_of)
+
+
+def test_entry_fault_fails_both_halves():
+    flash, table_base = image_with_entry(0x100, [63, 6, 6, 6])
+    assert line_halves(flash, table_base, TABLE, 0) == [Fault.ENTRY_LENGTH, Fault.ENTRY_LENGTH]
+    flash, table_base = image_with_entry(SPACE_BYTES - 33, [34, 6, 6, 6])
+    assert line_halves(flash, table_base, TABLE, 32) == [Fault.ENTRY_SPACE, Fault.ENTRY_SPACE]
+
+
+def test_quarter_fault_in_flash_fails_its_half():
+    records = [encode_line(TABLE, WINDOW[32 * k:32 * (k + 1)]) for k in range(4)]
+    coded = next(k for k, record in enumerate(records) if len(record) < 34 and quarter_lengths(record)[3] >= 2)
+    record = bytearray(records[coded])
+    start = 2 + sum(quarter_lengths(record)[:3])
+    record[start:start + 2] = b"\xff\xff"
+    records[coded] = bytes(record)
+    flash, table_base = image_with_entry(0x345, [len(record) for record in records], records)
+    line = WINDOW[32 * coded:32 * (coded + 1)]
+    assert line_halves(flash, table_base, TABLE, 32 * coded) == [line[:16], Fault.UNDECODABLE]
+    assert line_response(flash, table_base, TABLE, 32 * coded) is Fault.UNDECODABLE
 
 
 def test_corrupt_case_keeps_even_groups_clean():
     case = build_case("corrupt")
-    for line, response in enumerate(case.responses):
+    for line, halves in enumerate(case.responses):
         if line // 4 % 2 == 0:
-            assert response == case.window[32 * line:32 * (line + 1)]
+            assert b"".join(halves) == case.window[32 * line:32 * (line + 1)]
 
 
 def test_window_must_fill_whole_groups():

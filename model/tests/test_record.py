@@ -9,8 +9,8 @@ import pytest
 
 from model.generate import program_window
 from model.huffman import CodeTable
-from model.record import (RAW_FLAG, Fault, coded_header, decode_record, encode_line, header_value,
-                          is_raw, quarter_lengths)
+from model.record import (RAW_FLAG, Fault, coded_header, decode_halves, decode_record, encode_line,
+                          header_value, is_raw, quarter_lengths)
 
 # A=0, B=10, C=110, D=111
 HAND = CodeTable.from_lengths({0x41: 1, 0x42: 2, 0x43: 3, 0x44: 3})
@@ -182,3 +182,65 @@ def test_ignored_header_bits_and_padding():
     changed = bytearray(HAND_RECORD)
     changed[5] ^= 0x40
     assert decode_record(HAND, bytes(changed)) != HAND_LINE
+
+
+# ----------------------------------------------------------------------------
+# Outcome per half
+# ----------------------------------------------------------------------------
+
+def broken_quarter(record, quarter):
+    """Record with the first two bytes of one quarter erased."""
+    changed = bytearray(record)
+    start = 2 + sum(quarter_lengths(record)[:quarter])
+    changed[start:start + 2] = b"\xff\xff"
+    return bytes(changed)
+
+
+ABCD_LINE = b"abcdabcd" * 4
+ABCD_RECORD = encode_line(RESERVED, ABCD_LINE)
+
+
+def test_quarter_0_failure_fails_half_0_only():
+    assert quarter_lengths(ABCD_RECORD) == [3, 3, 3, 3]
+    record = broken_quarter(ABCD_RECORD, 0)
+    assert decode_halves(RESERVED, record) == [Fault.UNDECODABLE, ABCD_LINE[16:]]
+    assert decode_record(RESERVED, record) is Fault.UNDECODABLE
+
+
+def test_quarter_3_failure_fails_half_1_only():
+    record = broken_quarter(ABCD_RECORD, 3)
+    assert decode_halves(RESERVED, record) == [ABCD_LINE[:16], Fault.UNDECODABLE]
+    assert decode_record(RESERVED, record) is Fault.UNDECODABLE
+
+
+def test_quarter_end_fault_fails_its_half_only():
+    # q2 stated one byte long, taken from q3
+    assert decode_halves(HAND, with_header(HAND_RECORD, 0x0431)) == [HAND_LINE[:16], Fault.QUARTER_END]
+    # q0 stated one byte long, taken from q1
+    assert decode_halves(HAND, with_header(HAND_RECORD, 0x0322)) == [Fault.QUARTER_END, HAND_LINE[16:]]
+
+
+def test_every_quarter_is_decoded_after_a_failure():
+    # q1 fails, q2 still decodes; q0 and q3 fail, so both halves fail
+    assert decode_halves(RESERVED, broken_quarter(ABCD_RECORD, 1)) == [Fault.UNDECODABLE, ABCD_LINE[16:]]
+    both = broken_quarter(broken_quarter(ABCD_RECORD, 0), 3)
+    assert decode_halves(RESERVED, both) == [Fault.UNDECODABLE, Fault.UNDECODABLE]
+    # q2 takes a byte of q3, which is then erased: the half keeps q2's fault
+    mixed = broken_quarter(with_header(ABCD_RECORD, 0x0433), 3)
+    assert decode_halves(RESERVED, mixed) == [ABCD_LINE[:16], Fault.QUARTER_END]
+
+
+@pytest.mark.parametrize("header, fault", [
+    (0x0330, Fault.QUARTER_LENGTH),
+    (0x0F31, Fault.QUARTER_LENGTH),
+])
+def test_header_fault_fails_both_halves(header, fault):
+    assert decode_halves(HAND, with_header(HAND_RECORD, header)) == [fault, fault]
+
+
+def test_raw_and_length_faults_fail_both_halves():
+    raw = RAW_FLAG.to_bytes(2, "little") + bytes(range(32))
+    assert decode_halves(HAND, raw[:33]) == [Fault.RAW_LENGTH, Fault.RAW_LENGTH]
+    assert decode_halves(HAND, HAND_RECORD[:5]) == [Fault.ENTRY_LENGTH, Fault.ENTRY_LENGTH]
+    assert decode_halves(HAND, with_header(raw, 0x0111)) == [Fault.CODED_LENGTH, Fault.CODED_LENGTH]
+    assert decode_halves(HAND, raw) == [bytes(range(16)), bytes(range(16, 32))]
