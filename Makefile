@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------
+# Makefile  Peach-XIP implementation flow
+# ----------------------------------------------------------------------
+# Stages run in order: synth, floorplan, place, then the checks equiv,
+# early and check-floorplan. Each stage keeps a content stamp of its
+# inputs, so make redoes a stage only when what it reads has changed.
+
+include tools/tools.mk
+include flow/config.mk
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+
+BUILD          ?= build/peach_xip
+RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILES       = $(wildcard $(SDC_DIR)/*.sdc)
+SIGNOFF_CONFIG ?= signoff/peach_xip.toml
+
+SYNTH_OUT       = $(BUILD)/synth
+NETLIST         = $(BUILD)/1_synth.v
+FLOORPLAN       = $(BUILD)/2_floorplan
+PLACE           = $(BUILD)/3_place
+PICTURE         = $(BUILD)/place.png
+
+export THREADS
+
+.PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-fault \
+        flow-ci picture synth-lanes pin-order clean FORCE
+
+all: flow-ci
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+# A stamp holds the digest of a stage's inputs and settings, and is
+# rewritten only when that digest changes. The stage before is brought up
+# to date first, so that the digest reads its new content.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.stamp: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,LANES=$(LANES))
+
+$(BUILD)/floorplan.stamp: $(NETLIST) FORCE
+	$(call content_stamp,$(NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl \
+	    flow/pins.tcl flow/power_grid.tcl flow/scan.tcl $(PIN_ORDER_FILE) flow/config.mk)
+
+$(BUILD)/place.stamp: $(FLOORPLAN).odb FORCE
+	$(call content_stamp,$(FLOORPLAN).odb $(SDC_FILES) flow/setup.tcl flow/place.tcl \
+	    flow/scan.tcl flow/config.mk)
+
+$(BUILD)/equiv.stamp: $(PLACE).odb FORCE
+	$(call content_stamp,$(PLACE).v $(RTL_FILES) tools/equiv.sh tools/equiv.yaml tools/equiv_netlist.tcl,LANES=$(LANES))
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+synth: $(NETLIST)
+
+$(NETLIST): $(BUILD)/synth.stamp
+	@mkdir -p $(SYNTH_OUT)
+	SYNTH_OUT=$(SYNTH_OUT) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
+	@grep -hE 'cells$$|Chip area' $(SYNTH_OUT)/cell_usage.rpt
+
+# Cell counts at other lane counts, by a parameter override in synthesis only
+synth-lanes:
+	for lanes in 2 3 4; do \
+	    $(MAKE) --no-print-directory synth LANES=$$lanes BUILD=$(BUILD)/lanes$$lanes || exit 1; \
+	done
+
+# ----------------------------------------------------------------------
+# Floorplan, pins, grid and scan flops
+# ----------------------------------------------------------------------
+floorplan: $(FLOORPLAN).odb
+
+pin-order:
+	python3 flow/pin_order.py --output $(PIN_ORDER_FILE)
+
+$(FLOORPLAN).odb: $(BUILD)/floorplan.stamp
+	STAGE_INPUT=$(NETLIST) STAGE_OUT=$(FLOORPLAN) $(PNR_RUN) flow/floorplan.tcl > $(FLOORPLAN).log 2>&1 \
+	    || { tail -30 $(FLOORPLAN).log; exit 1; }
+	@grep -E '^(Outline|Macro row|Scan):' $(FLOORPLAN).log
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+place: $(PLACE).odb
+
+$(PLACE).odb: $(BUILD)/place.stamp
+	STAGE_INPUT=$(FLOORPLAN).odb STAGE_OUT=$(PLACE) $(PNR_RUN) flow/place.tcl > $(PLACE).log 2>&1 \
+	    || { tail -30 $(PLACE).log; exit 1; }
+	@grep -E '^(Timing|Scan chains)' $(PLACE).log
+
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACE).odb flow/picture.tcl
+	STAGE_DEF=$(PLACE).def STAGE_PICTURE=$@ $(VIEW_RUN) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+equiv: $(BUILD)/equiv/pass
+
+$(BUILD)/equiv/pass: $(BUILD)/equiv.stamp
+	rm -f $@
+	BUILD=$(BUILD) RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN)
+	touch $@
+
+early: $(PLACE).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE).def 2>&1 | tee $(BUILD)/early.log
+	@tail -1 $(BUILD)/early.log | grep -q 'SIGNOFF PARTIAL'
+
+check-floorplan: $(PLACE).odb
+	python3 scripts/check_floorplan.py --def $(PLACE).def --floorplan $(FLOORPLAN).json \
+	    --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk | tee $(BUILD)/check_floorplan.log
+
+# The check must fail on a copy of the layout with one north pin moved to
+# the west edge, and must say why.
+FAULT_DEF = $(BUILD)/fault_pin_edge.def
+
+check-floorplan-fault: $(PLACE).odb
+	awk '/^ *- port0_arvalid \+ NET/ { pin = 1 } \
+	     pin && /FIXED \(/ { sub(/FIXED \( -?[0-9]+ -?[0-9]+ \)/, "FIXED ( 12 100000 )"); pin = 0 } \
+	     { print }' $(PLACE).def > $(FAULT_DEF)
+	! python3 scripts/check_floorplan.py --def $(FAULT_DEF) --floorplan $(FLOORPLAN).json \
+	    --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk > $(BUILD)/fault_pin_edge.log
+	grep -E '^FAIL +pin sides .*port0_arvalid on west, not north' $(BUILD)/fault_pin_edge.log
+
+flow-ci:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory floorplan
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------
+# config.mk  Flow settings by stage
+# ----------------------------------------------------------------------
+# OpenROAD flow variable names where one exists. Every stage script reads
+# these from the environment.
+
+export DESIGN_NAME               = peach_xip
+export LANES                    ?= 4
+
+# ----------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------
+export PLATFORM                  = asap7
+export PLATFORM_DIR              = $(FLOW_HOME)/platforms/asap7
+export LIB_DIR                   = $(PLATFORM_DIR)/lib/NLDM
+export LEF_DIR                   = $(PLATFORM_DIR)/lef
+export TECH_LEF                  = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEF                    = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+export ADDITIONAL_LEFS           = $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                                   $(LEF_DIR)/fakeram_256x128.lef \
+                                   $(LEF_DIR)/fakeram_256x64.lef \
+                                   $(LEF_DIR)/fakeram7_256x32.lef
+export SET_RC_TCL                = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS               = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Slow corner only. LVT is the base threshold and gives every flop, latch
+# and clock gate. SLVT is for timing repair of logic alone. The RVT
+# buffers are read for the port driver of the constraints.
+export VT_LIST                   = LVT SLVT
+export DRIVER_VT                 = RVT
+export CORNER                    = SS
+export ADDITIONAL_LIBS           = $(LIB_DIR)/fakeram_256x128.lib \
+                                   $(LIB_DIR)/fakeram_256x64.lib \
+                                   $(LIB_DIR)/fakeram7_256x32.lib
+export DONT_USE_CELLS            = *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* \
+                                   DFFHQNx2_* DFFHQNx3_* DFFHQx4_* DFFLQ* \
+                                   SDFHx2_* SDFHx3_* SDFHx4_* SDFL* \
+                                   DHL* DLLx2_* DLLx3_* ICGx2* ICGx3* ICGx4* \
+                                   ICGx5* ICGx6* ICGx8* \
+                                   *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DLL*_ASAP7_75t_SL \
+                                   ICG*_ASAP7_75t_SL
+export TIEHI_CELL_AND_PORT       = TIEHIx1_ASAP7_75t_L H
+export TIELO_CELL_AND_PORT       = TIELOx1_ASAP7_75t_L L
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+export SDC_DIR                  ?= constraints
+export SDC_MODES                 = func shift
+export SDC_FILE                  = $(SDC_DIR)/func.sdc
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# Die 5:2, long side north; utilisation of cells and macros over the core.
+export CORE_UTILIZATION          = 52
+export DIE_ASPECT_RATIO          = 0.4
+export CORE_MARGIN               = 2.16
+export PLACE_SITE                = asap7sc7p5t
+
+# Macro row on the south edge
+export MACRO_PLACE_HALO          = 1.08 1.08
+export MACRO_CHANNEL_TRACK_SHARE = 0.7
+export MACRO_MOUTH_DEPTH         = 8.1
+export MACRO_SPARE_DENSITY       = 30
+export ROW_MIN_WIDTH             = 14
+
+# Taps
+export TAP_CELL_NAME             = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE              = 25
+
+# ----------------------------------------------------------------------
+# Pins and routing layers
+# ----------------------------------------------------------------------
+export PIN_ORDER_FILE            = flow/pin_order.txt
+export IO_PLACER_V               = M5 M7
+export MIN_ROUTING_LAYER         = M2
+export MAX_ROUTING_LAYER         = M7
+export PIN_EDGE_MARGIN           = 4.32
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+export PDN_PIN_LAYER             = M9
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+export SCAN_CHAINS               = 8
+export SCAN_FLOP_CELL            = DFFHQNx1_ASAP7_75t_L
+export SCAN_TWIN_CELL            = SDFHx1_ASAP7_75t_L
+export SCAN_LOCKUP_CELL          = DLLx1_ASAP7_75t_L
+export SCAN_GATE_CELL            = AND2x2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+export PLACE_DENSITY             = 0.62
+export GPL_TIMING_DRIVEN         = 1
+export TNS_END_PERCENT           = 100
+export SETUP_SLACK_MARGIN        = 0

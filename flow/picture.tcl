@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------
+# picture.tcl  Layout picture from a stage's DEF
+# ----------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(STAGE_DEF)
+
+# Cells, macros and keep-outs without the wiring layers
+gui::set_display_controls "Layers/*" visible false
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -width 2000 \
+    -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    $::env(STAGE_PICTURE)

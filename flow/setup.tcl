@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------
+# setup.tcl  Libraries, design and constraints for a stage
+# ----------------------------------------------------------------------
+# Reads STAGE_INPUT, a netlist (.v) or the database of the stage before
+# (.odb), and the constraints of every mode in SDC_MODES.
+
+set lib_dir $::env(LIB_DIR)
+set corner  $::env(CORNER)
+
+# ----------------------------------------------------------------------
+# Technology and cells
+# ----------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+
+# The first library read sets the units (ps, fF), so the base threshold
+# comes first and the macros, in ns and pF, last.
+set liberty_files {}
+foreach vt $::env(VT_LIST) {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend liberty_files [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+    }
+    lappend liberty_files [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_2*.lib]
+}
+lappend liberty_files [glob $lib_dir/asap7sc7p5t_INVBUF_$::env(DRIVER_VT)_${corner}_nldm_2*.lib*]
+lappend liberty_files {*}$::env(ADDITIONAL_LIBS)
+foreach liberty $liberty_files {
+    read_liberty $liberty
+}
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+set stage_input $::env(STAGE_INPUT)
+if {[file extension $stage_input] eq ".odb"} {
+    read_db $stage_input
+} else {
+    read_verilog $stage_input
+    link_design $::env(DESIGN_NAME)
+}
+
+# ----------------------------------------------------------------------
+# Constraints, one scene per mode
+# ----------------------------------------------------------------------
+# A constraint that matches nothing is only a warning in the timer. It is
+# made fatal here, so that a renamed port or register stops the flow.
+foreach mode $::env(SDC_MODES) {
+    with_output_to_variable sdc_messages {
+        read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+    }
+    puts $sdc_messages
+    if {[regexp -line {^\[?(WARNING|ERROR)} $sdc_messages]} {
+        error "$::env(SDC_DIR)/$mode.sdc: the timer warned while reading it"
+    }
+}
+foreach mode $::env(SDC_MODES) {
+    define_scene $mode -mode $mode -liberty $liberty_files
+}
+set_mode [lindex $::env(SDC_MODES) 0]
+
+# ----------------------------------------------------------------------
+# Checks shared by the stages
+# ----------------------------------------------------------------------
+# Every endpoint must be timed and every register clocked, in every mode.
+proc check_constraints {} {
+    set failed {}
+    foreach mode $::env(SDC_MODES) {
+        set_mode $mode
+        with_output_to_variable report {
+            check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+        }
+        if {[string trim $report] ne ""} {
+            puts "check_setup ($mode):\n$report"
+            lappend failed $mode
+        }
+    }
+    set_mode [lindex $::env(SDC_MODES) 0]
+    if {[llength $failed]} {
+        error "check_setup: unconstrained or unclocked endpoints, loops or lost clocks in [join $failed {, }]"
+    }
+}
+
+# Every supply pin is on its net and each net is one connected grid.
+proc check_supplies {args} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "supply pins on no net: [llength $open], first [lindex $open 0]"
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net {*}$args
+    }
+}
+
+# ----------------------------------------------------------------------
+# Cells and wires
+# ----------------------------------------------------------------------
+set_dont_use $::env(DONT_USE_CELLS)
+
+source $::env(SET_RC_TCL)
+# The platform gives the power-only layers no resistance, which stops the
+# grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+# Signals stay on M7 and below; M8 and M9 carry power only. A netlist has
+# no tracks yet, so the floorplan sets these once it has made them.
+proc set_signal_layers {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
+}
+if {[file extension $stage_input] eq ".odb"} {
+    set_signal_layers
+}
