@@ -15,6 +15,7 @@ BUILD          ?= build/peach_xip
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES       = $(wildcard $(SDC_DIR)/*.sdc)
 SIGNOFF_CONFIG ?= signoff/peach_xip.toml
+SIGNOFF_CORES  ?= 12
 
 SYNTH_OUT       = $(BUILD)/synth
 NETLIST         = $(BUILD)/1_synth.v
@@ -25,7 +26,8 @@ PICTURE         = $(BUILD)/place.png
 export THREADS
 
 .PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-fault \
-        flow-ci picture synth-lanes pin-order clean FORCE
+        flow-ci picture synth-lanes pin-order clean FORCE \
+        ci model-test function scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault model
 
 all: flow-ci
 
@@ -138,6 +140,59 @@ flow-ci:
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
+
+# ----------------------------------------------------------------------
+# Model, bench and own checks
+# ----------------------------------------------------------------------
+model-test:
+	python3 -m pytest -q model/tests
+
+# Bench, coverage and mutants through the sign-off command
+FUNCTION_OUT = build/signoff/function
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out $(FUNCTION_OUT) 2>&1 | tee build/function.log
+	@tail -1 build/function.log | grep -q 'SIGNOFF PARTIAL'
+
+scan-shift: $(PLACE).odb
+	python3 scripts/scan_shift.py $(PLACE).v
+
+# A scan enable tied low on one flop must show as wrong bits in its chain.
+scan-shift-fault: $(PLACE).odb
+	mkdir -p build/checks
+	! python3 scripts/scan_shift.py $(PLACE).v --fault scan-enable > build/checks/scan_shift_fault.log
+	grep -E '^FAIL  chain [0-9]+ shifts [0-9]+ bits wrong' build/checks/scan_shift_fault.log
+
+reset-xcheck:
+	python3 scripts/reset_xcheck.py
+
+# An output register without its reset must show as an unknown output.
+reset-xcheck-fault:
+	mkdir -p build/checks
+	! python3 scripts/reset_xcheck.py --fault rid > build/checks/reset_xcheck_fault.log
+	grep -E '^FAIL  port0_rid unknown' build/checks/reset_xcheck_fault.log
+
+# Murphi models of the miss path, outside CI
+model:
+	bash proto/run.sh
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+CI_STEPS = model-test function flow-ci check-floorplan-fault scan-shift scan-shift-fault \
+           reset-xcheck reset-xcheck-fault
+
+ci:
+	@mkdir -p build
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)
