@@ -613,8 +613,9 @@ want of space. The miss path then runs the following steps.
 4. The entry is checked and the record is requested (Section 4.1). The record
    is staged in one of two buffers, its header is checked (Section 4.2), and
    its quarters are dispatched. Quarter q goes to lane q mod LANES, and with
-   fewer than four lanes the quarters of the requested beat go first. A raw
-   record is copied straight into the fill buffer.
+   fewer than four lanes the quarters of the requested beat go first. The
+   quarters of a raw record take the same lanes in a raw mode, one plain
+   byte per cycle with the symbol table bypassed.
 5. As soon as both quarters of a beat are in the buffer, every beat waiting on
    that half is forwarded, one per cycle over the single forward path, into
    its port's slot.
@@ -879,14 +880,15 @@ fakeram7_256x32     8.36 x 42       5       1,755.6
 total                                       15,800.4
 =================== =============== ======= ===============
 
-The cell area is the plan's estimate of about 6,200 um2 for 48,000 cells until
-the first synthesis is recorded, and its figure will then replace it. The
-core area is therefore (15,800 + 6,200) / 0.52 = 42,300 um2. A 5:2 core would
-be 325 x 130 um. The outline requirement applies to the die, which adds the
-floorplan's core margin m on every side (2.16 um, eight rows, in the first
-floorplan), so the die height H follows from (2.5 H - 2m)(H - 2m) = 42,300.
-This gives a die of 333 x 133 um and a core of 328.5 x 128.8 um. The outline
-is fixed at RTL freeze from the synthesised cell area by the same formula.
+The first synthesis at LANES = 4 (run T1 of the run table) gives 42,279 cells
+and 6,961 um2 of cell area, against the plan's estimate of 6,200 um2. The
+core area is therefore (15,800 + 6,961) / 0.52 = 43,770 um2. The outline
+requirement applies to the die, which adds the floorplan's core margin m on
+every side (2.16 um, eight rows), so the die height H follows from
+(2.5 H - 2m)(H - 2m) = 43,770. Snapped to the row and site grid this gives a
+die of 338.85 x 135.54 um (45,928 um2) and a core of 334.53 x 131.22 um
+(43,897 um2), at 51.9% utilisation. The outline is fixed at RTL freeze from
+the synthesised cell area by the same formula.
 
 11.2 Macro row and channels
 ---------------------------
@@ -1054,28 +1056,31 @@ the fill path must cover at 1.3 bytes per cycle, which corresponds to records
 of about 62% of the line. With four lanes the peak is 4 bytes per cycle, three
 times the need. A lane decodes the quarters given to it in turn, so a line
 needs 8 x ceil(4 / LANES) cycles of lane time. Three lanes give no more than
-two for a single line, because one lane decodes two quarters. Raw lines bypass
-the lanes and are limited by the flash to 32 bytes per 34, or 0.75 bytes per
-cycle. The testbench reports the peak as ``FIGURE fill_peak_bytes_per_cycle``,
+two for a single line, because one lane decodes two quarters. Raw lines pass
+through the lanes in a raw mode at one byte per lane and cycle, with the
+symbol table bypassed, and are limited by the flash to 32 bytes per 34, or
+0.75 bytes per cycle. The testbench reports the peak as ``FIGURE fill_peak_bytes_per_cycle``,
 with a flash model that is not the bottleneck.
 
 11.8 Lane count
 ---------------
 
 LANES may be 2, 3 or 4, and every value covers the fill rate, as the table
-below shows. The first synthesis is run at each of the three values, and the
-value whose cell count lies nearest 48,000 is frozen. The cell counts and
-areas in the table are not yet measured, and the synthesis run that measures
-them will fill them in and name itself here.
+below shows. The first synthesis was run at each of the three values (run T1
+of the run table, LVT at the slow corner, registers kept), and LANES = 4,
+whose count lies nearest 48,000, is frozen.
 
 ======= ============== ========== =============== ================ ==================
 LANES   Macro area     Macros     Lane-limited    Cells            Cell area (um2)
         (um2)                     rate (B/cycle)
 ======= ============== ========== =============== ================ ==================
-2       15,098.2       15         2.0             not yet measured not yet measured
-3       15,449.3       16         2.0             not yet measured not yet measured
-4       15,800.4       17         4.0             not yet measured not yet measured
+2       15,098.2       15         2.0             39,711           6,496
+3       15,449.3       16         2.0             41,251           6,741
+4       15,800.4       17         4.0             42,279           6,961
 ======= ============== ========== =============== ================ ==================
+
+Placement adds the scan flops, the scan enable tree and repair buffers, and
+the placed design at LANES = 4 holds 46,560 cells without taps and macros.
 
 The outline of Section 11.1 is then recomputed from the frozen value's macro
 and cell areas.

@@ -12,6 +12,7 @@ read_def $::env(STAGE_DEF)
 gui::set_display_controls "Layers/*" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -width 2000 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]
+save_image -width $width \
     -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
     $::env(STAGE_PICTURE)

@@ -1,0 +1,25 @@
+=========
+Run table
+=========
+
+Every run that decided something is listed below, with its record. Runs are
+made from the commit named in their record, with the thread counts pinned in
+``flow/config.mk`` and ``tools/tools.mk``. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV, in ps. A dash means that the stage did not reach
+the figure.
+
+====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
+Run    Date         Stage reached         Mode     WNS    TNS    Hold    Overflow  DRC   Area (um2)
+====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
+M1     2026-12-20   protocol models       n/a      n/a    n/a    n/a     n/a       n/a   n/a
+T1     2026-12-20   synthesis, LANES 2-4  func     n/a    n/a    n/a     n/a       n/a   6,496 to 6,961
+P1     2026-12-20   global placement      func     +137.5 0      +7.4    -         -     24,212 (55%)
+P1     2026-12-20   global placement      shift    +479.1 0      +8.7    -         -     24,212 (55%)
+F1     2026-12-20   bench, coverage,      n/a      n/a    n/a    n/a     n/a       n/a   n/a
+                    mutants
+====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
+
+The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
+``p1-trial-placement.rst`` and ``f1-function.rst``. Area is the cell area of
+the synthesised netlist in T1, and the placed design area with macros, with
+its utilisation of the core, in P1.
