@@ -165,8 +165,9 @@ produces. The findings are listed in the following table.
      - high
      - A received write closes the ports to new bursts and is applied only
        after every accepted burst has delivered its last beat and the miss
-       path is idle. Dirty registers go to the core in address order, so
-       CONTROL = 0 is applied first after a ring reset.
+       path is idle. A disable goes to the core ahead of every other
+       transfer, so CONTROL = 0 is applied first after a ring reset, and an
+       enable goes after the table registers and any pending symbol write.
      - ``test=ring_reset``, with a ring reset during a long miss burst,
        ``test=config``, with a disable during a long miss burst
    * - DR-15
@@ -189,4 +190,5 @@ produces. The findings are listed in the following table.
        a captured write only after four more cycles with the request high,
        so no write is invented.
      - ``test=core_reset``, with core resets while symbol transfers are in
-       flight, ``test=ring_reset``, with a ring reset during a transfer
+       flight. A ring reset in the middle of a transfer is not yet run by the
+       testbench, and that half of the case is open.
