@@ -1739,6 +1739,57 @@ module peach_xip_tb;
     return 256 * tag + set;
   endfunction
 
+  // Return slots are taken in turn, one per beat, so a port that has
+  // delivered all its beats uses slot (beats mod 8) next. Hits on LINE,
+  // which must be cached, bring ports 0 to 2 to slot 0 and port 3 to SLOT3.
+  task automatic align_slots(input int line, input int slot3);
+    int count;
+    for (int p = 0; p < 4; p++) begin
+      count = ((p == 3 ? slot3 : 0) - host_beats(p) % 8 + 8) % 8;
+      for (int k = 0; k < count; k++)
+        issue(p, 26'(line * 32), 8'd0, 3'd4, INCR, 0, 1'b0);
+    end
+    wait_idle(20000);
+  endtask
+
+  // A complete line Y, past its install, keeps one beat of port 3 slot 6
+  // attached while other lines' beats hold the forward path and misses wait
+  // for every buffer. The miss unit forwards in turn over port and slot, and
+  // each pass starts behind a forward to port 3 slot 7. Y's beats from ports
+  // 0 and 1 therefore go first, W's from port 2 and Z's from port 3 slots 0
+  // to 5 next, and Y's slot 6 last. W is allocated between Y and Z and is
+  // done before Z's beats go out. Every port starts at slot 0.
+  task automatic release_race(input int group, input int delay);
+    int y;
+    int w;
+    int z;
+    int half;
+    y = 4 * group;
+    w = y + 1;
+    z = y + 2;
+    half = 16 * (group % 2);
+    @(negedge core_clk);
+    for (int k = 0; k < 8; k++) begin
+      issue(0, 26'(y * 32 + half), 8'd0, 3'd4, INCR, 0, 1'b0);
+      issue(1, 26'(y * 32 + half), 8'd0, 3'd4, INCR, 0, 1'b0);
+      issue(2, 26'(w * 32 + 16 * (k % 2)), 8'd0, 3'd4, INCR, k == 0 ? 3 : 0, 1'b0);
+    end
+    for (int k = 0; k < 6; k++)
+      issue(3, 26'(z * 32 + 16 * (k % 2)), 8'd0, 3'd4, INCR, k == 0 ? delay : 0, 1'b0);
+    issue(3, 26'(y * 32 + half), 8'd0, 3'd4, INCR, 0, 1'b0);
+
+    // Slot 7 misses long after the rest, so the next pass starts behind its forward.
+    issue(3, 26'((y + 3) * 32), 8'd0, 3'd4, INCR, 120, 1'b0);
+
+    // Eight new lines on port 0 as its slots drain: three take the free
+    // buffers and the rest wait for the next one released.
+    for (int k = 0; k < 8; k++)
+      issue(0, 26'((y + 4 + k) * 32 + 16 * (k % 2)), 8'd0, 3'd4, INCR, 0, 1'b0);
+    wait_idle(20000);
+    for (int k = 0; k < 12; k++)
+      expect_fetches("release", y + k, 1);
+  endtask
+
   task automatic test_protocol();
     int  line;
     int  set;
@@ -1903,6 +1954,17 @@ module peach_xip_tb;
       line = line + 2;
     end
     $display("NOTE protocol: %0d collisions", (line - 1024) / 2);
+
+    // Buffer release under load, over groups 192 to 239, which no earlier
+    // case reads, after a miss to port 3 slot 7 from group 240
+    flash_fast();
+    issue(3, 26'(960 * 32), 8'd0, 3'd4, INCR, 0, 1'b0);
+    wait_idle(20000);
+    align_slots(960, 7);
+    issue(3, 26'(961 * 32), 8'd0, 3'd4, INCR, 0, 1'b0);
+    wait_idle(20000);
+    for (int delay = 8; delay < 24; delay++)
+      release_race(192 + 3 * (delay - 8), delay);
   endtask
 
   // ==========================================================================
