@@ -33,14 +33,18 @@ module code_table (
   // Per-length build, one length a cycle
   // --------------------------------------------------------------------------
 
-  logic [3:0]  step;
-  logic [12:0] first_code;
-  logic [8:0]  first_index;
-  logic [8:0]  step_count;
-  logic [12:0] code_end;
+  logic [3:0]   step;
+  logic [143:0] count_table;
+  logic [12:0]  first_code;
+  logic [8:0]   first_index;
+  logic [8:0]   step_count;
+  logic [12:0]  code_end;
 
-  assign step_count = cfg_counts[9*(step-4'd1) +: 9];
-  assign code_end   = first_code + 13'(step_count);
+  // Counts by step, padded to sixteen steps. Steps 0 and 13 to 15 never
+  // occur and read zero.
+  assign count_table = {27'd0, cfg_counts, 9'd0};
+  assign step_count  = count_table[9*step +: 9];
+  assign code_end    = first_code + 13'(step_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -96,6 +96,16 @@ module miss_unit #(
     end
   end
 
+  // Buffer numbers are three bits wide, so the two numbers past the last
+  // buffer read as an empty, error-free buffer.
+  logic [7:0][20:0]      line_view;
+  logic [7:0][1:0]       failed_view;
+  logic [7:0][3:0][63:0] data_view;
+
+  assign line_view   = {{(8-BUFFERS)*21{1'b0}}, buffer_line};
+  assign failed_view = {{(8-BUFFERS)*2{1'b0}}, failed};
+  assign data_view   = {{(8-BUFFERS)*256{1'b0}}, quarter_data};
+
   assign waiting     = entry_valid & ~entry_attached;
   assign any_waiting = |waiting;
 
@@ -358,7 +368,7 @@ module miss_unit #(
   // Forward
   // --------------------------------------------------------------------------
 
-  logic [BUFFERS-1:0][1:0] beat_ready;
+  logic [7:0][1:0]         beat_ready;
   logic [ENTRIES-1:0]      forward_ready;
   logic [ENTRIES-1:0]      forward_after;
   logic [4:0]              forward_last;
@@ -374,6 +384,7 @@ module miss_unit #(
 
   // A beat is ready once its two quarters are in, or at once if its half failed
   always_comb begin
+    beat_ready = '0;
     for (int b = 0; b < BUFFERS; b++) begin
       for (int k = 0; k < 2; k++) begin
         beat_ready[b][k] = failed[b][k] | (decoded[b][2*k] & decoded[b][2*k+1]);
@@ -424,7 +435,7 @@ module miss_unit #(
     end
   end
 
-  assign select_data = quarter_data[select_buffer][2*select_beat +: 2];
+  assign select_data = data_view[select_buffer][2*select_beat +: 2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -437,7 +448,7 @@ module miss_unit #(
       if (select_valid) begin
         fwd_port  <= select_entry[4:3];
         fwd_slot  <= select_entry[2:0];
-        fwd_error <= failed[select_buffer][select_beat];
+        fwd_error <= failed_view[select_buffer][select_beat];
       end
     end
   end
@@ -450,7 +461,7 @@ module miss_unit #(
   );
 
   always_ff @(posedge select_clk) begin
-    fwd_data <= failed[select_buffer][select_beat] ? 128'd0 : select_data;
+    fwd_data <= failed_view[select_buffer][select_beat] ? 128'd0 : select_data;
   end
 
   // --------------------------------------------------------------------------
@@ -483,9 +494,18 @@ module miss_unit #(
     end
   end
 
+  // Select by compare, not by index, so that no buffer number past the last
+  // reads an undefined line.
+  always_comb begin
+    lookup_line = '0;
+    lookup_beat = 1'b0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      lookup_line = lookup_line | ({21{lookup_buffer == 3'(b)}} & buffer_line[b]);
+      lookup_beat = lookup_beat | ((lookup_buffer == 3'(b)) & buffer_beat[b]);
+    end
+  end
+
   assign lookup_valid = |lookup_wanted;
-  assign lookup_line  = buffer_line[lookup_buffer];
-  assign lookup_beat  = buffer_beat[lookup_buffer];
   assign lookup_taken = lookup_valid & lookup_ready;
 
   always_ff @(posedge clk) begin
@@ -539,9 +559,9 @@ module miss_unit #(
   end
 
   // The banks take set, tag and data at inst_accept, and the buffer holds them
-  assign inst_set  = buffer_line[install_buffer][7:0];
-  assign inst_tag  = buffer_line[install_buffer][20:8];
-  assign inst_data = quarter_data[install_buffer];
+  assign inst_set  = line_view[install_buffer][7:0];
+  assign inst_tag  = line_view[install_buffer][20:8];
+  assign inst_data = data_view[install_buffer];
 
   // --------------------------------------------------------------------------
   // Fill buffers
@@ -693,7 +713,7 @@ module miss_unit #(
       two_misses_two_entries: assert (!(miss_valid[0] && miss_valid[1]) || miss_entry[0] != miss_entry[1]);
       install_accept_while_offered: assert (!inst_accept || inst_valid);
       install_written_while_busy: assert (!inst_written || install_busy);
-      install_without_error: assert (!inst_valid || failed[install_buffer] == 2'b00);
+      install_without_error: assert (!inst_valid || failed_view[install_buffer] == 2'b00);
     end
   end
 
