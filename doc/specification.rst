@@ -478,9 +478,12 @@ The ring domain keeps a dirty flag for CONTROL, TABLE_BASE and each count. A
 register write sets the register and its flag, so a later write to the same
 register replaces the value still waiting and the latest value wins. The
 configuration transfer moves one item at a time to the core, choosing in this
-order: the dirty register with the lowest address, then the reload done of
-Section 8.1, then the pending symbol write, then a symbol read. CONTROL is
-therefore sent first after a ring reset. Invalidate all travels once, with the
+order: CONTROL when its enable is clear, then the dirty table register with
+the lowest address (TABLE_BASE, COUNT1 to COUNT12), then the pending symbol
+write, then CONTROL when its enable is set, then the reload done of Section
+8.1, then a symbol read. A disable, and the CONTROL = 0 of a ring reset, is
+therefore applied ahead of everything else, and an enable only after the table
+registers and symbol written before it. Invalidate all travels once, with the
 next CONTROL value sent after the write that requested it.
 
 The transfer is a four-phase level handshake. The ring raises ``request`` with
@@ -535,10 +538,10 @@ transfer takes at most 9 cycles. Closer frames may find it occupied. Such a
 frame is dropped and sets STATUS[8]. The testbench measures the shortest
 spacing that is accepted.
 
-Software must see STATUS[1] low before it writes CONTROL with enable set,
-because dirty registers are sent ahead of the pending symbol write and in
-address order. A CONTROL write that arrives while counts or a symbol are still
-waiting would otherwise enable the cache before they are applied. After
+Because an enable waits behind the table registers and the pending symbol,
+software can write CONTROL with enable set right after its last table write.
+A symbol write frame that arrives after that CONTROL write can be applied after
+the enable, so all symbols must be written before it. After
 TABLE_BASE, a count or a symbol changes, software must invalidate all before
 it relies on the new values, because cached lines and offset entries are
 kept.
