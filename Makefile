@@ -22,12 +22,18 @@ NETLIST         = $(BUILD)/1_synth.v
 FLOORPLAN       = $(BUILD)/2_floorplan
 PLACE           = $(BUILD)/3_place
 PICTURE         = $(BUILD)/place.png
+CTS             = $(BUILD)/4_cts
+ROUTE           = $(BUILD)/5_route
+FINAL           = $(BUILD)/6_final
+ROUTED_PICTURE  = $(BUILD)/final.png
 
 export THREADS
 
 .PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-fault \
         flow-ci picture synth-lanes pin-order clean FORCE \
-        ci model-test function scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault model
+        ci model-test function scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault model \
+        cts route final gds signoff check-clocks check-clocks-fault check-cells check-cells-fault \
+        picture-routed
 
 all: flow-ci
 
@@ -53,6 +59,15 @@ $(BUILD)/floorplan.stamp: $(NETLIST) FORCE
 $(BUILD)/place.stamp: $(FLOORPLAN).odb FORCE
 	$(call content_stamp,$(FLOORPLAN).odb $(SDC_FILES) flow/setup.tcl flow/place.tcl \
 	    flow/scan.tcl flow/config.mk)
+
+$(BUILD)/cts.stamp: $(PLACE).odb FORCE
+	$(call content_stamp,$(PLACE).odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl flow/config.mk)
+
+$(BUILD)/route.stamp: $(CTS).odb FORCE
+	$(call content_stamp,$(CTS).odb $(SDC_FILES) flow/setup.tcl flow/route.tcl flow/config.mk)
+
+$(BUILD)/final.stamp: $(ROUTE).odb FORCE
+	$(call content_stamp,$(ROUTE).odb flow/setup.tcl flow/finish.tcl flow/config.mk)
 
 $(BUILD)/equiv.stamp: $(PLACE).odb FORCE
 	$(call content_stamp,$(PLACE).v $(RTL_FILES) tools/equiv.sh tools/equiv.yaml tools/equiv_netlist.tcl,LANES=$(LANES))
@@ -97,11 +112,47 @@ $(PLACE).odb: $(BUILD)/place.stamp
 	    || { tail -30 $(PLACE).log; exit 1; }
 	@grep -E '^(Timing|Scan chains)' $(PLACE).log
 
+# ----------------------------------------------------------------------
+# Clock trees, routing and the final layout
+# ----------------------------------------------------------------------
+# One heavy run at a time, on eight pinned cores.
+PNR_PINNED      = taskset -c $(PNR_CORES) $(PNR_RUN)
+$(CTS).odb $(ROUTE).odb $(FINAL).odb: THREADS = $(PNR_THREADS)
+
+cts: $(CTS).odb
+
+$(CTS).odb: $(BUILD)/cts.stamp
+	STAGE_INPUT=$(PLACE).odb STAGE_OUT=$(CTS) $(PNR_PINNED) flow/cts.tcl > $(CTS).log 2>&1 \
+	    || { tail -30 $(CTS).log; exit 1; }
+	@grep -E '^(Timing after|Memories|Clock trunks)' $(CTS).log
+
+route: $(ROUTE).odb
+
+$(ROUTE).odb: $(BUILD)/route.stamp
+	STAGE_INPUT=$(CTS).odb STAGE_OUT=$(ROUTE) $(PNR_PINNED) flow/route.tcl > $(ROUTE).log 2>&1 \
+	    || { tail -30 $(ROUTE).log; exit 1; }
+	@grep -E '^(Global route|Timing|Antenna|Router)' $(ROUTE).log
+
+final: $(FINAL).odb
+
+$(FINAL).odb: $(BUILD)/final.stamp
+	STAGE_INPUT=$(ROUTE).odb STAGE_OUT=$(FINAL) $(PNR_PINNED) flow/finish.tcl > $(FINAL).log 2>&1 \
+	    || { tail -30 $(FINAL).log; exit 1; }
+	@grep -E '^(Fillers|Final)' $(FINAL).log
+
+gds: $(FINAL).odb
+
 picture: $(PICTURE)
 
 $(PICTURE): $(PLACE).odb flow/picture.tcl
 	STAGE_DEF=$(PLACE).def STAGE_PICTURE=$@ $(VIEW_RUN) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+picture-routed: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FINAL).odb flow/picture.tcl
+	STAGE_DEF=$(FINAL).def STAGE_PICTURE=$@ PICTURE_WIRES=1 PICTURE_WIDTH=1200 $(VIEW_RUN) flow/picture.tcl \
+	    > $(BUILD)/picture_routed.log 2>&1 || { tail -20 $(BUILD)/picture_routed.log; exit 1; }
 
 # ----------------------------------------------------------------------
 # Checks
@@ -132,6 +183,48 @@ check-floorplan-fault: $(PLACE).odb
 	! python3 scripts/check_floorplan.py --def $(FAULT_DEF) --floorplan $(FLOORPLAN).json \
 	    --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk > $(BUILD)/fault_pin_edge.log
 	grep -E '^FAIL +pin sides .*port0_arvalid on west, not north' $(BUILD)/fault_pin_edge.log
+
+# Clock tree targets: insertion and skew of the registers at SS, and every
+# register on a port path near the mean arrival at SS, TT and FF.
+CLOCK_ARRIVALS = $(ROUTE)_reports/clock_arrivals.tsv
+CHECK_CLOCKS   = python3 scripts/check_clocks.py --scene SS=func --scene TT=func_tt --scene FF=func_ff \
+                 --clock core_clk --clock ring_clk --max-insertion-ps 300 --max-skew-ps 30 --port-window-ps 30
+
+check-clocks: $(ROUTE).odb
+	$(CHECK_CLOCKS) --arrivals $(CLOCK_ARRIVALS) | tee $(BUILD)/check_clocks.log
+
+# The check must fail on a copy of the arrivals with one port register
+# moved 40 ps late at SS, and must name it.
+FAULT_ARRIVALS = $(BUILD)/fault_clock_arrivals.tsv
+
+check-clocks-fault: $(ROUTE).odb
+	awk -F'\t' -v OFS='\t' '!moved && $$1 == "core_clk" && $$2 == "func" && $$5 == 1 { $$4 += 40; moved = 1 } \
+	     { print }' $(CLOCK_ARRIVALS) > $(FAULT_ARRIVALS)
+	! $(CHECK_CLOCKS) --arrivals $(FAULT_ARRIVALS) > $(BUILD)/fault_clock_arrivals.log
+	grep -E '^FAIL  core_clk SS: [0-9]+ port registers, farthest .* \+[0-9.]+ ps from the mean' \
+	    $(BUILD)/fault_clock_arrivals.log
+
+# Threshold mix and outline of the final layout
+CHECK_CELLS    = python3 scripts/check_cells.py --netlist $(FINAL).v --max-slvt-pct 32 --aspect 2.5 \
+                 --aspect-tolerance-pct 0.5
+
+check-cells: $(FINAL).odb
+	$(CHECK_CELLS) --def $(FINAL).def | tee $(BUILD)/check_cells.log
+
+# The check must fail on a copy of the final DEF with a square die.
+FAULT_OUTLINE = $(BUILD)/fault_outline.def
+
+check-cells-fault: $(FINAL).odb
+	awk '/^DIEAREA / && !done { print "DIEAREA ( 0 0 ) ( 135540 135540 ) ;"; done = 1; next } { print }' \
+	    $(FINAL).def > $(FAULT_OUTLINE)
+	! $(CHECK_CELLS) --def $(FAULT_OUTLINE) > $(BUILD)/fault_outline.log
+	grep -E '^FAIL  outline .* aspect 1\.0000, target 2\.5000' $(BUILD)/fault_outline.log
+
+# Whole sign-off on the final layout; nothing else heavy runs beside it.
+SIGNOFF_OUT = build/signoff/full
+
+signoff: $(FINAL).odb
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff_full.log
 
 flow-ci:
 	$(MAKE) --no-print-directory synth

@@ -24,8 +24,9 @@ export SET_RC_TCL                = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS               = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Slow corner only. LVT is the base threshold and gives every flop, latch
-# and clock gate. SLVT is for timing repair of logic alone. The RVT
-# buffers are read for the port driver of the constraints.
+# and clock gate. SLVT is for timing repair of logic and for the clock
+# tree buffers. The RVT buffers are read for the port driver of the
+# constraints.
 export VT_LIST                   = LVT SLVT
 export DRIVER_VT                 = RVT
 export CORNER                    = SS
@@ -99,3 +100,54 @@ export PLACE_DENSITY             = 0.62
 export GPL_TIMING_DRIVEN         = 1
 export TNS_END_PERCENT           = 100
 export SETUP_SLACK_MARGIN        = 0
+
+# ----------------------------------------------------------------------
+# Corners after placement
+# ----------------------------------------------------------------------
+# Setup is repaired at SS, hold at FF and SS; TT is reported only.
+export OTHER_CORNERS             = FF TT
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# SLVT buffers keep the insertion delay under 300 ps at SS, where LVT
+# ones gave 320 to 340 ps. The skew limit holds the builder's reserve for
+# routing too.
+export CTS_BUF_LIST              = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                                   BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUF              = BUFx24_ASAP7_75t_SL
+export CTS_MAX_SKEW              = 30
+export CTS_MAX_SINK_SLEW         = 70
+
+# Port buffers that buffer_ports leaves out
+export PORT_BUFFER_CELL          = BUFx3_ASAP7_75t_SL
+
+# Hold repair at FF and SS
+export HOLD_SLACK_MARGIN         = 5
+export HOLD_MAX_BUFFER_PERCENT   = 30
+
+# ----------------------------------------------------------------------
+# Place and route runs
+# ----------------------------------------------------------------------
+# Eight threads on eight pinned cores from the clock tree on
+export PNR_THREADS               = 8
+export PNR_CORES                 = 0-7
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+# Detailed routing starts only within these slacks (ps) at global route.
+export ROUTING_LAYER_ADJUSTMENT  = 0.25
+export GRT_SETUP_LIMIT           = 20
+export GRT_HOLD_LIMIT            = 10
+export DROUTE_TIME_LIMIT         = 3600
+
+# ----------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------
+export FILL_CELLS                = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                                   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+export KLAYOUT_TECH_FILE         = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES                 = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_ALLOW_EMPTY           = fakeram

@@ -8,8 +8,11 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(STAGE_DEF)
 
-# Cells, macros and keep-outs without the wiring layers
-gui::set_display_controls "Layers/*" visible false
+# Cells, macros and keep-outs without the wiring layers, unless the
+# picture is of the routed layout
+if {![info exists ::env(PICTURE_WIRES)]} {
+    gui::set_display_controls "Layers/*" visible false
+}
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]
