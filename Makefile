@@ -223,8 +223,16 @@ check-cells-fault: $(FINAL).odb
 # Whole sign-off on the final layout; nothing else heavy runs beside it.
 SIGNOFF_OUT = build/signoff/full
 
+# The whole sign-off, then the project's own checks of the final layout.
+# Every step runs, and any failure fails the target.
+SIGNOFF_SCRIPTS = check-floorplan check-clocks check-cells reset-xcheck
+
 signoff: $(FINAL).odb
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff_full.log
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff_full.log || status=1; \
+	for step in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	python3 scripts/scan_shift.py $(FINAL).v || status=1; \
+	exit $$status
 
 flow-ci:
 	$(MAKE) --no-print-directory synth

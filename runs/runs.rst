@@ -17,9 +17,15 @@ P1     2026-12-20   global placement      func     +137.5 0      +7.4    -      
 P1     2026-12-20   global placement      shift    +479.1 0      +8.7    -         -     24,212 (55%)
 F1     2026-12-20   bench, coverage,      n/a      n/a    n/a    n/a     n/a       n/a   n/a
                     mutants
+B1     2026-12-20   whole sign-off        func     +112   0      +4.6    0         161   9,488 (57.9%)
+B1     2026-12-20   whole sign-off        shift    +484   0      +4.6    0         161   9,488 (57.9%)
+B2     2026-12-20   routed, partial       func     +102   0      +4.8    0         n/a   n/a
+                    sign-off
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
-``p1-trial-placement.rst`` and ``f1-function.rst``. Area is the cell area of
-the synthesised netlist in T1, and the placed design area with macros, with
-its utilisation of the core, in P1.
+``p1-trial-placement.rst``, ``f1-function.rst``, ``b1-first-signoff.rst`` and
+``b2-rebuilt-layout.rst``. Area is the cell area of the synthesised netlist
+in T1, the placed design area with macros in P1, and the sign-off's cell
+area with the utilisation of the core in B1. Hold is at FF from B1 on. The
+DRC count of B1 is the sign-off's 158 deck markers and 3 router markers.
