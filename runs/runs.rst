@@ -25,7 +25,8 @@ B2     2026-12-20   routed, partial       func     +102   0      +4.8    0      
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
 ``p1-trial-placement.rst``, ``f1-function.rst``, ``b1-first-signoff.rst`` and
-``b2-rebuilt-layout.rst``. Area is the cell area of the synthesised netlist
+``b2-rebuilt-layout.rst``, and ``r1-rtl-freeze.rst`` declares the RTL
+freeze. Area is the cell area of the synthesised netlist
 in T1, the placed design area with macros in P1, and the sign-off's cell
 area with the utilisation of the core in B1. Hold is at FF from B1 on. The
 DRC count of B1 is the sign-off's 158 deck markers and 3 router markers.

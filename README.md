@@ -33,6 +33,10 @@ five pins over the slew limit, the clock plan's insertion delay and skew, and
 the first recorded figures. Every RTL unit, the bench, the model and the
 Murphi models are in place, and the bench passes all twelve runs.
 
+The RTL is frozen at commit e4e1306, with a die of 338.85 x 135.54 um
+(45,928 um2) from 6,961 um2 of synthesised cells and 15,800 um2 of macros at
+52% starting utilisation ([runs/r1-rtl-freeze.rst](runs/r1-rtl-freeze.rst)).
+
 ## Targets and results
 
 The table gives each target of the specification against its measured
