@@ -14,7 +14,7 @@ Synthesised cells                42,262, of which 12,537 registers (B1)
 Synthesised cell area            6,961 um2 (T1)
 Macro area                       15,800.4 um2, 17 macros
 Core at 52% starting utilisation 334.53 x 131.22 um, 43,897 um2
-Die, 5:2, long side north       338.85 x 135.54 um, 45,928 um2
+Die, 5:2, long side north        338.85 x 135.54 um, 45,928 um2
 ================================ =============================================
 
 At freeze the bench passes all twelve runs, coverage is 98.1% of lines and
