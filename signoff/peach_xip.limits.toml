@@ -85,3 +85,15 @@ max = 6
 [[goal]]
 figure = "bench_fill_peak_bytes_per_cycle"
 min = 1.3
+
+# Outline fixed at RTL freeze: 52% starting utilisation, 5:2, long side north
+[[goal]]
+figure = "die_area_um2"
+min = 45900
+max = 45930
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 2.49
+max = 2.51
