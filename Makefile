@@ -67,7 +67,7 @@ $(BUILD)/route.stamp: $(CTS).odb FORCE
 	$(call content_stamp,$(CTS).odb $(SDC_FILES) flow/setup.tcl flow/route.tcl flow/config.mk)
 
 $(BUILD)/final.stamp: $(ROUTE).odb FORCE
-	$(call content_stamp,$(ROUTE).odb flow/setup.tcl flow/finish.tcl flow/config.mk)
+	$(call content_stamp,$(ROUTE).odb flow/setup.tcl flow/finish.tcl flow/gds_merge.py flow/config.mk)
 
 $(BUILD)/equiv.stamp: $(PLACE).odb FORCE
 	$(call content_stamp,$(PLACE).v $(RTL_FILES) tools/equiv.sh tools/equiv.yaml tools/equiv_netlist.tcl,LANES=$(LANES))
