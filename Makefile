@@ -61,7 +61,7 @@ $(BUILD)/place.stamp: $(FLOORPLAN).odb FORCE
 	    flow/scan.tcl flow/config.mk)
 
 $(BUILD)/cts.stamp: $(PLACE).odb FORCE
-	$(call content_stamp,$(PLACE).odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl flow/config.mk)
+	$(call content_stamp,$(PLACE).odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl flow/scan.tcl flow/scan_restitch.tcl flow/config.mk)
 
 $(BUILD)/route.stamp: $(CTS).odb FORCE
 	$(call content_stamp,$(CTS).odb $(SDC_FILES) flow/setup.tcl flow/route.tcl flow/config.mk)

@@ -210,6 +210,11 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------
+source flow/scan_restitch.tcl
+
+# ----------------------------------------------------------------------
 # Trunk wiring rule
 # ----------------------------------------------------------------------
 # Nets between tree cells get double width and spacing, the leaf nets at
