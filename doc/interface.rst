@@ -287,7 +287,8 @@ no frame is lost, cut or merged.
 
 The registers are 32 bits wide. Bits not listed read 0 and ignore writes,
 addresses without a register read 0 and ignore writes, and addresses 0x10 to
-0x17 are reserved for the range invalidation change. A read returns the ring
+0x17 are reserved for the range invalidation change (the ECO design defines
+0x10 to 0x14 in Section 9.1). A read returns the ring
 domain's copy, which may not yet be applied in the core (STATUS[1]). The
 registers are listed in the following table.
 
@@ -367,7 +368,8 @@ registers are listed in the following table.
      -
      -
      -
-     - read 0, writes ignored
+     - read 0, writes ignored in peach_xip. Section 9.1 gives 0x10 to 0x14
+       of peach_xip_eco.
 
 The symbols have no register. A symbol write frame (command 0x03) sets
 SYM[address] to data[7:0] in every lane, and a symbol read frame (command
@@ -536,3 +538,227 @@ correct result.
        the AR waits. A ring reset does not affect it.
    * - A frame in the first ring cycle after a ring reset ends
      - It is taken.
+
+9 Range invalidation (ECO)
+==========================
+
+This section applies to the ECO design, ``peach_xip_eco``, alone. In the
+frozen design ``peach_xip`` the addresses 0x10 to 0x17 stay reserved as
+Section 5.2 gives. The rest of this document holds for both designs, with the
+changes given below. The behaviour, the pass and its timing are specified in
+the specification, Section 12.
+
+9.1 Registers
+-------------
+
+The ECO defines the ring registers listed in the following table. Like the
+other registers they are 32 bits wide, bits not listed read 0 and ignore
+writes, and they are reset by ``ring_rst_n`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 10 8 46
+
+   * - Address
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x10
+     - RANGE0_START
+     - [25:5]
+     - read, write
+     - 0
+     - first line of range 0, as bits 25:5 of a window byte address. Bits
+       4:0 are ignored on write and read 0.
+   * - 0x11
+     - RANGE0_END
+     - [25:5]
+     - read, write
+     - 0
+     - last line of range 0, inclusive, in the same form
+   * - 0x12
+     - RANGE1_START
+     - [25:5]
+     - read, write
+     - 0
+     - first line of range 1
+   * - 0x13
+     - RANGE1_END
+     - [25:5]
+     - read, write
+     - 0
+     - last line of range 1, inclusive
+   * - 0x14
+     - RANGE_CONTROL
+     - [0]
+     - read, write
+     - 0
+     - enable of range 0. A write with bit 0 or bit 1 set arms a pass over
+       the ranges whose enable the written value sets, and writing 1 again
+       arms again. A write with both bits clear starts no pass.
+   * -
+     -
+     - [1]
+     - read, write
+     - 0
+     - enable of range 1
+   * - 0x15 to 0x17
+     - reserved
+     -
+     -
+     -
+     - read 0, writes ignored
+
+A read returns the ring domain's copy, which may not yet be applied in the
+core (STATUS[1]), and RANGE_CONTROL reads the value last written. The arm
+itself cannot be read back. It is complete when STATUS[1] reads 0. A core
+reset leaves the registers unchanged.
+
+A range holds the lines from its START to its END, both included, and a
+range whose START is above its END is empty. A pass clears every cached line
+in an enabled range and every offset entry whose 128-byte group holds such a
+line. The enables do not affect lookups.
+
+9.2 Behaviour at the ports
+--------------------------
+
+The hit latency and the throughput of Section 3.7 are unchanged. An arm
+holds every ``portN_arready`` low for about 0.5 us when the block is idle
+(the specification, Section 12.3, gives the bounds), and longer by the time
+that accepted bursts take to deliver their last beats. A host with a
+real-time demand, such as the display controller, must cover this time from
+its buffer. The pass makes no flash request.
+
+After the pass, the first access to a covered line misses. It requests the
+line's record from flash, and the first miss in each cleared group requests
+the 8-byte table entry before it. The refill installs the line, and later
+accesses hit. A line outside the ranges that is still cached hits without a
+flash request, even when its group's entry was cleared, and a later miss on it
+fetches the entry again.
+
+9.3 Update sequence
+-------------------
+
+A firmware update that keeps TABLE_BASE and the code table proceeds as
+follows.
+
+1. Program the new line records and the changed offset table entries in
+   flash, through the xSPI controller.
+2. Write RANGE0_START and RANGE0_END, and RANGE1_START and RANGE1_END if
+   needed, so that the ranges cover every line whose bytes changed and at
+   least one line of every 128-byte group whose table entry changed. Rounding
+   the updated window out to whole 128-byte groups covers both.
+3. Write RANGE_CONTROL with the enable of each range to be cleared, 3 for
+   both.
+4. Read STATUS until bit 1 reads 0. The pass has then ended, and every access
+   that the block accepts afterwards returns the new image.
+
+From the start of step 1 until step 4 ends, a read of a line that is being
+replaced can return the old bytes from the cache, the new bytes, or, for a
+record read while it was being programmed, SLVERR or wrong bytes with OKAY.
+Such a line can be installed, and the pass of step 3 clears it. Hosts must
+therefore stay off those lines, or discard what they read, until step 4 ends.
+A change of TABLE_BASE or of the code table still needs the disable, the new
+table and invalidate all of Section 5.3.
+
+9.4 Resets
+----------
+
+The ports behave during and after a reset as Section 6 gives, with the
+following changes. After a core reset the reload sends 20 items, and when
+an arm item was in transfer at the reset, its pass runs after the reset sweep,
+so the ports open later than Section 6 gives. The specification, Section 12.4,
+gives both times and the range state that each reset leaves. After a ring
+reset the range registers read 0, and the core is sent 19 items from the reset
+values, during each of which the ports close as in Section 3.1.
+
+9.5 Requests that meet
+----------------------
+
+Where a range request meets another request, the outcome is as the following
+table gives. The rows of Section 8 hold for the range registers as for every
+other register. Where the order is free, every order given is a correct
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - A bound written during traffic
+     - The write closes the ports, accepted bursts complete, and the bound is
+       applied. Nothing is cleared, and lookups are not affected until the
+       next arm.
+   * - RANGE_CONTROL armed during traffic
+     - The ports close, and accepted bursts complete. Their beats to covered
+       lines can still hit the old bytes. The miss path drains, the pass
+       runs, and the ports open. Every covered line and entry then misses at
+       its next access.
+   * - An arm while a miss or fill to a covered line is outstanding
+     - The fill completes, its beats are forwarded with the bytes that it
+       read from flash, and the line is installed. The pass then clears it,
+       and the next access fetches it again.
+   * - Overlapping ranges
+     - The pass clears every line that either range covers, once.
+   * - START above END
+     - The range is empty and clears nothing, even in a group that holds
+       both bounds. An arm still runs the full pass.
+   * - A range rewritten before its cleared lines were refilled
+     - Lines cleared by the earlier pass stay invalid until each is refilled,
+       whatever the new bounds. The new bounds take effect at the next arm,
+       which clears the lines then covered, including lines refilled since
+       the earlier pass.
+   * - An enable cleared
+     - No pass runs for that range, and nothing is cleared. Lines that an
+       earlier pass cleared stay invalid until refilled, and refilled lines
+       stay valid. A write that clears one enable and sets the other arms a
+       pass over the other range alone.
+   * - Two RANGE_CONTROL writes in a row, the second before STATUS[1] reads
+       0
+     - Either one pass runs, over the ranges that the later value enables, or
+       a pass runs for each value in turn, and the order is free. The lines
+       that the later value covers are cleared in both cases. A later write
+       of 0 gives either no pass or one pass over the earlier value.
+   * - A RANGE_CONTROL write while a pass runs
+     - It is applied after the pass. If it arms, a second pass follows.
+   * - A bound written after RANGE_CONTROL and before STATUS[1] reads 0
+     - The pass uses either the old or the new bound, and the order is free.
+       The new bound is in force at the next arm.
+   * - Range writes while the cache is disabled
+     - They are applied as usual. An arm runs its pass on the lines that the
+       disabled cache still holds, and covered lines miss after the enable.
+   * - Invalidate all and an arm waiting together
+     - Both are applied, a disabling CONTROL before the range registers and
+       an enabling CONTROL after them. Every line and entry is invalid
+       afterwards in either order, and the ports stay closed until both have
+       ended. A pass applied during the sweep starts when the sweep ends.
+   * - A core reset with ranges armed or a pass running
+     - The ring keeps the range registers. The pass is abandoned and the
+       reset sweep clears every line. An arm that the core had not
+       acknowledged runs again after the sweep and clears nothing more. No
+       range write is lost.
+   * - A ring reset with ranges armed or a pass running
+     - The range registers and a waiting arm are lost, and they read 0. A
+       pass that had started runs to its end, and one that had not is
+       dropped. Cached lines are kept, and cleared lines stay invalid until
+       refilled.
+   * - An AR in the first cycle after a reset ends
+     - After a core reset it waits until the sweep, any repeated pass and the
+       reload have ended. After a ring reset it is accepted as in Section 8.
+   * - A range write in the first ring cycle after a ring reset ends
+     - It is taken. Its register is sent after CONTROL = 0, in address order
+       with the other reset values, and an arm runs its pass.
+   * - A symbol write and an arm
+     - Both are applied, the range registers first. A symbol does not change
+       cached lines.
+   * - A read of a range register during a pass
+     - It is answered at once with the ring's copy.
+   * - A covered group whose entry failed its check (an erased table)
+     - The entry is cleared. The next miss in the group fetches the entry
+       again and checks the new one.
+   * - A host read of a covered line during the update
+     - Before STATUS[1] reads 0 it may return any of the results that
+       Section 9.3 lists. After it, the new bytes.

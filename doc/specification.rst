@@ -463,7 +463,8 @@ Address         Register        Master copy
 0x0E            STATUS          ring domain
 0x0F            none            reads 0, writes ignored
 0x10 to 0x17    reserved        kept for the range invalidation change, read 0,
-                                writes ignored
+                                writes ignored (peach_xip_eco defines 0x10 to
+                                0x14, Section 12.1)
 0x18 to 0xFF    none            read 0, writes ignored
 =============== =============== =================================================
 
@@ -1087,3 +1088,388 @@ the placed design at LANES = 4 holds 46,560 cells without taps and macros.
 
 The outline of Section 11.1 is then recomputed from the frozen value's macro
 and cell areas.
+
+12 Range invalidation (ECO)
+===========================
+
+This section applies to the ECO design, ``peach_xip_eco``, alone. The frozen
+design ``peach_xip`` keeps the ring addresses 0x10 to 0x17 reserved and has
+none of the behaviour below. The ECO keeps the top module name ``peach_xip``
+and its ports, the outline, the macro placement, the pins and the limits of
+the frozen design, so that it can be built as a change of the signed-off
+database.
+
+Range invalidation lets firmware replace part of the flash image while the
+cache stays in use. Software programs up to two ranges of line addresses over
+the ring and arms them. Arming runs an invalidation pass over the tag copies
+of both banks and over the offset tags, which clears every cached line that
+lies in an armed range and every offset entry that covers such a line. A
+lookup of a cleared line or entry then misses, and the refill installs it
+again from flash, after which it hits. Lines outside the ranges stay valid.
+The lookup itself is not changed.
+
+12.1 Range registers
+--------------------
+
+The ECO adds five ring registers at 0x10 to 0x14, whose fields and access are
+given in the Peach-XIP Interface, Section 9.1. RANGE0_START, RANGE0_END,
+RANGE1_START and RANGE1_END hold line addresses in their bits [25:5], which
+are bits [25:5] of a window byte address. RANGE_CONTROL holds one enable bit
+for each range. Addresses 0x15 to 0x17 stay reserved.
+
+With S(n) and E(n) the bits [25:5] of RANGEn_START and RANGEn_END, and L the
+line address (bits [25:5] of a window address), the ranges are defined as
+follows. ::
+
+   in_range(L, n) = enable[n] and S(n) <= L <= E(n)        unsigned, 21 bits
+   covered(L)     = in_range(L, 0) or in_range(L, 1)
+
+A range with S(n) greater than E(n) is empty. Two ranges may overlap, and a
+line is covered when either range holds it. The enable bits select the ranges
+of a pass (Section 12.2) and have no effect on lookups.
+
+Each range register has its master copy and a dirty flag in the ring domain,
+like CONTROL and TABLE_BASE, and a shadow in the core, loaded when its item is
+applied. The transfer of Section 6.2 chooses items in the following order in
+the ECO:
+
+1. CONTROL when its enable is clear,
+2. the dirty register with the lowest address among TABLE_BASE, COUNT1 to
+   COUNT12, RANGE0_START, RANGE0_END, RANGE1_START, RANGE1_END and
+   RANGE_CONTROL,
+3. the pending symbol write,
+4. CONTROL when its enable is set,
+5. the reload done,
+6. a symbol read.
+
+A range item is a register item whose index is the register address.
+RANGE_CONTROL has the highest address of the group, so a bound written before
+it always reaches the core before it.
+
+The ring also keeps an arm flag. It is set by a write of RANGE_CONTROL with
+bit 0 or bit 1 set, and it is cleared when a RANGE_CONTROL item is taken for
+transfer, except that a write in the same cycle as the take wins. The
+RANGE_CONTROL item carries the register value in bits [1:0] of its payload
+and the arm flag in bit [2]. The reload after a core reset does not set the
+arm flag, and a ring reset clears it, so neither starts a pass of its own. An
+arm that software wrote and that had not yet been sent when the reload began
+still runs its pass.
+
+The reload of Section 8.1 sends the five range registers with the others. It
+is therefore 19 registers and the reload done, 20 transfers of 7 to 9 ring
+cycles, or 1.4 to 1.8 us with the ring running and the core idle.
+
+12.2 Arming
+-----------
+
+A RANGE_CONTROL item whose arm flag is set and whose value has at least one
+enable set starts a pass when it is applied. It is applied under the rule of
+Section 6.2 like every item. Its capture closes the ports, accepted bursts
+deliver their last beats, and the miss path goes idle. No lookup, install,
+fill or entry fetch is therefore in progress when the pass runs, and a fill
+that was in flight when the write arrived has installed its line before the
+pass starts.
+
+The pass covers the ranges enabled in the applied item, with the shadow bounds
+in force when the item is applied. No other item can be applied until the pass
+has ended, so the bounds do not change under it. The entries are cleared by
+the following rules:
+
+- A way of a tag copy in set s whose valid bit is set holds line
+  L = {tag, s}. The way is cleared when covered(L).
+- A way of the offset tags in set s whose valid bit is set holds group
+  G = {group tag, s}, the four lines 4G to 4G + 3. The way is cleared when any
+  of them is covered. For a range that is enabled and not empty this is
+  S(n)[20:2] <= G <= E(n)[20:2], and an empty range covers no group.
+
+A cleared way has its valid bit written 0, and its tag and reserved bits are
+written back as read. Nothing else changes. The data macros, the offset ways,
+the replacement counter, the offset cache's toggle and the lanes' tables keep
+their contents. A line once cleared stays invalid until a miss refills it. The
+refill takes the lowest invalid way of its set (Section 7.5), which need not
+be the way that held it before.
+
+The item completes, and is acknowledged to the ring, when the pass has ended.
+If a sweep is running when the item is applied, which can happen only after a
+core reset or an invalidate all, the pass starts in the cycle after the sweep
+ends.
+
+A RANGE_CONTROL item with the arm flag clear or with both enables clear, and
+every bound item, only loads its shadow. It clears nothing, and later lookups
+are not affected.
+
+The following example shows the two rules. Range 0 is enabled with
+RANGE0_START = 0x123460 and RANGE0_END = 0x1234BF, which are lines 0x91A3 to
+0x91A5. The pass clears those three lines in both banks (line 0x91A3 is held
+in set 0xA3 with tag 0x091), and the offset entries of groups 0x2468 and
+0x2469 (offset set 0x68 and 0x69, group tag 0x024). Lines 0x91A0 to 0x91A2,
+0x91A6 and 0x91A7 stay valid where they are cached, although their entries
+are cleared. With
+RANGE0_START = 0x1234A0 (line 0x91A5) and RANGE0_END = 0x123480 (line 0x91A4)
+instead, the range is empty and nothing is cleared, although both bounds lie
+in group 0x2469.
+
+12.3 The pass
+-------------
+
+The tag macros have no bit mask, so the pass reads and then writes every set
+of every tag macro. It runs on the tag copies of both banks and on the offset
+tags in lock step and in the same cycles, and handles the sets in pairs at two
+cycles a set. Cycle 0 is the first cycle of the pass, and for k from 0 to 127
+the cycles are used as the following table gives.
+
+=========== ======================================== =============================================
+Cycle       Tag macros                               Compare
+=========== ======================================== =============================================
+4k          set 2k read
+4k + 1      set 2k + 1 read                          set 2k, word held and clear mask registered
+4k + 2      set 2k written                           set 2k + 1, word held and clear mask registered
+4k + 3      set 2k + 1 written
+=========== ======================================== =============================================
+
+A word read in one cycle is at the macro output in the next (Section 3),
+where the compare takes it. The write stores the held word with the valid bits
+of the ways in the clear mask cleared. Every set is written, whether a way is
+cleared or not. The pass takes 512 cycles, and its last write is in cycle 511.
+The data macros and the offset ways are not accessed.
+
+While the pass runs, the block behaves as the following table gives.
+
+=============== ==============================================================
+Interface       Behaviour during the pass
+=============== ==============================================================
+portN AR        arready low, because the arm item holds the ports closed
+portN R         no beat, because every accepted burst has ended
+flash           no request, and flash_rsp_ready high
+ring            frames passed, registers read and written as usual, and
+                every new item waits until the pass has ended
+STATUS[0]       reads 0, as during a sweep, with up to 3 ring cycles of
+                synchroniser delay at the start and at the end
+STATUS[1]       reads 1 from the RANGE_CONTROL write until after the pass has
+                ended and the item has been acknowledged
+=============== ==============================================================
+
+With the block idle, one arm holds arready low for at least 512 and at most
+530 core cycles in all, counted from the first cycle low to the first cycle
+high again. Accepted bursts add the time in which they deliver their last
+beats, and a sweep that is running adds its remainder.
+
+12.4 Resets
+-----------
+
+A reset of one domain still does not reach the other. The range state after
+each reset alone is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - State
+     - core reset alone
+     - ring reset alone
+   * - Range registers and enables in the ring
+     - kept
+     - 0, and marked dirty
+   * - Arm flag in the ring
+     - kept, and an arm item not yet acknowledged is sent again
+     - cleared
+   * - Shadows in the core
+     - 0, then reloaded from the ring
+     - kept until the ring's zero values are applied
+   * - Pass in progress
+     - abandoned, and the reset sweep clears every line and entry
+     - completed, but not acknowledged
+   * - Lines and entries cleared by earlier passes
+     - invalid, with every other line and entry, after the reset sweep
+     - still invalid until refilled
+   * - Lines refilled since the last pass
+     - invalid after the reset sweep
+     - valid
+
+After a core reset, an arm item that the ring was still requesting is applied
+again before the reload, with the shadow bounds at 0. Its pass starts after
+the reset sweep and clears nothing, because the sweep has left no valid entry
+and the ports have stayed closed. The ports then open after the sweep, that
+pass and the reload, which is up to 2.8 us after release with the ring
+running. Without such an item they open after the reload of Section 12.1.
+
+After a ring reset, an arm item that the core had captured but not started to
+apply is dropped, and one whose application had started runs its pass to the
+end. The pass therefore runs in full or not at all, and software must program
+and arm the ranges again if it did not see STATUS[1] read 0 before the reset.
+The core receives CONTROL = 0 first, then TABLE_BASE, the counts and the range
+registers at 0, 19 items in all, and none of them starts a pass.
+
+12.5 Construction
+-----------------
+
+The ECO changes six modules of the frozen RTL and adds no macro, port or
+clock. The changes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Module
+     - Change
+   * - ``ring_node``
+     - master registers for the four bounds (21 bits each) and the two
+       enables, the arm flag, five more dirty flags, write decode and read
+       view of 0x10 to 0x14, and the transfer order of Section 12.1
+   * - ``config_sync``
+     - shadows of the bounds and enables, a pass start pulse when an arm
+       item is applied, and completion of that item when the pass has ended
+   * - ``cache_bank``
+     - the pass sequence on the tag macro, stepped by the sweep's set
+       counter, the held word and the clearing of the write data, and lookups
+       held off while the pass runs. Bank 0 also compares its tag word and
+       registers the clear mask of four bits, which bank 1 uses. The
+       compare is built in bank 0 alone, for example under a parameter, so
+       bank 1 carries no comparators.
+   * - ``offset_cache``
+     - the pass sequence on the offset tag macro with its own group compare,
+       run in the IDLE state like the sweep
+   * - ``fill_engine``
+     - the shadows and the pass signals passed through to the offset cache
+   * - ``peach_xip``
+     - the shadows and the pass signals wired to the banks and the offset
+       cache, the clear mask from bank 0 to bank 1, and the pass busy joined
+       to the sweep busy that closes the ports and clears STATUS[0]
+
+Both tag copies hold the same line in the same way (Section 7.5), so one
+compare serves both. Bank 0 reads its tag word, compares the four ways with
+both ranges and registers the clear mask. Bank 1 reads its own word in the
+same cycle, holds it, and clears the valid bits that the mask names in the
+following cycle, when it writes. The mask crosses about 100 um between the two
+tag copies in that cycle. The line compare is 16 comparisons of 21 bits
+(four ways, two ranges, two bounds), and the offset compare is 8 of 19 bits.
+The set index is common to all ways, so its part of each comparison can be
+formed once for each bound.
+
+The RTL carries the following assertions, which every testbench run checks:
+
+- during the pass, the tag words that the two banks read in one cycle are
+  equal,
+- no lookup, install, fill buffer or entry fetch is active while the pass
+  runs,
+- the two banks and the offset tags use the same set in every cycle of the
+  pass,
+- no pass starts while a sweep runs.
+
+The hit path keeps the edges of Section 7.1 and adds no stage. The lookup's
+tag compare is unchanged. The pass adds one input to the tag macro's enable
+and write-data multiplexers, reuses the sweep's address input, and adds a
+load on bank 0's tag read data, which must be buffered so that each read data
+bit sees one added load. The estimates for the new paths, before the ECO's
+own timing run, are given in the following table.
+
+=============================================================== ============= =======
+Path                                                            Estimate (ps) Spare
+=============================================================== ============= =======
+bank 0 tag read, range compare to clear mask register           600           250
+clear mask register to bank 1 tag write data, about 100 um      300           550
+offset tag read, group compare to clear mask register           550           300
+shadow bounds to the compares, up to 200 um                     350           500
+lookup macro read, compare and way select, with the added load  670           180
+=============================================================== ============= =======
+
+No timing exception is added. The shadows are ordinary single-cycle paths,
+although they change only while the ports are closed.
+
+The added logic is estimated in the following table. The cell count is an
+estimate from the register and comparator counts, and the area assumes the
+average cell of run T1 (0.165 um2).
+
+=================================================== ======== ===========
+Part                                                Flops    Cells
+=================================================== ======== ===========
+ring registers, arm flag and dirty flags            92       250
+core shadows                                        86       220
+pass control, held offset word and clear masks      70       200
+line compare, 16 comparisons                        0        560
+offset compare, 8 comparisons                       0        300
+total                                               248      1,530
+=================================================== ======== ===========
+
+The total is about 250 um2, 3.6% of the cell area of run T1, and it raises
+the utilisation of Section 11.1 from 51.9% to about 52.4%. The compares and
+pass control go into the rows beside the tag copies, which the floorplan holds
+at 30% density for this change, and the ring registers and shadows go beside
+the ring node and the configuration transfer at the west end. Whether the
+cells fit there without moving placed cells is measured by the ECO's
+placement, and is not yet measured. The new flip-flops join the scan chains
+so that the chain lengths still differ by at most one, with the ring-domain
+flip-flops at the end of the last chain behind its lockup latch (Section 10).
+
+12.6 Decisions
+--------------
+
+The choices of the ECO and their reasons are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Decision
+     - Reason
+   * - An invalidation pass clears the valid bits, and the lookup is not
+       changed.
+     - "Miss until refilled" needs state per line. A range check at lookup
+       alone would make a refilled line miss for as long as the range stays
+       enabled. The pass clears each line once, and the refill makes it valid
+       again.
+   * - The reserved tag bits stay written as zero.
+     - A generation bit per range in the reserved bits, toggled at each arm
+       and compared at lookup, cannot tell two arms apart. A line installed
+       before the first arm and not accessed since would hit again after the
+       second, when the bit has returned to its old value. Any finite
+       generation wraps in the same way, so a pass is needed anyway, and
+       with the pass the bits add nothing.
+   * - The pass runs with the ports closed and the miss path idle.
+     - A pass beside traffic can meet a fill that read the old flash and
+       installs after the pass has passed its set. Draining first removes
+       every such case, at a cost of about 0.5 us for each arm.
+   * - Two cycles a set, in the order read, read, write, write.
+     - The single-port macros need a read and a write for each set, so 512
+       cycles is the shortest pass. The order lets one held word and one
+       mask register serve each macro.
+   * - Bank 1 uses bank 0's clear mask.
+     - The tag copies are equal by Section 7.5, which halves the comparators.
+       An assertion checks that the words are equal during every pass.
+   * - The arm item completes when the pass ends, not when it starts as
+       invalidate all does.
+     - STATUS[1] then reads 0 only after the pass, which gives software its
+       completion flag without a new STATUS bit, and no other item can change
+       the shadow bounds under the pass.
+   * - A pass that meets a sweep waits for it.
+     - It keeps one rule and no interaction between the two. The sweep has
+       already cleared everything, so the wait costs only time, and it
+       happens only after a core reset or an invalidate all.
+   * - Arming is a write of RANGE_CONTROL with an enable set, and the latest
+       value wins.
+     - It follows the transfer of Section 6.2, in which the latest value of a
+       register is sent. A second write before the first is taken therefore
+       decides which ranges the pass covers, and software arms both ranges
+       by writing 3.
+   * - Bounds are line addresses in bits [25:5], inclusive.
+     - Software can write the first and last byte address of the updated
+       area, and bits [4:0] are ignored.
+   * - RANGE_CONTROL at 0x14, after the bounds.
+     - The transfer takes the lowest dirty address first, so the bounds
+       always reach the core ahead of the arm.
+   * - No model check of the pass.
+     - The pass runs only while the miss path is idle and the ports are
+       closed, so it meets no message or pipeline state of the models of
+       Section 7.6. Those models are not extended or rerun for the ECO.
+
+12.7 Unchanged by the ECO
+-------------------------
+
+The ECO leaves the following unchanged: the hit latency of five cycles
+(``FIGURE hit_latency_cycles``), the fill path and its peak rate
+(``FIGURE fill_peak_bytes_per_cycle``), every port and pin, the flash
+requests and their formats, the ring frames and commands, CONTROL,
+TABLE_BASE, COUNT1 to COUNT12 and the bits of STATUS, the sweeps, the
+symbol tables, the outline, the macro placement and the clocks. The only
+changes seen outside the block are the registers at 0x10 to 0x14, the pass,
+and the longer reload after a core reset.
