@@ -10,8 +10,9 @@ plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it step by step and by recomputing its budgets, and
 only faults with a failing case were kept. Rows DR-01 to DR-13 come from that
 review. Rows DR-14 to DR-16 come from a second review of the configuration
-and reset paths, held to the same rules. Every fix is part of the Peach-XIP
-Specification.
+and reset paths, and rows DR-17 to DR-23 from a review of the range
+invalidation of the ECO design, both held to the same rules. Every fix is
+part of the Peach-XIP Specification or the Peach-XIP Interface.
 
 Testbench runs are named by their plusargs (``test=NAME``), the protocol
 models by their files, and the project's own scripts by the report that each
@@ -192,3 +193,80 @@ produces. The findings are listed in the following table.
      - ``test=core_reset``, with core resets while symbol transfers are in
        flight. A ring reset in the middle of a transfer is not yet run by the
        testbench, and that half of the case is open.
+   * - DR-17
+     - RANGE_CONTROL = 3 is applied and its pass starts. A ring reset at pass
+       cycle 80 drops ``request``, and the ring raises it again for
+       CONTROL = 0 before the pass ends. If the core acknowledged at the end
+       of the pass, the ring would take that as the answer for CONTROL = 0
+       and send TABLE_BASE = 0 and the zero counts with the cache still
+       enabled, so a miss could return wrong bytes with OKAY.
+     - high
+     - The core watches the synchronised ``request`` during the whole
+       application. Once it has been seen low, the item ends without an
+       acknowledge, and a ``request`` that is high then is captured as a new
+       item under the four-cycle rule. The handshake is not model-checked.
+     - ``test=range_reset``, a run of the ECO bench (peach_xip_eco), not yet
+       run
+   * - DR-18
+     - RANGE_CONTROL = 1 is written twice, the first item in transfer, and
+       the core is reset. The repeated item runs a pass after the sweep, and
+       the second arm runs another in the reload, so the ports open at about
+       3.2 us against the stated 2.8 us. An arm not yet sent opens them at
+       about 2.3 us against the stated 1.8 us.
+     - medium
+     - The ring clears the arm flag when the reload begins, because the reset
+       sweep has already cleared every line. At most one pass then runs, and
+       the bounds of 2.8 us and 1.4 to 1.8 us hold.
+     - ``test=range_core_reset``, a run of the ECO bench (peach_xip_eco), not
+       yet run
+   * - DR-19
+     - With START line 0x91A5 and END line 0x91A4 both bounds lie in group
+       0x2469, and the group compare S[20:2] <= G <= E[20:2] clears that
+       group, although the stated rule clears nothing.
+     - low
+     - Two comparisons S(n) <= E(n) of 21 bits, formed once from the
+       shadows, gate the group compare, and they are counted in the cell
+       estimate.
+     - ``test=range_empty``, a run of the ECO bench (peach_xip_eco), not yet
+       run
+   * - DR-20
+     - The ECO's area and utilisation were figured against the first
+       synthesis (51.9%) instead of the routed database that the ECO changes
+       (about 58% with about 64,000 cells in run B2), and the spare of the new
+       paths against the planned 30 ps of skew instead of the measured 51.4 ps.
+     - low
+     - The area is restated against run B2 with scan flip-flops (about 303
+       um2, to about 58.7%), and the spare against the clock arrivals of run
+       B2.
+     - the ECO's synthesis, placement and timing runs, not yet run
+   * - DR-21
+     - Adding the new flip-flops leaves the chain length rule of the first
+       synthesis untrue, and the 92 ring-domain flip-flops at the end of the
+       last chain force about 61 core flip-flops out of it, which the
+       specification did not state.
+     - low
+     - The layout ECO script stitches the chains again, with the new core
+       flip-flops in the core part, the ring-domain flip-flops last behind
+       the lockup latch, and the lengths within one flip-flop, computed by
+       the script.
+     - scan chain length report and scan shift simulation of the ECO layout,
+       not yet run
+   * - DR-22
+     - STATUS[0] reads 0 and ``portN_arready`` is low during a pass, but the
+       port-level definitions of STATUS[0] and of the arready conditions did
+       not say so.
+     - low
+     - The Peach-XIP Interface, Section 9.2, amends both entries for the ECO
+       design.
+     - ``test=range_status``, a run of the ECO bench (peach_xip_eco), not yet
+       run
+   * - DR-23
+     - With invalidate all and an arm waiting, the ports open for about 50 to
+       90 cycles between the two items, so bursts are served and lines can be
+       installed in between, which the outcome table denied. An AR after a
+       ring reset that ends during a pass waits up to 512 cycles, which the
+       table also denied.
+     - low
+     - Both rows of the outcome table are corrected.
+     - ``test=range_meet``, a run of the ECO bench (peach_xip_eco), not yet
+       run

@@ -631,6 +631,22 @@ that accepted bursts take to deliver their last beats. A host with a
 real-time demand, such as the display controller, must cover this time from
 its buffer. The pass makes no flash request.
 
+In the ECO design two entries of this document read differently, as the
+following table gives.
+
+=================== ==============================================================
+Entry               Text in the ECO design
+=================== ==============================================================
+Section 3.1, the    The list of conditions for setting the ``portN_arready``
+first condition     flip-flop begins with: the reset sweep and the reload of the
+                    configuration have finished (STATUS[0]), and no invalidation
+                    pass is running.
+Section 5.2,        core ready. The core is out of reset, its sweep and reload
+STATUS[0]           have ended, and no invalidation pass is running. Synchronised
+                    to the ring clock, so it follows the pass with up to 3 ring
+                    cycles of delay at each end.
+=================== ==============================================================
+
 After the pass, the first access to a covered line misses. It requests the
 line's record from flash, and the first miss in each cleared group requests
 the 8-byte table entry before it. The refill installs the line, and later
@@ -667,12 +683,20 @@ table and invalidate all of Section 5.3.
 ----------
 
 The ports behave during and after a reset as Section 6 gives, with the
-following changes. After a core reset the reload sends 20 items, and when
-an arm item was in transfer at the reset, its pass runs after the reset sweep,
-so the ports open later than Section 6 gives. The specification, Section 12.4,
-gives both times and the range state that each reset leaves. After a ring
-reset the range registers read 0, and the core is sent 19 items from the reset
-values, during each of which the ports close as in Section 3.1.
+following changes. After a core reset the reload sends 20 items, so the ports
+open 1.4 to 1.8 us after release with the ring running. When an arm item was
+in transfer at the reset, its pass runs once after the reset sweep, and the
+ports open up to 2.8 us after release. An arm that was written but not yet
+sent runs no pass, because the reset sweep has already cleared every line.
+Both times count no range write that arrives after the reload has begun. The
+specification, Section 12.4, gives the range state that each reset leaves.
+
+After a ring reset the range registers read 0, and the core is sent 19 items
+from the reset values, during each of which the ports close as in Section
+3.1. A ring reset during a pass does not shorten it. The ports stay closed
+until the pass ends, and the arm item is then not acknowledged. The ring's
+first item, CONTROL = 0, is captured in the next cycle and applied after it,
+so the ports open for at most one cycle in between.
 
 9.5 Requests that meet
 ----------------------
@@ -731,15 +755,25 @@ result.
      - They are applied as usual. An arm runs its pass on the lines that the
        disabled cache still holds, and covered lines miss after the enable.
    * - Invalidate all and an arm waiting together
-     - Both are applied, a disabling CONTROL before the range registers and
-       an enabling CONTROL after them. Every line and entry is invalid
-       afterwards in either order, and the ports stay closed until both have
-       ended. A pass applied during the sweep starts when the sweep ends.
+     - Both are applied as separate items, a disabling CONTROL before the
+       range registers and an enabling CONTROL after them. Between two items
+       the ports open for about 50 to 90 core cycles, and bursts accepted then
+       are served with the configuration then in force. With a disabling
+       CONTROL they receive SLVERR and install nothing. With an enabling
+       CONTROL the range items go first, bursts accepted after the pass can
+       install lines, and the sweep then clears them. Every line and entry
+       cached before the first of the two items is invalid once both have
+       ended, in either order. A line installed between the items stays valid
+       only when the item after it is a pass that does not cover it, which
+       happens only when the arm is written after CONTROL was taken. A pass
+       applied during the sweep starts when the sweep ends.
    * - A core reset with ranges armed or a pass running
      - The ring keeps the range registers. The pass is abandoned and the
        reset sweep clears every line. An arm that the core had not
-       acknowledged runs again after the sweep and clears nothing more. No
-       range write is lost.
+       acknowledged runs again after the sweep and clears nothing more. An
+       arm that was written but not yet sent is dropped when the reload
+       begins, because the sweep has already done its work. No bound or
+       enable write is lost.
    * - A ring reset with ranges armed or a pass running
      - The range registers and a waiting arm are lost, and they read 0. A
        pass that had started runs to its end, and one that had not is
@@ -747,7 +781,10 @@ result.
        refilled.
    * - An AR in the first cycle after a reset ends
      - After a core reset it waits until the sweep, any repeated pass and the
-       reload have ended. After a ring reset it is accepted as in Section 8.
+       reload have ended. After a ring reset that ends while a pass runs it
+       waits until the pass has ended, up to 512 cycles, and then for the
+       items of the ring's reset values as Section 9.4 gives. After a ring
+       reset with no pass running it is accepted as in Section 8.
    * - A range write in the first ring cycle after a ring reset ends
      - It is taken. Its register is sent after CONTROL = 0, in address order
        with the other reset values, and an arm runs its pass.

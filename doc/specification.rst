@@ -514,7 +514,9 @@ item that the core had not acknowledged is sent again and applied again, which
 is harmless because every item is idempotent. The core applies a captured item
 only after it has seen ``request`` high for four more cycles, so a capture
 that a ring reset overtook is dropped. An item whose application has already
-started when the ring resets is completed but not acknowledged.
+started when the ring resets is completed but not acknowledged. The ECO
+design, whose range arm item is applied over a whole pass, states the rule
+for this case in full in Section 12.4.
 
 The following table gives the length of one transfer with the core idle (out
 of reset, no accepted burst unfinished, no sweep).
@@ -1147,13 +1149,18 @@ RANGE_CONTROL has the highest address of the group, so a bound written before
 it always reaches the core before it.
 
 The ring also keeps an arm flag. It is set by a write of RANGE_CONTROL with
-bit 0 or bit 1 set, and it is cleared when a RANGE_CONTROL item is taken for
-transfer, except that a write in the same cycle as the take wins. The
-RANGE_CONTROL item carries the register value in bits [1:0] of its payload
-and the arm flag in bit [2]. The reload after a core reset does not set the
-arm flag, and a ring reset clears it, so neither starts a pass of its own. An
-arm that software wrote and that had not yet been sent when the reload began
-still runs its pass.
+bit 0 or bit 1 set. It is cleared when a RANGE_CONTROL item is taken for
+transfer, and when the ring begins the reload after a core reset (the cycle
+in which it marks the registers dirty), except that a write in the same cycle
+wins in both cases. The RANGE_CONTROL item carries the register value in bits
+[1:0] of its payload and the arm flag in bit [2]. A ring reset clears the
+flag, and the reload never sets it, so neither starts a pass of its own.
+
+An arm that software wrote and that had not yet been sent when the reload
+began is therefore dropped. This loses nothing, because the reset sweep has
+already cleared every line and entry, and the ports stay closed until the
+reload ends, so no line can be installed in between. An arm written after the
+reload has begun is sent in the reload and runs its pass.
 
 The reload of Section 8.1 sends the five range registers with the others. It
 is therefore 19 registers and the reload done, 20 transfers of 7 to 9 ring
@@ -1179,8 +1186,10 @@ the following rules:
   L = {tag, s}. The way is cleared when covered(L).
 - A way of the offset tags in set s whose valid bit is set holds group
   G = {group tag, s}, the four lines 4G to 4G + 3. The way is cleared when any
-  of them is covered. For a range that is enabled and not empty this is
-  S(n)[20:2] <= G <= E(n)[20:2], and an empty range covers no group.
+  of them is covered, which for range n is
+  enable[n] and S(n) <= E(n) and S(n)[20:2] <= G <= E(n)[20:2].
+  The term S(n) <= E(n) is needed because an empty range whose bounds lie in
+  one group would otherwise clear that group.
 
 A cleared way has its valid bit written 0, and its tag and reserved bits are
 written back as read. Nothing else changes. The data macros, the offset ways,
@@ -1190,9 +1199,9 @@ refill takes the lowest invalid way of its set (Section 7.5), which need not
 be the way that held it before.
 
 The item completes, and is acknowledged to the ring, when the pass has ended.
-If a sweep is running when the item is applied, which can happen only after a
-core reset or an invalidate all, the pass starts in the cycle after the sweep
-ends.
+Cycle 0 of the pass is the third cycle after the item is applied. If a sweep
+is running then, which can happen only after a core reset or an invalidate
+all, cycle 0 is instead the third cycle after the sweep's last write.
 
 A RANGE_CONTROL item with the arm flag clear or with both enables clear, and
 every bound item, only loads its shadow. It clears nothing, and later lookups
@@ -1238,7 +1247,8 @@ While the pass runs, the block behaves as the following table gives.
 =============== ==============================================================
 Interface       Behaviour during the pass
 =============== ==============================================================
-portN AR        arready low, because the arm item holds the ports closed
+portN AR        arready low, because the arm item holds the ports closed and
+                the pass itself closes them as a sweep does
 portN R         no beat, because every accepted burst has ended
 flash           no request, and flash_rsp_ready high
 ring            frames passed, registers read and written as usual, and
@@ -1271,7 +1281,8 @@ each reset alone is given in the following table.
      - kept
      - 0, and marked dirty
    * - Arm flag in the ring
-     - kept, and an arm item not yet acknowledged is sent again
+     - an arm item in transfer is sent again, and an arm not yet sent is
+       cleared when the reload begins
      - cleared
    * - Shadows in the core
      - 0, then reloaded from the ring
@@ -1289,9 +1300,13 @@ each reset alone is given in the following table.
 After a core reset, an arm item that the ring was still requesting is applied
 again before the reload, with the shadow bounds at 0. Its pass starts after
 the reset sweep and clears nothing, because the sweep has left no valid entry
-and the ports have stayed closed. The ports then open after the sweep, that
-pass and the reload, which is up to 2.8 us after release with the ring
-running. Without such an item they open after the reload of Section 12.1.
+and the ports have stayed closed. A second arm, written while that item was in
+transfer, is cleared when the reload begins (Section 12.1), so at most one
+pass runs. The ports then open after the sweep, that pass and the reload,
+which is up to 2.8 us after release with the ring running. Without such an
+item they open after the reload of Section 12.1, 1.4 to 1.8 us after release.
+Both figures count no range write that arrives after the reload has begun,
+because such a write is applied as usual and may arm a pass of its own.
 
 After a ring reset, an arm item that the core had captured but not started to
 apply is dropped, and one whose application had started runs its pass to the
@@ -1299,6 +1314,28 @@ end. The pass therefore runs in full or not at all, and software must program
 and arm the ranges again if it did not see STATUS[1] read 0 before the reset.
 The core receives CONTROL = 0 first, then TABLE_BASE, the counts and the range
 registers at 0, 19 items in all, and none of them starts a pass.
+
+A ring reset during a pass must not be answered by the acknowledge of the
+pass. The ring reset clears ``request`` for at least one ring cycle, and the
+ring then raises it again for CONTROL = 0, because the core holds
+``acknowledge`` low for the whole pass. The core therefore watches
+``request`` while it applies an item. If it samples the synchronised
+``request`` low in any cycle from the first cycle of the application to the
+end of the pass, the item ends without an acknowledge when the pass ends, and
+``cfg_hold`` drops. A ``request`` that is high at that point belongs to a new
+item. The core captures it in the next cycle and applies it under the rule of
+Section 6.2, after four more cycles with ``request`` high. The ports are open
+between the two items only for the cycle in which ``cfg_hold`` is low, and
+they close again when the capture raises ``cfg_hold``. The same rule holds for
+every item of both designs, and a pass only makes its window longer. The
+following example shows the case. RANGE_CONTROL = 3 is applied and the pass
+starts. At pass cycle 80 ``ring_rst_n`` is held low for 3 ring cycles, and the
+ring raises ``request`` again for CONTROL = 0 at about pass cycle 140. When
+the pass ends, the core does not acknowledge the arm item. It captures
+CONTROL = 0, applies it about 6 cycles later and acknowledges it, and the
+ring then sends TABLE_BASE = 0 and the counts. Every burst accepted after
+CONTROL = 0 is applied is answered with SLVERR until software enables the
+cache again.
 
 12.5 Construction
 -----------------
@@ -1318,7 +1355,9 @@ clock. The changes are listed in the following table.
        view of 0x10 to 0x14, and the transfer order of Section 12.1
    * - ``config_sync``
      - shadows of the bounds and enables, a pass start pulse when an arm
-       item is applied, and completion of that item when the pass has ended
+       item is applied and no sweep runs, and completion of that item when
+       the pass has ended, without an acknowledge when ``request`` fell
+       meanwhile (Section 12.4)
    * - ``cache_bank``
      - the pass sequence on the tag macro, stepped by the sweep's set
        counter, the held word and the clearing of the write data, and lookups
@@ -1327,8 +1366,9 @@ clock. The changes are listed in the following table.
        compare is built in bank 0 alone, for example under a parameter, so
        bank 1 carries no comparators.
    * - ``offset_cache``
-     - the pass sequence on the offset tag macro with its own group compare,
-       run in the IDLE state like the sweep
+     - the pass sequence on the offset tag macro with its own held word,
+       group compare and clear mask, run in the IDLE state like the sweep,
+       and the two comparisons S(n) <= E(n) that gate the group compare
    * - ``fill_engine``
      - the shadows and the pass signals passed through to the offset cache
    * - ``peach_xip``
@@ -1341,10 +1381,13 @@ compare serves both. Bank 0 reads its tag word, compares the four ways with
 both ranges and registers the clear mask. Bank 1 reads its own word in the
 same cycle, holds it, and clears the valid bits that the mask names in the
 following cycle, when it writes. The mask crosses about 100 um between the two
-tag copies in that cycle. The line compare is 16 comparisons of 21 bits
-(four ways, two ranges, two bounds), and the offset compare is 8 of 19 bits.
-The set index is common to all ways, so its part of each comparison can be
-formed once for each bound.
+tag copies in that cycle. Each bank holds its word in the register that
+holds the install's tag word, which is free while the pass runs, so the pass
+adds no held word to the banks. The line compare is 16 comparisons of 21 bits
+(four ways, two ranges, two bounds), and the offset compare is 8 of 19 bits
+and 2 of 21 bits (S(n) <= E(n) for each range, formed once from the
+shadows). The set index is common to all ways, so its part of each comparison
+can be formed once for each bound.
 
 The RTL carries the following assertions, which every testbench run checks:
 
@@ -1360,46 +1403,73 @@ The hit path keeps the edges of Section 7.1 and adds no stage. The lookup's
 tag compare is unchanged. The pass adds one input to the tag macro's enable
 and write-data multiplexers, reuses the sweep's address input, and adds a
 load on bank 0's tag read data, which must be buffered so that each read data
-bit sees one added load. The estimates for the new paths, before the ECO's
-own timing run, are given in the following table.
+bit sees one added load.
 
-=============================================================== ============= =======
-Path                                                            Estimate (ps) Spare
-=============================================================== ============= =======
-bank 0 tag read, range compare to clear mask register           600           250
-clear mask register to bank 1 tag write data, about 100 um      300           550
-offset tag read, group compare to clear mask register           550           300
-shadow bounds to the compares, up to 200 um                     350           500
-lookup macro read, compare and way select, with the added load  670           180
-=============================================================== ============= =======
+The spare of Section 11.4 assumes the planned 30 ps of skew. The routed
+database that the ECO changes (run B2) measures 51.4 ps of skew between
+flip-flops at SS, with flip-flop clock arrival from about 278 ps to 329.5 ps
+and macro clock pins at 294 ps to 348 ps. A path from a flip-flop therefore
+loses about 21 ps of its planned spare, and a path that launches from a macro
+clock pin, such as the tag read, loses about 40 ps, because the macro can be
+clocked up to 70 ps after the capturing flip-flop. The estimates for the new
+paths, before the ECO's own timing run, are given in the following table.
+
+=============================================================== ============= ======= ============
+Path                                                            Estimate (ps) Spare   Spare at B2
+                                                                              planned clocks
+=============================================================== ============= ======= ============
+bank 0 tag read, range compare to clear mask register           600           250     210
+clear mask register to bank 1 tag write data, about 100 um      300           550     529
+offset tag read, group compare to clear mask register           550           300     260
+shadow bounds to the compares, up to 200 um                     350           500     479
+lookup macro read, compare and way select, with the added load  670           180     140
+=============================================================== ============= ======= ============
 
 No timing exception is added. The shadows are ordinary single-cycle paths,
 although they change only while the ports are closed.
 
-The added logic is estimated in the following table. The cell count is an
-estimate from the register and comparator counts, and the area assumes the
-average cell of run T1 (0.165 um2).
+The added logic is estimated in the following table. The flip-flop counts
+are those of the ECO's RTL, and the other cell counts are estimates from the
+register and comparator counts.
 
 =================================================== ======== ===========
 Part                                                Flops    Cells
 =================================================== ======== ===========
 ring registers, arm flag and dirty flags            92       250
 core shadows                                        86       220
-pass control, held offset word and clear masks      70       200
-line compare, 16 comparisons                        0        560
-offset compare, 8 comparisons                       0        300
-total                                               248      1,530
+pass control, held offset word and clear masks      49       160
+line compare, 16 comparisons of 21 bits             0        560
+offset compare, 8 of 19 bits and 2 of 21 bits       0        370
+total                                               227      1,560
 =================================================== ======== ===========
 
-The total is about 250 um2, 3.6% of the cell area of run T1, and it raises
-the utilisation of Section 11.1 from 51.9% to about 52.4%. The compares and
-pass control go into the rows beside the tag copies, which the floorplan holds
-at 30% density for this change, and the ring registers and shadows go beside
-the ring node and the configuration transfer at the west end. Whether the
-cells fit there without moving placed cells is measured by the ECO's
-placement, and is not yet measured. The new flip-flops join the scan chains
-so that the chain lengths still differ by at most one, with the ring-domain
-flip-flops at the end of the last chain behind its lockup latch (Section 10).
+The ECO changes the routed database, not the synthesised netlist of Section
+11.1. That database (run B2) holds about 64,000 cells, among them about 9,000
+to 12,000 hold buffers, at about 58% utilisation of the core of 43,897 um2.
+In it every flip-flop is a scan flip-flop (SDFHx1, 1.35 x 0.27 um, 0.365
+um2), and the other new cells are taken at the average cell of run T1 (0.165
+um2). The addition is then 227 x 0.365 + 1,333 x 0.165 = 303 um2, which
+raises the utilisation by 0.7 points to about 58.7%. The hold buffers that the
+ECO's own repair adds are not in this figure. The figures of run B2 are
+approximate, because the layout is being closed again, and the ECO takes its
+own figures from the database that it changes.
+
+The compares and pass control go into the rows beside the tag copies, which
+the floorplan holds at 30% density for this change, and the ring registers
+and shadows go beside the ring node and the configuration transfer at the
+west end. Whether the cells fit there without moving placed cells is measured
+by the ECO's placement, and is not yet measured.
+
+The new flip-flops are added to the scan chains by the layout ECO script,
+which stitches the chains again. The rule of Section 10 that sets each chain
+to the first synthesis's count divided by eight does not hold for the ECO.
+The script appends the new core flip-flops to the core part of the chains and
+the new ring-domain flip-flops (92) to the ring part of the last chain,
+behind its lockup latch. It then moves core flip-flops from the end of the
+last chain's core part to the other chains, so that the eight chains differ
+by at most one flip-flop and the ring-domain flip-flops stay last. The
+resulting lengths are computed by the ECO script, and the scan shift
+simulation of the ECO layout checks them.
 
 12.6 Decisions
 --------------
@@ -1460,7 +1530,19 @@ The choices of the ECO and their reasons are given in the following table.
    * - No model check of the pass.
      - The pass runs only while the miss path is idle and the ports are
        closed, so it meets no message or pipeline state of the models of
-       Section 7.6. Those models are not extended or rerun for the ECO.
+       Section 7.6. Those models are not extended or rerun for the ECO. The
+       configuration handshake is not model-checked either, although the
+       pass makes its apply step long. Its cases with either reset during a
+       long apply are directed testbench runs instead (Section 12.4).
+   * - A RANGE_CONTROL arm not yet sent is dropped when a reload begins.
+     - The reset sweep has already cleared every line and entry, and the
+       ports stay closed until the reload ends, so the pass would clear
+       nothing. Dropping it keeps the ports' opening after a core reset to
+       one pass at most.
+   * - The offset compare tests S(n) <= E(n).
+     - Without it an empty range whose bounds lie in one group clears that
+       group, which costs only an entry fetch but differs from the rule of
+       Section 12.2.
 
 12.7 Unchanged by the ECO
 -------------------------
@@ -1469,7 +1551,9 @@ The ECO leaves the following unchanged: the hit latency of five cycles
 (``FIGURE hit_latency_cycles``), the fill path and its peak rate
 (``FIGURE fill_peak_bytes_per_cycle``), every port and pin, the flash
 requests and their formats, the ring frames and commands, CONTROL,
-TABLE_BASE, COUNT1 to COUNT12 and the bits of STATUS, the sweeps, the
-symbol tables, the outline, the macro placement and the clocks. The only
-changes seen outside the block are the registers at 0x10 to 0x14, the pass,
-and the longer reload after a core reset.
+TABLE_BASE, COUNT1 to COUNT12, STATUS[1] and STATUS[8] to STATUS[10], the
+sweeps, the symbol tables, the outline, the macro placement and the clocks.
+The only changes seen outside the block are the registers at 0x10 to 0x14,
+the pass, STATUS[0] and ``portN_arready`` low while a pass runs (Section
+12.3), and the longer reload after a core reset. The Peach-XIP Interface,
+Section 9.2, amends its own entries for STATUS[0] and ``portN_arready``.
