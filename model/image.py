@@ -64,6 +64,18 @@ class Flash:
                 raise ValueError(f"flash byte {address + offset:#x} written twice")
             self.data[address + offset] = value
 
+    def program(self, address: int, content: bytes) -> None:
+        """Overwrite bytes in place, as a field update does."""
+        if address < 0 or address + len(content) > SPACE_BYTES:
+            raise ValueError("write outside the flash space")
+        for offset, value in enumerate(content):
+            self.data[address + offset] = value
+
+    def copy(self) -> "Flash":
+        other = Flash()
+        other.data = dict(self.data)
+        return other
+
     def read(self, address: int, count: int) -> bytes:
         return bytes(self.data.get((address + offset) % SPACE_BYTES, ERASED) for offset in range(count))
 
@@ -84,20 +96,32 @@ class Flash:
 # Line response
 # ----------------------------------------------------------------------------
 
-def line_halves(flash: Flash, table_base: int, table: CodeTable, address: int) -> list[bytes | Fault]:
-    """Plain bytes or the failed check of each half of the line at a window address."""
-    base, lengths, _ = unpack_entry(flash.read(entry_address(table_base, address), ENTRY_BYTES))
+def record_place(entry: bytes, address: int) -> tuple[int, int] | Fault:
+    """Start and length of the record of the line at a window address, or the failed entry check."""
+    base, lengths, _ = unpack_entry(entry)
     k = address >> 5 & (GROUP_LINES - 1)
     length = lengths[k]
     if not MIN_RECORD_BYTES <= length <= RAW_RECORD_BYTES:
-        return [Fault.ENTRY_LENGTH] * HALVES
+        return Fault.ENTRY_LENGTH
 
     # start computed without wrap
     start = base + sum(lengths[:k])
     if start + length > SPACE_BYTES:
-        return [Fault.ENTRY_SPACE] * HALVES
+        return Fault.ENTRY_SPACE
+    return start, length
 
-    return decode_halves(table, flash.read(start, length))
+
+def entry_halves(flash: Flash, entry: bytes, table: CodeTable, address: int) -> list[bytes | Fault]:
+    """Halves of a line decoded through a given table entry, which may be an older copy."""
+    place = record_place(entry, address)
+    if isinstance(place, Fault):
+        return [place] * HALVES
+    return decode_halves(table, flash.read(*place))
+
+
+def line_halves(flash: Flash, table_base: int, table: CodeTable, address: int) -> list[bytes | Fault]:
+    """Plain bytes or the failed check of each half of the line at a window address."""
+    return entry_halves(flash, flash.read(entry_address(table_base, address), ENTRY_BYTES), table, address)
 
 
 def line_response(flash: Flash, table_base: int, table: CodeTable, address: int) -> bytes | Fault:

@@ -57,8 +57,10 @@ def generated(tmp_path_factory):
 # ----------------------------------------------------------------------------
 
 def test_committed_cases_match_the_generator(generated):
+    # The range invalidation case has a generator of its own.
     out, _ = generated
-    assert differences(out, CASES_DIR) == []
+    assert sorted(path.name for path in CASES_DIR.iterdir()) == sorted(CASES + ("eco",))
+    assert [found for name in CASES for found in differences(out / name, CASES_DIR / name)] == []
 
 
 def test_comparison_sees_a_changed_byte(generated, tmp_path):

@@ -1,0 +1,3 @@
+000d300
+00010200
+100
