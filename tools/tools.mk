@@ -20,6 +20,9 @@ SYNTH_RUN       = $(SYNTH) --run-record $(SYNTH_OUT)/run.json tools/synth.tcl
 PNR             = laypnr
 PNR_RUN         = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
+# The router's own repair on extracted wires, sourced by the repair stage
+export ROUTED_REPAIR_TCL = tools/routed_repair.tcl
+
 # Pictures come from the open tool, which can draw without a display.
 VIEW_RUN        = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) -gui
 
