@@ -23,6 +23,7 @@ FLOORPLAN       = $(BUILD)/2_floorplan
 PLACE           = $(BUILD)/3_place
 PICTURE         = $(BUILD)/place.png
 CTS             = $(BUILD)/4_cts
+DROUTE          = $(BUILD)/5_1_route
 ROUTE           = $(BUILD)/5_route
 FINAL           = $(BUILD)/6_final
 ROUTED_PICTURE  = $(BUILD)/final.png
@@ -64,7 +65,11 @@ $(BUILD)/cts.stamp: $(PLACE).odb FORCE
 	$(call content_stamp,$(PLACE).odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl flow/scan.tcl flow/scan_restitch.tcl flow/config.mk)
 
 $(BUILD)/route.stamp: $(CTS).odb FORCE
-	$(call content_stamp,$(CTS).odb $(SDC_FILES) flow/setup.tcl flow/route.tcl flow/config.mk)
+	$(call content_stamp,$(CTS).odb $(SDC_FILES) flow/setup.tcl flow/corners.tcl flow/route.tcl flow/config.mk)
+
+$(BUILD)/repair.stamp: $(DROUTE).odb FORCE
+	$(call content_stamp,$(DROUTE).odb $(SDC_FILES) flow/setup.tcl flow/corners.tcl flow/route_repair.tcl \
+	    $(ROUTED_REPAIR_TCL) flow/config.mk)
 
 $(BUILD)/final.stamp: $(ROUTE).odb FORCE
 	$(call content_stamp,$(ROUTE).odb flow/setup.tcl flow/finish.tcl flow/gds_merge.py flow/config.mk)
@@ -117,7 +122,7 @@ $(PLACE).odb: $(BUILD)/place.stamp
 # ----------------------------------------------------------------------
 # One heavy run at a time, on eight pinned cores.
 PNR_PINNED      = taskset -c $(PNR_CORES) $(PNR_RUN)
-$(CTS).odb $(ROUTE).odb $(FINAL).odb: THREADS = $(PNR_THREADS)
+$(CTS).odb $(DROUTE).odb $(ROUTE).odb $(FINAL).odb: THREADS = $(PNR_THREADS)
 
 cts: $(CTS).odb
 
@@ -128,10 +133,16 @@ $(CTS).odb: $(BUILD)/cts.stamp
 
 route: $(ROUTE).odb
 
-$(ROUTE).odb: $(BUILD)/route.stamp
-	STAGE_INPUT=$(CTS).odb STAGE_OUT=$(ROUTE) $(PNR_PINNED) flow/route.tcl > $(ROUTE).log 2>&1 \
+$(DROUTE).odb: $(BUILD)/route.stamp
+	STAGE_INPUT=$(CTS).odb STAGE_OUT=$(DROUTE) $(PNR_PINNED) flow/route.tcl > $(DROUTE).log 2>&1 \
+	    || { tail -30 $(DROUTE).log; exit 1; }
+	@grep -E '^(Global route|Timing|Antenna|Router)' $(DROUTE).log
+
+# Repair on extracted wires, as a stage of its own on the routed database
+$(ROUTE).odb: $(BUILD)/repair.stamp
+	STAGE_INPUT=$(DROUTE).odb STAGE_OUT=$(ROUTE) $(PNR_PINNED) flow/route_repair.tcl > $(ROUTE).log 2>&1 \
 	    || { tail -30 $(ROUTE).log; exit 1; }
-	@grep -E '^(Global route|Timing|Antenna|Router)' $(ROUTE).log
+	@grep -E '^(Timing|Antenna|Router)' $(ROUTE).log
 
 final: $(FINAL).odb
 

@@ -20,6 +20,13 @@ set_load 5.0 [all_inputs]
 set_load 5.0 [all_outputs]
 
 # ----------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------
+# The kit's cells allow slower edges than the specification's 0.32 ns
+# slew limit, so the limit is set here for every repair to see.
+set_max_transition 320 [current_design]
+
+# ----------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------
 set_timing_derate -early -cell_delay 0.95

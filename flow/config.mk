@@ -64,6 +64,10 @@ export MACRO_PLACE_HALO          = 1.08 1.08
 export MACRO_CHANNEL_TRACK_SHARE = 0.7
 export MACRO_MOUTH_DEPTH         = 8.1
 export MACRO_SPARE_DENSITY       = 30
+
+# Clearance under the lowest pin of a stacked macro: the M4 spacing to
+# wide metal (72 nm) and the end-of-line keep-out (25 nm) of the tech LEF
+export MACRO_STACK_CLEARANCE     = 0.097
 export ROW_MIN_WIDTH             = 14
 
 # Taps
@@ -111,16 +115,29 @@ export OTHER_CORNERS             = FF TT
 # Clock tree
 # ----------------------------------------------------------------------
 # SLVT buffers keep the insertion delay under 300 ps at SS, where LVT
-# ones gave 320 to 340 ps. The skew limit holds the builder's reserve for
-# routing too.
-export CTS_BUF_LIST              = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
-                                   BUFx16f_ASAP7_75t_SL
+# ones gave 320 to 340 ps. BUFx4 is left out: as a leaf or a branch it
+# took 48 to 54 ps a stage and made the late tail of the tree (run B2).
+# The skew limit leaves 10 ps of the plan's 30 to routing, which added
+# 21 ps in run B2.
+export CTS_BUF_LIST              = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ROOT_BUF              = BUFx24_ASAP7_75t_SL
-export CTS_MAX_SKEW              = 30
+export CTS_MAX_SKEW              = 20
 export CTS_MAX_SINK_SLEW         = 70
+export MEMORY_CLOCK_BUFFER       = BUFx12f_ASAP7_75t_SL
+export CTS_BUF_DISTANCE          = 60
+export CTS_CLUSTER_SIZE          = 20
+
+# Trunks are routed on M5 to M7, whose resistance the tree was built for
+export CLOCK_TRUNK_LAYERS        = M5-M7
 
 # Port buffers that buffer_ports leaves out
 export PORT_BUFFER_CELL          = BUFx3_ASAP7_75t_SL
+
+# Slew and load repair keeps a share of each limit in hand for the
+# difference between estimated and extracted wires.
+export SLEW_MARGIN               = 10
+export CAP_MARGIN                = 10
+export ROUTED_SLEW_MARGIN        = 5
 
 # Hold repair at FF and SS
 export HOLD_SLACK_MARGIN         = 5

@@ -81,11 +81,13 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 clock_tree_synthesis \
-    -buf_list      $::env(CTS_BUF_LIST) \
-    -root_buf      $::env(CTS_ROOT_BUF) \
-    -max_skew      $::env(CTS_MAX_SKEW) \
-    -max_sink_slew $::env(CTS_MAX_SINK_SLEW) \
-    -apply_ndr     none \
+    -buf_list                 $::env(CTS_BUF_LIST) \
+    -root_buf                 $::env(CTS_ROOT_BUF) \
+    -max_skew                 $::env(CTS_MAX_SKEW) \
+    -max_sink_slew            $::env(CTS_MAX_SINK_SLEW) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -sink_clustering_size     $::env(CTS_CLUSTER_SIZE) \
+    -apply_ndr                none \
     -no_inverters
 
 # ----------------------------------------------------------------------
@@ -93,7 +95,8 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------
 # Each memory gets a buffer of its own beside its clock pin, fed from the
 # net that feeds the nearest leaf buffer of its former branch, so that it
-# is clocked at the depth of the leaves. Hung straight on a leaf, the long
+# is clocked at the depth of the leaves. The buffer is larger than a leaf
+# buffer because the pin and its wire load it like a whole leaf cluster. Hung straight on a leaf, the long
 # wire to the pin put memories over 100 ps away from the flops.
 proc tree_root {net} {
     while 1 {
@@ -145,7 +148,7 @@ foreach entry $memory_clocks {
         }
     }
     set feed   [[$nearest findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)] clkbuf_memory_$count]
     set net    [odb::dbNet_create $block clknet_memory_$count]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
@@ -279,7 +282,7 @@ report_stage_timing $repair_scenes "before repair"
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
@@ -322,10 +325,9 @@ report_cell_usage -verbose > $reports/cell_usage.rpt
 # ----------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------
-# One line a register clock pin and scene: the mean of early and late
-# latency, as the port budgets take it, and whether a port path starts or
-# ends at the register. The memories are no registers and are only
-# printed.
+# One line a register or memory clock pin and scene: the mean of early
+# and late latency, as the port budgets take it, and whether a port path
+# starts or ends at the register.
 set port_registers {}
 set data_inputs [get_ports -filter "direction == input" {port* flash_* ring_in_* scan_in*}]
 foreach pin [get_fanout -from $data_inputs -endpoints_only] {
@@ -343,17 +345,14 @@ foreach inst [$block getInsts] {
 }
 
 set arrivals [open $reports/clock_arrivals.tsv w]
-puts $arrivals "clock\tscene\tpin\tlatency_ps\tport_path"
+puts $arrivals "clock\tscene\tpin\tlatency_ps\tport_path\tsink"
 foreach clock {core_clk ring_clk} {
     dict for {scene pins} [::clock_arrival::sinks $clock] {
         dict for {pin latency} $pins {
             set register [get_full_name [$pin instance]]
-            if {[dict exists $memories $register]} {
-                puts [format "Memory clock arrival: %s %s %.1f ps" $register $scene $latency]
-                continue
-            }
-            puts $arrivals [format "%s\t%s\t%s\t%.2f\t%d" $clock $scene [get_full_name $pin] $latency \
-                [dict exists $port_registers $register]]
+            set sink [expr {[dict exists $memories $register] ? "memory" : "register"}]
+            puts $arrivals [format "%s\t%s\t%s\t%.2f\t%d\t%s" $clock $scene [get_full_name $pin] $latency \
+                [dict exists $port_registers $register] $sink]
         }
     }
 }

@@ -214,6 +214,25 @@ set row [concat $west_group [list [list gap $tag_gap tag]] $middle [list [list g
 # ----------------------------------------------------------------------
 set core_y0   $margin
 set macro_top $core_y0
+
+# The upper macro of a stack has its lowest M4 pins a few tracks above its
+# bottom edge, next to the lower macro's M4 obstruction. The gap between
+# them keeps the wide-metal spacing of M4 plus its end-of-line keep-out
+# clear of those pins, in whole M4 tracks.
+set m4_pitch [um [[$tech findLayer M4] getPitch]]
+proc stack_gap {inst} {
+    set lowest inf
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set lowest [expr {min($lowest, [um [$box yMin]])}]
+            }
+        }
+    }
+    set needed [expr {$::env(MACRO_STACK_CLEARANCE) - $lowest}]
+    return [expr {max(0.0, ceil($needed / $::m4_pitch - 1e-9) * $::m4_pitch)}]
+}
 set x         $margin
 set placed    {}
 foreach item $row {
@@ -225,6 +244,11 @@ foreach item $row {
     }
     set y $core_y0
     foreach inst [dict get $what insts] {
+        if {$y > $core_y0} {
+            set gap [stack_gap $inst]
+            set y [expr {$y + $gap}]
+            puts [format "Macro row: %.3f um under %s" $gap [$inst getName]]
+        }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $value -exact
         $inst setPlacementStatus FIRM
         set y [expr {$y + [um [[$inst getMaster] getHeight]]}]

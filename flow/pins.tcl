@@ -57,7 +57,11 @@ foreach pin $pins {
     incr index
 }
 
-# West edge, north to south, above the macro row
+# West edge, north to south, above the macro row. A pin of minimum width
+# on the first track lets the router's via enclosure stick out past the
+# die edge, so each pin is five minimum widths wide (a width that both
+# layers' width tables allow) and centred on the second track, which puts
+# its west side on the edge.
 set pins [dict get $order west]
 set y_top    [expr {$die_y1 - $edge_margin}]
 set y_bottom [expr {$macro_top + $edge_margin}]
@@ -65,8 +69,11 @@ set step [expr {($y_top - $y_bottom) / ([llength $pins] - 1)}]
 set index 0
 foreach pin $pins {
     set layer [lindex $pin_layers [expr {$index % 2}]]
-    set width [um [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    set width [expr {5 * [um [[[ord::get_db_tech] findLayer $layer] getWidth]]}]
     set x [on_track $layer [expr {$width / 2}]]
+    if {abs($x - $width / 2) > 1e-6} {
+        error "west pin $pin on $layer: no track at half its width from the edge"
+    }
     set y [expr {round(($y_top - $index * $step) * 1000) / 1000.0}]
     place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $pin_length]
     incr index

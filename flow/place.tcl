@@ -34,7 +34,7 @@ estimate_parasitics -placement
 
 # scan_en and scan_mode are held by case analysis, so their nets are
 # buffered only when asked for.
-repair_design -case_ports
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)

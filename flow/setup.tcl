@@ -119,7 +119,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # no tracks yet, so the floorplan sets these once it has made them.
 proc set_signal_layers {} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
+    set_routing_layers -clock  $::env(CLOCK_TRUNK_LAYERS)
 }
 if {[file extension $stage_input] eq ".odb"} {
     set_signal_layers

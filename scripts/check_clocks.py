@@ -19,7 +19,7 @@ def parse_scenes(pairs):
 
 
 def read_arrivals(path):
-    columns = ["clock", "scene", "pin", "latency_ps", "port_path"]
+    columns = ["clock", "scene", "pin", "latency_ps", "port_path", "sink"]
     arrivals = {}
     with open(path, newline="") as handle:
         reader = csv.reader(handle, delimiter="\t")
@@ -29,14 +29,16 @@ def read_arrivals(path):
         for number, row in enumerate(reader, start=2):
             if len(row) != len(columns):
                 raise ValueError(f"{path}:{number}: {len(row)} fields, expected {len(columns)}")
-            clock, scene, pin, latency, port_path = row
+            clock, scene, pin, latency, port_path, sink = row
             try:
                 latency = float(latency)
             except ValueError:
                 raise ValueError(f"{path}:{number}: latency {latency!r} is no number") from None
             if port_path not in ("0", "1"):
                 raise ValueError(f"{path}:{number}: port_path {port_path!r} is neither 0 nor 1")
-            arrivals.setdefault((clock, scene), []).append((pin, latency, port_path == "1"))
+            if sink not in ("register", "memory"):
+                raise ValueError(f"{path}:{number}: sink {sink!r} is neither register nor memory")
+            arrivals.setdefault((clock, scene), []).append((pin, latency, port_path == "1", sink))
     if not arrivals:
         raise ValueError(f"{path}: no arrivals")
     return arrivals
@@ -46,7 +48,7 @@ def main():
     parser = argparse.ArgumentParser(description="Clock arrivals against the tree targets")
     parser.add_argument("--arrivals", required=True)
     parser.add_argument("--scene", action="append", required=True,
-                        help="CORNER=SCENE, such as SS=func; the first corner gets the tree limits")
+                        help="CORNER=SCENE, such as SS=func")
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--max-insertion-ps", type=float, required=True)
     parser.add_argument("--max-skew-ps", type=float, required=True)
@@ -67,24 +69,33 @@ def main():
         print(f"FAIL  input: {error}")
         return 1
 
-    limit_corner = next(iter(scenes))
+    # The tree limits hold at every corner, over the registers and the
+    # memories together, because the memories hang on the register tree.
+    # The port window is measured from the registers' mean, as the port
+    # budgets are.
     for clock in args.clock:
         for corner, scene in scenes.items():
             sinks = arrivals.get((clock, scene))
-            if not sinks:
+            registers = [item for item in sinks or [] if item[3] == "register"]
+            if not registers:
                 verdict(False, f"{clock} {corner}: no register arrivals in scene {scene}")
                 continue
-            latencies = [latency for _, latency, _ in sinks]
-            mean = statistics.fmean(latencies)
+            latencies = [latency for _, latency, _, _ in sinks]
+            mean = statistics.fmean(latency for _, latency, _, _ in registers)
             low, high = min(latencies), max(latencies)
-            print(f"INFO  {clock} {corner}: {len(sinks)} registers, insertion {low:.1f} to {high:.1f} ps, "
-                  f"mean {mean:.1f} ps, skew {high - low:.1f} ps")
-            if corner == limit_corner:
-                verdict(high <= args.max_insertion_ps,
-                        f"{clock} {corner}: insertion {high:.1f} ps, limit {args.max_insertion_ps:.0f}")
-                verdict(high - low <= args.max_skew_ps,
-                        f"{clock} {corner}: skew {high - low:.1f} ps, limit {args.max_skew_ps:.0f}")
-            ports = [(pin, latency) for pin, latency, port_path in sinks if port_path]
+            memories = [(pin, latency) for pin, latency, _, sink in sinks if sink == "memory"]
+            print(f"INFO  {clock} {corner}: {len(registers)} registers and {len(memories)} memories, "
+                  f"insertion {low:.1f} to {high:.1f} ps, register mean {mean:.1f} ps, skew {high - low:.1f} ps")
+            if memories:
+                late = max(memories, key=lambda item: item[1])
+                early = min(memories, key=lambda item: item[1])
+                print(f"INFO  {clock} {corner}: memories {early[1]:.1f} ({early[0]}) to "
+                      f"{late[1]:.1f} ps ({late[0]})")
+            verdict(high <= args.max_insertion_ps,
+                    f"{clock} {corner}: insertion {high:.1f} ps, limit {args.max_insertion_ps:.0f}")
+            verdict(high - low <= args.max_skew_ps,
+                    f"{clock} {corner}: skew {high - low:.1f} ps, limit {args.max_skew_ps:.0f}")
+            ports = [(pin, latency) for pin, latency, port_path, _ in registers if port_path]
             if not ports:
                 verdict(False, f"{clock} {corner}: no register on a port path")
                 continue
