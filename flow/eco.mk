@@ -1,3 +1,141 @@
 # ----------------------------------------------------------------------
 # eco.mk  Range invalidation ECO targets
 # ----------------------------------------------------------------------
+
+ECO_PATCHES       ?= $(wildcard eco/rtl.patch eco/tb.patch)
+ECO_BUILD         ?= build/peach_xip_eco
+FROZEN_BUILD      ?= build/peach_xip
+ECO_CONFIG        ?= signoff/peach_xip_eco.toml
+
+ECO_RTL_FILES      = $(sort $(wildcard $(ECO_BUILD)/rtl/*.sv))
+ECO_FROZEN         = $(ECO_BUILD)/frozen
+ECO_NETLIST        = $(ECO_BUILD)/1_synth.v
+ECO_CONES          = $(ECO_BUILD)/eco_cones.txt
+ECO_FINAL          = $(ECO_BUILD)/6_final
+
+.PHONY: eco-rtl eco-synth eco-cones eco eco-equiv eco-signoff-lock eco-signoff-layout \
+        eco-signoff-function eco-cones-fault
+
+# ----------------------------------------------------------------------
+# Patched RTL
+# ----------------------------------------------------------------------
+# The frozen rtl/ and tb/ are copied and the patches are applied to the
+# copies. Any fuzz, reject or file outside the copies fails the target.
+ECO_PATCH_ARGS     = -p1 -d $(ECO_BUILD) --batch --fuzz=0 --no-backup-if-mismatch --reject-file=-
+ECO_PATCH_CLEAN    = ^(checking file|patching file) (rtl|tb)/[^/]+$$|^Hunk \#[0-9]+ succeeded at [0-9]+ \(offset -?[0-9]+ lines?\)\.$$
+
+eco-rtl:
+	@test -n "$(ECO_PATCHES)" || { echo "eco-rtl: no patch in eco/"; exit 1; }
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl tb $(ECO_BUILD)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch $(ECO_PATCH_ARGS) --dry-run < $$patch > $(ECO_BUILD)/patch.log 2>&1 \
+	        || { cat $(ECO_BUILD)/patch.log; echo "eco-rtl: $$patch does not apply"; exit 1; }; \
+	    if grep -vE '$(ECO_PATCH_CLEAN)' $(ECO_BUILD)/patch.log; then \
+	        echo "eco-rtl: $$patch does not apply cleanly to rtl/ and tb/"; exit 1; fi; \
+	    patch $(ECO_PATCH_ARGS) < $$patch || exit 1; \
+	done
+
+# ----------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------
+# The same script and stamps as the frozen design, in the ECO's folder.
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+
+# ----------------------------------------------------------------------
+# Frozen database
+# ----------------------------------------------------------------------
+# The ECO works on copies, so that a rebuild of the frozen design during
+# the run cannot change its start. The copies are the start that the
+# sign-off's frozen check compares with.
+ECO_FROZEN_FILES   = 1_synth.v 6_final.odb 6_final.def 6_final.v
+
+$(ECO_FROZEN)/%: $(FROZEN_BUILD)/%
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+# ----------------------------------------------------------------------
+# Cone comparison
+# ----------------------------------------------------------------------
+ECO_LIBERTY        = $(foreach vt,$(VT_LIST),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(CORNER)_nldm_2*.lib*)) \
+                     $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_$(DRIVER_VT)_$(CORNER)_nldm_2*.lib*) \
+                     $(ADDITIONAL_LIBS)
+
+$(ECO_BUILD)/cones.stamp: $(addprefix $(ECO_FROZEN)/,$(ECO_FROZEN_FILES)) $(ECO_NETLIST) FORCE
+	$(call content_stamp,$(ECO_FROZEN)/1_synth.v $(ECO_FROZEN)/6_final.v $(ECO_NETLIST) scripts/eco_cones.py)
+
+eco-cones: $(ECO_CONES)
+
+$(ECO_CONES): $(ECO_BUILD)/cones.stamp
+	python3 scripts/eco_cones.py --old $(ECO_FROZEN)/1_synth.v --new $(ECO_NETLIST) \
+	    --database $(ECO_FROZEN)/6_final.v --twin $(SCAN_FLOP_CELL)=$(SCAN_TWIN_CELL) \
+	    --liberty $(ECO_LIBERTY) --output $@.new > $(ECO_BUILD)/cones.log 2>&1 \
+	    || { cat $(ECO_BUILD)/cones.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@cat $(ECO_BUILD)/cones.log
+
+# The comparison must stop on a new netlist that uses a cell no library
+# defines, and must name it.
+ECO_FAULT_NETLIST  = $(ECO_BUILD)/fault_unknown_cell.v
+
+eco-cones-fault: $(ECO_NETLIST) $(addprefix $(ECO_FROZEN)/,$(ECO_FROZEN_FILES))
+	sed '0,/ AND2x2_ASAP7_75t_L /s// AND2x9_ASAP7_75t_L /' $(ECO_NETLIST) > $(ECO_FAULT_NETLIST)
+	! python3 scripts/eco_cones.py --old $(ECO_FROZEN)/1_synth.v --new $(ECO_FAULT_NETLIST) \
+	    --database $(ECO_FROZEN)/6_final.v --twin $(SCAN_FLOP_CELL)=$(SCAN_TWIN_CELL) \
+	    --liberty $(ECO_LIBERTY) --output $(ECO_BUILD)/fault_cones.txt > $(ECO_BUILD)/fault_cones.log 2>&1
+	grep -E '^ERROR eco_cones: .* is a AND2x9_ASAP7_75t_L, which no Liberty file given defines' \
+	    $(ECO_BUILD)/fault_cones.log
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+# One run at a time, on the cores and threads that the ECO is given.
+ECO_CORES         ?= 8-11
+ECO_THREADS       ?= 4
+
+$(ECO_BUILD)/eco.stamp: $(ECO_CONES) FORCE
+	$(call content_stamp,$(ECO_FROZEN)/6_final.odb $(ECO_CONES) $(SDC_FILES) flow/setup.tcl flow/eco.tcl \
+	    flow/gds_merge.py flow/config.mk)
+
+eco: $(ECO_FINAL).odb
+
+$(ECO_FINAL).odb: THREADS = $(ECO_THREADS)
+$(ECO_FINAL).odb: $(ECO_BUILD)/eco.stamp
+	STAGE_INPUT=$(ECO_FROZEN)/6_final.odb STAGE_OUT=$(ECO_FINAL) ECO_CONES=$(ECO_CONES) \
+	    taskset -c $(ECO_CORES) $(PNR_RUN) flow/eco.tcl > $(ECO_FINAL).log 2>&1 \
+	    || { tail -30 $(ECO_FINAL).log; exit 1; }
+	@grep -E '^ECO ' $(ECO_FINAL).log
+
+# ----------------------------------------------------------------------
+# Equivalence of the ECO layout with the patched RTL
+# ----------------------------------------------------------------------
+# The driver proves the netlist of a folder's 3_place.odb with that
+# folder's synthesis hints, so the ECO layout and the ECO synthesis are
+# given to it in a folder of their own.
+ECO_EQUIV_BUILD    = $(ECO_BUILD)/equiv_layout
+
+eco-equiv: $(ECO_FINAL).odb
+	rm -rf $(ECO_EQUIV_BUILD)
+	mkdir -p $(ECO_EQUIV_BUILD)/synth
+	cp $(ECO_FINAL).odb $(ECO_EQUIV_BUILD)/3_place.odb
+	cp -r $(ECO_BUILD)/synth/stages $(ECO_EQUIV_BUILD)/synth/stages
+	BUILD=$(ECO_EQUIV_BUILD) RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(ECO_THREADS) \
+	    taskset -c $(ECO_CORES) $(EQUIV_RUN)
+
+# ----------------------------------------------------------------------
+# Sign-off subsets
+# ----------------------------------------------------------------------
+ECO_SIGNOFF        = build/signoff/peach_xip_eco
+
+eco-signoff-lock:
+	signoff run $(ECO_CONFIG) --only lock,design --out $(ECO_SIGNOFF)_lock
+
+eco-signoff-function: eco-rtl
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out $(ECO_SIGNOFF)_function
+
+eco-signoff-layout: $(ECO_FINAL).odb
+	signoff run $(ECO_CONFIG) --only equiv,frozen,placement,routing,antenna \
+	    --out $(ECO_SIGNOFF)_layout

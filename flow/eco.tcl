@@ -1,0 +1,1027 @@
+# ----------------------------------------------------------------------
+# eco.tcl  Functional ECO on the routed database
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Libraries of the fast corner
+# ----------------------------------------------------------------------
+# Read ahead of setup.tcl, as in the routing stage.
+set lib_dir $::env(LIB_DIR)
+set fast_libraries {}
+foreach vt $::env(VT_LIST) {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend fast_libraries [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]
+    }
+    lappend fast_libraries [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_2*.lib]
+}
+lappend fast_libraries [glob $lib_dir/asap7sc7p5t_INVBUF_$::env(DRIVER_VT)_FF_nldm_2*.lib*]
+foreach liberty $fast_libraries {
+    read_liberty $liberty
+}
+lappend fast_libraries {*}$::env(ADDITIONAL_LIBS)
+
+source flow/setup.tcl
+
+set block   [ord::get_db_block]
+set db      [ord::get_db]
+set dbu     [$block getDbUnitsPerMicron]
+set out     $::env(STAGE_OUT)
+set reports ${out}_reports
+set rules   $::env(PLATFORM_DIR)/rcx_patterns.rules
+file mkdir $reports
+
+foreach mode $::env(SDC_MODES) {
+    define_scene ${mode}_ff -mode $mode -liberty $fast_libraries
+}
+
+proc read_constraints_with_tree {} {
+    set ::clock_tree_built 1
+    foreach mode $::env(SDC_MODES) {
+        with_output_to_variable sdc_messages {
+            read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+        }
+        puts $sdc_messages
+        # Only the note that a mode has several scenes is expected here.
+        if {[regexp -line {^\[?(WARNING|ERROR)(?! STA-1556)} $sdc_messages]} {
+            error "$::env(SDC_DIR)/$mode.sdc: the timer warned while reading it again"
+        }
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $::env(SDC_MODES) 0]
+}
+
+proc scene_slacks {} {
+    set slacks {}
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        dict set slacks $scene [list [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+    return $slacks
+}
+
+proc report_scene_slacks {label slacks} {
+    dict for {scene pair} $slacks {
+        puts [format "ECO timing %s (%s): setup WNS %.1f ps, hold WNS %.1f ps" $label $scene {*}$pair]
+    }
+}
+
+proc worst_slack_through {scene delay pins} {
+    set paths [find_timing_paths -scenes $scene -path_delay $delay -through $pins -group_path_count 1]
+    if {![llength $paths]} {
+        return NaN
+    }
+    tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
+}
+
+# The timer sees extracted wires only once they are read back from SPEF,
+# and the constraints set loads that it takes right only when the SPEF is
+# read again after them.
+proc extracted_timing {spef} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $spef
+    read_spef $spef
+    read_constraints_with_tree
+    read_spef $spef
+}
+
+read_constraints_with_tree
+
+# ----------------------------------------------------------------------
+# Timing before the change
+# ----------------------------------------------------------------------
+extracted_timing ${out}_before.spef
+set slacks_before [scene_slacks]
+report_scene_slacks "before" $slacks_before
+
+# ----------------------------------------------------------------------
+# Cone file
+# ----------------------------------------------------------------------
+set added_registers {}
+set removed_registers {}
+set cone_cells {}
+set cone_pins {}
+set boundaries {}
+set endpoints {}
+set clock_lines {}
+set clock_peers {}
+set cones [open $::env(ECO_CONES)]
+while {[gets $cones line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    set fields [lrange $line 1 end]
+    switch -- [lindex $line 0] {
+        summary          { puts "ECO cones: $fields" }
+        register_added   { lappend added_registers $fields }
+        register_removed { lappend removed_registers [lindex $fields 0] }
+        register_changed { }
+        cell             { lappend cone_cells $fields }
+        connect          { lappend cone_pins $fields }
+        boundary         { dict set boundaries [lindex $fields 0] [lrange $fields 1 end] }
+        endpoint         { lappend endpoints $fields }
+        clock            { lappend clock_lines $fields }
+        clock_peers      { dict set clock_peers [lindex $fields 0] [lrange $fields 1 end] }
+        default          { error "ECO cones: cannot read the line '$line'" }
+    }
+}
+close $cones
+
+proc database_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst [database_name $name]]
+    if {$inst eq "NULL"} {
+        error "ECO: no instance $name in the database"
+    }
+    return $inst
+}
+
+proc find_iterm {inst pin} {
+    set iterm [$inst findITerm [database_name $pin]]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm $pin]
+    }
+    if {$iterm eq "NULL"} {
+        error "ECO: no pin $pin on [$inst getName]"
+    }
+    return $iterm
+}
+
+proc is_register {master} {
+    regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]
+}
+
+# The frozen cells and their state, before any edit
+set frozen_status {}
+set frozen_touch {}
+foreach inst [$block getInsts] {
+    dict set frozen_status $inst [$inst getPlacementStatus]
+    if {[$inst isDoNotTouch]} {
+        dict set frozen_touch $inst 1
+    }
+}
+
+# ----------------------------------------------------------------------
+# Fillers and incremental routing
+# ----------------------------------------------------------------------
+proc count_markers {report} {
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# The router's markers of the start, for comparison with the end
+detailed_route -check_only -output_drc $reports/drc_start.rpt
+set markers_before [count_markers $reports/drc_start.rpt]
+
+remove_fillers
+global_route -start_incremental
+
+set touched_nets {}
+proc touch {net} {
+    if {$net ne "NULL" && $net ne ""} {
+        dict set ::touched_nets [$net getName] 1
+    }
+}
+
+# ----------------------------------------------------------------------
+# Scan chains as they stand
+# ----------------------------------------------------------------------
+# A chain runs from scan_in through SI pins, the lockup latch and buffers
+# to its scan_out gate. Each member is found from the output net of the
+# one before, through buffers and inverters only, since repair has put
+# inverter pairs on some scan paths.
+proc scan_successor {net} {
+    set found {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            set cell [[$inst getMaster] getName]
+            if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])
+                    || ($pin eq "A" && [string match scan_out_gate_* [$inst getName]])} {
+                lappend found $iterm
+            } elseif {[regexp {^(BUF|HB|INV)} $cell]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "ECO: scan path from net [$net getName] reaches [llength $found] scan inputs"
+    }
+    return [lindex $found 0]
+}
+
+proc scan_output {inst} {
+    set pin [expr {[string match scan_lockup_* [$inst getName]] ? "Q" : "QN"}]
+    [$inst findITerm $pin] getNet
+}
+
+set chains {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set members {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while {1} {
+        set iterm [scan_successor $net]
+        set inst [$iterm getInst]
+        if {[string match scan_out_gate_* [$inst getName]]} break
+        lappend members $inst
+        set net [scan_output $inst]
+    }
+    lappend chains $members
+}
+
+proc flop_count {members} {
+    llength [lsearch -all -inline -not -glob [lmap inst $members { $inst getName }] scan_lockup_*]
+}
+puts "ECO scan chains before: [join [lmap members $chains { flop_count $members }] {, }]"
+
+# Takes a member out of its chain: the next member's scan input goes to
+# the member's own scan input net.
+proc scan_bypass {chain_index inst} {
+    set members [lindex $::chains $chain_index]
+    set position [lsearch -exact $members $inst]
+    set input [[$inst findITerm SI] getNet]
+    set next [scan_successor [scan_output $inst]]
+    touch [$next getNet]
+    $next disconnect
+    $next connect $input
+    [$inst findITerm SI] disconnect
+    touch $input
+    lset ::chains $chain_index [lreplace $members $position $position]
+    return [scan_output $inst]
+}
+
+# Puts a flop into a chain just ahead of a member, so that the chain keeps
+# its last member.
+proc scan_insert {chain_index inst before} {
+    set members [lindex $::chains $chain_index]
+    set position [lsearch -exact $members $before]
+    set scan_in [$before findITerm SI]
+    set input [$scan_in getNet]
+    set output [scan_output $inst]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create [ord::get_db_block] "eco_scan_[incr ::scan_nets]"]
+        [$inst findITerm QN] connect $output
+    }
+    $scan_in disconnect
+    [$inst findITerm SI] connect $input
+    $scan_in connect $output
+    touch $input
+    touch $output
+    lset ::chains $chain_index [linsert $members $position $inst]
+}
+set scan_nets 0
+
+# ----------------------------------------------------------------------
+# Removed registers
+# ----------------------------------------------------------------------
+set sweep_nets {}
+set removed_cells {}
+foreach name $removed_registers {
+    set inst [find_inst $name]
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+        if {[lsearch -exact [lindex $chains $chain] $inst] >= 0} {
+            lappend sweep_nets [scan_bypass $chain $inst]
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial]} continue
+        touch $net
+        $iterm disconnect
+        lappend sweep_nets $net
+    }
+    lappend removed_cells [$inst getName]
+    odb::dbInst_destroy $inst
+}
+
+# ----------------------------------------------------------------------
+# Changed endpoints
+# ----------------------------------------------------------------------
+# An output port is reached through its port buffer, whose input is the
+# endpoint.
+proc endpoint_iterm {kind name pin} {
+    set block [ord::get_db_block]
+    if {$kind eq "inst"} {
+        set inst [$block findInst [database_name $name]]
+        if {$inst eq "NULL"} { return "" }
+        return [find_iterm $inst $pin]
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "ECO: no port $name"
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        error "ECO: output port $name has no port buffer"
+    }
+    return [[$driver getInst] findITerm A]
+}
+
+foreach endpoint $endpoints {
+    if {[lindex $endpoint 0] eq "inst"} {
+        lassign $endpoint kind name pin net_id
+    } else {
+        lassign $endpoint kind name net_id
+        set pin ""
+    }
+    set iterm [endpoint_iterm $kind $name $pin]
+    if {$iterm eq ""} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        touch $net
+        $iterm disconnect
+        lappend sweep_nets $net
+    }
+}
+
+# ----------------------------------------------------------------------
+# Sweep of the old cones
+# ----------------------------------------------------------------------
+# A cell whose outputs drive nothing goes, and then the nets that fed it
+# are looked at in turn. Registers, latches, clock gates, macros, taps,
+# clock tree cells and cells under dont_touch stay.
+proc sweepable {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_register $master] || [$inst isDoNotTouch]} { return 0 }
+    if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} { return 0 }
+            }
+            if {[llength [$net getBTerms]]} { return 0 }
+        }
+    }
+    return 1
+}
+
+# Nets are queued by name, since a net may be queued twice and be gone by
+# its second turn.
+proc sweep {names} {
+    set block [ord::get_db_block]
+    set count 0
+    while {[llength $names]} {
+        set net [$block findNet [lindex $names end]]
+        set names [lrange $names 0 end-1]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$loads} continue
+        if {$driver ne ""} {
+            if {![sweepable $driver]} continue
+            foreach iterm [$driver getITerms] {
+                set other [$iterm getNet]
+                if {$other eq "NULL" || [$iterm isSpecial]} continue
+                touch $other
+                lappend names [$other getName]
+            }
+            lappend ::removed_cells [$driver getName]
+            odb::dbInst_destroy $driver
+            incr count
+        }
+        dict unset ::touched_nets [$net getName]
+        odb::dbNet_destroy $net
+    }
+    return $count
+}
+
+set swept [sweep [lmap net $sweep_nets { $net getName }]]
+puts "ECO sweep: $swept cells of the old cones removed"
+
+# ----------------------------------------------------------------------
+# New cells and registers
+# ----------------------------------------------------------------------
+proc master_of {name} {
+    if {$name eq $::env(SCAN_FLOP_CELL)} {
+        set name $::env(SCAN_TWIN_CELL)
+    }
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "ECO: no cell $name in the libraries"
+    }
+    return $master
+}
+
+set new_insts {}
+set new_registers {}
+foreach entry $added_registers {
+    lassign $entry name cell
+    if {[$block findInst [database_name $name]] ne "NULL"} {
+        error "ECO: the added register $name is already in the database"
+    }
+    set inst [odb::dbInst_create $block [master_of $cell] [database_name $name]]
+    lappend new_insts $inst
+    lappend new_registers $inst
+}
+foreach entry $cone_cells {
+    lassign $entry name cell
+    if {[$block findInst $name] ne "NULL"} {
+        error "ECO: a cell named $name is already in the database"
+    }
+    lappend new_insts [odb::dbInst_create $block [master_of $cell] $name]
+}
+
+# Boundary nets: the frozen register, macro pin or port that each new
+# cone reads, and the new registers' own outputs.
+proc boundary_net {id} {
+    set block [ord::get_db_block]
+    set edge [dict get $::boundaries $id]
+    switch -- [lindex $edge 0] {
+        register - macro {
+            set iterm [find_iterm [find_inst [lindex $edge 1]] [lindex $edge 2]]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $id]
+                $iterm connect $net
+            }
+            return $net
+        }
+        port {
+            set bterm [$block findBTerm [lindex $edge 1]]
+            if {$bterm eq "NULL"} {
+                error "ECO: no port [lindex $edge 1]"
+            }
+            return [$bterm getNet]
+        }
+        const {
+            return ""
+        }
+    }
+    error "ECO: boundary $id is '$edge'"
+}
+
+set eco_nets {}
+proc eco_net {id} {
+    if {[dict exists $::eco_nets $id]} {
+        return [dict get $::eco_nets $id]
+    }
+    if {[dict exists $::boundaries $id]} {
+        set net [boundary_net $id]
+    } else {
+        set net [odb::dbNet_create [ord::get_db_block] $id]
+    }
+    dict set ::eco_nets $id $net
+    return $net
+}
+
+# Inputs on a boundary are first joined to the boundary net itself. Once
+# the cells are placed, each moves to the nearest buffered copy.
+set boundary_loads {}
+set constants 0
+proc connect_pin {iterm id} {
+    if {[dict exists $::boundaries $id] && [lindex [dict get $::boundaries $id] 0] eq "const"} {
+        set value [lindex [dict get $::boundaries $id] 1]
+        lassign [expr {$value ? $::env(TIEHI_CELL_AND_PORT) : $::env(TIELO_CELL_AND_PORT)}] cell port
+        set tie [odb::dbInst_create [ord::get_db_block] [master_of $cell] "eco_tie_[incr ::constants]"]
+        set net [odb::dbNet_create [ord::get_db_block] "eco_tie_net_$::constants"]
+        [$tie findITerm $port] connect $net
+        $iterm connect $net
+        lappend ::new_insts $tie
+        return
+    }
+    set net [eco_net $id]
+    $iterm connect $net
+    touch $net
+    if {[dict exists $::boundaries $id] && [$iterm isInputSignal]} {
+        lappend ::boundary_loads [list $iterm $id]
+    }
+}
+
+foreach entry $cone_pins {
+    lassign $entry name pin id
+    connect_pin [find_iterm [find_inst $name] $pin] $id
+}
+foreach endpoint $endpoints {
+    if {[lindex $endpoint 0] eq "inst"} {
+        lassign $endpoint kind name pin id
+    } else {
+        lassign $endpoint kind name id
+        set pin ""
+    }
+    connect_pin [endpoint_iterm $kind $name $pin] $id
+}
+global_connect
+
+# ----------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------
+# Each new cell goes to the mean place of the pins it connects to,
+# repeated until the cells settle, and is then legalised among the frozen
+# cells, which are locked meanwhile.
+proc iterm_location {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign [$inst getLocation] x y
+    return [list [expr {$x + [[$inst getMaster] getWidth] / 2}] [expr {$y + [[$inst getMaster] getHeight] / 2}]]
+}
+
+proc net_fixed_points {net movable} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isSpecial] || [dict exists $movable [$iterm getInst]]} continue
+        lappend points [iterm_location $iterm]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $points
+}
+
+set movable {}
+foreach inst $new_insts {
+    dict set movable $inst 1
+}
+set neighbours {}
+set anchors {}
+foreach inst $new_insts {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial]} continue
+        lappend nets $net
+    }
+    set fixed {}
+    set others {}
+    foreach net [lsort -unique $nets] {
+        # A wide boundary net, such as a reset, says little about place.
+        if {[llength [$net getITerms]] > 40} continue
+        lappend fixed {*}[net_fixed_points $net $movable]
+        foreach iterm [$net getITerms] {
+            set other [$iterm getInst]
+            if {$other ne $inst && [dict exists $movable $other]} {
+                lappend others $other
+            }
+        }
+    }
+    dict set anchors $inst $fixed
+    dict set neighbours $inst [lsort -unique $others]
+}
+
+proc mean {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+set core [$block getCoreArea]
+set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set positions {}
+foreach inst $new_insts {
+    set fixed [dict get $anchors $inst]
+    dict set positions $inst [expr {[llength $fixed] ? [mean $fixed] : $centre}]
+}
+for {set round 0} {$round < 30} {incr round} {
+    foreach inst $new_insts {
+        set points [dict get $anchors $inst]
+        foreach other [dict get $neighbours $inst] {
+            lappend points [dict get $positions $other]
+        }
+        if {[llength $points]} {
+            dict set positions $inst [mean $points]
+        }
+    }
+}
+foreach inst $new_insts {
+    lassign [dict get $positions $inst] x y
+    set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], int($x)))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], int($y)))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------
+# Boundary loads onto the nearest copy
+# ----------------------------------------------------------------------
+# Repair has buffered many register outputs and ports. A new input takes
+# the copy of its signal, behind buffers only, whose driver is nearest,
+# with 20 um charged for each buffer on the way.
+proc buffered_copies {net} {
+    set copies [list [list $net 0]]
+    set level 0
+    set front [list $net]
+    while {[llength $front] && $level < 4} {
+        incr level
+        set next {}
+        foreach current $front {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[dict exists $::movable $inst]} continue
+                if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+                set output [[$inst findITerm Y] getNet]
+                if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} continue
+                lappend copies [list $output $level]
+                lappend next $output
+            }
+        }
+        set front $next
+    }
+    return $copies
+}
+
+set moved_loads 0
+set copy_cache {}
+foreach entry $boundary_loads {
+    lassign $entry iterm id
+    set net [$iterm getNet]
+    set edge [dict get $boundaries $id]
+    if {![dict exists $copy_cache $id]} {
+        dict set copy_cache $id [buffered_copies $net]
+    }
+    lassign [iterm_location $iterm] x y
+    set best $net
+    set best_cost inf
+    foreach copy [dict get $copy_cache $id] {
+        lassign $copy candidate level
+        set driver [$candidate getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [iterm_location $driver] dx dy
+        } elseif {[llength [$candidate getBTerms]]} {
+            set box [[lindex [$candidate getBTerms] 0] getBBox]
+            set dx [$box xMin]
+            set dy [$box yMin]
+        } else {
+            continue
+        }
+        # A port's own net stays with its port buffer where there is one.
+        if {[lindex $edge 0] eq "port" && $level == 0 && [llength [dict get $copy_cache $id]] > 1} continue
+        set cost [expr {abs($x - $dx) + abs($y - $dy) + $level * 20 * $::dbu}]
+        if {$cost < $best_cost} {
+            set best $candidate
+            set best_cost $cost
+        }
+    }
+    if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        touch $best
+        incr moved_loads
+    }
+}
+puts "ECO boundary loads: [llength $boundary_loads], $moved_loads moved to a buffered copy"
+
+# ----------------------------------------------------------------------
+# Clocks and scan of the new registers
+# ----------------------------------------------------------------------
+# A new register takes the leaf clock net, among those of the frozen
+# registers that share its clock in the new netlist, whose driver is
+# nearest. Its scan enable is that of the nearest frozen scan flop.
+proc nearest_net {inst nets} {
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [iterm_location $driver] dx dy
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set group_nets {}
+dict for {group names} $clock_peers {
+    set nets {}
+    foreach name $names {
+        set iterm [[find_inst $name] findITerm CLK]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set nets [$iterm getNet] 1
+        }
+    }
+    dict set group_nets $group [dict keys $nets]
+}
+foreach line $clock_lines {
+    lassign $line name pin kind value
+    set iterm [find_iterm [find_inst $name] $pin]
+    if {$kind eq "net"} {
+        connect_pin $iterm $value
+        continue
+    }
+    set net [nearest_net [$iterm getInst] [dict get $group_nets $value]]
+    if {$net eq ""} {
+        error "ECO: no leaf clock net for $name"
+    }
+    $iterm connect $net
+    touch $net
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SCAN_TWIN_CELL) && ![dict exists $movable $inst]} {
+        lappend scan_flops $inst
+    }
+}
+proc nearest_inst {inst candidates} {
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach candidate $candidates {
+        lassign [$candidate getLocation] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# The chain's domain follows the clock port behind the register.
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        set input [expr {[regexp {^ICG} [[$source getMaster] getName]] ? "CLK" : "A"}]
+        set iterm [$source findITerm $input]
+        if {$iterm eq "NULL"} break
+        set net [$iterm getNet]
+    }
+    error "ECO: [$inst getName] is clocked by no clock port"
+}
+
+set ring_chain [expr {$::env(SCAN_CHAINS) - 1}]
+set lockup [$block findInst scan_lockup_$ring_chain]
+proc ring_part {members} {
+    lrange $members [expr {[lsearch -exact $members $::lockup] + 1}] end
+}
+proc core_part {members} {
+    set position [lsearch -exact $members $::lockup]
+    if {$position < 0} { return $members }
+    lrange $members 0 [expr {$position - 1}]
+}
+
+set scan_added 0
+set outside_scan {}
+foreach inst $new_registers {
+    if {[[$inst getMaster] getName] ne $::env(SCAN_TWIN_CELL)} {
+        lappend outside_scan [$inst getName]
+        continue
+    }
+    [$inst findITerm SE] connect [[[nearest_inst $inst $scan_flops] findITerm SE] getNet]
+    if {[clock_domain $inst] eq "ring_clk"} {
+        set chain $ring_chain
+        set candidates [ring_part [lindex $chains $chain]]
+    } else {
+        set chain 0
+        set shortest inf
+        for {set index 0} {$index < [llength $chains]} {incr index} {
+            set length [flop_count [lindex $chains $index]]
+            if {$length < $shortest} {
+                set chain $index
+                set shortest $length
+            }
+        }
+        set candidates [core_part [lindex $chains $chain]]
+    }
+    scan_insert $chain $inst [nearest_inst $inst $candidates]
+    incr scan_added
+}
+
+# Core flops leave the end of the last chain's core part for the shortest
+# chains until the lengths differ by one at most. The flop right before the
+# lockup latch stays, so the core part ends where it was checked to end.
+set moved_flops 0
+set scan_sweep {}
+while {1} {
+    set lengths [lmap members $chains { flop_count $members }]
+    set longest [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+    set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+    if {[lindex $lengths $longest] - [lindex $lengths $shortest] <= 1} break
+    if {$longest != $ring_chain} {
+        error "ECO: chain $longest is the longest, which only new core flops could have made so"
+    }
+    set core [core_part [lindex $chains $ring_chain]]
+    set flop [lindex $core end-1]
+    lappend scan_sweep [scan_bypass $ring_chain $flop]
+    scan_insert $shortest $flop [nearest_inst $flop [core_part [lindex $chains $shortest]]]
+    incr moved_flops
+}
+set chain_lengths [lmap members $chains { flop_count $members }]
+puts "ECO scan: $scan_added new flops stitched, $moved_flops moved from the last chain, chains of [join $chain_lengths {, }]"
+if {[llength $outside_scan]} {
+    puts "ECO scan: [llength $outside_scan] new registers without a scan twin stay off the chains: [join $outside_scan {, }]"
+}
+
+# Scan paths that lost their flop leave hold buffers behind.
+incr swept [sweep [lmap net $scan_sweep { $net getName }]]
+global_connect
+
+# Every input of a new cell must be driven and every new cell must drive
+# something, or the cone file and the database did not fit together.
+set faults {}
+foreach inst $new_insts {
+    set driving 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isSpecial]} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net eq "NULL"} {
+            lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is open"
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} { set driving 1 }
+            }
+            if {[llength [$net getBTerms]]} { set driving 1 }
+        }
+    }
+    if {!$driving} {
+        lappend faults "[$inst getName] drives nothing"
+    }
+}
+if {[llength $faults]} {
+    error "ECO: [llength $faults] faults in the new cells, first [lindex $faults 0]"
+}
+
+# ----------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------
+proc lock_frozen {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::frozen_status $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+proc unlock_frozen {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::frozen_status $inst] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [dict get $::frozen_status $inst]
+        }
+    }
+}
+
+lock_frozen
+detailed_placement
+unlock_frozen
+
+# ----------------------------------------------------------------------
+# Timing repair of the new logic
+# ----------------------------------------------------------------------
+# Repair may change only the new cells and nets: every frozen cell and
+# net is held under dont_touch meanwhile, so that estimates on untouched
+# paths cannot move the frozen layout.
+set frozen_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+        lappend frozen_nets $net
+        $net setDoNotTouch 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_status $inst] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+lock_frozen
+detailed_placement
+unlock_frozen
+set slacks_repaired [scene_slacks]
+report_scene_slacks "placed estimate" $slacks_repaired
+
+foreach net $frozen_nets {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_status $inst] && ![dict exists $frozen_touch $inst]} {
+        $inst setDoNotTouch 0
+    }
+}
+
+# ----------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------
+# Every net of a new or repaired cell, and every net that gained or lost
+# a pin, loses its wires and is routed again.
+set added_cells 0
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_status $inst]} continue
+    incr added_cells
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isSpecial]} {
+            touch [$iterm getNet]
+        }
+    }
+}
+set rerouted 0
+dict for {name -} $touched_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+detailed_route \
+    -output_drc $reports/drc_eco.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 \
+    -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
+    -verbose 1
+
+puts "ECO router violations after detailed route: [count_markers $reports/drc_eco.rpt]"
+
+set antennas [check_antennas -report_file $reports/antenna_eco.rpt]
+puts "ECO antenna nets after detailed route: $antennas"
+if {$antennas > 0} {
+    repair_antennas -ratio_margin 30
+    detailed_route \
+        -output_drc $reports/drc_eco_antenna.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -droute_end_iter 64 \
+        -droute_time_limit $::env(DROUTE_TIME_LIMIT)
+    puts "ECO antenna nets after repair: [check_antennas -report_file $reports/antenna_eco_repaired.rpt]"
+}
+detailed_route -check_only -output_drc $reports/drc_eco_final.rpt
+puts "ECO router violations: [count_markers $reports/drc_eco_final.rpt], $markers_before at the start"
+
+# ----------------------------------------------------------------------
+# Fillers and checks
+# ----------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+
+# ----------------------------------------------------------------------
+# Timing after the change
+# ----------------------------------------------------------------------
+extracted_timing $out.spef
+set slacks_after [scene_slacks]
+report_scene_slacks "after" $slacks_after
+
+set new_pins [get_pins -quiet -of_objects [get_cells -quiet eco_*]]
+foreach inst $new_registers {
+    lappend new_pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]]]
+}
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    report_checks -scenes $scene -path_delay max -through $new_pins -group_path_count 10 \
+        -fields {fanout input_pin} > $reports/eco_setup_$scene.rpt
+    report_checks -scenes $scene -path_delay min -through $new_pins -group_path_count 10 \
+        > $reports/eco_hold_$scene.rpt
+    puts [format "ECO worst path through the new cells (%s): setup %.1f ps, hold %.1f ps" $scene \
+        [worst_slack_through $scene max $new_pins] [worst_slack_through $scene min $new_pins]]
+}
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+set removed_file [open ${out}_removed.txt w]
+foreach name [lsort $removed_cells] {
+    puts $removed_file $name
+}
+close $removed_file
+puts "ECO cells added: $added_cells"
+puts "ECO cells removed: [llength $removed_cells]"
+puts "ECO nets rerouted: $rerouted"
+puts "ECO scan chains: [join $chain_lengths {, }]"
+
+write_db      $out.odb
+write_def     $out.def
+write_verilog $out.v
+
+set ::env(STAGE_DEF) $out.def
+set ::env(STAGE_GDS) $out.gds
+puts [exec $::env(PYTHON_EXE) flow/gds_merge.py 2>@1]
