@@ -72,6 +72,12 @@ proc scan_port_net {name} {
     return $net
 }
 
+# The lockup latch output gets a name apart from the latch's own, which
+# would otherwise make the written netlist illegal.
+proc scan_lockup_net {chain} {
+    return [odb::dbNet_create [ord::get_db_block] "scan_lockup_${chain}_q"]
+}
+
 proc scan_crossing_receiver {inst domain} {
     set own   [dict get $domain $inst]
     set nets  [list [[$inst findITerm D] getNet]]
@@ -221,7 +227,7 @@ proc stitch_scan_chains {} {
             lappend held $latch
             [$latch findITerm D] connect $net
             [$latch findITerm CLK] connect [[[lindex $members end] findITerm CLK] getNet]
-            set net [odb::dbNet_create $block "scan_lockup_$chain"]
+            set net [scan_lockup_net $chain]
             [$latch findITerm Q] connect $net
             set ring [scan_settle_end $ring $first_stage]
             foreach inst $ring {
