@@ -523,6 +523,10 @@ class Signer:
 RANDOM_BITS = 1024
 EXHAUSTIVE_LIMIT = 20
 
+# A net that is nearly constant on random patterns says little about its
+# function, so it is not matched by them.
+INFORMATIVE_ONES = 16
+
 
 class Simulator:
     """Values of nets as bit vectors, one bit a pattern, from values given
@@ -678,6 +682,56 @@ def prove_with_solver(pairs, old_simulator, new_simulator, path, solver, timeout
 # ----------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------
+class Prover:
+    """Decides whether pairs of nets, one in each netlist, compute the same
+    function of the boundary."""
+
+    def __init__(self, old, new, old_signer, new_signer, arguments):
+        self.old = Simulator(old, old_signer)
+        self.new = Simulator(new, new_signer)
+        self.mask = (1 << RANDOM_BITS) - 1
+        self.old_memo = {}
+        self.new_memo = {}
+        self.arguments = arguments
+        self.rounds = 0
+        self.exhaustive = 0
+        self.asked = 0
+        self.solved = 0
+
+    def old_value(self, net):
+        return self.old.value(net, random_vector, self.mask, self.old_memo)
+
+    def new_value(self, net):
+        return self.new.value(net, random_vector, self.mask, self.new_memo)
+
+    def prove(self, pairs):
+        results = [False] * len(pairs)
+        wide = []
+        for index, (old_net, new_net) in enumerate(pairs):
+            if self.new_value(new_net) != self.old_value(old_net):
+                continue
+            old_inputs, _ = self.old.cone(old_net)
+            new_inputs, _ = self.new.cone(new_net)
+            names = (old_inputs | new_inputs) - {"const 0", "const 1"}
+            if len(names) > EXHAUSTIVE_LIMIT:
+                wide.append(index)
+                continue
+            vectors, full = exhaustive_vectors(names)
+            if self.new.value(new_net, vectors.get, full, {}) == self.old.value(old_net, vectors.get, full, {}):
+                results[index] = True
+                self.exhaustive += 1
+        if wide:
+            self.rounds += 1
+            answers = prove_with_solver([pairs[index] for index in wide], self.old, self.new,
+                                        f"{self.arguments.output}.{self.rounds}.smt2",
+                                        self.arguments.solver, self.arguments.solver_timeout_ms)
+            self.asked += len(wide)
+            for index, same in zip(wide, answers):
+                results[index] = same
+                self.solved += same
+        return results
+
+
 def match_instances(old, new):
     """Pairs instances by name, registers by name without the type suffix."""
     old_keys = {}
@@ -767,52 +821,41 @@ def compare(arguments):
 
     # Cones that differ in structure are compared by function: first on
     # random patterns, then on every pattern of their inputs where these
-    # are few. A cone that is not shown equal is taken as changed.
-    old_simulator = Simulator(old, old_signer)
-    new_simulator = Simulator(new, new_signer)
-    mask = (1 << RANDOM_BITS) - 1
-    old_memo = {}
-    new_memo = {}
-    proved = 0
-    wide = []
-    for point, old_net in differing:
-        new_net = new_points[point]
-        new_value = new_simulator.value(new_net, random_vector, mask, new_memo)
-        if new_value != old_simulator.value(old_net, random_vector, mask, old_memo):
+    # are few, else by the solver. A cone that is not shown equal is taken
+    # as changed.
+    prover = Prover(old, new, old_signer, new_signer, arguments)
+    equal = prover.prove([(old_net, new_points[point]) for point, old_net in differing])
+    for (point, _), same in zip(differing, equal):
+        if not same:
             changed.append(point)
-            continue
-        old_inputs, _ = old_simulator.cone(old_net)
-        new_inputs, _ = new_simulator.cone(new_net)
-        names = (old_inputs | new_inputs) - {"const 0", "const 1"}
-        if len(names) > EXHAUSTIVE_LIMIT:
-            wide.append((point, old_net))
-            continue
-        vectors, full = exhaustive_vectors(names)
-        if new_simulator.value(new_net, vectors.get, full, {}) != old_simulator.value(old_net, vectors.get, full, {}):
-            changed.append(point)
-            continue
-        proved += 1
-    solved = 0
-    if wide:
-        answers = prove_with_solver([(old_net, new_points[point]) for point, old_net in wide],
-                                    old_simulator, new_simulator, arguments.output + ".smt2",
-                                    arguments.solver, arguments.solver_timeout_ms)
-        for (point, _), equal in zip(wide, answers):
-            if equal:
-                solved += 1
-            else:
-                changed.append(point)
     changed.sort(key=lambda point: (point[0], point[1], point[2] or ""))
-    print(f"Cones: {len(differing)} endpoints differ in structure, {proved} proved equal over every input "
-          f"pattern, {solved} of {len(wide)} wider ones proved equal by the solver")
+    print(f"Cones: {len(differing)} endpoints differ in structure, {prover.exhaustive} proved equal over every "
+          f"input pattern, {prover.solved} of {prover.asked} wider ones proved equal by the solver")
 
     # ------------------------------------------------------------------
     # New cones
     # ------------------------------------------------------------------
+    # A net of a new cone that computes what a frozen net computes, and
+    # whose frozen driver stands in the database, is read from there
+    # rather than built again. Candidates are found on random patterns and
+    # proved before they are used.
+    database = read_database_names(arguments.database) if arguments.database else {}
+    reusable = {}
+    for net, (kind, name, _) in old.driver.items():
+        if kind != "inst" or old.is_boundary(name) or name not in database:
+            continue
+        value = prover.old_value(net)
+        if INFORMATIVE_ONES <= bin(value).count("1") <= RANDOM_BITS - INFORMATIVE_ONES:
+            reusable.setdefault(value, net)
+    removed_edges = {f"register {name} {pin}" for name in removed for pin in ("Q", "QN")}
+
     cone_cells = []
+    cone_index = {}
     net_names = {}
     boundaries = []
     visited = set()
+    tentative = {}
+    refused = set()
 
     def net_id(net):
         if net not in net_names:
@@ -838,6 +881,11 @@ def compare(arguments):
                     edge = f"port {quote(edge[5:])}"
                 boundaries.append((net_id(net), edge))
                 continue
+            if net not in refused and reusable:
+                candidate = reusable.get(prover.new_value(net))
+                if candidate is not None and not (removed_edges and prover.old.cone(candidate)[0] & removed_edges):
+                    tentative[net] = candidate
+                    continue
             net_id(net)
             _, name, pin = new.driver[net]
             if name not in cone_index:
@@ -845,7 +893,6 @@ def compare(arguments):
                 cone_cells.append(name)
                 stack.extend(new.inputs[name].values())
 
-    cone_index = {}
     endpoints = []
     for point in changed:
         kind, name, pin = point
@@ -855,6 +902,25 @@ def compare(arguments):
             endpoints.append(f"endpoint inst {quote(frozen_name[name])} {quote(pin)} {net_id(net)}")
         else:
             endpoints.append(f"endpoint port {quote(name)} {net_id(net)}")
+
+    reused = {}
+    while True:
+        pending = [(candidate, net) for net, candidate in tentative.items() if net not in reused]
+        if not pending:
+            break
+        for (candidate, net), same in zip(pending, prover.prove(pending)):
+            if same:
+                reused[net] = candidate
+                continue
+            del tentative[net]
+            refused.add(net)
+            visited.discard(net)
+            walk(net)
+    for net, candidate in reused.items():
+        _, name, pin = old.driver[candidate]
+        boundaries.append((net_id(net), f"cell {quote(name)} {quote(pin)}"))
+    print(f"Cones: {len(reused)} nets of the new cones read from frozen cells, proved equal, "
+          f"{len(refused)} candidates refused")
 
     # Clock pins of added registers and gates: the new netlist's clock net,
     # named by the frozen registers that share it.
@@ -887,12 +953,11 @@ def compare(arguments):
     # Database check
     # ------------------------------------------------------------------
     if arguments.database:
-        database = read_database_names(arguments.database)
         twins = dict(pair.split("=", 1) for pair in arguments.twin)
         needed = {frozen_name[name] for kind, name, _ in changed if kind == "inst" and name in pairs}
         needed |= set(removed)
         for _, edge in boundaries:
-            if edge.startswith(("register ", "macro ")):
+            if edge.startswith(("register ", "macro ", "cell ")):
                 needed.add(edge.split(" ", 2)[1][1:-1])
         needed -= set(added)
         for names in peers.values():
@@ -901,7 +966,9 @@ def compare(arguments):
         if missing:
             raise EcoError(f"{len(missing)} registers or macros of the changed cones are not in the database "
                            f"netlist {arguments.database}, first {missing[0]}")
-        for name in sorted(needed):
+        # Repair may have resized a frozen gate, but never a register.
+        resized = {old.driver[candidate][1] for candidate in reused.values()}
+        for name in sorted(needed - resized):
             master = old.netlist.instances[name][0]
             if database[name] not in (master, twins.get(master)):
                 raise EcoError(f"{name} is a {database[name]} in the database and a {master} in the frozen netlist")
