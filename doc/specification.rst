@@ -1014,15 +1014,28 @@ sustained workload must show the logic below that.
 Layer       Direction   Width (um)  Pitch per net (um) Connects to
 =========== =========== =========== ================== ===========================
 M1, M2      rails       0.018       0.54               cell rows, M5 by via stacks
-M5          vertical    0.12        4.32               M2, macro M4 pins, M6
-M6          horizontal  0.288       10.8               M5, M9 by via stacks
-M8          horizontal  1.0         10.8               M9
-M9          vertical    1.0         10.8               block supply pins
+M5          vertical    0.12        5.4                M2, macro M4 pins, M6
+M6          horizontal  0.288       5.4                M5, M7
+M7          vertical    0.544       21.6               M6, M8
+M8          horizontal  1.6         21.6               M7, M9
+M9          vertical    1.6         21.6               block supply pins
 =========== =========== =========== ================== ===========================
 
-A VDD and VSS pair of M5 straps every 4.32 um puts at least one strap of each
-net across the narrowest macro (8.36 um) to reach its M4 supply pins. The drop
-at 5 uA/um2 is estimated per level in the following table, with sheet
+Each layer joins only the layers next to it. A via stack from M5 straight to
+M8 would leave an M6 pad as tall as the M8 strap (1.536 um), past the 640 nm
+maximum width of M6 in the DRC deck, so the M7 straps carry the current from
+M8 down to M6. They lie under the M9 straps, which keeps the path from a
+supply pin to M6 short, and take about 5% of the M7 tracks. The vias above
+M6 are placed at a cut pitch of 78 nm (M6 to M8) and 114 nm (M8 to M9),
+because the default arrays break the deck's cut spacing.
+
+Over the macros the M5 straps of the macro grid run every 2.7 um, which puts
+at least one strap of each net across the narrowest macro (8.36 um) to reach
+its M4 supply pins.
+
+Before layout the drop at 5 uA/um2 was estimated per level for the first
+plan of the grid (M5 straps every 4.32 um, 1.0 um straps on M8 and M9 every
+10.8 um, M6 joined to M9 by via stacks) in the following table, with sheet
 resistances taken from the kit's RC figures at minimum width (M1 1.27, M2
 0.83, M5 0.46 and M6 0.38 ohm per square) and via resistances from the same
 source. A strap fed from both ends over a length P, carrying the current of a
@@ -1041,9 +1054,10 @@ total                                           6.0
 =============================================== =========
 
 The estimate of 6 mV leaves a factor of 3.5 to the 21-mV limit for local
-current peaks and the unknown logic load. M8 adds a parallel path that the
-estimate leaves out. The sign-off check at the workload's power is the
-measurement.
+current peaks and the unknown logic load. The built grid differs from that
+plan as the table above shows, so the estimate is not repeated for it. The
+sign-off check at the workload's power is the measurement, and its figure is
+given with the run that made it in the README.
 
 11.6 Hit latency
 ----------------

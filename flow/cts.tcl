@@ -80,14 +80,15 @@ puts "Memories off the tree: [llength $memory_clocks]"
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-clock_tree_synthesis \
-    -buf_list                 $::env(CTS_BUF_LIST) \
-    -root_buf                 $::env(CTS_ROOT_BUF) \
-    -max_skew                 $::env(CTS_MAX_SKEW) \
-    -max_sink_slew            $::env(CTS_MAX_SINK_SLEW) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -sink_clustering_size     $::env(CTS_CLUSTER_SIZE) \
-    -apply_ndr                none \
+set cts_options {}
+if {$::env(CTS_BUF_DISTANCE) ne ""} { lappend cts_options -distance_between_buffers $::env(CTS_BUF_DISTANCE) }
+if {$::env(CTS_CLUSTER_SIZE) ne ""} { lappend cts_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE) }
+clock_tree_synthesis {*}$cts_options \
+    -buf_list      $::env(CTS_BUF_LIST) \
+    -root_buf      $::env(CTS_ROOT_BUF) \
+    -max_skew      $::env(CTS_MAX_SKEW) \
+    -max_sink_slew $::env(CTS_MAX_SINK_SLEW) \
+    -apply_ndr     none \
     -no_inverters
 
 # ----------------------------------------------------------------------
