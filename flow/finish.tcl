@@ -10,17 +10,18 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------
 # Names
 # ----------------------------------------------------------------------
-# A net named like an instance makes the netlist illegal Verilog (the scan
-# lockup latches drive nets of their own names), so such nets are renamed.
-set renamed 0
+# A net named like an instance makes the netlist illegal Verilog. The
+# scan stage names the lockup latch's net apart from the latch, so none
+# may be left here.
+set clashes {}
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_q
-        incr renamed
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        lappend clashes [$net getName]
     }
 }
-puts "Final: nets renamed apart from instances $renamed"
+if {[llength $clashes]} {
+    error "nets named like instances: [llength $clashes], first [lindex $clashes 0]"
+}
 
 # ----------------------------------------------------------------------
 # Fillers
