@@ -191,8 +191,10 @@ produces. The findings are listed in the following table.
        a captured write only after four more cycles with the request high,
        so no write is invented.
      - ``test=core_reset``, with core resets while symbol transfers are in
-       flight. A ring reset in the middle of a transfer is not yet run by the
-       testbench, and that half of the case is open.
+       flight, and ``test=ring_reset``, with ring resets during a TABLE_BASE
+       write and a symbol write that are held by a busy core, applied but not
+       yet acknowledged at the ring, or acknowledged with the request still
+       high, and while an invalidate all is held, applied or acknowledged
    * - DR-17
      - RANGE_CONTROL = 3 is applied and its pass starts. A ring reset at pass
        cycle 80 drops ``request``, and the ring raises it again for

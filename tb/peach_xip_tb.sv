@@ -1449,6 +1449,307 @@ module peach_xip_tb;
   endtask
 
   // ==========================================================================
+  // Ring reset in the middle of a configuration transfer
+  // ==========================================================================
+  // A second offset table maps group g to the records of group g + 256, and
+  // the symbol write replaces SYM[0], so the lines read while the ring is in
+  // reset show which configuration the core holds.
+  localparam logic [25:0] SECOND_BASE = 26'h008_0000;
+  localparam int          HOT_LINE    = 2047;
+  localparam int          TEST_LINES  = 6;
+
+  localparam int HELD         = 0;
+  localparam int APPLIED      = 1;
+  localparam int ACKNOWLEDGED = 2;
+
+  int transfer_lines [TEST_LINES];
+
+  function automatic void write_second_table();
+    int groups;
+    groups = window_bytes / 128;
+    for (int g = 0; g < groups; g++)
+      u_flash.write_entry(SECOND_BASE + 26'(8 * g),
+                          u_flash.flash_entry(table_base + 26'(8 * ((g + groups / 2) % groups))));
+  endfunction
+
+  // Lines of six groups, each read through the second table's entry
+  function automatic void table_lines();
+    int line;
+    int other;
+    for (int a = 0; a < WINDOW_MAX; a++)
+      image1[a] = image0[a];
+    for (int l = 0; l < LINES_MAX; l++)
+      status1[l] = status0[l];
+    for (int k = 0; k < TEST_LINES; k++) begin
+      line  = 4 * (40 + 7 * k) + k % 4;
+      other = (line + window_lines / 2) % window_lines;
+      transfer_lines[k] = line;
+      for (int b = 0; b < 32; b++)
+        image1[32 * line + b] = image0[32 * other + b];
+      status1[line] = status0[other];
+    end
+  endfunction
+
+  // Coded lines that hold OLD in every quarter, so that every lane decodes it
+  function automatic void symbol_lines(input logic [7:0] old, input logic [7:0] replacement);
+    logic [32:0] record;
+    bit          raw;
+    bit          every;
+    bit          found;
+    int          count;
+    for (int a = 0; a < WINDOW_MAX; a++)
+      image1[a] = image0[a];
+    for (int l = 0; l < LINES_MAX; l++)
+      status1[l] = status0[l];
+    count = 0;
+    for (int l = 0; l < window_lines && count < TEST_LINES; l++) begin
+      record = record_of(l);
+      raw = u_flash.flash_byte(record[25:0] + 26'd1) >= 8'h80;
+      if (!record[32] || raw || status0[l] != 8'd0 || l == HOT_LINE)
+        continue;
+      every = 1;
+      for (int q = 0; q < 4; q++) begin
+        found = 0;
+        for (int b = 8 * q; b < 8 * q + 8; b++)
+          if (image0[32 * l + b] == old)
+            found = 1;
+        every = every & found;
+      end
+      if (!every)
+        continue;
+      transfer_lines[count] = l;
+      for (int b = 0; b < 32; b++)
+        if (image0[32 * l + b] == old)
+          image1[32 * l + b] = replacement;
+      count = count + 1;
+    end
+    if (count < TEST_LINES)
+      abort($sformatf("only %0d coded lines hold symbol %h in every quarter", count, old));
+  endfunction
+
+  // Idle port 0 shows cfg_hold. Its arready falls when the core captures an
+  // item and rises when the core releases it. Sampling just after each edge
+  // returns at the edge that made the change.
+  task automatic wait_arready(input logic level, input string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #0.1;
+      waited = waited + 1;
+    end while (arready[0] !== level && waited < 4000);
+    if (arready[0] !== level)
+      abort($sformatf("%s: port0 arready not %0d after 4000 cycles", what, level));
+  endtask
+
+  // Every phase starts with no line or entry cached but the hot line.
+  task automatic invalidate_all();
+    u_ring.write_register(CONTROL, 32'd3);
+    wait_ready();
+    set_expect(IMAGE0, IMAGE0);
+    read_line(0, HOT_LINE, 0);
+    wait_idle(20000);
+  endtask
+
+  task automatic transfer_reset(input bit symbol, input int phase);
+    string       what;
+    logic [7:0]  old_symbol;
+    logic [7:0]  new_symbol;
+    logic [1:0]  variant;
+    logic [31:0] value;
+    int          group;
+
+    invalidate_all();
+    what = symbol ? "ring reset, symbol write " : "ring reset, TABLE_BASE write ";
+    if (phase == HELD)
+      what = {what, "held by a busy core"};
+    else if (phase == APPLIED)
+      what = {what, "applied, acknowledge not at the ring"};
+    else
+      what = {what, "acknowledged, request still high"};
+    old_symbol = code[12][7:0];
+    new_symbol = ~old_symbol;
+    if (symbol)
+      symbol_lines(old_symbol, new_symbol);
+    else
+      table_lines();
+
+    // Port 2 holds its beats, so the core stays busy and cannot apply.
+    if (phase == HELD) begin
+      u_host2.set_stall(100);
+      read_line(2, HOT_LINE, 0);
+      while (outstanding(2) == 0)
+        @(posedge core_clk);
+    end
+
+    if (symbol)
+      u_ring.write_symbol(8'd0, new_symbol, 1);
+    else
+      u_ring.write_register(TABLE_BASE, 32'(SECOND_BASE));
+    wait_arready(1'b0, {what, ", capture"});
+
+    // The ports reopen at the edge that raises the acknowledge. The reset
+    // comes before the ring's first sample of it, or after its second sample
+    // and before the request falls.
+    case (phase)
+      HELD: begin
+        wait_cycles(40);
+        if (arready[0] !== 1'b0)
+          fail({what, ": the core applied the item while port 2 was busy"});
+      end
+      APPLIED: begin
+        wait_arready(1'b1, {what, ", apply"});
+        #0.2;
+      end
+      default: begin
+        wait_arready(1'b1, {what, ", apply"});
+        repeat (2) @(posedge ring_clk);
+        #2.0;
+      end
+    endcase
+    ring_rst_n = 1'b0;
+    $display("NOTE %s: ring reset asserted at cycle %0d", what, cycle);
+
+    // Lines read while the ring is in reset decode with the core's shadows.
+    variant = (phase == HELD) ? IMAGE0 : IMAGE1;
+    set_expect(variant, variant);
+    for (int k = 0; k < TEST_LINES; k++)
+      read_line(k % 2 == 0 ? 0 : (k % 4 == 1 ? 1 : 3), transfer_lines[k], 0);
+    repeat (24) @(posedge ring_clk);
+    for (int p = 0; p < 4; p++)
+      if (p != 2 && (queue_head[p] != queue_tail[p] || presenting[p]))
+        fail($sformatf("%s: port%0d AR not accepted while the ring was in reset", what, p));
+
+    // An AR in the first cycle after the release
+    @(negedge core_clk);
+    issue(1, 26'(HOT_LINE * 32), 8'd0, 3'd4, INCR, 0, 1'b0);
+    @(posedge core_clk);
+    #0.2 ring_rst_n = 1'b1;
+    @(posedge core_clk);
+    if (!(arvalid[1] && arready[1]))
+      fail({what, ": port1 AR not accepted in the first cycle after the ring reset"});
+    if (phase == HELD)
+      u_host2.set_stall(0);
+
+    // The reset values reach the core, and the cache is disabled. Frames
+    // start a few ring cycles after the release, because one in the first
+    // cycle is the subject of test=ring_release.
+    repeat (4) @(posedge ring_clk);
+    wait_ready();
+    wait_idle(20000);
+    expect_register(CONTROL, 32'd0);
+    expect_register(TABLE_BASE, 32'd0);
+    expect_register(STATUS, 32'h0000_0001);
+    set_expect(DISABLED, DISABLED);
+    read_line(0, transfer_lines[0], 0);
+    wait_idle(20000);
+
+    // The item is either gone or complete, never in part.
+    if (symbol) begin
+      ring_read(8'h04, 8'd0, value);
+      if (value[7:0] !== (phase == HELD ? old_symbol : new_symbol))
+        fail($sformatf("%s: SYM[0] reads %h, expected %h", what, value[7:0],
+                       phase == HELD ? old_symbol : new_symbol));
+      if (phase != HELD)
+        u_ring.write_symbol(8'd0, old_symbol, 1);
+    end else begin
+      for (int k = 0; k < TEST_LINES; k++) begin
+        group = transfer_lines[k] / 4;
+        if ((u_flash.entry_fetches(SECOND_BASE + 26'(8 * group)) != 0) != (phase != HELD))
+          fail($sformatf("%s: group %0d entry fetched %0d times from the second table", what, group,
+                         u_flash.entry_fetches(SECOND_BASE + 26'(8 * group))));
+      end
+      u_flash.clear_counts();
+    end
+
+    // Reload and invalidate, then the lines decode as before.
+    write_counts();
+    u_ring.write_register(TABLE_BASE, 32'(table_base));
+    invalidate_all();
+    for (int k = 0; k < TEST_LINES; k++)
+      read_line(k % 4, transfer_lines[k], 0);
+    wait_idle(20000);
+  endtask
+
+  // The core is kept busy with an invalidate all captured, then let go
+  // OFFSET core cycles after a ring edge, while the ring reset clears the
+  // request at the third ring edge. Across the offsets the request falls
+  // before the core applies the item, while it applies it, and after it has
+  // acknowledged it. The probe lines must then be all cached or all gone.
+  localparam int PROBE_LINES = 16;
+
+  task automatic invalidate_reset(input int offset, output bit swept);
+    int fetched;
+
+    invalidate_all();
+    for (int k = 0; k < PROBE_LINES; k++)
+      read_line(k % 4, 64 + 17 * k, 0);
+    wait_idle(20000);
+    u_flash.clear_counts();
+
+    u_host2.set_stall(100);
+    read_line(2, HOT_LINE, 0);
+    while (outstanding(2) == 0)
+      @(posedge core_clk);
+    u_ring.write_register(CONTROL, 32'd3);
+    wait_arready(1'b0, "ring reset, invalidate all, capture");
+    wait_cycles(20);
+
+    @(posedge ring_clk);
+    fork
+      begin
+        wait_cycles(offset);
+        u_host2.set_stall(0);
+      end
+      begin
+        repeat (2) @(posedge ring_clk);
+        #1.0 ring_rst_n = 1'b0;
+      end
+    join
+    repeat (10) @(posedge ring_clk);
+    #0.2 ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    wait_ready();
+    write_counts();
+    u_ring.write_register(TABLE_BASE, 32'(table_base));
+    u_ring.write_register(CONTROL, 32'd1);
+    wait_ready();
+
+    for (int k = 0; k < PROBE_LINES; k++)
+      read_line(k % 4, 64 + 17 * k, 0);
+    wait_idle(20000);
+    fetched = 0;
+    for (int k = 0; k < PROBE_LINES; k++)
+      if (record_count(64 + 17 * k) != 0)
+        fetched = fetched + 1;
+    swept = (fetched == PROBE_LINES);
+    $display("NOTE ring reset, invalidate all, core let go %0d cycles after a ring edge: %0d of %0d lines fetched again",
+             offset, fetched, PROBE_LINES);
+    if (fetched != 0 && fetched != PROBE_LINES)
+      fail($sformatf("ring reset, invalidate all: %0d of %0d lines were invalidated", fetched, PROBE_LINES));
+  endtask
+
+  task automatic transfer_resets();
+    bit swept;
+    int applied;
+    write_second_table();
+    flash_fast();
+    set_stall(0);
+    for (int symbol = 0; symbol < 2; symbol++)
+      for (int phase = HELD; phase <= ACKNOWLEDGED; phase++)
+        transfer_reset(symbol[0], phase);
+
+    // The offsets must reach both outcomes, or they missed the window.
+    applied = 0;
+    for (int offset = 20; offset < 28; offset++) begin
+      invalidate_reset(offset, swept);
+      applied = applied + int'(swept);
+    end
+    if (applied == 0 || applied == 8)
+      fail($sformatf("ring reset, invalidate all: %0d of 8 reset times found the sweep applied", applied));
+  endtask
+
+  // ==========================================================================
   // Test: ring reset alone
   // ==========================================================================
   task automatic test_ring_reset();
@@ -1503,6 +1804,45 @@ module peach_xip_tb;
     sweep_lines(1024, 1279, 0);
     sweep_lines(0, 63, 0);
     wait_idle(50000);
+
+    transfer_resets();
+  endtask
+
+  // ==========================================================================
+  // Test: ring frames in the first cycle after a ring reset
+  // ==========================================================================
+  // The driver sends a queued frame at the first ring edge that finds
+  // ring_rst_n high, so its first byte is on ring_in in the first ring cycle
+  // after the release. A read and then a write are sent that way.
+  task automatic test_ring_release();
+    logic [31:0] value;
+    int          waited;
+    power_on();
+    wait_ready();
+    for (int round = 0; round < 2; round++) begin
+      @(posedge ring_clk);
+      #2.7 ring_rst_n = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      if (round == 0)
+        u_ring.read(8'h02, CONTROL);
+      else
+        u_ring.write_register(COUNT1 + 8'd11, 32'h0000_005a);
+      #2.7 ring_rst_n = 1'b1;
+      $display("NOTE ring reset released at %0.1f ns, 7.3 ns before the next ring edge", $realtime);
+      if (round == 0) begin
+        waited = 0;
+        while (!u_ring.response_seen && waited < 200) begin
+          @(posedge ring_clk);
+          waited = waited + 1;
+        end
+        value = u_ring.response_value();
+        if (u_ring.response_seen && value !== 32'd0)
+          fail($sformatf("CONTROL read in the first ring cycle after the reset gives %h", value));
+      end else begin
+        wait_ready();
+        expect_register(COUNT1 + 8'd11, 32'h0000_005a);
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2013,19 +2353,20 @@ module peach_xip_tb;
     load_case("program");
     $display("NOTE test %s, core period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "hits":       test_hits();
-      "stream":     test_stream();
-      "fill":       test_fill();
-      "bursts":     test_bursts();
-      "corrupt":    test_corrupt();
-      "config":     test_config();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "invalidate": test_invalidate();
-      "review":     test_review();
-      "protocol":   test_protocol();
-      "workload":   test_workload();
-      default:      abort({"unknown test ", test_name});
+      "hits":         test_hits();
+      "stream":       test_stream();
+      "fill":         test_fill();
+      "bursts":       test_bursts();
+      "corrupt":      test_corrupt();
+      "config":       test_config();
+      "core_reset":   test_core_reset();
+      "ring_reset":   test_ring_reset();
+      "ring_release": test_ring_release();
+      "invalidate":   test_invalidate();
+      "review":       test_review();
+      "protocol":     test_protocol();
+      "workload":     test_workload();
+      default:        abort({"unknown test ", test_name});
     endcase
     wait_idle(100000);
     finish_request = 1;
