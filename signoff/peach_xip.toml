@@ -36,6 +36,20 @@ name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
 # ----------------------------------------------------------------------------
+# Bench with bound checkers
+# ----------------------------------------------------------------------------
+# The checkers are bound into RTL modules to watch buffer numbers, build
+# steps and state codes, so they act in the coverage runs. The mutant runs
+# flatten the design, which leaves the checkers nothing to bind to, and there
+# these are plain bench runs.
+[[extra_bench]]
+top      = "peach_xip_tb"
+files    = ["tb/axi_host.sv", "tb/flash_model.sv", "tb/ring_driver.sv", "tb/peach_xip_tb.sv",
+            "tb/miss_unit_bounds.sv", "tb/code_table_bounds.sv", "tb/offset_cache_bounds.sv",
+            "tb/ring_node_bounds.sv"]
+plusargs = ["+test=fill", "+test=corrupt", "+test=protocol"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
