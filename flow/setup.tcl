@@ -106,6 +106,13 @@ proc check_supplies {args} {
 # ----------------------------------------------------------------------
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The kit's delay cells are slow buffers, barred with the other small
+# cells. Hold repair alone may use them: freed for every repair, they
+# also took port and setup buffering and cost 19 ps of setup.
+proc hold_cells {} {
+    return [get_lib_cells [lmap cell $::env(HOLD_CELLS) { string cat */ $cell }]]
+}
+
 source $::env(SET_RC_TCL)
 # The platform gives the power-only layers no resistance, which stops the
 # grid analysis.
