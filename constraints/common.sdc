@@ -22,8 +22,8 @@ set_load 5.0 [all_outputs]
 # ----------------------------------------------------------------------
 # Design rules
 # ----------------------------------------------------------------------
-# The kit's cells allow slower edges than the specification's 0.32 ns
-# slew limit, so the limit is set here for every repair to see.
+# The specification's slew limit of 0.32 ns equals the kit's cell limit.
+# It is set on the design too, so that ports are held to it as well.
 set_max_transition 320 [current_design]
 
 # ----------------------------------------------------------------------
