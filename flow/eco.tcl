@@ -23,7 +23,6 @@ lappend fast_libraries {*}$::env(ADDITIONAL_LIBS)
 source flow/setup.tcl
 
 set block   [ord::get_db_block]
-set db      [ord::get_db]
 set dbu     [$block getDbUnitsPerMicron]
 set out     $::env(STAGE_OUT)
 set reports ${out}_reports
@@ -68,9 +67,9 @@ proc report_scene_slacks {label slacks} {
 proc worst_slack_through {scene delay pins} {
     set paths [find_timing_paths -scenes $scene -path_delay $delay -through $pins -group_path_count 1]
     if {![llength $paths]} {
-        return NaN
+        return "none"
     }
-    tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
+    format "%.1f ps" [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
 }
 
 # The timer sees extracted wires only once they are read back from SPEF,
@@ -281,6 +280,15 @@ proc scan_insert {chain_index inst before} {
 }
 set scan_nets 0
 
+# Frozen gates whose outputs the new cones read stay, even where the
+# sweep would find them unloaded.
+set reused_cells {}
+dict for {id edge} $boundaries {
+    if {[lindex $edge 0] eq "cell"} {
+        dict set reused_cells [[find_inst [lindex $edge 1]] getName] 1
+    }
+}
+
 # ----------------------------------------------------------------------
 # Removed registers
 # ----------------------------------------------------------------------
@@ -353,6 +361,7 @@ foreach endpoint $endpoints {
 proc sweepable {inst} {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_register $master] || [$inst isDoNotTouch]} { return 0 }
+    if {[dict exists $::reused_cells [$inst getName]]} { return 0 }
     if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} { return 0 }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -437,13 +446,13 @@ foreach entry $cone_cells {
     lappend new_insts [odb::dbInst_create $block [master_of $cell] $name]
 }
 
-# Boundary nets: the frozen register, macro pin or port that each new
-# cone reads, and the new registers' own outputs.
+# Boundary nets: the frozen register, macro pin, gate or port that each
+# new cone reads, and the new registers' own outputs.
 proc boundary_net {id} {
     set block [ord::get_db_block]
     set edge [dict get $::boundaries $id]
     switch -- [lindex $edge 0] {
-        register - macro {
+        register - macro - cell {
             set iterm [find_iterm [find_inst [lindex $edge 1]] [lindex $edge 2]]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
@@ -612,6 +621,28 @@ foreach inst $new_insts {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
+
+# Cells that share their connections land on one spot, where their wires
+# would crowd the router. An incremental global placement spreads the new
+# cells to the flow's density, with every frozen cell locked.
+proc lock_frozen {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::frozen_status $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+proc unlock_frozen {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::frozen_status $inst] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [dict get $::frozen_status $inst]
+        }
+    }
+}
+
+lock_frozen
+global_placement -incremental -density $::env(PLACE_DENSITY)
+unlock_frozen
 
 # ----------------------------------------------------------------------
 # Boundary loads onto the nearest copy
@@ -786,8 +817,11 @@ proc core_part {members} {
 set scan_added 0
 set outside_scan {}
 foreach inst $new_registers {
-    if {[[$inst getMaster] getName] ne $::env(SCAN_TWIN_CELL)} {
-        lappend outside_scan [$inst getName]
+    set cell [[$inst getMaster] getName]
+    if {$cell ne $::env(SCAN_TWIN_CELL)} {
+        if {![regexp {^ICG} $cell]} {
+            lappend outside_scan [$inst getName]
+        }
         continue
     }
     [$inst findITerm SE] connect [[[nearest_inst $inst $scan_flops] findITerm SE] getNet]
@@ -868,24 +902,14 @@ if {[llength $faults]} {
 # ----------------------------------------------------------------------
 # Legalisation
 # ----------------------------------------------------------------------
-proc lock_frozen {} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $::frozen_status $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-}
-proc unlock_frozen {} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $::frozen_status $inst] && [$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus [dict get $::frozen_status $inst]
-        }
-    }
-}
-
+# Two sites of padding on each side keep the new cells' pins reachable
+# where they land among the frozen ones.
+set padded [lmap inst $new_insts { $inst getName }]
+set_placement_padding -instances [get_cells $padded] -left 2 -right 2
 lock_frozen
 detailed_placement
 unlock_frozen
+set_placement_padding -instances [get_cells $padded] -left 0 -right 0
 
 # ----------------------------------------------------------------------
 # Timing repair of the new logic
@@ -906,11 +930,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The frozen cells stay locked as well, since sizing a new cell may push
+# its neighbours aside.
 estimate_parasitics -placement
+lock_frozen
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
-lock_frozen
 detailed_placement
 unlock_frozen
 set slacks_repaired [scene_slacks]
@@ -960,22 +986,116 @@ detailed_route \
     -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
     -verbose 1
 
-puts "ECO router violations after detailed route: [count_markers $reports/drc_eco.rpt]"
+set latest $reports/drc_eco.rpt
+set markers [count_markers $latest]
+puts "ECO router violations after detailed route: $markers"
+
+proc route_again {report} {
+    detailed_route \
+        -output_drc $report \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -droute_end_iter 64 \
+        -droute_time_limit $::env(DROUTE_TIME_LIMIT)
+    return [count_markers $report]
+}
+
+# The router stops once its count no longer falls, and a further call
+# goes on from its wires. Up to four more calls are made while the count
+# is above that of the start.
+for {set call 1} {$call <= 4 && $markers > $markers_before} {incr call} {
+    set latest $reports/drc_eco_$call.rpt
+    set markers [route_again $latest]
+    puts "ECO router violations after call $call: $markers"
+}
+
+# Markers that the start did not have are then cleared by routing their
+# nets again from scratch, with the nets of the cells under them.
+proc read_markers {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set markers {}
+    foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+            {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        set nets [lmap source $sources {
+            expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}
+        }]
+        lappend markers [list $nets $x0 $y0 $x1 $y1]
+    }
+    return $markers
+}
+
+# A marker is new unless each of its nets had one at the start.
+proc new_markers {report start} {
+    set markers {}
+    foreach marker [read_markers $report] {
+        set nets [lindex $marker 0]
+        set fresh [lmap net $nets { expr {[dict exists $start $net] ? [continue] : $net} }]
+        if {[llength $nets] && ![llength $fresh]} continue
+        lappend markers $marker
+    }
+    return $markers
+}
+
+proc marker_nets {report} {
+    set nets {}
+    foreach marker [read_markers $report] {
+        foreach net [lindex $marker 0] {
+            dict set nets $net 1
+        }
+    }
+    return $nets
+}
+
+set start_nets [marker_nets $reports/drc_start.rpt]
+for {set round 1} {$round <= 4} {incr round} {
+    set fresh [new_markers $latest $start_nets]
+    if {![llength $fresh]} break
+    set clear {}
+    foreach marker $fresh {
+        lassign $marker nets x0 y0 x1 y1
+        foreach name $nets {
+            dict set clear $name 1
+        }
+        set x0 [expr {int($x0 * $dbu)}]
+        set y0 [expr {int($y0 * $dbu)}]
+        set x1 [expr {int($x1 * $dbu)}]
+        set y1 [expr {int($y1 * $dbu)}]
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$iterm isSpecial] && [$net getSigType] ne "CLOCK"} {
+                    dict set clear [$net getName] 1
+                }
+            }
+        }
+    }
+    set cleared 0
+    dict for {name -} $clear {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        touch $net
+        incr cleared
+    }
+    set latest $reports/drc_eco_cleared_$round.rpt
+    set markers [route_again $latest]
+    puts "ECO router violations after routing $cleared nets around new markers again: $markers"
+}
 
 set antennas [check_antennas -report_file $reports/antenna_eco.rpt]
 puts "ECO antenna nets after detailed route: $antennas"
 if {$antennas > 0} {
     repair_antennas -ratio_margin 30
-    detailed_route \
-        -output_drc $reports/drc_eco_antenna.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -droute_end_iter 64 \
-        -droute_time_limit $::env(DROUTE_TIME_LIMIT)
+    route_again $reports/drc_eco_antenna.rpt
     puts "ECO antenna nets after repair: [check_antennas -report_file $reports/antenna_eco_repaired.rpt]"
 }
 detailed_route -check_only -output_drc $reports/drc_eco_final.rpt
-puts "ECO router violations: [count_markers $reports/drc_eco_final.rpt], $markers_before at the start"
+puts "ECO router violations: [count_markers $reports/drc_eco_final.rpt], $markers_before at the start,\
+    [llength [new_markers $reports/drc_eco_final.rpt $start_nets]] of them new"
 
 # ----------------------------------------------------------------------
 # Fillers and checks
@@ -984,6 +1104,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies
+
+# The extraction drops the router's patches, so the results are written
+# first.
+write_db      $out.odb
+write_def     $out.def
+write_verilog $out.v
 
 # ----------------------------------------------------------------------
 # Timing after the change
@@ -1001,7 +1127,7 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
         -fields {fanout input_pin} > $reports/eco_setup_$scene.rpt
     report_checks -scenes $scene -path_delay min -through $new_pins -group_path_count 10 \
         > $reports/eco_hold_$scene.rpt
-    puts [format "ECO worst path through the new cells (%s): setup %.1f ps, hold %.1f ps" $scene \
+    puts [format "ECO worst path through the new cells (%s): setup %s, hold %s" $scene \
         [worst_slack_through $scene max $new_pins] [worst_slack_through $scene min $new_pins]]
 }
 
@@ -1018,9 +1144,6 @@ puts "ECO cells removed: [llength $removed_cells]"
 puts "ECO nets rerouted: $rerouted"
 puts "ECO scan chains: [join $chain_lengths {, }]"
 
-write_db      $out.odb
-write_def     $out.def
-write_verilog $out.v
 
 set ::env(STAGE_DEF) $out.def
 set ::env(STAGE_GDS) $out.gds

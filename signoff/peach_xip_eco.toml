@@ -4,7 +4,7 @@
 # The design description differs from the frozen one only in its file
 # paths: the RTL and bench are the patched copies that make eco-rtl writes.
 name    = "peach_xip_eco"
-include = "signoff/peach_xip.limits.toml"
+include = ["signoff/peach_xip.limits.toml", "signoff/peach_xip_eco.except.toml"]
 design  = "eco/design.json"
 
 # A trial layout of the ECO can be judged from another folder with
@@ -21,14 +21,17 @@ gds   = "$eco/6_final.gds"
 # Frozen layout
 # ----------------------------------------------------------------------------
 # The start is the frozen design's routed database as the ECO stage copied
-# it. Cells that the ECO sweeps from the old cones leave the placement,
-# and are listed by name in the start's except list once the real patch
-# has run.
+# it. The cells of the old cones that the ECO removes are excepted from
+# the placement by name, in the included list that make eco-except copies
+# from the ECO stage; the rebuilt check holds that list to the layout's.
 [frozen]
 start  = "$eco/frozen/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the changed cones are swept and built again by the ECO script; no other cell moves"
+reason = "the ECO removes the gates and repair buffers of the changed cones, which drive nothing once their endpoints take the new cones; no other frozen cell moves"
+
+[[rebuilt]]
+committed = "signoff/peach_xip_eco.except.toml"
+built     = "$eco/frozen_except.toml"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -124,19 +127,20 @@ workload = "test=workload"
 # ----------------------------------------------------------------------------
 # Size of the change
 # ----------------------------------------------------------------------------
-# The specification estimates 227 flops and about 1,330 other cells for
-# range invalidation. The ECO copies each changed cone whole from the new
-# netlist, so logic that a changed cone shares with unchanged ones is
-# built a second time, and its repair adds hold buffers on the new
-# endpoints. Twice the estimate, 3,200 cells, bounds all of that and keeps
-# the change under 5% of the 64,000 cells of the frozen layout.
+# The ECO builds each changed cone again from the new netlist, reading
+# frozen gates only where it can prove them equal, so it adds more than the
+# specification's estimate of 1,560 cells. The bound is set by room, not by
+# that estimate: 6,400 cells, a tenth of the 64,000 of the frozen layout,
+# take about 1,060 um2 at the average cell of 0.165 um2, or 2.4 points of
+# the core's 43,897 um2, which raises its utilisation from 58% to about
+# 60.5% and leaves the rows beside the tag copies their room.
 [[goal]]
 figure = "cells_added"
-max    = 3200
+max    = 6400
 
-# Each added cell has one output net and at most four input nets, and the
-# inputs of new cells mostly share nets. Three nets a new cell, 9,600,
-# bounds the new nets and the frozen nets that gain or lose a pin.
+# Each added cell brings its output net, and its inputs join nets that
+# new or frozen cells drive, so a frozen net is rerouted only where it
+# gains or loses a pin. Two nets an added cell, 12,800, bounds both.
 [[goal]]
 figure = "nets_rerouted"
-max    = 9600
+max    = 12800
