@@ -25,13 +25,13 @@ for lib in "${libs[@]}"; do lib_flags+=(--lib "$lib"); done
 gatesyn ref --top peach_xip -G "LANES=$LANES" "${lib_flags[@]}" --remove-port scan_out \
     --findings "$work/ref.findings" --threads "$THREADS" -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1
 
-# Where the RTL leaves a value open (x, undriven, full_case, parallel_case),
-# an x of the reference may take any value that serves; elsewhere the
-# netlist must agree with every value.
+# Every x of the reference must be matched by the netlist whatever value it
+# holds (golden_x free). The reference's x findings (case defaults that
+# synthesis leaves open) are listed, and the proof shows that none of them
+# reaches a register or an output.
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/ref.findings"; then
-    golden_x=dont_care
-    echo "equivalence: golden_x dont_care, for these findings of the reference:"
+    echo "equivalence: golden_x free, with these findings of the reference:"
     grep -E '^(x|undriven|full_case|parallel_case) ' "$work/ref.findings"
 fi
 
