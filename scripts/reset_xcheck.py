@@ -37,6 +37,8 @@ def remove_reset(source, pattern):
 def main():
     parser = argparse.ArgumentParser(description="Four-state check of the outputs after each reset.")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "reset_xcheck")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design file whose RTL list is simulated")
     parser.add_argument("--fault", choices=sorted(FAULTS),
                         help="run on a copy of the RTL with this output register's reset removed (must fail)")
     args = parser.parse_args()
@@ -47,7 +49,7 @@ def main():
         work = work.with_name(f"{work.name}_fault_{args.fault}")
     work.mkdir(parents=True, exist_ok=True)
     try:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads(args.design.read_text())
         sources = [ROOT / name for name in design["files"]]
         if args.fault:
             name, pattern = FAULTS[args.fault]
