@@ -161,7 +161,9 @@ ring_clk    100 MHz      100 MHz      ring node and the ring side of the transfe
 
 The core clock enters on the west edge. Its tree is planned at no more than
 300 ps of insertion and 30 ps of skew at the slow corner, and both figures are
-measured at the first clock tree build. The macros' clock pins join the
+checked on the routed layout at SS, TT and FF, with the macros' clock pins
+among the sinks. The routed layout of run C3 reaches 304.6 ps and 39.6 ps at
+SS, so both stay open (Peach-XIP run record of C1 to C3). The macros' clock pins join the
 register tree after it is built, so that macros and flip-flops share one
 insertion delay. The ring clock has its own small tree in the west. Port
 budgets count from the mean clock arrival at the block's registers, so the
@@ -1088,7 +1090,10 @@ with a flash model that is not the bottleneck.
 LANES may be 2, 3 or 4, and every value covers the fill rate, as the table
 below shows. The first synthesis was run at each of the three values (run T1
 of the run table, LVT at the slow corner, registers kept), and LANES = 4,
-whose count lies nearest 48,000, is frozen.
+the planned count with the highest fill rate, is frozen. The requirements
+estimated the design at about 48,000 cells. The measured count at LANES = 4
+replaces that estimate: 42,279 cells at the first synthesis, and 42,194 in
+the synthesis of the frozen RTL (run C3).
 
 ======= ============== ========== =============== ================ ==================
 LANES   Macro area     Macros     Lane-limited    Cells            Cell area (um2)
@@ -1101,6 +1106,8 @@ LANES   Macro area     Macros     Lane-limited    Cells            Cell area (um
 
 Placement adds the scan flops, the scan enable tree and repair buffers, and
 the placed design at LANES = 4 holds 46,560 cells without taps and macros.
+The routed design of run C3 holds 51,425 cells without taps and fillers,
+2,768 of them hold cells.
 
 The outline of Section 11.1 is then recomputed from the frozen value's macro
 and cell areas.
