@@ -32,7 +32,7 @@ export THREADS
 
 .PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-fault \
         flow-ci picture synth-lanes pin-order clean FORCE \
-        ci model-test function scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault model \
+        ci model-test function eco-bench scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault model \
         cts route final gds signoff check-clocks check-clocks-fault check-cells check-cells-fault \
         picture-routed
 
@@ -216,11 +216,10 @@ check-clocks-fault: $(ROUTE).odb
 	    $(BUILD)/fault_clock_arrivals.log
 
 # Threshold mix and outline of the final layout
-CHECK_CELLS    = python3 scripts/check_cells.py --netlist $(FINAL).v --max-slvt-pct 32 --aspect 2.5 \
-                 --aspect-tolerance-pct 0.5
+CHECK_CELLS    = python3 scripts/check_cells.py --max-slvt-pct 32 --aspect 2.5 --aspect-tolerance-pct 0.5
 
 check-cells: $(FINAL).odb
-	$(CHECK_CELLS) --def $(FINAL).def | tee $(BUILD)/check_cells.log
+	$(CHECK_CELLS) --netlist $(FINAL).v --def $(FINAL).def | tee $(BUILD)/check_cells.log
 
 # The check must fail on a copy of the final DEF with a square die.
 FAULT_OUTLINE = $(BUILD)/fault_outline.def
@@ -228,21 +227,37 @@ FAULT_OUTLINE = $(BUILD)/fault_outline.def
 check-cells-fault: $(FINAL).odb
 	awk '/^DIEAREA / && !done { print "DIEAREA ( 0 0 ) ( 135540 135540 ) ;"; done = 1; next } { print }' \
 	    $(FINAL).def > $(FAULT_OUTLINE)
-	! $(CHECK_CELLS) --def $(FAULT_OUTLINE) > $(BUILD)/fault_outline.log
+	! $(CHECK_CELLS) --netlist $(FINAL).v --def $(FAULT_OUTLINE) > $(BUILD)/fault_outline.log
 	grep -E '^FAIL  outline .* aspect 1\.0000, target 2\.5000' $(BUILD)/fault_outline.log
 
 # Whole sign-off on the final layout; nothing else heavy runs beside it.
-SIGNOFF_OUT = build/signoff/full
+SIGNOFF_OUT      = build/signoff/full
+ECO_SIGNOFF_OUT  = build/signoff/full_eco
+SIGNOFF_ARGS    ?=
 
-# The whole sign-off, then the project's own checks of the final layout.
-# Every step runs, and any failure fails the target.
-SIGNOFF_SCRIPTS = check-floorplan check-clocks check-cells reset-xcheck
+# The whole sign-off of the frozen design, its own checks, then the ECO
+# built from the frozen layout, its sign-off and its own checks. Every step
+# runs, and any failure fails the target. SIGNOFF_ARGS=--record renews the
+# recorded figures.
+SIGNOFF_SCRIPTS  = check-floorplan check-clocks check-cells reset-xcheck
+ECO_FINAL_DEF    = build/peach_xip_eco/6_final.def
+ECO_FINAL_V      = build/peach_xip_eco/6_final.v
 
 signoff: $(FINAL).odb
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff_full.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff_full.log || status=1; \
 	for step in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	python3 scripts/scan_shift.py $(FINAL).v || status=1; \
+	if $(MAKE) --no-print-directory eco-synth && $(MAKE) --no-print-directory eco; then \
+	    signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee build/signoff_eco.log || status=1; \
+	    python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --floorplan $(FLOORPLAN).json \
+	        --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk || status=1; \
+	    $(CHECK_CELLS) --netlist $(ECO_FINAL_V) --def $(ECO_FINAL_DEF) || status=1; \
+	    python3 scripts/reset_xcheck.py --design eco/design.json --work build/checks/reset_xcheck_eco || status=1; \
+	    python3 scripts/scan_shift.py $(ECO_FINAL_V) --work build/checks/scan_shift_eco || status=1; \
+	else \
+	    echo "signoff: the ECO did not build"; status=1; \
+	fi; \
 	exit $$status
 
 flow-ci:
@@ -266,6 +281,15 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(FUNCTION_OUT) 2>&1 | tee build/function.log
 	@tail -1 build/function.log | grep -q 'SIGNOFF PARTIAL'
+
+# Bench of the ECO on its patched RTL and bench copies
+ECO_FUNCTION_OUT = build/signoff/eco_function
+
+eco-bench:
+	$(MAKE) --no-print-directory eco-rtl
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(ECO_FUNCTION_OUT) 2>&1 \
+	    | tee build/eco_function.log
+	@tail -1 build/eco_function.log | grep -q 'SIGNOFF PARTIAL'
 
 scan-shift: $(PLACE).odb
 	python3 scripts/scan_shift.py $(PLACE).v
@@ -292,7 +316,7 @@ model:
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-CI_STEPS = model-test function flow-ci check-floorplan-fault scan-shift scan-shift-fault \
+CI_STEPS = model-test function eco-bench flow-ci check-floorplan-fault scan-shift scan-shift-fault \
            reset-xcheck reset-xcheck-fault
 
 ci:
