@@ -2098,8 +2098,10 @@ module peach_xip_tb;
   // each pass starts behind a forward to port 3 slot 7. Y's beats from ports
   // 0 and 1 therefore go first, W's from port 2 and Z's from port 3 slots 0
   // to 5 next, and Y's slot 6 last. W is allocated between Y and Z and is
-  // done before Z's beats go out. Every port starts at slot 0.
-  task automatic release_race(input int group, input int delay);
+  // done before Z's beats go out. Ports 0 to 2 start at slot 0, and port 3
+  // at slot 0, or at 8 - HELD when HELD lines from group + 3 miss on port 3
+  // first. These take the lowest buffers, so Y's buffer is number HELD.
+  task automatic release_race(input int group, input int delay, input int held);
     int y;
     int w;
     int z;
@@ -2109,10 +2111,12 @@ module peach_xip_tb;
     z = y + 2;
     half = 16 * (group % 2);
     @(negedge core_clk);
+    for (int k = 0; k < held; k++)
+      issue(3, 26'((y + 12 + k) * 32), 8'd0, 3'd4, INCR, 0, 1'b0);
     for (int k = 0; k < 8; k++) begin
-      issue(0, 26'(y * 32 + half), 8'd0, 3'd4, INCR, 0, 1'b0);
-      issue(1, 26'(y * 32 + half), 8'd0, 3'd4, INCR, 0, 1'b0);
-      issue(2, 26'(w * 32 + 16 * (k % 2)), 8'd0, 3'd4, INCR, k == 0 ? 3 : 0, 1'b0);
+      issue(0, 26'(y * 32 + half), 8'd0, 3'd4, INCR, k == 0 ? held : 0, 1'b0);
+      issue(1, 26'(y * 32 + half), 8'd0, 3'd4, INCR, k == 0 ? held : 0, 1'b0);
+      issue(2, 26'(w * 32 + 16 * (k % 2)), 8'd0, 3'd4, INCR, k == 0 ? 3 + held : 0, 1'b0);
     end
     for (int k = 0; k < 6; k++)
       issue(3, 26'(z * 32 + 16 * (k % 2)), 8'd0, 3'd4, INCR, k == 0 ? delay : 0, 1'b0);
@@ -2126,8 +2130,45 @@ module peach_xip_tb;
     for (int k = 0; k < 8; k++)
       issue(0, 26'((y + 4 + k) * 32 + 16 * (k % 2)), 8'd0, 3'd4, INCR, 0, 1'b0);
     wait_idle(20000);
-    for (int k = 0; k < 12; k++)
+    for (int k = 0; k < 12 + held; k++)
       expect_fetches("release", y + k, 1);
+  endtask
+
+  // The same race moved nine entries on, so that Y's last beat is port 0
+  // slot 7 and Y takes buffer 1. Line O misses on port 1 slot 0 first, takes
+  // buffer 0, and its forward starts the pass at port 1 slot 1. Y's beats
+  // from port 1 slots 1 to 7, port 2 and port 3 slot 0 go first, W's from
+  // port 3 slots 1 to 7 and port 0 slot 0 next, then Z's from port 0 slots 1
+  // to 6, and Y's port 0 slot 7 last. The new lines follow port 2's beats.
+  // Every port starts and ends at slot 0.
+  task automatic release_race_port0(input int group, input int delay);
+    int y;
+    int w;
+    int z;
+    int half;
+    y = 4 * group;
+    w = y + 1;
+    z = y + 2;
+    half = 16 * (group % 2);
+    @(negedge core_clk);
+    issue(1, 26'((y + 12) * 32), 8'd0, 3'd4, INCR, 0, 1'b0);
+    for (int k = 0; k < 7; k++)
+      issue(1, 26'(y * 32 + half), 8'd0, 3'd4, INCR, k == 0 ? 1 : 0, 1'b0);
+    for (int k = 0; k < 8; k++)
+      issue(2, 26'(y * 32 + half), 8'd0, 3'd4, INCR, k == 0 ? 2 : 0, 1'b0);
+    issue(3, 26'(y * 32 + half), 8'd0, 3'd4, INCR, 2, 1'b0);
+    for (int k = 0; k < 7; k++)
+      issue(3, 26'(w * 32 + 16 * (k % 2)), 8'd0, 3'd4, INCR, k == 0 ? 3 : 0, 1'b0);
+    issue(0, 26'(w * 32 + 16), 8'd0, 3'd4, INCR, 6, 1'b0);
+    for (int k = 0; k < 6; k++)
+      issue(0, 26'(z * 32 + 16 * (k % 2)), 8'd0, 3'd4, INCR, k == 0 ? delay : 0, 1'b0);
+    issue(0, 26'(y * 32 + half), 8'd0, 3'd4, INCR, 0, 1'b0);
+    for (int k = 0; k < 8; k++)
+      issue(2, 26'((y + 4 + k) * 32 + 16 * (k % 2)), 8'd0, 3'd4, INCR, 0, 1'b0);
+    wait_idle(20000);
+    for (int k = 0; k < 13; k++)
+      if (k != 3)
+        expect_fetches("release on port 0", y + k, 1);
   endtask
 
   task automatic test_protocol();
@@ -2304,7 +2345,18 @@ module peach_xip_tb;
     issue(3, 26'(961 * 32), 8'd0, 3'd4, INCR, 0, 1'b0);
     wait_idle(20000);
     for (int delay = 8; delay < 24; delay++)
-      release_race(192 + 3 * (delay - 8), delay);
+      release_race(192 + 3 * (delay - 8), delay, 0);
+
+    // The release condition is formed for each buffer on its own, so the
+    // race is repeated with Y in buffer 3 and in buffer 1, over groups 64
+    // to 111.
+    for (int round = 0; round < 6; round++) begin
+      align_slots(960, 5);
+      release_race(64 + 4 * round, 8 + 3 * round, 3);
+    end
+    align_slots(960, 0);
+    for (int round = 0; round < 6; round++)
+      release_race_port0(88 + 4 * round, 8 + 3 * round);
   endtask
 
   // ==========================================================================
