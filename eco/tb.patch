@@ -1,6 +1,6 @@
 diff -ruN a/tb/flash_model.sv b/tb/flash_model.sv
---- a/tb/flash_model.sv	2026-12-20 20:35:12.000000000 +0000
-+++ b/tb/flash_model.sv	2026-12-20 20:42:39.637616718 +0000
+--- a/tb/flash_model.sv
++++ b/tb/flash_model.sv
 @@ -101,6 +101,15 @@
        image[20'(address + 26'(k))] = value[8*k +: 8];
    endfunction
@@ -18,8 +18,8 @@ diff -ruN a/tb/flash_model.sv b/tb/flash_model.sv
    function automatic void set_rate(input int low, input int high, input int first_word, input int stall);
      gap_min             = low;
 diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
---- a/tb/peach_xip_tb.sv	2026-12-20 20:35:12.000000000 +0000
-+++ b/tb/peach_xip_tb.sv	2026-12-20 20:42:39.637371911 +0000
+--- a/tb/peach_xip_tb.sv
++++ b/tb/peach_xip_tb.sv
 @@ -306,6 +306,7 @@
    logic [11:0] code [268];
    int          window_bytes = 0;
@@ -58,7 +58,7 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
      end
      expect_register(STATUS, 32'h0000_0001);
  
-@@ -1995,6 +1999,599 @@
+@@ -2387,6 +2391,641 @@
    endtask
  
    // ==========================================================================
@@ -208,6 +208,12 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
 +    return (enables[0] && start0 <= line && line <= end0) || (enables[1] && start1 <= line && line <= end1);
 +  endfunction
 +
++  function automatic void write_range1(input int start1, input int end1, input logic [1:0] enables);
++    u_ring.write_register(RANGE1_START, 32'(start1 * 32));
++    u_ring.write_register(RANGE1_END, 32'(end1 * 32));
++    u_ring.write_register(RANGE_CONTROL, 32'(enables));
++  endfunction
++
 +  task automatic write_ranges(input int start0, input int end0, input int start1, input int end1);
 +    u_ring.write_register(RANGE0_START, 32'(start0 * 32));
 +    u_ring.write_register(RANGE0_END, 32'(end0 * 32));
@@ -327,6 +333,7 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
 +    logic [63:0] step;
 +    int          steps;
 +    int          latency;
++    int          armed;
 +    range_begin(1'b0);
 +    steps = 0;
 +    for (int k = 0; k < STEPS; k++) begin
@@ -371,6 +378,28 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
 +    end
 +    if (steps < 100)
 +      fail($sformatf("the range script ran only %0d steps", steps));
++
++    // An empty range whose bounds lie in one group (START line 401, END line
++    // 400) clears nothing, so group 100 keeps its offset entry for a miss.
++    set_expect(IMAGE1, IMAGE1);
++    read_line(0, 400, 0);
++    wait_idle(20000);
++    write_ranges(401, 400, 0, 0);
++    wait_ready();
++    clear_closed();
++    armed = int'(cycle);
++    u_ring.write_register(RANGE_CONTROL, 32'd1);
++    wait_ready();
++    wait_idle(20000);
++    if (closed_longest < PASS_MIN)
++      fail($sformatf("the arm of an empty range closed the ports for %0d cycles, the pass takes %0d",
++                     closed_longest, PASS_MIN));
++    read_line(1, 402, 0);
++    wait_idle(20000);
++    if (u_flash.entry_fetched_at(table_base + 26'(8 * 100)) >= armed)
++      fail("an empty range with both bounds in group 100 cleared the group's offset entry");
++    probe_miss[400] = 0;
++    probe_lines(400, 400, "empty range in one group");
 +
 +    // The hits of the frozen run and of the script together
 +    latency = latency_max_all();
@@ -563,7 +592,12 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
 +  // ==========================================================================
 +  // Range test: ring reset alone during a pass
 +  // ==========================================================================
-+  task automatic test_range_ring_reset();
++  // The range writes start RELEASE_GAP ring cycles after the ring reset
++  // ends. At 0 they are queued during the reset, so the first frame starts
++  // in the first ring cycle after the release, which the ring node drops.
++  // The registered run therefore waits four ring cycles, as the frozen ring
++  // reset run does, and the first-cycle case runs as ring_release.
++  task automatic test_range_ring_reset(input int release_gap);
 +    logic [31:0] value;
 +    int          first;
 +    range_begin(1'b1);
@@ -583,8 +617,8 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
 +      fail($sformatf("STATUS %h during a pass, core ready clear and configuration pending expected", value));
 +    expect_register(RANGE0_END, 32'(95 * 32));
 +
-+    // A ring reset in the pass, then a range write and an AR in the first
-+    // cycles after it
++    // A ring reset in the pass, an AR held from its release and the range
++    // writes after it
 +    set_expect(IMAGE1, DISABLED);
 +    @(posedge ring_clk);
 +    #2.7 ring_rst_n = 1'b0;
@@ -592,15 +626,18 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
 +    if (closed_run == 0)
 +      fail("the pass ended before the ring reset");
 +    repeat (3) @(posedge ring_clk);
-+    u_ring.write_register(RANGE1_START, 32'(160 * 32));
-+    u_ring.write_register(RANGE1_END, 32'(170 * 32));
-+    u_ring.write_register(RANGE_CONTROL, 32'd2);
++    if (release_gap == 0)
++      write_range1(160, 170, 2'd2);
 +    @(negedge core_clk);
 +    issue(1, 26'(200 * 32), 8'd1, 3'd4, INCR, 0, 1'b0);
 +    @(posedge core_clk);
 +    #0.2 ring_rst_n = 1'b1;
-+    $display("NOTE ring reset released after ring cycle %0d, range writes start at the next ring edge",
-+             u_ring.ring_cycle);
++    $display("NOTE ring reset released after ring cycle %0d, range writes start %0d ring cycles later",
++             u_ring.ring_cycle, release_gap);
++    if (release_gap > 0) begin
++      repeat (release_gap) @(posedge ring_clk);
++      write_range1(160, 170, 2'd2);
++    end
 +    repeat (4) @(posedge ring_clk);
 +    wait_ready();
 +    wait_idle(20000);
@@ -618,8 +655,8 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
 +    expect_register(RANGE0_END, 32'd0);
 +    ring_read(8'h02, RANGE1_START, value);
 +    if (value != 32'(160 * 32))
-+      fail($sformatf("RANGE1_START reads %h: its write, the first frame after the ring reset, was not taken",
-+                     value));
++      fail($sformatf("RANGE1_START reads %h: its write, %0d ring cycles after the ring reset, was not taken",
++                     value, release_gap));
 +    first = int'(value[25:5]);
 +    expect_register(RANGE1_END, 32'(170 * 32));
 +    expect_register(RANGE_CONTROL, 32'd2);
@@ -646,11 +683,16 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
 +  task automatic run_range(input string name);
 +    $display("NOTE range test %s", name);
 +    case (name)
-+      "directed":   test_range_directed();
-+      "traffic":    test_range_traffic();
-+      "core_reset": test_range_core_reset();
-+      "ring_reset": test_range_ring_reset();
-+      default:      abort({"unknown range test ", name});
++      "directed":     test_range_directed();
++      "traffic":      test_range_traffic();
++      "core_reset":   test_range_core_reset();
++      "ring_reset":   test_range_ring_reset(4);
++      "ring_release": begin
++        // The frozen ring_release test loads no symbols.
++        boot(1'b1);
++        test_range_ring_reset(0);
++      end
++      default:        abort({"unknown range test ", name});
 +    endcase
 +  endtask
 +
@@ -658,9 +700,9 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
    // Run selection
    // ==========================================================================
    initial begin
-@@ -2027,6 +2624,8 @@
-       "workload":   test_workload();
-       default:      abort({"unknown test ", test_name});
+@@ -2420,6 +3059,8 @@
+       "workload":     test_workload();
+       default:        abort({"unknown test ", test_name});
      endcase
 +    if ($value$plusargs("range=%s", range_name))
 +      run_range(range_name);
