@@ -207,8 +207,10 @@ produces. The findings are listed in the following table.
        application. Once it has been seen low, the item ends without an
        acknowledge, and a ``request`` that is high then is captured as a new
        item under the four-cycle rule. The handshake is not model-checked.
-     - ``test=range_reset``, a run of the ECO bench (peach_xip_eco), not yet
-       run
+     - ``test=ring_reset,range=ring_reset`` of the ECO bench
+       (peach_xip_eco), with a ring reset in a pass, CONTROL = 0 applied at
+       most one cycle after the pass ends and in force on cached lines, and
+       the range registers read back. It passed in the last ECO bench run.
    * - DR-18
      - RANGE_CONTROL = 1 is written twice, the first item in transfer, and
        the core is reset. The repeated item runs a pass after the sweep, and
@@ -219,8 +221,10 @@ produces. The findings are listed in the following table.
      - The ring clears the arm flag when the reload begins, because the reset
        sweep has already cleared every line. At most one pass then runs, and
        the bounds of 2.8 us and 1.4 to 1.8 us hold.
-     - ``test=range_core_reset``, a run of the ECO bench (peach_xip_eco), not
-       yet run
+     - ``test=core_reset,range=core_reset`` of the ECO bench, with a core
+       reset in a pass after a second arm, and one while an arm waits unsent
+       behind a held item, the ports opening within 2,800 and 1,800 cycles of
+       the release. It passed in the last ECO bench run.
    * - DR-19
      - With START line 0x91A5 and END line 0x91A4 both bounds lie in group
        0x2469, and the group compare S[20:2] <= G <= E[20:2] clears that
@@ -229,8 +233,10 @@ produces. The findings are listed in the following table.
      - Two comparisons S(n) <= E(n) of 21 bits, formed once from the
        shadows, gate the group compare, and they are counted in the cell
        estimate.
-     - ``test=range_empty``, a run of the ECO bench (peach_xip_eco), not yet
-       run
+     - ``test=hits,range=directed`` of the ECO bench, in which an arm of
+       range 0 from line 401 to line 400 runs a pass and group 100 keeps its
+       offset entry for a later miss. It passed in the last ECO bench run, and
+       fails on a copy without the gate.
    * - DR-20
      - The ECO's area and utilisation were figured against the first
        synthesis (51.9%) instead of the routed database that the ECO changes
@@ -260,8 +266,10 @@ produces. The findings are listed in the following table.
      - low
      - The Peach-XIP Interface, Section 9.2, amends both entries for the ECO
        design.
-     - ``test=range_status``, a run of the ECO bench (peach_xip_eco), not yet
-       run
+     - ``test=ring_reset,range=ring_reset`` of the ECO bench, with STATUS read
+       during a pass, and ``test=hits,range=directed``, with all four arready
+       low for 512 to 530 cycles at each arm of the script on an idle
+       block. Both passed in the last ECO bench run.
    * - DR-23
      - With invalidate all and an arm waiting, the ports open for about 50 to
        90 cycles between the two items, so bursts are served and lines can be
@@ -270,5 +278,8 @@ produces. The findings are listed in the following table.
        table also denied.
      - low
      - Both rows of the outcome table are corrected.
-     - ``test=range_meet``, a run of the ECO bench (peach_xip_eco), not yet
-       run
+     - ``test=hits,range=directed`` of the ECO bench, with the outcomes of the
+       reference model after an invalidate all and an arm that wait together,
+       and ``test=ring_reset,range=ring_reset``, with an AR held from the end
+       of a ring reset during a pass. Both passed in the last ECO bench run.
+       No run serves a burst between the two items.
