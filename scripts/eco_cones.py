@@ -391,6 +391,8 @@ class Graph:
         self.driver = {}
         self.inputs = {}
         for name, (master, connections) in netlist.instances.items():
+            if master not in cells and not connections:
+                continue
             if master not in cells:
                 raise EcoError(f"{netlist.path}: {name} is a {master}, which no Liberty file given defines")
             cell = cells[master]
@@ -444,7 +446,7 @@ class Graph:
         """Every register, clock gate and macro input that is no clock, and
         every output port, each with the net that feeds it."""
         points = {}
-        for name in self.netlist.instances:
+        for name in self.inputs:
             cell = self.master(name)
             if not self.is_boundary(name):
                 continue
@@ -686,7 +688,8 @@ class Prover:
     """Decides whether pairs of nets, one in each netlist, compute the same
     function of the boundary."""
 
-    def __init__(self, old, new, old_signer, new_signer, arguments):
+    def __init__(self, old, new, old_signer, new_signer, arguments, label):
+        self.label = label
         self.old = Simulator(old, old_signer)
         self.new = Simulator(new, new_signer)
         self.mask = (1 << RANDOM_BITS) - 1
@@ -723,7 +726,7 @@ class Prover:
         if wide:
             self.rounds += 1
             answers = prove_with_solver([pairs[index] for index in wide], self.old, self.new,
-                                        f"{self.arguments.output}.{self.rounds}.smt2",
+                                        f"{self.arguments.output}.{self.label}{self.rounds}.smt2",
                                         self.arguments.solver, self.arguments.solver_timeout_ms)
             self.asked += len(wide)
             for index, same in zip(wide, answers):
@@ -823,7 +826,7 @@ def compare(arguments):
     # random patterns, then on every pattern of their inputs where these
     # are few, else by the solver. A cone that is not shown equal is taken
     # as changed.
-    prover = Prover(old, new, old_signer, new_signer, arguments)
+    prover = Prover(old, new, old_signer, new_signer, arguments, "endpoints")
     equal = prover.prove([(old_net, new_points[point]) for point, old_net in differing])
     for (point, _), same in zip(differing, equal):
         if not same:
@@ -835,18 +838,23 @@ def compare(arguments):
     # ------------------------------------------------------------------
     # New cones
     # ------------------------------------------------------------------
-    # A net of a new cone that computes what a frozen net computes, and
-    # whose frozen driver stands in the database, is read from there
-    # rather than built again. Candidates are found on random patterns and
-    # proved before they are used.
+    # A net of a new cone that computes what a net of the database computes
+    # is read from there rather than built again. The functions are taken
+    # from the database's own netlist, because repair there has moved
+    # inversions between gates that keep their names. Candidates are found
+    # on random patterns and proved before they are used.
     database = read_database_names(arguments.database) if arguments.database else {}
     reusable = {}
-    for net, (kind, name, _) in old.driver.items():
-        if kind != "inst" or old.is_boundary(name) or name not in database:
-            continue
-        value = prover.old_value(net)
-        if INFORMATIVE_ONES <= bin(value).count("1") <= RANDOM_BITS - INFORMATIVE_ONES:
-            reusable.setdefault(value, net)
+    if arguments.database:
+        placed = Graph(read_netlist(arguments.database), cells)
+        placed_signer = Signer(placed, lambda name: name)
+        reuse_prover = Prover(placed, new, placed_signer, new_signer, arguments, "reuse")
+        for net, (kind, name, _) in placed.driver.items():
+            if kind != "inst" or placed.is_boundary(name):
+                continue
+            value = reuse_prover.old_value(net)
+            if INFORMATIVE_ONES <= bin(value).count("1") <= RANDOM_BITS - INFORMATIVE_ONES:
+                reusable.setdefault(value, net)
     removed_edges = {f"register {name} {pin}" for name in removed for pin in ("Q", "QN")}
 
     cone_cells = []
@@ -882,8 +890,8 @@ def compare(arguments):
                 boundaries.append((net_id(net), edge))
                 continue
             if net not in refused and reusable:
-                candidate = reusable.get(prover.new_value(net))
-                if candidate is not None and not (removed_edges and prover.old.cone(candidate)[0] & removed_edges):
+                candidate = reusable.get(reuse_prover.new_value(net))
+                if candidate is not None and not (removed_edges and reuse_prover.old.cone(candidate)[0] & removed_edges):
                     tentative[net] = candidate
                     continue
             net_id(net)
@@ -908,7 +916,7 @@ def compare(arguments):
         pending = [(candidate, net) for net, candidate in tentative.items() if net not in reused]
         if not pending:
             break
-        for (candidate, net), same in zip(pending, prover.prove(pending)):
+        for (candidate, net), same in zip(pending, reuse_prover.prove(pending)):
             if same:
                 reused[net] = candidate
                 continue
@@ -917,9 +925,9 @@ def compare(arguments):
             visited.discard(net)
             walk(net)
     for net, candidate in reused.items():
-        _, name, pin = old.driver[candidate]
+        _, name, pin = placed.driver[candidate]
         boundaries.append((net_id(net), f"cell {quote(name)} {quote(pin)}"))
-    print(f"Cones: {len(reused)} nets of the new cones read from frozen cells, proved equal, "
+    print(f"Cones: {len(reused)} nets of the new cones read from the database, proved equal, "
           f"{len(refused)} candidates refused")
 
     # Clock pins of added registers and gates: the new netlist's clock net,
@@ -966,8 +974,8 @@ def compare(arguments):
         if missing:
             raise EcoError(f"{len(missing)} registers or macros of the changed cones are not in the database "
                            f"netlist {arguments.database}, first {missing[0]}")
-        # Repair may have resized a frozen gate, but never a register.
-        resized = {old.driver[candidate][1] for candidate in reused.values()}
+        # Gates read from the database are its own, whatever their cell.
+        resized = {placed.driver[candidate][1] for candidate in reused.values()}
         for name in sorted(needed - resized):
             master = old.netlist.instances[name][0]
             if database[name] not in (master, twins.get(master)):
