@@ -21,12 +21,19 @@ B1     2026-12-20   whole sign-off        func     +112   0      +4.6    0      
 B1     2026-12-20   whole sign-off        shift    +484   0      +4.6    0         161   9,488 (57.9%)
 B2     2026-12-20   routed, partial       func     +102   0      +4.8    0         n/a   n/a
                     sign-off
+C1     2026-12-20   whole sign-off        func     +66.3  0      +7.1    0         0     9,931 (58.9%)
+C1     2026-12-20   whole sign-off        shift    +524.3 0      +7.1    0         0     9,931 (58.9%)
+C2     2026-12-20   routed, sign-off      func     +94.6  0      +9.4    0         0     n/a
+                    stopped
+C3     2026-12-20   routed                func     +69.1  0      +9.9    0         0     n/a
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
 ``p1-trial-placement.rst``, ``f1-function.rst``, ``b1-first-signoff.rst`` and
 ``b2-rebuilt-layout.rst``, and ``r1-rtl-freeze.rst`` declares the RTL
-freeze. Area is the cell area of the synthesised netlist
+freeze. C1 to C3 are recorded together, class by class, in
+``c-closure.rst``. Their WNS and hold of routed runs come from the flow's
+extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist
 in T1, the placed design area with macros in P1, and the sign-off's cell
 area with the utilisation of the core in B1. Hold is at FF from B1 on. The
 DRC count of B1 is the sign-off's 158 deck markers and 3 router markers.
