@@ -141,6 +141,9 @@ export SLEW_MARGIN               = 10
 export CAP_MARGIN                = 10
 export ROUTED_SLEW_MARGIN        = 5
 
+# Ports that case analysis holds in every mode
+export STATIC_PORTS              = scan_en scan_mode
+
 # Hold repair at FF and SS, with the kit's delay cells
 export HOLD_CELLS                = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
                                    HB4xp67_ASAP7_75t_L

@@ -25,26 +25,6 @@ foreach corner $::env(OTHER_CORNERS) {
     dict set corner_libraries $corner [concat $files $::env(ADDITIONAL_LIBS)]
 }
 
-# ----------------------------------------------------------------------
-# Constraints with the tree
-# ----------------------------------------------------------------------
-proc read_constraints_with_tree {} {
-    set ::clock_tree_built 1
-    foreach mode $::env(SDC_MODES) {
-        with_output_to_variable sdc_messages {
-            read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
-        }
-        puts $sdc_messages
-        # Only the note that a mode has several scenes is expected here.
-        if {[regexp -line {^\[?(WARNING|ERROR)(?! STA-1556)} $sdc_messages]} {
-            error "$::env(SDC_DIR)/$mode.sdc: the timer warned while reading it again"
-        }
-        set_mode $mode
-        set_propagated_clock [all_clocks]
-    }
-    set_mode [lindex $::env(SDC_MODES) 0]
-}
-
 proc report_stage_timing {label} {
     foreach scene [lmap scene [sta::scenes] { $scene name }] {
         puts [format "Timing %s (%s): setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \

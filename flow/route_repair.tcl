@@ -62,5 +62,23 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
 }
 report_design_area
 
+# The nets behind the held scan ports, with the case analysis lifted and
+# the parasitics read again, because nets held constant get none
+foreach mode $::env(SDC_MODES) {
+    set_mode $mode
+    unset_case_analysis [get_ports $::env(STATIC_PORTS)]
+}
+read_spef $out.spef
+set violations 0
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    with_output_to_variable violators {
+        report_check_types -scenes $scene -max_slew -max_capacitance -violators
+    }
+    incr violations [regexp -all -line {VIOLATED} $violators]
+}
+puts "Slew and load violations with the scan ports free: $violations"
+read_constraints_with_tree
+read_spef $out.spef
+
 
 write_clock_arrivals $reports/clock_arrivals.tsv

@@ -62,6 +62,44 @@ foreach mode $::env(SDC_MODES) {
 set_mode [lindex $::env(SDC_MODES) 0]
 
 # ----------------------------------------------------------------------
+# Constraints with the tree
+# ----------------------------------------------------------------------
+proc read_constraints_with_tree {} {
+    set ::clock_tree_built 1
+    foreach mode $::env(SDC_MODES) {
+        with_output_to_variable sdc_messages {
+            read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+        }
+        puts $sdc_messages
+        # Only the note that a mode has several scenes is expected here.
+        if {[regexp -line {^\[?(WARNING|ERROR)(?! STA-1556)} $sdc_messages]} {
+            error "$::env(SDC_DIR)/$mode.sdc: the timer warned while reading it again"
+        }
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $::env(SDC_MODES) 0]
+}
+
+# Case analysis holds scan_en and scan_mode in both modes, and the
+# estimate gives the nets that it holds constant no wire at all, so the
+# repairs leave them as they are, while the slew and load limits hold
+# there too (run C3: 0.52 ns at SS behind scan_mode). The design rules are
+# repaired once more with the case analysis lifted and the wires estimated
+# again, then the constraints are read again. The argument is the estimate
+# of the stage (-placement or -global_routing).
+proc repair_static_nets {estimate args} {
+    foreach mode $::env(SDC_MODES) {
+        set_mode $mode
+        unset_case_analysis [get_ports $::env(STATIC_PORTS)]
+    }
+    estimate_parasitics $estimate
+    repair_design {*}$args
+    read_constraints_with_tree
+    estimate_parasitics $estimate
+}
+
+# ----------------------------------------------------------------------
 # Checks shared by the stages
 # ----------------------------------------------------------------------
 # Every endpoint must be timed and every register clocked, in every mode.
