@@ -110,6 +110,24 @@ on extracted wires keeps 5%. That repair is now a stage of its own on the
 routed database (``flow/route_repair.tcl``, ``5_1_route.odb`` to
 ``5_route.odb``). C1's electrical check passed in both modes at every corner.
 
+The sign-off of C3 found the slew class again, on one net:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/SS: 5 pins over; worst _043754_/A1 0.5194 ns (at most 0.32)
+
+The net is the output of the inverter behind the ``scan_mode`` port
+(``_043752_``, INVx1), with loads 160 um apart. Case analysis holds
+``scan_mode`` in both modes, and the estimate gives a net that it holds
+constant no wire capacitance at all (0.000 fF in the timer, 29.7 fF once the
+case analysis was lifted and the wires estimated again), so no repair saw
+it. In C1 the placement had kept its loads close. The clock tree and the
+global route stages now repair the design rules once more with the case
+analysis on ``scan_en`` and ``scan_mode`` lifted and the wires estimated
+again (``repair_static_nets`` in ``flow/setup.tcl``), and the repair stage
+counts slew and load violations with those ports free.
+
 5 Hold buffers on scan hops
 ===========================
 
