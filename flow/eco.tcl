@@ -814,6 +814,39 @@ proc core_part {members} {
     lrange $members 0 [expr {$position - 1}]
 }
 
+# A flop goes in ahead of a member that shares its leaf clock net where
+# the chains allow one, so that the scan hop sees no skew of the tree, and
+# else ahead of the nearest member.
+proc scan_place {inst chain_indices part} {
+    set clock [[$inst findITerm CLK] getNet]
+    set best ""
+    foreach index $chain_indices {
+        set members [$part [lindex $::chains $index]]
+        set same [lmap member $members {
+            expr {[[$member findITerm CLK] getNet] eq $clock ? $member : [continue]}
+        }]
+        if {![llength $same]} continue
+        set member [nearest_inst $inst $same]
+        lassign [$inst getLocation] x y
+        lassign [$member getLocation] mx my
+        set distance [expr {abs($x - $mx) + abs($y - $my)}]
+        if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $index $member $distance]
+        }
+    }
+    if {$best ne ""} {
+        return [lrange $best 0 1]
+    }
+    set index [lindex $chain_indices 0]
+    list $index [nearest_inst $inst [$part [lindex $::chains $index]]]
+}
+
+proc shortest_chains {} {
+    set lengths [lmap members $::chains { flop_count $members }]
+    set least [tcl::mathfunc::min {*}$lengths]
+    lsearch -all -exact $lengths $least
+}
+
 set scan_added 0
 set outside_scan {}
 foreach inst $new_registers {
@@ -826,21 +859,11 @@ foreach inst $new_registers {
     }
     [$inst findITerm SE] connect [[[nearest_inst $inst $scan_flops] findITerm SE] getNet]
     if {[clock_domain $inst] eq "ring_clk"} {
-        set chain $ring_chain
-        set candidates [ring_part [lindex $chains $chain]]
+        lassign [scan_place $inst [list $ring_chain] ring_part] chain before
     } else {
-        set chain 0
-        set shortest inf
-        for {set index 0} {$index < [llength $chains]} {incr index} {
-            set length [flop_count [lindex $chains $index]]
-            if {$length < $shortest} {
-                set chain $index
-                set shortest $length
-            }
-        }
-        set candidates [core_part [lindex $chains $chain]]
+        lassign [scan_place $inst [shortest_chains] core_part] chain before
     }
-    scan_insert $chain $inst [nearest_inst $inst $candidates]
+    scan_insert $chain $inst $before
     incr scan_added
 }
 
@@ -852,15 +875,15 @@ set scan_sweep {}
 while {1} {
     set lengths [lmap members $chains { flop_count $members }]
     set longest [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
-    set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
-    if {[lindex $lengths $longest] - [lindex $lengths $shortest] <= 1} break
+    if {[lindex $lengths $longest] - [tcl::mathfunc::min {*}$lengths] <= 1} break
     if {$longest != $ring_chain} {
         error "ECO: chain $longest is the longest, which only new core flops could have made so"
     }
     set core [core_part [lindex $chains $ring_chain]]
     set flop [lindex $core end-1]
     lappend scan_sweep [scan_bypass $ring_chain $flop]
-    scan_insert $shortest $flop [nearest_inst $flop [core_part [lindex $chains $shortest]]]
+    lassign [scan_place $flop [shortest_chains] core_part] chain before
+    scan_insert $chain $flop $before
     incr moved_flops
 }
 set chain_lengths [lmap members $chains { flop_count $members }]
@@ -931,11 +954,14 @@ foreach inst [$block getInsts] {
 }
 
 # The frozen cells stay locked as well, since sizing a new cell may push
-# its neighbours aside.
+# its neighbours aside. Setup is repaired to 30 ps on placement estimates,
+# because the routed wires of the new cones took 15 to 20 ps more than
+# estimated on the range invalidation change.
+set setup_margin [expr {max($::env(SETUP_SLACK_MARGIN), 30)}]
 estimate_parasitics -placement
 lock_frozen
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
 unlock_frozen
