@@ -65,6 +65,10 @@ $(ECO_FROZEN)/%: $(FROZEN_BUILD)/%
 # ----------------------------------------------------------------------
 # Cone comparison
 # ----------------------------------------------------------------------
+# The patched RTL is copied and synthesized first, and synthesis runs
+# again only when its inputs have changed.
+$(ECO_NETLIST): eco-synth
+
 ECO_LIBERTY        = $(foreach vt,$(VT_LIST),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(CORNER)_nldm_2*.lib*)) \
                      $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_$(DRIVER_VT)_$(CORNER)_nldm_2*.lib*) \
                      $(ADDITIONAL_LIBS)
