@@ -13,9 +13,13 @@ ASAP7. The block is 338.85 x 135.54 um with its long side north. It contains
 ports are given in the Peach-XIP Interface, and its structure in the
 Peach-XIP Specification.
 
-Layout figures are from run C1, the layout that was handed off, and from its
-hand-off (``make handoff``). Figures that need the whole sign-off are from its
-last whole run, which was made on the layout of run B2.
+The layout handed off is that of run C5, the final flow run on the frozen
+RTL, built from the layout scripts of commit 9b9c4aa. Layout figures are
+from its database and from its hand-off (``make handoff``), and figures that
+need the whole sign-off are from the sign-off run of C5, which ended in
+SIGNOFF PASS. The clock plan's insertion and skew, which the project's own
+check measures, are missed (Section 3.1). Section 8 gives what the range
+invalidation ECO changes.
 
 1.1 Views
 ---------
@@ -67,7 +71,8 @@ on M4, one macro moved and the slow model in place of the fast one.
 Signal pins are on the north and west edges only. The north edge follows
 the order of the memory interconnect, and the west edge carries the ring,
 the clocks and resets, and scan. The groups are given in the following table,
-with their spans as placed in run C1 (``pin_placement.txt``).
+with the span of their pin centres as placed in run C5
+(``pin_placement.txt``).
 
 ======== ================== ====== ============== ==========================
 Edge     Group              Pins   Layers         Span (um)
@@ -96,10 +101,21 @@ Section 2.5. It lists the north edge from west to east and the west edge from
 north to south. Within a group the signals follow the tables of the
 interface, and every bus has bit 0 westmost. The pins alternate between M5
 and M7 along each edge, starting with M5, at an average pitch of 0.415 um on
-the north edge and 1.042 um on the west edge. A north pin is 0.192 um long
-into the block, and 0.024 um wide on M5 or 0.032 um on M7. A west pin is
-0.192 um tall and reaches 0.12 um (M5) or 0.16 um (M7) into the block, and is
-reached from inside by vias, because both layers run north.
+the north edge and 1.042 um on the west edge.
+
+The pin shapes of run C5 are given in the following table. Every shape
+touches the die edge. A west pin is five minimum widths wide, so that the
+router's via enclosure onto it stays inside the die, and it is reached from
+inside by vias, because both layers run north.
+
+====== ====== ========================= ==========================
+Edge   Layer  Across the edge (um)      Into the block (um)
+====== ====== ========================= ==========================
+north  M5     0.024                     0.192
+north  M7     0.032                     0.192
+west   M5     0.192                     0.120
+west   M7     0.192                     0.160
+====== ====== ========================= ==========================
 
 3 Clocks and resets
 ===================
@@ -108,27 +124,49 @@ reached from inside by vias, because both layers run north.
 ----------
 
 The two clocks are asynchronous to each other, and both enter on the west
-edge. Their periods and uncertainties are set by the constraints, and the
-insertion delays of the built trees are given in the following table, as
-``scripts/check_clocks.py`` reads them from the clock arrivals report of run C1
-(``5_route_reports/clock_arrivals.tsv``).
+edge. Their periods and uncertainties are set by the constraints as given in
+the following table.
 
-========== ======== ======== ============ ============ ================= ================= =================
-Clock      func     shift    Setup        Hold         Insertion SS      Insertion TT      Insertion FF
-           period   period   uncertainty  uncertainty  mean (range)      mean (range)      mean (range)
-========== ======== ======== ============ ============ ================= ================= =================
-core_clk   1 ns     10 ns    30 ps        10 ps        338.0 ps          261.7 ps          221.0 ps
-                                                       (316.4 to 378.5)  (243.8 to 299.9)  (204.6 to 258.6)
-ring_clk   10 ns    10 ns    300 ps       10 ps        103.8 ps          74.4 ps           58.8 ps
-                                                       (102.9 to 104.5)  (73.5 to 75.2)    (57.8 to 59.7)
-========== ======== ======== ============ ============ ================= ================= =================
+========== ========== ========== ============= =============
+Clock      func       shift      Setup         Hold
+           period     period     uncertainty   uncertainty
+========== ========== ========== ============= =============
+core_clk   1 ns       10 ns      30 ps         10 ps
+ring_clk   10 ns      10 ns      300 ps        10 ps
+========== ========== ========== ============= =============
 
-The means are over the registers, and the ranges include the clock pins of
-the 17 macros, which arrive 324.9 to 378.5 ps after the core_clk pin at SS.
-The timing models carry these delays in their arcs, so the chip balances its
-own tree against the models and not against the block's clock pin. Run C1
-misses the clock plan's 300 ps of insertion and 30 ps of skew at SS, and the
-miss is listed as open in ``signoff/pending``.
+The insertion delays of the built trees in run C5 are given in the following
+table. The register mean, the range and the skew are as
+``scripts/check_clocks.py`` reads them from the clock arrivals report of the
+routed layout (``5_route_reports/clock_arrivals.tsv``). The range and the
+skew include the clock pins of the 17 macros. The last column is the mean
+register arrival that the sign-off of run C5 measured.
+
+========== ====== ============== ================== ========== ==============
+Clock      Corner Register mean  Range (ps)         Skew (ps)  Sign-off mean
+                  (ps)                                         (ps)
+========== ====== ============== ================== ========== ==============
+core_clk   SS     281.6          265.1 to 311.7     46.6       283.5
+core_clk   TT     218.0          203.3 to 249.1     45.9       220.2
+core_clk   FF     184.4          169.7 to 216.8     47.0       186.8
+ring_clk   SS     100.0          99.0 to 101.0      2.0        99.7
+ring_clk   TT     72.0           70.9 to 73.0       2.1        71.9
+ring_clk   FF     57.4           56.1 to 58.4       2.3        57.4
+========== ====== ============== ================== ========== ==============
+
+The macros' clock pins arrive 274.7 to 304.0 ps after the ``core_clk`` pin at
+SS. Every port register is clocked within 20.9 ps of the register mean at SS
+(20.7 ps in the sign-off), inside the window of 30 ps that the port budgets
+assume. The sign-off's clocks check, which judges the port registers and the
+clock slew (26.9 ps at most), passes. It reports a ``core_clk`` skew of
+49.1 ps as a figure without a limit.
+
+The ``core_clk`` tree of run C5 misses the clock plan at SS, with 311.7 ps of
+insertion against 300 ps and 46.6 ps of skew against 30 ps, and its skew
+misses 30 ps at TT and FF as well, so ``scripts/check_clocks.py`` fails on
+this layout. Both targets stand open in ``signoff/pending``. The timing models carry the insertion delays in their
+arcs, so the chip balances its own tree against the models and not against
+the block's clock pin.
 
 3.2 Resets
 ----------
@@ -167,9 +205,9 @@ once the ring has sent its reset values.
 --------------------------
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M9
-straps (15 of VDD and 16 of VSS in run C1), and the chip's grid must connect
+straps (15 of VDD and 16 of VSS in run C5), and the chip's grid must connect
 to every one of them. The grid that ``flow/power_grid.tcl`` builds is given
-in the following table, as the final DEF of run C1 holds it.
+in the following table, as the final DEF of run C5 holds it.
 
 =========== =========== =========== ================== =================================
 Layer       Direction   Width (um)  Pitch per net (um) Placement
@@ -183,33 +221,41 @@ M8          horizontal  1.6         21.6               VDD and VSS 10.8 um apart
 M9          vertical    1.6         21.6               VDD and VSS 10.8 um apart, pins
 =========== =========== =========== ================== =================================
 
-The M9 straps run from y 2.151 to 133.389 um. The first VSS strap is centred
-at x 7.16 um and the first VDD strap at x 17.96 um.
+Each layer joins only the layers next to it, so M8 reaches M6 through the M7
+straps. The M9 straps run from y 2.151 to 133.389 um. The first VSS strap is
+centred at x 7.16 um and the first VDD strap at x 17.96 um.
 
 4.2 IR drop
 -----------
 
-The static drop on each rail may reach 3% of 0.7 V, or 21 mV, from the bumps
-to the cells. In the chip the block's own drop adds to that of the chip's
-grid, so the limit is shared between the two levels. The block takes 1.2%
-(8.4 mV) of each rail, and the chip's grid must deliver the supply to the
-block's M9 straps within the other 1.8% (12.6 mV).
+The block is one flat level. Its limit is a static drop of 3% of 0.7 V
+(21 mV) on each rail, measured from its own M9 supply pins with ideal
+supplies on them. In the chip the drop of the chip's grid, from the bumps to
+those pins, adds to the block's own, so the chip's grid must deliver the
+supply to every M9 strap of the block within what the block leaves of the 3%.
 
-The last whole sign-off run, on the layout of run B2, stopped before its
-verdict and wrote no ``report.json``. Its IR-drop check had passed, and its
-logs give the drop from ideal supplies on the M9 pins listed in the following
-table. These figures are estimates, because the SRAM
-loads are the specification's estimates (3 mW per 256x128, 2 mW per 256x64
-and 1.2 mW per 256x32) and the activity comes from a simulation without cell
-delays. The layout of run C1 has the same M9 straps and adds the M7 straps of
-Section 4.1, and its drop has not been measured.
+The drop that the sign-off of run C5 measured is given in the following
+table, at the block's total power of 92.99 mW on the sustained workload
+(func mode, TT). The last column is 3% less the block's drop, rounded down,
+and is the most that the chip's grid may drop on that rail at the block's
+supply pins.
 
-====== ============= =========== ============== ===========
-Rail   Total power   Worst drop  Share of 0.7 V Block share
-====== ============= =========== ============== ===========
-VDD    92.8 mW       7.00 mV     1.00%          1.2%
-VSS    92.8 mW       6.76 mV     0.97%          1.2%
-====== ============= =========== ============== ===========
+====== =========== ======== ============================================== ===================
+Rail   Worst drop  Share of Location (um)                                  Left to the chip's
+                   0.7 V                                                   grid
+====== =========== ======== ============================================== ===================
+VDD    12.65 mV    1.81%    clock buffer ``clkbuf_memory_10`` at           1.19% (8.3 mV)
+                            (187.704, 45.630)
+VSS    9.21 mV     1.32%    symbol table macro of lane 0 at                1.68% (11.7 mV)
+                            (171.310, 22.944)
+====== =========== ======== ============================================== ===================
+
+No document divides the 3% between the two levels in any other way. The
+figures are estimates, because the SRAM loads are the specification's
+estimates (3 mW per 256x128, 2 mW per 256x64 and 1.2 mW per 256x32) and the
+activity comes from a simulation without cell delays. The remainder holds for
+this layout alone, and a new layout of the block, the ECO's included, changes
+it.
 
 5 Timing
 ========
@@ -257,33 +303,61 @@ arc. The chip's own drivers and loads then apply. The models state the
 nominal conditions of their corner (0.63 V and 100 C at SS, 0.77 V and 0 C at
 FF). They leave out the constraints' exceptions that name a ``-to`` clock,
 which are the bounds between ``core_clk`` and ``ring_clk``. Every port is
-timed against one clock, so no arc of the models rests on them.
+timed against one clock, so no arc of the models rests on them. The
+clock-to-output delays of the models of run C5 reach 610.0 ps at SS and
+368.8 ps at FF.
 
 The kit provides one set of extraction rules, with a single model, for every
 corner. The three SPEF files therefore hold the same resistances and
 capacitances, and the corners differ only in their cell libraries. In the
-hand-off of run C1 the net totals of the three files were equal.
+hand-off of run C5 the net capacitances of the three files were equal (53,200
+nets each).
 
-The worst slacks seen in the hand-off sessions of run C1 are given in the
-following table. The session of the constraints as timed reads the
-original constraints with the port drivers, and gives the block's own
-figures. The model sessions have no port drivers, so an input arrives with an
-ideal edge. At FF the ring inputs into ``u_ring_node.in_data`` and
-``ring_rst_n`` then miss hold by up to 1.8 ps, which the models carry as a
-hold arc on those pins. With the driver of the constraints they pass.
+The worst slacks seen in the hand-off sessions of run C5 are given in the
+following table. The session of the constraints as timed reads the original
+constraints with the port drivers, and gives the block's own figures. The
+model sessions have no port drivers, so an input arrives with an ideal edge.
+At FF the least hold slack is then +1.5 ps, on the ring inputs into
+``u_ring_node.in_data``, and the models carry it as a hold arc on those pins.
 
 =================================== ====== ============ ============
 Session                             Mode   Setup WNS    Hold WNS
 =================================== ====== ============ ============
-SS, constraints as timed            func   +56.7 ps     +23.9 ps
-SS, constraints as timed            shift  +470.1 ps    +23.9 ps
-SS, models                          func   +59.8 ps     +12.9 ps
-SS, models                          shift  +506.7 ps    +8.0 ps
-TT, parasitics                      func   +238.3 ps    +2.5 ps
-TT, parasitics                      shift  +626.0 ps    +1.6 ps
-FF, models                          func   +295.9 ps    -1.8 ps
-FF, models                          shift  +695.7 ps    -1.8 ps
+SS, constraints as timed            func   +75.4 ps     +31.3 ps
+SS, constraints as timed            shift  +465.0 ps    +31.3 ps
+SS, models                          func   +75.4 ps     +20.5 ps
+SS, models                          shift  +501.2 ps    +20.5 ps
+TT, parasitics                      func   +248.8 ps    +8.0 ps
+TT, parasitics                      shift  +627.6 ps    +8.0 ps
+FF, models                          func   +300.2 ps    +1.5 ps
+FF, models                          shift  +697.8 ps    +1.5 ps
 =================================== ====== ============ ============
+
+5.3 Sign-off slack
+------------------
+
+The sign-off of run C5 timed the layout in both modes at SS, TT and FF, with
+its own extraction and 5% OCV, and passed. Its worst slacks are given in the
+following table. Paths through the macros rest on their typical-only views
+and are estimates.
+
+====== ====== ============ ============
+Mode   Corner Setup WNS    Hold WNS
+====== ====== ============ ============
+func   SS     +95.1 ps     +31.2 ps
+func   TT     +236.4 ps    +17.4 ps
+func   FF     +287.6 ps    +5.4 ps
+shift  SS     +506.6 ps    +31.2 ps
+shift  TT     +633.9 ps    +17.4 ps
+shift  FF     +704.4 ps    +5.4 ps
+====== ====== ============ ============
+
+The worst setup path in func mode at SS runs from
+``u_fill_engine.u_miss_unit.entry_buffer[42]`` to
+``u_fill_engine.u_miss_unit.select_beat``, and the worst hold path at FF is a
+scan hop from ``u_bank1.lookup_tag[11]`` to ``u_bank1.compare_tag[4]``. In
+shift mode the worst setup slack is at an output, from ``core_rst_n`` to
+``port0_arready``.
 
 6 Scan
 ======
@@ -293,10 +367,15 @@ The block has eight scan chains. Chain i runs from ``scan_in[i]`` to
 the rising edge. In shift mode ``scan_en`` and ``scan_mode`` are high, and
 both clocks run at 100 MHz. ``scan_out`` is gated by ``scan_mode`` and is low
 while it is low. The reset synchronisers are not on the chains, and
-``scan_mode`` bypasses them. The chains of run C1, as ``scripts/scan_shift.py``
-traced them in the hand-off netlist and then shifted a pattern through every
-chain in simulation (pass, 4,733 shift cycles at 10 ns), are given in the
-following table.
+``scan_mode`` bypasses them. The chains are stitched by location after
+placement and stitched again after the clock tree
+(``flow/scan_restitch.tcl``), so that each hop stays on one clock net where
+it can.
+
+The chains of run C5 are given in the following table, as
+``scripts/scan_shift.py`` traced them in the final netlist
+(``6_final.v``) and then shifted a pattern through every chain in simulation
+(pass, 4,733 shift cycles at 10 ns).
 
 ======= ========== ======== ============ =========================
 Chain   Flops      Latches  Polarity     Clock at scan_out
@@ -306,22 +385,23 @@ Chain   Flops      Latches  Polarity     Clock at scan_out
 7       1,566      1        direct       ring_clk
 ======= ========== ======== ============ =========================
 
-Chain 7 ends with the 434 ring-domain flops, behind the lockup latch
-``scan_lockup_7`` (DLLx1), so ``scan_out[7]`` leaves on ``ring_clk``. The
-polarity counts the scan flops, which have an inverting output only, and the
-inverters on the chain. It follows from the layout and can change with each
-run.
+The chains hold 12,533 flops. The four flops of the reset synchronisers are
+the only ones left off. Chain 7 ends with the 434 ring-domain flops, behind
+the lockup latch ``scan_lockup_7`` (DLLx1), so ``scan_out[7]`` leaves on
+``ring_clk``. The polarity counts the scan flops, which have an inverting
+output only, and the inverters on the chain. It follows from the layout and
+can change with each run.
 
 7 Macro placement
 =================
 
 The macro placement is committed as ``doc/macro_placement.txt``, a copy of the
-list that ``flow/handoff.tcl`` writes from the final database of run C1 (``make
-macro-placement`` copies it). Each line gives the instance, the master, the
-lower left corner in um from the die origin and the DEF orientation.
-``make handoff`` fails when the list of a hand-off differs from the committed
-copy, which also holds the ECO to the frozen design's placement. The row has
-the following contents, from west to east.
+list that ``flow/handoff.tcl`` writes from the final database of run C5
+(``make macro-placement LAYOUT_RUN=C5`` copies it). Each line gives the
+instance, the master, the lower left corner in um from the die origin and the
+DEF orientation. ``make handoff`` fails when the list of a hand-off differs
+from the committed copy, which also holds the ECO to the frozen design's
+placement. The row has the following contents, from west to east.
 
 ======================================== ===================== ========= ===================
 Macros                                   Master                Count     Orientation
@@ -336,7 +416,100 @@ bank 1 tag copy                          fakeram_256x64        1         N
 bank 1 data ways 3 to 0                  fakeram_256x128       4         FN, N, FN, N
 ======================================== ===================== ========= ===================
 
+The lower macro of each stack sits at y 2.160 um and the upper one at
+y 44.256 um, which leaves a gap of 0.096 um between them. The gap keeps the
+router's wire onto the lowest pin of the upper macro clear of the lower
+macro's M4 obstruction.
+
 8 ECO
 =====
 
-This section is written once the ECO has been built and handed off.
+The range invalidation ECO, ``peach_xip_eco``, lets firmware replace part of
+the flash image while the cache stays in use. It is built as a change of the
+routed database of the frozen design and keeps the top module name
+``peach_xip``, so the chip takes it by replacing the block's views. Its
+behaviour is specified in the Peach-XIP Specification, Section 12, and what
+it shows at the ports and registers in the Peach-XIP Interface, Section 9.
+
+8.1 Registers and firmware
+--------------------------
+
+The ECO adds the ring registers given in the following table. Addresses 0x15
+to 0x17 stay reserved. Of the existing registers only STATUS[0] changes, and
+it also reads 0 while a pass runs.
+
+======= ============== ======== =====================================================
+Address Register       Bits     Function
+======= ============== ======== =====================================================
+0x10    RANGE0_START   [25:5]   first line of range 0, as a window byte address
+0x11    RANGE0_END     [25:5]   last line of range 0, included
+0x12    RANGE1_START   [25:5]   first line of range 1
+0x13    RANGE1_END     [25:5]   last line of range 1, included
+0x14    RANGE_CONTROL  [1:0]    enables of range 0 (bit 0) and range 1 (bit 1).
+                                A write with an enable set arms a pass.
+======= ============== ======== =====================================================
+
+After a firmware update has been programmed into flash, software writes the
+bounds so that they cover every changed line and at least one line of every
+128-byte group whose offset table entry changed, writes RANGE_CONTROL (3 for
+both ranges), and reads STATUS until bit 1 is 0. Every access that the block
+accepts after that returns the new image. Until then hosts must stay off the
+lines that are being replaced, or discard what they read from them. The
+sequence is given in full in the Peach-XIP Interface, Section 9.3.
+
+The pass closes the host ports. With the block idle, each arm holds every
+``portN_arready`` low for 512 to 530 core cycles (about 0.5 us), and accepted
+bursts add the time that they take to finish. A host with a real-time demand,
+such as the display controller, must cover this time from its own buffer.
+The reload after a core reset sends five more registers, so the ports open
+1.4 to 1.8 us after release instead of 1.1 to 1.4 us, and up to 2.8 us when
+an arm was in transfer at the reset. The pass makes no flash request.
+
+8.2 What stays the same
+-----------------------
+
+The ECO adds no port, clock or macro. The outline, the pins and their
+shapes, the macro placement and the power grid with its M9 supply pins are
+those of the frozen design, so Sections 2, 4.1 and 7 hold for it unchanged,
+and the chip's floorplan, grid connection and pin routing need no change.
+The hand-off check holds the ECO's macro placement to the committed copy of
+Section 7, and the sign-off of the ECO holds its ports, pins, pin order,
+outline and frozen placement to the frozen database. The constraints, the
+port budgets of Section 5.1 and the limits are the same, and so is the hit
+latency.
+
+8.3 Views
+---------
+
+``make handoff`` writes the views of the ECO into
+``build/peach_xip_eco/handoff/`` under the file names of Section 1.1, and the
+chip replaces the frozen design's views with them file for file. The GDS, the
+netlist, the three SPEF files, the four timing models and the written
+constraints all change, because the ECO adds and removes cells and reroutes
+their nets. The chip must therefore time again with the ECO's models and
+parasitics, and must not mix them with the frozen design's. The abstract
+keeps its pins and outline.
+
+8.4 Scan
+--------
+
+The ECO adds 227 flops, 92 of them in the ring domain, and stitches the
+chains again. The new core flops join the core part of the chains and the new
+ring-domain flops join the ring part of chain 7, behind its lockup latch. Core
+flops are then moved from the end of the core part of chain 7 to the other
+chains, so that the eight chains differ by at most one flop and the
+ring-domain flops stay last. On the database of run C5, whose chains hold
+12,533 flops, this gives 12,760 flops, or 1,595 on every chain, with 526
+ring-domain flops at the end of chain 7. The polarity of each chain can
+change. The scan shift simulation of the ECO's layout checks these lengths.
+
+8.5 Layout figures
+------------------
+
+The ECO has not yet been built from the database of run C5. The ECO layout
+at hand was built from an earlier frozen database, in which the upper
+macros of the stacks lie 0.096 um lower, and the hand-off check rejects its
+macro placement against the committed copy of Section 7. Its figures are
+therefore not given here. The figures of the ECO on run C5 (cells added and
+removed, nets rerouted, slack before and after, scan chain lengths) come
+from the ECO run that the README names.
