@@ -158,15 +158,15 @@ The macros' clock pins arrive 274.7 to 304.0 ps after the ``core_clk`` pin at
 SS. Every port register is clocked within 20.9 ps of the register mean at SS
 (20.7 ps in the sign-off), inside the window of 30 ps that the port budgets
 assume. The sign-off's clocks check, which judges the port registers and the
-clock slew (26.9 ps at most), passes. It reports a ``core_clk`` skew of
-49.1 ps as a figure without a limit.
+clock slew (26.9 ps at most), passes. It reports a clock skew of 49.1 ps
+as a figure without a limit.
 
 The ``core_clk`` tree of run C5 misses the clock plan at SS, with 311.7 ps of
 insertion against 300 ps and 46.6 ps of skew against 30 ps, and its skew
 misses 30 ps at TT and FF as well, so ``scripts/check_clocks.py`` fails on
-this layout. Both targets stand open in ``signoff/pending``. The timing models carry the insertion delays in their
-arcs, so the chip balances its own tree against the models and not against
-the block's clock pin.
+this layout. Both targets stand open in ``signoff/pending``. The timing
+models carry the insertion delays in their arcs, so the chip balances its own
+tree against the models and not against the block's clock pin.
 
 3.2 Resets
 ----------
