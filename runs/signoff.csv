@@ -3,17 +3,17 @@ peach_xip,bench_cycles,30991
 peach_xip,bench_fill_peak_bytes_per_cycle,3.7
 peach_xip,bench_hit_latency_cycles,5
 peach_xip,bench_workload_beats,15632
-peach_xip,cell_area_um2,8807.65
+peach_xip,cell_area_um2,8813.73
 peach_xip,core_area_um2,43897
 peach_xip,die_area_um2,45927.7
 peach_xip,die_aspect_ratio,2.5
 peach_xip,excepted_endpoints,4902
 peach_xip,exceptions,12
-peach_xip,hold_slack_ns,0.009558
+peach_xip,hold_slack_ns,0.005423
 peach_xip,max_delays_ns,11
 peach_xip,period_ns,1
-peach_xip,power_mw,92.9857
-peach_xip,setup_slack_ns,0.091966
+peach_xip,power_mw,92.9858
+peach_xip,setup_slack_ns,0.095102
 peach_xip,synth_cells,42194
 peach_xip,timed_endpoints,54680
-peach_xip,wire_length_um,659641
+peach_xip,wire_length_um,659562

@@ -190,15 +190,26 @@ def check_outline(report, layout, floorplan, settings, sizes):
     report.check("placed", not unplaced, f"{len(unplaced)} unplaced components" + (f", first {unplaced[0]}" if unplaced else ""))
 
 
-def check_macros(report, layout, floorplan, sizes):
+def check_macros(report, layout, floorplan, sizes, settings):
     macros = {n: c for n, c in layout.components.items() if c["cell"] in MACROS}
     bad = [n for n, c in macros.items() if c["orient"] not in ("N", "FN") or c["status"] not in ("FIXED", "FIRM")]
     report.check("macro orientation", len(macros) > 0 and not bad,
                  f"{len(macros)} macros, R0 or MY and fixed" + (f"; wrong: {bad[0]}" if bad else ""))
 
+    # A macro stands on the core's south edge, or on top of a macro of its
+    # column, with at most the pin-access gap of the floorplan between them.
     core_y0 = floorplan["core"][1]
-    row = [n for n, c in macros.items()
-           if abs(c["y"] - core_y0) > 0.001 and abs(c["y"] - core_y0 - 42.0) > 0.001]
+    stack_gap = 2 * float(settings["MACRO_STACK_CLEARANCE"])
+
+    def stacked(name):
+        macro = macros[name]
+        for other, below in macros.items():
+            gap = macro["y"] - (below["y"] + sizes[below["cell"]][1])
+            if other != name and abs(below["x"] - macro["x"]) < 0.001 and -0.001 <= gap <= stack_gap:
+                return True
+        return False
+
+    row = [n for n, c in macros.items() if abs(c["y"] - core_y0) > 0.001 and not stacked(n)]
     tops = {round(macros[n]["y"] + sizes[macros[n]["cell"]][1], 3) for n in macros}
     report.check("macro row", not row and max(tops) <= floorplan["macro_top"] + 0.001,
                  f"all on the south edge, top at {max(tops):.2f} um" + (f"; off the row: {row[0]}" if row else ""))
@@ -492,7 +503,7 @@ def main():
     report = Report()
     try:
         check_outline(report, layout, floorplan, settings, sizes)
-        check_macros(report, layout, floorplan, sizes)
+        check_macros(report, layout, floorplan, sizes, settings)
         check_keepouts(report, layout, floorplan, settings, sizes)
         check_pins(report, layout, pin_order)
         check_scan(report, layout, settings)
