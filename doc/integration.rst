@@ -487,8 +487,33 @@ chip replaces the frozen design's views with them file for file. The GDS, the
 netlist, the three SPEF files, the four timing models and the written
 constraints all change, because the ECO adds and removes cells and reroutes
 their nets. The chip must therefore time again with the ECO's models and
-parasitics, and must not mix them with the frozen design's. The abstract
-keeps its pins and outline.
+parasitics, and must not mix them with the frozen design's. In the hand-off
+of the ECO built on run C5, the pin placement and the macro placement are
+equal to those of the frozen design, and the hand-off check passes.
+
+The worst slacks of the ECO's hand-off sessions are given in the following
+table, with the sessions of Section 5.2.
+
+=================================== ====== ============ ============
+Session                             Mode   Setup WNS    Hold WNS
+=================================== ====== ============ ============
+SS, constraints as timed            func   +43.5 ps     +27.1 ps
+SS, constraints as timed            shift  +472.6 ps    +27.1 ps
+SS, models                          func   +43.5 ps     +9.6 ps
+SS, models                          shift  +508.8 ps    +9.6 ps
+TT, parasitics                      func   +235.9 ps    -0.6 ps
+TT, parasitics                      shift  +631.3 ps    -0.6 ps
+FF, models                          func   +286.4 ps    -5.6 ps
+FF, models                          shift  +698.7 ps    -5.6 ps
+=================================== ====== ============ ============
+
+Unlike the frozen design, the ECO's models ask for more than an ideal input
+edge gives on some host port inputs. At FF the worst is ``port2_arid[0]``
+into ``u_port2.burst_id[0]``, 5.6 ps short, followed by ``port0_araddr[12]``
+and ``port1_araddr[12]``, and the sum over the failing pins is 89.3 ps. The
+models carry these as hold arcs, so the chip's drivers and wires on those
+inputs must supply the delay. With the port driver of the constraints the
+ECO's own timing holds at FF (+6.7 ps, Section 8.5).
 
 8.4 Scan
 --------
@@ -498,18 +523,44 @@ chains again. The new core flops join the core part of the chains and the new
 ring-domain flops join the ring part of chain 7, behind its lockup latch. Core
 flops are then moved from the end of the core part of chain 7 to the other
 chains, so that the eight chains differ by at most one flop and the
-ring-domain flops stay last. On the database of run C5, whose chains hold
-12,533 flops, this gives 12,760 flops, or 1,595 on every chain, with 526
-ring-domain flops at the end of chain 7. The polarity of each chain can
-change. The scan shift simulation of the ECO's layout checks these lengths.
+ring-domain flops stay last. On the ECO built on run C5,
+``scripts/scan_shift.py`` traced 12,760 flops on the chains, 1,595 on every
+chain and all eight inverting, and shifted a pattern through every chain in
+simulation (pass, 4,817 shift cycles at 10 ns). By this construction chain 7
+ends with 526 ring-domain flops, the 434 of the frozen design and the 92 new
+ones. The trace does not count them separately.
 
 8.5 Layout figures
 ------------------
 
-The ECO has not yet been built from the database of run C5. The ECO layout
-at hand was built from an earlier frozen database, in which the upper
-macros of the stacks lie 0.096 um lower, and the hand-off check rejects its
-macro placement against the committed copy of Section 7. Its figures are
-therefore not given here. The figures of the ECO on run C5 (cells added and
-removed, nets rerouted, slack before and after, scan chain lengths) come
-from the ECO run that the README names.
+The ECO was built from the database of run C5, and the frozen database that
+it started from is equal to that of Section 1. Its stage log gives the
+figures in the following table. No sign-off figures of the ECO are given
+here.
+
+========================================== ===================
+Figure                                     ECO on run C5
+========================================== ===================
+cells added                                5,836
+cells removed (gates of the old cones)     3,179
+nets rerouted                              9,242
+new cones: endpoints, cells                1,247, 4,116
+boundary loads moved to a buffered copy    77
+router violations at the end               0, none new
+========================================== ===================
+
+The slacks before and after the ECO, on the stage's extracted wires, are given
+in the following table.
+
+=========== =========== ============ =========== ============
+Mode        Setup WNS   Setup WNS    Hold WNS    Hold WNS
+            before      after        before      after
+=========== =========== ============ =========== ============
+func SS     +75.4 ps    +43.5 ps     +31.3 ps    +27.1 ps
+shift SS    +465.6 ps   +471.9 ps    +31.3 ps    +27.1 ps
+func FF     +290.0 ps   +271.8 ps    +6.0 ps     +6.7 ps
+shift FF    +680.1 ps   +681.9 ps    +6.0 ps     +6.7 ps
+=========== =========== ============ =========== ============
+
+The worst setup path through the new cells in func mode at SS has +43.5 ps,
+and it sets the ECO's setup slack.
