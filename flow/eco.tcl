@@ -208,7 +208,7 @@ proc scan_successor {net} {
             if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])
                     || ($pin eq "A" && [string match scan_out_gate_* [$inst getName]])} {
                 lappend found $iterm
-            } elseif {[regexp {^(BUF|HB|INV)} $cell]} {
+            } elseif {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} $cell]} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }

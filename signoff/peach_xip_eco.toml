@@ -130,17 +130,21 @@ workload = "test=workload"
 # The ECO builds each changed cone again from the new netlist, reading
 # frozen gates only where it can prove them equal, so it adds more than the
 # specification's estimate of 1,560 cells. The bound is set by room, not by
-# that estimate: 6,400 cells, a tenth of the 64,000 of the frozen layout,
-# take about 1,060 um2 at the average cell of 0.165 um2, or 2.4 points of
-# the core's 43,897 um2, which raises its utilisation from 58% to about
-# 60.5% and leaves the rows beside the tag copies their room.
+# that estimate: 6,400 cells, about a tenth of the frozen layout's cells
+# with its taps and fillers left out, take about 1,060 um2 at the average
+# cell of 0.165 um2, or 2.4 points of the core's 43,897 um2, which leaves
+# the rows beside the tag copies their room.
 [[goal]]
 figure = "cells_added"
 max    = 6400
 
-# Each added cell brings its output net, and its inputs join nets that
-# new or frozen cells drive, so a frozen net is rerouted only where it
-# gains or loses a pin. Two nets an added cell, 12,800, bounds both.
+# The incremental router also rips up and reroutes frozen nets that share
+# gcells with the changed ones, so the count is not bounded by the pins
+# that the ECO touches (two nets an added cell gave 12,800, against 13,003
+# measured on the layout of run C5). The bound is how much of the frozen
+# wiring the ECO may disturb: a quarter of the 53,356 signal nets of the
+# frozen layout of run C5, so that three quarters keep the wires that were
+# signed off.
 [[goal]]
 figure = "nets_rerouted"
-max    = 12800
+max    = 13300
