@@ -738,11 +738,15 @@ proc nearest_net {inst nets} {
     return $best
 }
 
+# Clock gates are left out of the peers: their clock input is the early
+# net ahead of a gated branch, 120 ps before the registers' leaves at SS.
 set group_nets {}
 dict for {group names} $clock_peers {
     set nets {}
     foreach name $names {
-        set iterm [[find_inst $name] findITerm CLK]
+        set peer [find_inst $name]
+        if {[string match ICG* [[$peer getMaster] getName]]} continue
+        set iterm [$peer findITerm CLK]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
             dict set nets [$iterm getNet] 1
         }
