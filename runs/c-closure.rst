@@ -1,8 +1,8 @@
 ===================================================
-C1 to C3: closure of the frozen layout by class
+C1 to C5: closure of the frozen layout by class
 ===================================================
 
-Runs C1, C2 and C3 take the frozen RTL (commit e4e1306) from the failures of
+Runs C1 to C5 take the frozen RTL (commit e4e1306) from the failures of
 runs B1 and B2 to a clean layout. Each was a whole flow from synthesis to the
 GDS (``make final``, 5 to 7 minutes) on the layout scripts of the commit
 named below, and each was judged at the clock tree and global route before
@@ -18,20 +18,23 @@ C1     4bdd76a   grid, stacked macro gap, west pins, slew limit and margins,
 C2     c5cc547   scan chains stitched again after the tree (2bf8719), tree
                  back to a 30 ps skew limit with the builder's own spacing
 C3     ac9492b   the kit's delay cells freed for hold repair
+C4     (local)   slew repair behind the held scan ports at global route only
+C5     9b9c4aa   the same at the clock tree stage, with the wires estimated
+                 again; the layout of the final sign-off
 ====== ========= =============================================================
 
 The figures are in ps at SS (0.63 V, 100 C, 5% OCV) for setup and at FF for
 hold, on extracted wires, from the stage logs of each run.
 
-================== ========== ========== ========== ==========
-Figure             B2         C1         C2         C3
-================== ========== ========== ========== ==========
-setup, func SS     +94.5      +65.9      +94.6      +69.1
-hold, func FF      +7.0       +8.7       +9.4       +9.9
-router markers     43         0          0          0
-hold cells         11,784     14,903     3,658      2,768
-cells              59,591     63,964     52,318     51,425
-================== ========== ========== ========== ==========
+================== ========== ========== ========== ========== ==========
+Figure             B2         C1         C2         C3         C5
+================== ========== ========== ========== ========== ==========
+setup, func SS     +94.5      +65.9      +94.6      +69.1      +75.4
+hold, func FF      +7.0       +8.7       +9.4       +9.9       +6.0
+router markers     43         0          0          0          0
+hold cells         11,784     14,903     3,658      2,768      2,862
+cells              59,591     63,964     52,318     51,425     51,535
+================== ========== ========== ========== ========== ==========
 
 Cells are counted in the final netlist without taps and fillers, and hold
 cells are the instances named ``hold<N>`` that hold repair inserts.
@@ -126,7 +129,11 @@ it. In C1 the placement had kept its loads close. The clock tree and the
 global route stages now repair the design rules once more with the case
 analysis on ``scan_en`` and ``scan_mode`` lifted and the wires estimated
 again (``repair_static_nets`` in ``flow/setup.tcl``), and the repair stage
-counts slew and load violations with those ports free.
+counts slew and load violations with those ports free. C4 had the repair
+at global route only, where it fixed the net; C5 has it at the clock tree
+stage as well (1 violation found there, 5 buffers in 3 nets), and its
+whole sign-off ended in SIGNOFF PASS with every pin under the limit (worst
+0.242 ns at SS).
 
 5 Hold buffers on scan hops
 ===========================
@@ -168,15 +175,15 @@ and the project's check (``make check-clocks``) now applies both at SS, TT
 and FF, over the registers and the memories together. Three builds of the
 tree were routed, each on a different idea, and none met the plan:
 
-============================ ========== ========== ========== ==========
-Figure                       B2         C1         C2         C3
-============================ ========== ========== ========== ==========
-insertion, mean of registers 297.6      368.5      282.3      281.5
-insertion, largest           329.5      395.9      305.5      304.6
-skew SS                      51.4       41.2       40.4       39.6
-skew TT                      37.5       38.6       38.3       31.2
-skew FF                      29.8       39.1       38.8       32.2
-============================ ========== ========== ========== ==========
+============================ ========== ========== ========== ========== ==========
+Figure                       B2         C1         C2         C3         C5
+============================ ========== ========== ========== ========== ==========
+insertion, mean of registers 297.6      368.5      282.3      281.5      281.6
+insertion, largest           329.5      395.9      305.5      304.6      311.7
+skew SS                      51.4       41.2       40.4       39.6       46.6
+skew TT                      37.5       38.6       38.3       31.2       45.9
+skew FF                      29.8       39.1       38.8       32.2       47.0
+============================ ========== ========== ========== ========== ==========
 
 B2 used the builder with BUFx4 to BUFx16f and a 30 ps limit. Its late tail
 came from BUFx4 stages of 48 to 54 ps. C1 dropped BUFx4, lowered the limit
@@ -194,12 +201,14 @@ Routing adds 30 ps to every arrival, with a spread of 5.5 ps (standard
 deviation over the 12,118 pins of C2), on top of the builder's own 33 ps
 between the earliest and latest register. The clock enters at one
 west-edge pin and must reach the east end of a 339 um die, so the tree has
-10 to 12 stages. The targets stay open in the pending list with C3's
-figures. The plan's trunk rule is applied: 276 trunk nets carry the
+10 to 12 stages. C5 has C3's tree settings, and a few placement changes
+moved one leaf cluster of port 1's return slots to 311.7 ps, so the spread
+from build to build is about 7 ps. The targets stay open in the pending
+list with C5's figures and C3's best. The plan's trunk rule is applied: 276 trunk nets carry the
 double-width, double-spacing rule ``clock_trunk`` in C3's DEF. A hand-built
 trunk from the middle of the die was not tried.
 
-7 Worst paths of C3
+7 Worst paths of C5
 ===================
 
 The three worst setup paths of func at SS all end in the miss unit, from
@@ -207,12 +216,12 @@ register to register:
 
 .. code-block:: text
 
-   u_miss_unit.entry_buffer[18] -> u_miss_unit.select_buffer[1]   +69.1
-   u_miss_unit.failed[10]       -> u_miss_unit.entry_valid[7]     +71.8
-   u_miss_unit.decoded[0]       -> u_miss_unit.select_beat        +72.5
+   u_miss_unit.entry_buffer[84] -> u_miss_unit.select_beat       +75.4
+   u_miss_unit.entry_valid[27]  -> u_miss_unit.retry_line[15]    +79.0
+   u_miss_unit.entry_valid[27]  -> u_miss_unit.retry_line[8]     +83.0
 
-The worst is 19 gates with a fanout of 26 at ``_053911_`` (80 ps), launched
-at 295 ps and captured at 252 ps of clock insertion. The three worst hold
-paths at FF are scan hops into ``u_port1.slot_count[3]/SI`` (+9.9 ps),
-``g_lane[3].pending_bits[37]/SI`` (+10.2 ps) and
-``u_code_table.g_length[2].offset[3]/SI`` (+10.3 ps).
+The three worst hold paths at FF are scan hops into
+``u_bank1.compare_tag[4]/SI`` (+6.0 ps), ``u_port1.slot_count[3]/SI``
+(+10.0 ps) and ``u_port0.g_slot[6].data[92]/SI`` (+10.0 ps). In C3 the worst setup path was 19
+gates deep with a fanout of 26 at one gate (80 ps), launched at 295 ps and
+captured at 252 ps of clock insertion.

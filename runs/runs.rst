@@ -25,14 +25,21 @@ C1     2026-12-20   whole sign-off        func     +66.3  0      +7.1    0      
 C1     2026-12-20   whole sign-off        shift    +524.3 0      +7.1    0         0     9,931 (58.9%)
 C2     2026-12-20   routed, sign-off      func     +94.6  0      +9.4    0         0     n/a
                     stopped
-C3     2026-12-20   routed                func     +69.1  0      +9.9    0         0     n/a
+C3     2026-12-20   whole sign-off        func     +69.1  0      +9.9    0         0     n/a
+                    (electrical failed)
+C4     2026-12-20   routed                func     +83.3  0      +9.9    0         0     n/a
+C5     2026-12-20   whole sign-off,       func     +95.1  0      +5.4    0         0     8,814 (56.4%)
+                    SIGNOFF PASS
+C5     2026-12-20   whole sign-off        shift    +506.6 0      +5.4    0         0     8,814 (56.4%)
+E1     2026-12-20   ECO routed            func     +17.7  0      +6.1    0         0     n/a
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
 ``p1-trial-placement.rst``, ``f1-function.rst``, ``b1-first-signoff.rst`` and
 ``b2-rebuilt-layout.rst``, and ``r1-rtl-freeze.rst`` declares the RTL
-freeze. C1 to C3 are recorded together, class by class, in
-``c-closure.rst``. Their WNS and hold of routed runs come from the flow's
+freeze. C1 to C5 are recorded together, class by class, in
+``c-closure.rst`` (C4 and C5 in its Section 4), and the ECO of C5 in
+``e1-eco.rst``. Their WNS and hold of routed runs come from the flow's
 extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist
 in T1, the placed design area with macros in P1, and the sign-off's cell
 area with the utilisation of the core in B1. Hold is at FF from B1 on. The
