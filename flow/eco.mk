@@ -7,6 +7,9 @@ ECO_BUILD         ?= build/peach_xip_eco
 FROZEN_BUILD      ?= build/peach_xip
 ECO_CONFIG        ?= signoff/peach_xip_eco.toml
 
+# New flops that the ECO may hang on one leaf of the frozen tree
+export ECO_LEAF_LOADS = 6
+
 ECO_RTL_FILES      = $(sort $(wildcard $(ECO_BUILD)/rtl/*.sv))
 ECO_FROZEN         = $(ECO_BUILD)/frozen
 ECO_NETLIST        = $(ECO_BUILD)/1_synth.v
@@ -107,7 +110,7 @@ ECO_THREADS       ?= 4
 
 $(ECO_BUILD)/eco.stamp: $(ECO_CONES) FORCE
 	$(call content_stamp,$(ECO_FROZEN)/6_final.odb $(ECO_CONES) $(SDC_FILES) flow/setup.tcl flow/eco.tcl \
-	    flow/gds_merge.py flow/config.mk)
+	    flow/gds_merge.py flow/config.mk flow/eco.mk)
 
 eco: $(ECO_EXCEPT)
 

@@ -662,7 +662,7 @@ proc buffered_copies {net} {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
                 if {[dict exists $::movable $inst]} continue
-                if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+                if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
                 set output [[$inst findITerm Y] getNet]
                 if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} continue
                 lappend copies [list $output $level]
@@ -753,6 +753,7 @@ dict for {group names} $clock_peers {
     }
     dict set group_nets $group [dict keys $nets]
 }
+set new_clock_loads {}
 foreach line $clock_lines {
     lassign $line name pin kind value
     set iterm [find_iterm [find_inst $name] $pin]
@@ -766,7 +767,46 @@ foreach line $clock_lines {
     }
     $iterm connect $net
     touch $net
+    dict lappend new_clock_loads $net $iterm
 }
+
+# A leaf that takes many new flops would slow its edge past the clock slew
+# limit (a whole register's worth of flops on one leaf gave 0.59 ns at SS).
+# Such flops get leaf buffers of their own, of the leaf's cell and fed from
+# the leaf's input, so that they are clocked at the leaf's depth, in groups
+# of at most ECO_LEAF_LOADS.
+set leaf_buffers 0
+dict for {net iterms} $new_clock_loads {
+    if {[llength $iterms] <= $::env(ECO_LEAF_LOADS)} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    set feed [[$leaf findITerm A] getNet]
+    for {set first 0} {$first < [llength $iterms]} {incr first $::env(ECO_LEAF_LOADS)} {
+        set group [lrange $iterms $first [expr {$first + $::env(ECO_LEAF_LOADS) - 1}]]
+        set buffer [odb::dbInst_create $block [$leaf getMaster] eco_clkbuf_$leaf_buffers]
+        set clock_net [odb::dbNet_create $block eco_clknet_$leaf_buffers]
+        $clock_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $clock_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $clock_net
+            lassign [iterm_location $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        dict set movable $buffer 1
+        touch $feed
+        touch $clock_net
+        incr leaf_buffers
+    }
+}
+puts "ECO leaf buffers for new flops: $leaf_buffers"
 
 set scan_flops {}
 foreach inst [$block getInsts] {

@@ -255,7 +255,7 @@ def check_keepouts(report, layout, floorplan, settings, sizes):
     for x0, y0, x1, y1 in spares:
         used = 0.0
         for c in layout.components.values():
-            if c["cell"] in MACROS or c["x"] is None or c["cell"].startswith("TAPCELL"):
+            if c["cell"] in MACROS or c["x"] is None or c["cell"].startswith(("TAPCELL", "FILLER")):
                 continue
             w, h = sizes[c["cell"]]
             ox = max(0.0, min(x1, c["x"] + w) - max(x0, c["x"]))
