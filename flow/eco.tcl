@@ -754,11 +754,13 @@ dict for {group names} $clock_peers {
     dict set group_nets $group [dict keys $nets]
 }
 set new_clock_loads {}
+set new_gated_loads {}
 foreach line $clock_lines {
     lassign $line name pin kind value
     set iterm [find_iterm [find_inst $name] $pin]
     if {$kind eq "net"} {
         connect_pin $iterm $value
+        dict lappend new_gated_loads [$iterm getNet] $iterm
         continue
     }
     set net [nearest_net [$iterm getInst] [dict get $group_nets $value]]
@@ -774,18 +776,17 @@ foreach line $clock_lines {
 # limit (a whole register's worth of flops on one leaf gave 0.59 ns at SS).
 # Such flops get leaf buffers of their own, of the leaf's cell and fed from
 # the leaf's input, so that they are clocked at the leaf's depth, in groups
-# of at most ECO_LEAF_LOADS.
-set leaf_buffers 0
-dict for {net iterms} $new_clock_loads {
-    if {[llength $iterms] <= $::env(ECO_LEAF_LOADS)} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set leaf [$driver getInst]
-    set feed [[$leaf findITerm A] getNet]
-    for {set first 0} {$first < [llength $iterms]} {incr first $::env(ECO_LEAF_LOADS)} {
-        set group [lrange $iterms $first [expr {$first + $::env(ECO_LEAF_LOADS) - 1}]]
-        set buffer [odb::dbInst_create $block [$leaf getMaster] eco_clkbuf_$leaf_buffers]
-        set clock_net [odb::dbNet_create $block eco_clknet_$leaf_buffers]
+# of at most ECO_LEAF_LOADS. The flops behind a new clock gate get the same
+# from the gate's output, with the tree's smallest buffer.
+proc split_clock_loads {iterms master feed} {
+    set block [ord::get_db_block]
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [iterm_location $a] 0] - [lindex [iterm_location $b] 0]}
+    }}} $iterms]
+    for {set first 0} {$first < [llength $sorted]} {incr first $::env(ECO_LEAF_LOADS)} {
+        set group [lrange $sorted $first [expr {$first + $::env(ECO_LEAF_LOADS) - 1}]]
+        set buffer [odb::dbInst_create $block $master eco_clkbuf_$::leaf_buffers]
+        set clock_net [odb::dbNet_create $block eco_clknet_$::leaf_buffers]
         $clock_net setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $clock_net
@@ -800,11 +801,25 @@ dict for {net iterms} $new_clock_loads {
         }
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
-        dict set movable $buffer 1
+        dict set ::movable $buffer 1
         touch $feed
         touch $clock_net
-        incr leaf_buffers
+        incr ::leaf_buffers
     }
+}
+
+set leaf_buffers 0
+dict for {net iterms} $new_clock_loads {
+    if {[llength $iterms] <= $::env(ECO_LEAF_LOADS)} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    split_clock_loads $iterms [$leaf getMaster] [[$leaf findITerm A] getNet]
+}
+set gate_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+dict for {net iterms} $new_gated_loads {
+    if {[llength $iterms] <= $::env(ECO_LEAF_LOADS)} continue
+    split_clock_loads $iterms $gate_buffer $net
 }
 puts "ECO leaf buffers for new flops: $leaf_buffers"
 
