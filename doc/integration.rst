@@ -323,14 +323,14 @@ At FF the least hold slack is then +1.5 ps, on the ring inputs into
 =================================== ====== ============ ============
 Session                             Mode   Setup WNS    Hold WNS
 =================================== ====== ============ ============
-SS, constraints as timed            func   +75.4 ps     +31.3 ps
-SS, constraints as timed            shift  +465.0 ps    +31.3 ps
-SS, models                          func   +75.4 ps     +20.5 ps
-SS, models                          shift  +501.2 ps    +20.5 ps
-TT, parasitics                      func   +248.8 ps    +8.0 ps
-TT, parasitics                      shift  +627.6 ps    +8.0 ps
-FF, models                          func   +300.2 ps    +1.5 ps
-FF, models                          shift  +697.8 ps    +1.5 ps
+SS, constraints as timed            func   +35.7 ps     +27.3 ps
+SS, constraints as timed            shift  +458.8 ps    +27.3 ps
+SS, models                          func   +35.7 ps     +16.3 ps
+SS, models                          shift  +495.0 ps    +16.3 ps
+TT, parasitics                      func   +234.7 ps    +4.6 ps
+TT, parasitics                      shift  +620.2 ps    +4.6 ps
+FF, models                          func   +279.0 ps    -0.7 ps
+FF, models                          shift  +689.4 ps    -0.7 ps
 =================================== ====== ============ ============
 
 5.3 Sign-off slack
@@ -508,12 +508,11 @@ FF, models                          shift  +698.7 ps    -5.6 ps
 =================================== ====== ============ ============
 
 Unlike the frozen design, the ECO's models ask for more than an ideal input
-edge gives on some host port inputs. At FF the worst is ``port2_arid[0]``
-into ``u_port2.burst_id[0]``, 5.6 ps short, followed by ``port0_araddr[12]``
-and ``port1_araddr[12]``, and the sum over the failing pins is 89.3 ps. The
-models carry these as hold arcs, so the chip's drivers and wires on those
-inputs must supply the delay. With the port driver of the constraints the
-ECO's own timing holds at FF (+6.7 ps, Section 8.5).
+edge gives on a few host port inputs: at FF the worst falls 0.7 ps short,
+and the sum over the failing pins is 1.4 ps (hand-off of run E3). The models
+carry these as hold arcs, so the chip's drivers and wires on those inputs
+must supply the delay. With the port driver of the constraints the ECO's
+own timing holds at FF (Section 8.5).
 
 8.4 Scan
 --------
@@ -534,18 +533,17 @@ ones. The trace does not count them separately.
 ------------------
 
 The ECO was built from the database of run C5, and the frozen database that
-it started from is equal to that of Section 1. Its stage log gives the
-figures in the following table. No sign-off figures of the ECO are given
-here.
+it started from is equal to that of Section 1. The figures in the following
+table come from the stage log of run E3, the ECO's final build.
 
 ========================================== ===================
-Figure                                     ECO on run C5
+Figure                                     ECO E3 on run C5
 ========================================== ===================
-cells added                                5,836
+cells added                                5,704
 cells removed (gates of the old cones)     3,179
-nets rerouted                              9,242
+nets rerouted, by the stage's count        9,149
 new cones: endpoints, cells                1,247, 4,116
-boundary loads moved to a buffered copy    77
+clock buffers for new flops                38
 router violations at the end               0, none new
 ========================================== ===================
 
@@ -556,11 +554,14 @@ in the following table.
 Mode        Setup WNS   Setup WNS    Hold WNS    Hold WNS
             before      after        before      after
 =========== =========== ============ =========== ============
-func SS     +75.4 ps    +43.5 ps     +31.3 ps    +27.1 ps
-shift SS    +465.6 ps   +471.9 ps    +31.3 ps    +27.1 ps
-func FF     +290.0 ps   +271.8 ps    +6.0 ps     +6.7 ps
-shift FF    +680.1 ps   +681.9 ps    +6.0 ps     +6.7 ps
+func SS     +75.4 ps    +35.7 ps     +31.3 ps    +27.3 ps
+shift SS    +465.6 ps   +459.8 ps    +31.3 ps    +27.3 ps
+func FF     +290.0 ps   +271.2 ps    +6.0 ps     +3.4 ps
+shift FF    +680.1 ps   +671.7 ps    +6.0 ps     +3.4 ps
 =========== =========== ============ =========== ============
 
-The worst setup path through the new cells in func mode at SS has +43.5 ps,
-and it sets the ECO's setup slack.
+New flops are clocked from leaf buffers of their own where more than six
+would join one leaf, and the flops behind the ECO's new clock gate in the
+offset cache from buffers behind that gate, so their clock arrives one
+buffer later than the gate's output. The ECO's sign-off is given in the
+README with its run.

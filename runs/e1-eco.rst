@@ -1,10 +1,12 @@
-============================================
-E1: range invalidation as an ECO of C5
-============================================
+==================================================
+E1 to E3: range invalidation as an ECO of C5
+==================================================
 
 The ECO takes the frozen design's routed database of run C5 (the layout
 signed off by its whole sign-off) and brings the range invalidation change
-into it (``make eco``, commit 31065b7, 4 threads on cores 8 to 11). The RTL
+into it (``make eco``, 4 threads on cores 8 to 11). E1 was built from commit
+31065b7 (and again, identically, by the release run V1), E2 from 814fda8
+and E3 from 3c3a9e4; E3 is the ECO of the final sign-off. The RTL
 and bench changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``,
 applied to copies under ``build/peach_xip_eco``. The stage:
 
@@ -24,23 +26,24 @@ The figures below are from the stage's log and reports
 (``build/peach_xip_eco/6_final.log``). Slack is in ps, on the stage's own
 extraction.
 
-============================== ============ ============
-Figure                         Before (C5)  After
-============================== ============ ============
-setup, func SS                 +75.4        +17.7
-setup, shift SS                +465.6       +455.8
-hold, func FF                  +6.0         +6.1
-router markers                 0            0
-cells, without taps, fillers   51,535       54,240
-hold cells                     2,862        3,382
-scan chains                    1,566-1,567  8 x 1,595
-============================== ============ ============
+============================== ============ ============ ============
+Figure                         Before (C5)  E1           E3
+============================== ============ ============ ============
+setup, func SS                 +75.4        +17.7        +35.7
+setup, shift SS                +465.6       +455.8       +459.8
+hold, func FF                  +6.0         +6.1         +3.4
+router markers                 0            0            0
+cells added                    n/a          5,884        5,704
+cells, without taps, fillers   51,535       54,240       54,060
+hold cells                     2,862        3,382        3,182
+scan chains                    1,566-1,567  8 x 1,595    8 x 1,595
+============================== ============ ============ ============
 
 The cone comparison found 1,247 changed endpoints, among them 813 changed
 registers and 228 new ones (227 flops and one clock gate), with 4,116 cells
-in their new cones. The stage removed 3,179 cells of the old cones, added
-5,884 cells (new cones, boundary buffers, repair and hold cells) and
-rerouted 9,277 nets by its own count. The sign-off counts rerouted nets by
+in their new cones. In E3 the stage removed 3,179 cells of the old cones,
+added 5,704 cells (new cones, boundary buffers, 38 clock buffers, repair
+and hold cells) and rerouted 9,149 nets by its own count. The sign-off counts rerouted nets by
 comparing the wiring of the two DEFs, which also takes in the neighbours
 that the router ripped up: 13,003 on the first ECO of C5. Its goals for the
 ECO's size are at most 6,400 cells added and 13,300 nets rerouted, derived
@@ -49,28 +52,40 @@ flops pushed out of the last chain moved to the other chains, so the eight
 chains stay equal and the ring-domain flops stay last behind the lockup
 latch. The scan shift simulation passes on the ECO's netlist.
 
-The worst path through the new logic at SS runs from the invalidation
-pass's set counter to the range compare's clear mask in bank 0:
+In E1 the worst path through the new logic at SS ran from the invalidation
+pass's set counter to the range compare's clear mask in bank 0
+(``u_bank0.sweep_index[2]`` to ``u_bank0.g_range_compare.clear_mask[2]``,
++17.7 ps, 13 levels of OA332 cells for the 21-bit bound compares). In E3
+the worst setup path of the new cones is a host port path,
+``u_port0.slot_count[3]`` to ``u_port2.burst_address[10]`` (+35.7 ps), and
+the worst hold path at FF ends at a new register,
+``u_bank0.install_data[110]`` to ``u_config_sync.cfg_range_end[26]``
+(+3.4 ps).
 
-.. code-block:: text
+Four faults of the stage were found on this database and fixed, each named
+by what showed it:
 
-   Startpoint: u_bank0.sweep_index[2]$_SDFFE_PP0P_
-   Endpoint:   u_bank0.g_range_compare.clear_mask[2]$_SDFFE_PP0P_
-       323.99   clock network delay (propagated), launch
-      1325.36   clock network delay (propagated), capture
-        17.66   slack (MET)
+- The trace of the existing chains stopped at an inverter of a clock-cell
+  type (CKINVDCx20) that repair had put on a chain of C5 (the stage's own
+  error before E1).
+- The first complete ECO hung 64 new flops, the range compare's among them,
+  on the input net of the clock gate ``u_bank0.u_write_gate``, which arrives
+  120 ps ahead of the register leaves, so those flops were clocked 120 ps
+  early (capture at 202.8 ps against a launch at 322.7 ps). New flops now
+  take only a register's leaf net (E1).
+- The ECO sign-off of the release run V1 found 76 pins over the slew limit
+  (worst ``u_offset_cache.pass_word[23]/CLK``, 0.594 ns at SS), a minimum
+  pulse width miss there, and 44 host port inputs that met new logic with
+  no buffer between. New flops past six on one leaf now get leaf buffers of
+  their own, and the port boundaries reach the new logic through the hold
+  cells on port inputs as well as buffers (E2).
+- The sign-off of E2 still found the same slew: the flops were behind the
+  ECO's new clock gate ``u_offset_cache.u_pass_gate``, whose output drove
+  them all (46.2 fF at FF against 46.08). Flops behind a new clock gate now
+  get buffers of the tree's smallest cell from the gate's output, at most
+  six each (E3).
 
-It is 13 levels of OA332 cells for the 21-bit bound compares. The worst
-hold paths at FF are host-port inputs into ``burst_address`` registers
-(+7.9 ps and +8.6 ps), not paths of the new logic.
-
-Two faults of the stage were found on this database and fixed before the
-figures above. The trace of the existing chains stopped at an inverter of a
-clock-cell type (CKINVDCx20) that repair had put on a chain of C5, and the
-first complete ECO hung 64 new flops, the range compare's among them, on the
-input net of the clock gate ``u_bank0.u_write_gate``, which arrives 120 ps
-ahead of the register leaves, so those flops were clocked 120 ps early
-(capture at 202.8 ps against a launch at 322.7 ps on the worst new path).
-New flops now take only a register's leaf net.
-
-The ECO's whole sign-off is part of the release run (R1).
+The ECO's own checks pass on E3: the floorplan check, the cells and SLVT
+share check (3.0%), the four-state reset check on the patched RTL and the
+scan shift simulation. The project's clock check was not run on the ECO,
+whose stage writes no clock arrival report.

@@ -32,14 +32,21 @@ C5     2026-12-20   whole sign-off,       func     +95.1  0      +5.4    0      
                     SIGNOFF PASS
 C5     2026-12-20   whole sign-off        shift    +506.6 0      +5.4    0         0     8,814 (56.4%)
 E1     2026-12-20   ECO routed            func     +17.7  0      +6.1    0         0     n/a
+V1     2026-12-21   release, both         func     +95.1  0      +5.4    0         0     8,814 (56.4%)
+                    sign-offs (frozen
+                    PASS, ECO FAIL)
+E2     2026-12-21   ECO, sign-off         func     +43.6  0      +2.2    0         0     n/a
+                    stopped
+E3     2026-12-21   ECO routed            func     +35.7  0      +3.4    0         0     n/a
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
 ``p1-trial-placement.rst``, ``f1-function.rst``, ``b1-first-signoff.rst`` and
 ``b2-rebuilt-layout.rst``, and ``r1-rtl-freeze.rst`` declares the RTL
 freeze. C1 to C5 are recorded together, class by class, in
-``c-closure.rst`` (C4 and C5 in its Section 4), and the ECO of C5 in
-``e1-eco.rst``. Their WNS and hold of routed runs come from the flow's
+``c-closure.rst`` (C4 and C5 in its Section 4), the ECO of C5 in
+``e1-eco.rst`` and the release run in ``v1-release.rst``. WNS and hold of
+the ECO runs are from the ECO stage's extraction. Their WNS and hold of routed runs come from the flow's
 extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist
 in T1, the placed design area with macros in P1, and the sign-off's cell
 area with the utilisation of the core in B1. Hold is at FF from B1 on. The
