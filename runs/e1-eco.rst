@@ -1,12 +1,13 @@
 ==================================================
-E1 to E3: range invalidation as an ECO of C5
+E1 to E4: range invalidation as an ECO of C5
 ==================================================
 
 The ECO takes the frozen design's routed database of run C5 (the layout
 signed off by its whole sign-off) and brings the range invalidation change
 into it (``make eco``, 4 threads on cores 8 to 11). E1 was built from commit
 31065b7 (and again, identically, by the release run V1), E2 from 814fda8
-and E3 from 3c3a9e4; E3 is the ECO of the final sign-off. The RTL
+E3 from 3c3a9e4 and E4 from 7498adb. E3 is the last build with a whole
+sign-off, and E4 the last build. The RTL
 and bench changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``,
 applied to copies under ``build/peach_xip_eco``. The stage:
 
@@ -84,6 +85,28 @@ by what showed it:
   them all (46.2 fF at FF against 46.08). Flops behind a new clock gate now
   get buffers of the tree's smallest cell from the gate's output, at most
   six each (E3).
+
+- The whole sign-off of E3 passed 29 checks and failed electrical alone:
+  47 scan-enable pins of new flops over the slew limit (worst
+  ``u_config_sync.cfg_range_start[19]/SE``, 0.374 ns at SS). The new flops
+  had joined the scan-enable nets of their neighbours, which case analysis
+  holds constant, so no repair saw the added load. The ECO stage now
+  repairs those nets with the case analysis lifted, as the frozen flow
+  does (E4).
+
+The sign-off of E3 gave setup +52.4 ps at SS and hold +2.8 ps at FF, IR
+drop 1.81% on VDD and 1.32% on VSS, 93.4 mW, and its goals passed: 5,704
+cells added (at most 6,400) and 12,957 nets rerouted (at most 13,300). E4
+added 5,691 cells and gave setup +62.0 ps and hold +0.1 ps through the new
+cells on the stage's extraction. A sign-off of E4 on the checks that the change can move
+(electrical, slack, clocks, frozen, equivalence, placement, routing) left 43
+scan-enable pins at 0.363 ns and failed hold at FF by 0.3 fs on a scan hop
+into a new flop (``u_bank0.install_data[110]`` to
+``u_config_sync.cfg_range_end[26]/SI``); its rebuilt check also failed, only
+because the generated list names its build folder in its first line. The E4
+change was taken back, so the committed flow builds E3, and the slew miss
+stands in the pending list. The fix that it needs is a buffer tree for the
+new flops' scan enable, built like their clock buffers, which was not made.
 
 The ECO's own checks pass on E3: the floorplan check, the cells and SLVT
 share check (3.0%), the four-state reset check on the patched RTL and the

@@ -37,7 +37,10 @@ V1     2026-12-21   release, both         func     +95.1  0      +5.4    0      
                     PASS, ECO FAIL)
 E2     2026-12-21   ECO, sign-off         func     +43.6  0      +2.2    0         0     n/a
                     stopped
-E3     2026-12-21   ECO routed            func     +35.7  0      +3.4    0         0     n/a
+E3     2026-12-21   ECO whole sign-off    func     +52.4  0      +2.8    0         0     9,132 (57.1%)
+                    (electrical failed)
+E4     2026-12-21   ECO, partial          func     +62.0  0      -0.0003 0         n/a   n/a
+                    sign-off, taken back
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,

@@ -16,69 +16,80 @@ integration [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](doc/figures/routed.png)
 
-The picture is the routed layout of the frozen design (run C5), drawn by
-`make picture-routed` with the supply nets and the wiring above M2 left out,
-and scaled to 900 pixels. The macro row lies on the south edge: bank 0's
-data macros and tag copy in the west, bank 1's in the east, and the offset
-cache and the symbol tables in the middle. The hatched channels between
-facing macro pins stay free of cells, the two dark gaps beside the tag
-copies are the sparse rows kept for the ECO, and the logic fills the rows
-under the north-edge pins.
+The picture is the routed layout of the frozen design (runs C5 and V1),
+drawn by `make picture-routed` with the supply nets and the wiring above M2
+left out, and scaled to 900 pixels. The macro row lies on the south edge:
+bank 0's data macros and tag copy in the west, bank 1's in the east, and the
+offset cache and the symbol tables in the middle, stacked in pairs. The
+hatched channels between facing macro pins stay free of cells, the dark
+rows over the two tag copies are the sparse rows kept for the ECO, and the
+logic fills the rows under the north-edge pins.
 
 ## Status
 
-The frozen design `peach_xip` has passed its whole sign-off: run C5 of
-commit 9b9c4aa's scripts ended in **SIGNOFF PASS** (28 checks passed, none
-failed), and its figures are recorded in [runs/signoff.csv](runs/signoff.csv).
-Of the project's own checks, the floorplan, cells and SLVT share, four-state
-reset and scan shift checks pass on it, and the clock check fails: the
-clock plan's 300 ps of insertion and 30 ps of skew are missed at SS (311.7 ps
-and 46.6 ps in C5; best 304.6 ps and 39.6 ps in C3), after three tree builds
-that tried different settings ([runs/c-closure.rst](runs/c-closure.rst),
-Section 6). The design is therefore **not signed off by the project's own
-checks**, and the miss stands in [signoff/pending](signoff/pending) with its
-figures and cause. One more listed miss is a bench run: a ring frame that
-starts in the first ring cycle after `ring_rst_n` rises is dropped, where the
-interface description says it is taken (`test=ring_release`, outside the
-registered runs).
+**The frozen design `peach_xip` passes the sign-off command but is not
+signed off by the project's own checks.** The release run V1, one
+`make signoff` from a clean checkout of commit 31065b7, gave **SIGNOFF PASS**
+for it (28 checks passed), and its figures are recorded in
+[runs/signoff.csv](runs/signoff.csv). The floorplan, cells and SLVT share,
+four-state reset and scan shift checks pass. The clock check fails the clock
+plan: 311.7 ps of insertion and 46.6 ps of skew at SS against 300 ps and
+30 ps (best 304.6 ps and 39.6 ps in run C3), after three tree builds that
+tried different settings ([runs/c-closure.rst](runs/c-closure.rst), Section
+6). The miss stands in [signoff/pending](signoff/pending) with its figures
+and cause. A second listed miss is a bench run: a ring frame that starts in
+the first ring cycle after `ring_rst_n` rises is dropped, where the
+interface description says it is taken (`test=ring_release`, kept outside
+the registered runs).
 
-The ECO `peach_xip_eco` (range invalidation) is built from C5's database by
-the scripted stage `flow/eco.tcl`: 5,884 cells added, 3,179 removed, setup
-+17.7 ps and hold +6.1 ps on its own extraction, no router marker
-([runs/e1-eco.rst](runs/e1-eco.rst)). Its bench passes all twelve registered
-runs with 20 of 20 control mutants caught. Its whole sign-off runs in the
-release run.
+**The ECO `peach_xip_eco` (range invalidation) is not signed off.** Its last
+whole sign-off (E3, commit 3c3a9e4) passed 29 checks, equivalence, the
+frozen layout, gate-level simulation, DRC, LVS, IR drop, slack and its size
+goals among them, and failed electrical on one class: 47 scan-enable pins of
+its new flops over the slew limit (worst 0.374 ns at SS), because the new
+flops joined the scan-enable nets, which case analysis holds constant, so no
+repair saw them. The ECO stage now repairs those nets with the case analysis
+lifted (E4, commit 7498adb), but a sign-off of E4 on the checks that this
+change can move still found 43 of those pins over (0.363 ns) and a hold miss
+of 0.3 fs, so the change was taken back and the committed flow builds E3.
+The slew miss stands in the pending list; it needs a buffer tree for the new
+flops' scan enable. It is built from
+the frozen database by the scripted stage `flow/eco.tcl`, which compares the
+two netlists' cones, sweeps the old ones and places and routes the new ones
+with every frozen cell locked ([runs/e1-eco.rst](runs/e1-eco.rst)). In V1
+the ECO failed its sign-off on clock slew at new flops and on unbuffered
+port inputs; both were fixed in the stage (E2, E3).
+
+Release 1.0 is therefore not declared. What it still needs: one clean-checkout
+`make signoff` of the final commit in which both designs pass, and the clock
+plan met or changed.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of the frozen design (run C5) and of the ECO (run E1), from the runs
-named in [runs/](runs/runs.rst). Figures that rest on the SRAMs'
-typical-only views are estimates.
+figure of the frozen design (release run V1, the same layout as C5) and of
+the ECO (E3, the last build with a whole sign-off), from the runs named in [runs/](runs/runs.rst). Figures that
+rest on the SRAMs' typical-only views are estimates.
 
-| Target | Limit | peach_xip (C5) | peach_xip_eco (E1) |
+| Target | Limit | peach_xip (V1) | peach_xip_eco (E3) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +95.1 ps, hold +5.4 ps (FF), sign-off | setup +17.7 ps, hold +6.1 ps (FF), flow's extraction |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +95.1 ps, hold +5.4 ps (FF) | setup +52.4 ps, hold +2.8 ps (FF), sign-off of E3 |
 | Hit latency, AR handshake to first R beat | at most 6 cycles | 5 cycles | 5 cycles |
 | Peak fill expansion | at least 1.3 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle |
-| Cells | measured 42,194 synthesised (estimate was 48,000) | 51,535 routed, 2,862 hold cells | 54,240 routed |
-| SLVT share of cells | at most 32% | 2.8% | not measured |
+| Cells | 42,194 synthesised (the estimate was 48,000) | 51,535 routed, 2,862 of them hold cells | 54,060 routed |
+| SLVT share of cells | at most 32% | 2.8% | 3.0% |
 | Outline | 5:2, long side north, 45,900 to 45,930 um2 | 338.85 x 135.54 um, 45,928 um2 | unchanged |
 | Starting utilisation | 52% | 51.9% (routed 56.4%) | unchanged |
-| Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | not yet run |
-| Port registers at the mean clock arrival | within 30 ps | 20.9 ps (own check), 20.7 ps (sign-off) | not yet run |
-| Clock plan: insertion and skew | 300 ps, 30 ps | 311.7 ps, 46.6 ps at SS (missed) | clock tree frozen |
+| Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | sdc and slack checks pass (E3) |
+| Port registers at the mean clock arrival | within 30 ps | 20.9 ps (own check) | not measured |
+| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 311.7 ps, 46.6 ps (missed) | clock tree of the frozen design |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | routed on M2 to M7 |
-| Static IR drop | at most 3% per rail | 1.81% VDD, 1.32% VSS, estimate | not yet run |
+| Static IR drop | at most 3% per rail | 1.81% VDD, 1.32% VSS, estimate | 1.81% VDD, 1.32% VSS, estimate (E3) |
 | Scan | 8 chains, full scan | 8 chains of 1,566 or 1,567 flops | 8 chains of 1,595 flops |
-| DRC and LVS | no error beyond a stock block's | both pass | not yet run |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | release run |
-
-## Release 1.0
-
-Release 1.0 is made by one `make signoff` from a clean checkout, which
-builds both designs and runs both sign-offs and the own checks. Its record
-is written when that run ends.
+| DRC and LVS | no error beyond a stock block's | both pass | both pass (E3) |
+| ECO size | at most 6,400 cells added, 13,300 nets rerouted | n/a | 5,704 cells added, 12,957 nets rerouted (E3) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (V1) | SIGNOFF FAIL on electrical (E3), E4 judged in part |
+| Own checks | all pass | clock check fails, the rest pass | clock check not run, the rest pass |
 
 ## Building and testing
 
