@@ -48,21 +48,20 @@ frozen layout, gate-level simulation, DRC, LVS, IR drop, slack and its size
 goals among them, and failed electrical on one class: 47 scan-enable pins of
 its new flops over the slew limit (worst 0.374 ns at SS), because the new
 flops joined the scan-enable nets, which case analysis holds constant, so no
-repair saw them. The ECO stage now repairs those nets with the case analysis
-lifted (E4, commit 7498adb), but a sign-off of E4 on the checks that this
-change can move still found 43 of those pins over (0.363 ns) and a hold miss
-of 0.3 fs, so the change was taken back and the committed flow builds E3.
-The slew miss stands in the pending list; it needs a buffer tree for the new
-flops' scan enable. It is built from
-the frozen database by the scripted stage `flow/eco.tcl`, which compares the
+repair saw them. A repair of those nets with the case analysis lifted in the
+ECO stage (E4, commit 7498adb) still left 43 of those pins over (0.363 ns)
+and a hold miss of 0.3 fs in a sign-off of the checks that it can move, so
+it was taken back and the committed flow builds E3. The slew miss stands in
+the pending list; it needs a buffer tree for the new flops' scan enable.
+The ECO is built from the frozen database by the scripted stage `flow/eco.tcl`, which compares the
 two netlists' cones, sweeps the old ones and places and routes the new ones
 with every frozen cell locked ([runs/e1-eco.rst](runs/e1-eco.rst)). In V1
 the ECO failed its sign-off on clock slew at new flops and on unbuffered
 port inputs; both were fixed in the stage (E2, E3).
 
 Release 1.0 is therefore not declared. What it still needs: one clean-checkout
-`make signoff` of the final commit in which both designs pass, and the clock
-plan met or changed.
+`make signoff` of the final commit in which both designs pass and every own
+check passes, the clock plan's check among them.
 
 ## Targets and results
 
