@@ -253,6 +253,7 @@ signoff: $(FINAL).odb
 	    python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --floorplan $(FLOORPLAN).json \
 	        --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk || status=1; \
 	    $(CHECK_CELLS) --netlist $(ECO_FINAL_V) --def $(ECO_FINAL_DEF) || status=1; \
+	    { $(MAKE) --no-print-directory eco-arrivals && $(CHECK_CLOCKS) --arrivals $(ECO_ARRIVALS); } || status=1; \
 	    python3 scripts/reset_xcheck.py --design eco/design.json --work build/checks/reset_xcheck_eco || status=1; \
 	    python3 scripts/scan_shift.py $(ECO_FINAL_V) --work build/checks/scan_shift_eco || status=1; \
 	else \

@@ -9,6 +9,19 @@ ECO_CONFIG        ?= signoff/peach_xip_eco.toml
 
 # New flops that the ECO may hang on one leaf of the frozen tree
 export ECO_LEAF_LOADS = 6
+# Leaf buffers of new flops that one net of the frozen tree may take
+export ECO_FEED_LOADS = 2
+# Levels of the frozen tree above the register leaf that feed a new clock
+# gate, and the gate's cell
+export ECO_GATE_LEVELS = 2
+export ECO_GATE_CELL = ICGx4_ASAP7_75t_L
+# New flops that the ECO may hang on one scan-enable buffer of its own, and
+# that buffer's cell (the frozen enable tree's buffers are of LVT)
+export ECO_ENABLE_LOADS = 12
+export ECO_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+# Hold margin of the delay cells on the routed wires, in ps (sign-off read hold
+# at FF 0.6 ps below the stage's own extraction on E3)
+export ECO_ROUTED_HOLD_MARGIN = 3
 
 ECO_RTL_FILES      = $(sort $(wildcard $(ECO_BUILD)/rtl/*.sv))
 ECO_FROZEN         = $(ECO_BUILD)/frozen
@@ -18,7 +31,7 @@ ECO_FINAL          = $(ECO_BUILD)/6_final
 ECO_EXCEPT         = $(ECO_BUILD)/frozen_except.toml
 ECO_EXCEPT_COPY    = signoff/peach_xip_eco.except.toml
 
-.PHONY: eco-rtl eco-synth eco-cones eco eco-except eco-equiv eco-signoff-lock eco-signoff-layout \
+.PHONY: eco-rtl eco-synth eco-cones eco eco-except eco-arrivals eco-equiv eco-signoff-lock eco-signoff-layout \
         eco-signoff-function eco-cones-fault
 
 # ----------------------------------------------------------------------
@@ -136,6 +149,20 @@ $(ECO_FINAL).odb: $(ECO_BUILD)/eco.stamp
 	@grep -E '^ECO ' $(ECO_FINAL).log
 
 endif
+
+# ----------------------------------------------------------------------
+# Clock arrivals of the ECO layout
+# ----------------------------------------------------------------------
+ECO_ARRIVALS       = $(ECO_FINAL)_reports/clock_arrivals.tsv
+
+eco-arrivals: $(ECO_ARRIVALS)
+
+$(ECO_ARRIVALS): THREADS = $(ECO_THREADS)
+$(ECO_ARRIVALS): $(ECO_FINAL).odb
+	STAGE_INPUT=$(ECO_FINAL).odb STAGE_SPEF=$(ECO_FINAL).spef STAGE_OUT=$@ \
+	    taskset -c $(ECO_CORES) $(PNR_RUN) flow/eco_arrivals.tcl > $(ECO_FINAL)_arrivals.log 2>&1 \
+	    || { tail -30 $(ECO_FINAL)_arrivals.log; exit 1; }
+	@grep -E '^Timing ECO extracted' $(ECO_FINAL)_arrivals.log
 
 # ----------------------------------------------------------------------
 # Equivalence of the ECO layout with the patched RTL

@@ -753,6 +753,47 @@ dict for {group names} $clock_peers {
     }
     dict set group_nets $group [dict keys $nets]
 }
+
+# A new clock gate on a register leaf put its flops a gate and a buffer
+# below their peers (E5: 443 ps at SS against a register mean of 284, with
+# a repeater on the gate's output). The gate takes the place of the two
+# buffers above the leaf instead, fed from ECO_GATE_LEVELS levels of
+# buffers higher, and gets a cell of ECO_GATE_CELL's drive for its buffers.
+proc gate_clock_net {net} {
+    for {set level 0} {$level < $::env(ECO_GATE_LEVELS)} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![regexp {^BUF} [[$buffer getMaster] getName]]} break
+        set net [[$buffer findITerm A] getNet]
+    }
+    return $net
+}
+
+# The gate is placed among its flops, so that its output wires stay short,
+# and takes the nearest of those nets (E6: a gate placed 176 um from its
+# 32 flops drove 31 fF at a slew of 110 ps, and they were clocked at
+# 367 ps at SS).
+proc move_to_loads {gate} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load getInst] eq $gate} continue
+        lassign [[$load getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count} {
+        $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+}
+set gate_master [[ord::get_db] findMaster $::env(ECO_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+    error "ECO: no cell $::env(ECO_GATE_CELL) for the new clock gates"
+}
+
 set new_clock_loads {}
 set new_gated_loads {}
 foreach line $clock_lines {
@@ -766,6 +807,13 @@ foreach line $clock_lines {
     set net [nearest_net [$iterm getInst] [dict get $group_nets $value]]
     if {$net eq ""} {
         error "ECO: no leaf clock net for $name"
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+        move_to_loads $gate
+        set feeds [lsort -unique [lmap leaf [dict get $group_nets $value] { gate_clock_net $leaf }]]
+        set net [nearest_net $gate $feeds]
+        $gate swapMaster $gate_master
     }
     $iterm connect $net
     touch $net
@@ -802,6 +850,7 @@ proc split_clock_loads {iterms master feed} {
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
         dict set ::movable $buffer 1
+        dict lappend ::leaf_feeds $feed $buffer
         touch $feed
         touch $clock_net
         incr ::leaf_buffers
@@ -809,6 +858,7 @@ proc split_clock_loads {iterms master feed} {
 }
 
 set leaf_buffers 0
+set leaf_feeds {}
 dict for {net iterms} $new_clock_loads {
     if {[llength $iterms] <= $::env(ECO_LEAF_LOADS)} continue
     set driver [$net getFirstOutput]
@@ -822,6 +872,46 @@ dict for {net iterms} $new_gated_loads {
     split_clock_loads $iterms $gate_buffer $net
 }
 puts "ECO leaf buffers for new flops: $leaf_buffers"
+
+# Many leaf buffers on one net ahead of the leaves slowed that net's own
+# leaves (E7: 18 loads and 47 fF on clkbuf_4_3__f_core_clk, a slew of 75 ps
+# at SS, and the new flops behind it clocked at 344 ps). Where a net takes
+# more than ECO_FEED_LOADS of them, they hang on a branch buffer of their
+# own, fed from the net one level higher, so that they stay at the depth
+# of the leaves.
+set branch_buffers 0
+set branch_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 1]]
+dict for {feed buffers} $leaf_feeds {
+    if {[llength $buffers] <= $::env(ECO_FEED_LOADS)} continue
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set upper [$driver getInst]
+    if {![regexp {^BUF} [[$upper getMaster] getName]]} continue
+    set branch [odb::dbInst_create $block $branch_master eco_clkbranch_$branch_buffers]
+    set branch_net [odb::dbNet_create $block eco_clkbranchnet_$branch_buffers]
+    $branch_net setSigType CLOCK
+    set upper_net [[$upper findITerm A] getNet]
+    [$branch findITerm A] connect $upper_net
+    [$branch findITerm Y] connect $branch_net
+    set sum_x 0
+    set sum_y 0
+    foreach buffer $buffers {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $branch_net
+        lassign [$buffer getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    $branch setLocation [expr {$sum_x / [llength $buffers]}] [expr {$sum_y / [llength $buffers]}]
+    $branch setPlacementStatus PLACED
+    dict set movable $branch 1
+    touch $feed
+    touch $upper_net
+    touch $branch_net
+    incr branch_buffers
+}
+puts "ECO branch buffers for the leaf buffers: $branch_buffers"
 
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -908,6 +998,7 @@ proc shortest_chains {} {
 
 set scan_added 0
 set outside_scan {}
+set new_enable_loads {}
 foreach inst $new_registers {
     set cell [[$inst getMaster] getName]
     if {$cell ne $::env(SCAN_TWIN_CELL)} {
@@ -916,7 +1007,9 @@ foreach inst $new_registers {
         }
         continue
     }
-    [$inst findITerm SE] connect [[[nearest_inst $inst $scan_flops] findITerm SE] getNet]
+    set enable [[[nearest_inst $inst $scan_flops] findITerm SE] getNet]
+    [$inst findITerm SE] connect $enable
+    dict lappend new_enable_loads $enable [$inst findITerm SE]
     if {[clock_domain $inst] eq "ring_clk"} {
         lassign [scan_place $inst [list $ring_chain] ring_part] chain before
     } else {
@@ -950,6 +1043,60 @@ puts "ECO scan: $scan_added new flops stitched, $moved_flops moved from the last
 if {[llength $outside_scan]} {
     puts "ECO scan: [llength $outside_scan] new registers without a scan twin stay off the chains: [join $outside_scan {, }]"
 }
+
+# The frozen scan-enable buffers were sized for their own flops, and case
+# analysis holds the enable constant in every mode, so no repair sees the
+# new load on them: E3's sign-off found 47 enable pins of new flops over
+# the slew limit, 0.374 ns at SS, on nets that had gained up to 34 new
+# flops. The new flops on a frozen enable net therefore get buffers of
+# their own, fed from the input of the net's buffer so that they sit at
+# its depth, in groups of at most ECO_ENABLE_LOADS sorted along x.
+proc split_enable_loads {iterms master feed} {
+    set block [ord::get_db_block]
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [iterm_location $a] 0] - [lindex [iterm_location $b] 0]}
+    }}} $iterms]
+    for {set first 0} {$first < [llength $sorted]} {incr first $::env(ECO_ENABLE_LOADS)} {
+        set group [lrange $sorted $first [expr {$first + $::env(ECO_ENABLE_LOADS) - 1}]]
+        set buffer [odb::dbInst_create $block $master eco_sebuf_$::enable_buffers]
+        set enable_net [odb::dbNet_create $block eco_senet_$::enable_buffers]
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $enable_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            set old [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $enable_net
+            touch $old
+            lassign [iterm_location $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        dict set ::movable $buffer 1
+        lappend ::new_insts $buffer
+        touch $feed
+        touch $enable_net
+        incr ::enable_buffers
+    }
+}
+
+set enable_buffers 0
+set enable_master [[ord::get_db] findMaster $::env(ECO_ENABLE_BUFFER)]
+if {$enable_master eq "NULL"} {
+    error "ECO: no cell $::env(ECO_ENABLE_BUFFER) for the scan-enable buffers"
+}
+dict for {net iterms} $new_enable_loads {
+    set driver [$net getFirstOutput]
+    set feed $net
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set feed [[[$driver getInst] findITerm A] getNet]
+    }
+    split_enable_loads $iterms $enable_master $feed
+}
+puts "ECO scan-enable buffers for new flops: $enable_buffers on [dict size $new_enable_loads] frozen enable nets"
 
 # Scan paths that lost their flop leave hold buffers behind.
 incr swept [sweep [lmap net $scan_sweep { $net getName }]]
@@ -1169,6 +1316,81 @@ for {set round 1} {$round <= 4} {incr round} {
     set latest $reports/drc_eco_cleared_$round.rpt
     set markers [route_again $latest]
     puts "ECO router violations after routing $cleared nets around new markers again: $markers"
+}
+
+# ----------------------------------------------------------------------
+# Hold on the routed wires
+# ----------------------------------------------------------------------
+# Routing took 8 ps of hold at FF from scan hops into new flops that sit
+# behind the ECO's leaf clock buffers (E5: +7.4 ps on placement estimates,
+# -0.9 ps routed, u_bank0.install_data[110] to
+# u_config_sync.cfg_range_end[26]/SI). Each endpoint under
+# ECO_ROUTED_HOLD_MARGIN on the extracted wires gets a delay cell ahead of
+# its pin, with every other cell held in place, and only the nets of
+# those cells are routed again. A repair_timing -hold round at this point
+# took 338 buffers for three endpoints.
+extracted_timing ${out}_routed.spef
+set hold_endpoints {}
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max $::env(ECO_ROUTED_HOLD_MARGIN) \
+            -group_path_count 100 -endpoint_path_count 1] {
+        dict set hold_endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+}
+puts "ECO hold endpoints under $::env(ECO_ROUTED_HOLD_MARGIN) ps on the routed wires: [dict size $hold_endpoints]"
+if {[dict size $hold_endpoints]} {
+    set routed_insts {}
+    foreach inst [$block getInsts] {
+        dict set routed_insts $inst [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    set hold_cell [lindex $::env(HOLD_CELLS) 0]
+    set index 0
+    dict for {name slack} $hold_endpoints {
+        puts [format "ECO hold cell %s ahead of %s (%.1f ps)" $hold_cell $name $slack]
+        set pin [get_pins $name]
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_hold_$index -net_name eco_holdnet_$index
+        incr index
+    }
+    detailed_placement
+    set routed_hold_cells 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $routed_insts $inst]} {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus [dict get $routed_insts $inst]
+            }
+            continue
+        }
+        incr routed_hold_cells
+        incr added_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isSpecial] || $net eq "NULL"} continue
+            if {![dict exists $touched_nets [$net getName]]} {
+                incr rerouted
+            }
+            touch $net
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco_hold.rpt
+    set latest $reports/drc_eco_hold.rpt
+    set markers [route_again $latest]
+    for {set call 1} {$call <= 4 && $markers > $markers_before} {incr call} {
+        set latest $reports/drc_eco_hold_$call.rpt
+        set markers [route_again $latest]
+    }
+    puts "ECO hold cells on the routed wires: $routed_hold_cells, router violations after: $markers"
 }
 
 set antennas [check_antennas -report_file $reports/antenna_eco.rpt]
