@@ -1004,6 +1004,8 @@ foreach inst $new_registers {
     if {$cell ne $::env(SCAN_TWIN_CELL)} {
         if {![regexp {^ICG} $cell]} {
             lappend outside_scan [$inst getName]
+        } elseif {[[$inst findITerm SE] getNet] ne "NULL"} {
+            dict lappend new_enable_loads [[$inst findITerm SE] getNet] [$inst findITerm SE]
         }
         continue
     }
@@ -1050,7 +1052,10 @@ if {[llength $outside_scan]} {
 # the slew limit, 0.374 ns at SS, on nets that had gained up to 34 new
 # flops. The new flops on a frozen enable net therefore get buffers of
 # their own, fed from the input of the net's buffer so that they sit at
-# its depth, in groups of at most ECO_ENABLE_LOADS sorted along x.
+# its depth, in groups of at most ECO_ENABLE_LOADS sorted along x. A new
+# clock gate's test enable is taken alike, since the gate now sits among
+# its flops, away from the enable net that the cones gave it (E8: 0.328 ns
+# at its SE pin at SS).
 proc split_enable_loads {iterms master feed} {
     set block [ord::get_db_block]
     set sorted [lsort -command {apply {{a b} {
