@@ -497,19 +497,20 @@ table, with the sessions of Section 5.2.
 =================================== ====== ============ ============
 Session                             Mode   Setup WNS    Hold WNS
 =================================== ====== ============ ============
-SS, constraints as timed            func   +43.5 ps     +27.1 ps
-SS, constraints as timed            shift  +472.6 ps    +27.1 ps
-SS, models                          func   +43.5 ps     +9.6 ps
-SS, models                          shift  +508.8 ps    +9.6 ps
-TT, parasitics                      func   +235.9 ps    -0.6 ps
-TT, parasitics                      shift  +631.3 ps    -0.6 ps
-FF, models                          func   +286.4 ps    -5.6 ps
-FF, models                          shift  +698.7 ps    -5.6 ps
+SS, constraints as timed            func   +57.4 ps     +29.4 ps
+SS, constraints as timed            shift  +469.8 ps    +29.4 ps
+SS, models                          func   +57.4 ps     +18.7 ps
+SS, models                          shift  +506.0 ps    +18.7 ps
+TT, parasitics                      func   +230.9 ps    +4.2 ps
+TT, parasitics                      shift  +628.1 ps    +4.2 ps
+FF, models                          func   +279.0 ps    -2.6 ps
+FF, models                          shift  +695.8 ps    -2.6 ps
 =================================== ====== ============ ============
 
 Unlike the frozen design, the ECO's models ask for more than an ideal input
-edge gives on a few host port inputs: at FF the worst falls 0.7 ps short,
-and the sum over the failing pins is 1.4 ps (hand-off of run E3). The models
+edge gives on a few host port inputs: at FF the worst falls 2.6 ps short
+(``port1_araddr[22]``), and the sum over the failing pins is 5.4 ps
+(hand-off of run E9). The models
 carry these as hold arcs, so the chip's drivers and wires on those inputs
 must supply the delay. With the port driver of the constraints the ECO's
 own timing holds at FF (Section 8.5).
@@ -534,16 +535,17 @@ ones. The trace does not count them separately.
 
 The ECO was built from the database of run C5, and the frozen database that
 it started from is equal to that of Section 1. The figures in the following
-table come from the stage log of run E3, the ECO's final build.
+table come from the stage log of run E9, the ECO's final build.
 
 ========================================== ===================
-Figure                                     ECO E3 on run C5
+Figure                                     ECO E9 on run C5
 ========================================== ===================
-cells added                                5,704
+cells added                                5,556
 cells removed (gates of the old cones)     3,179
-nets rerouted, by the stage's count        9,149
+nets rerouted, by the stage's count        9,021
 new cones: endpoints, cells                1,247, 4,116
-clock buffers for new flops                38
+clock leaf and branch buffers              38, 3
+scan-enable buffers                        43 on 36 nets
 router violations at the end               0, none new
 ========================================== ===================
 
@@ -554,14 +556,20 @@ in the following table.
 Mode        Setup WNS   Setup WNS    Hold WNS    Hold WNS
             before      after        before      after
 =========== =========== ============ =========== ============
-func SS     +75.4 ps    +35.7 ps     +31.3 ps    +27.3 ps
-shift SS    +465.6 ps   +459.8 ps    +31.3 ps    +27.3 ps
-func FF     +290.0 ps   +271.2 ps    +6.0 ps     +3.4 ps
-shift FF    +680.1 ps   +671.7 ps    +6.0 ps     +3.4 ps
+func SS     +75.4 ps    +57.4 ps     +31.3 ps    +29.4 ps
+shift SS    +465.6 ps   +468.8 ps    +31.3 ps    +29.4 ps
+func FF     +290.0 ps   +271.6 ps    +6.0 ps     +3.5 ps
+shift FF    +680.1 ps   +679.9 ps    +6.0 ps     +3.5 ps
 =========== =========== ============ =========== ============
 
 New flops are clocked from leaf buffers of their own where more than six
-would join one leaf, and the flops behind the ECO's new clock gate in the
-offset cache from buffers behind that gate, so their clock arrives one
-buffer later than the gate's output. The ECO's sign-off is given in the
-README with its run.
+would join one leaf, fed from the net ahead of that leaf, and where more
+than two such buffers would join one net they hang on a branch buffer fed
+one level higher. The ECO's new clock gate in the offset cache stands among
+its 32 flops and is fed two levels above the register leaves, and its flops
+hang on buffers behind it. The chip sees the ECO's clock arrivals at SS
+between 265.5 and 318.0 ps, with a register mean of 283.0 ps (run E9),
+against 265.1 to 311.7 ps and a mean of 281.6 ps on the frozen design. New
+flops and the new gate take the scan enable from buffers of their own,
+fed from the input of the enable buffer next to them. The ECO's sign-off
+is given in the README with its run.

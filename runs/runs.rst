@@ -41,6 +41,20 @@ E3     2026-12-21   ECO whole sign-off    func     +52.4  0      +2.8    0      
                     (electrical failed)
 E4     2026-12-21   ECO, partial          func     +62.0  0      -0.0003 0         n/a   n/a
                     sign-off, taken back
+E5     2026-12-21   ECO whole sign-off    func     +73.9  0      +2.3    0         0     9,134 (57.1%)
+                    (pending rows and
+                    record failed)
+E6     2026-12-21   ECO routed            func     +60.5  0      +4.3    0         0     n/a
+E7     2026-12-21   ECO routed            func     +15.5  0      +3.2    0         0     n/a
+E8     2026-12-21   ECO whole sign-off    func     +67.5  0      +1.9    0         0     9,119 (57.1%)
+                    (electrical failed)
+E9     2026-12-21   ECO, partial          func     +80.4  0      +2.0    0         n/a   n/a
+                    sign-off
+V2     2026-12-21   release, both         func     +95.1  0      +5.4    0         0     8,814 (56.4%)
+                    sign-offs PASS
+                    (frozen)
+V2     2026-12-21   release, both         func     +80.4  0      +2.0    0         0     9,119 (57.1%)
+                    sign-offs PASS (ECO)
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
@@ -48,7 +62,8 @@ The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
 ``b2-rebuilt-layout.rst``, and ``r1-rtl-freeze.rst`` declares the RTL
 freeze. C1 to C5 are recorded together, class by class, in
 ``c-closure.rst`` (C4 and C5 in its Section 4), the ECO of C5 in
-``e1-eco.rst`` and the release run in ``v1-release.rst``. WNS and hold of
+``e1-eco.rst`` and the release runs in ``v1-release.rst`` and
+``v2-release.rst``. WNS and hold of
 the ECO runs are from the ECO stage's extraction. Their WNS and hold of routed runs come from the flow's
 extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist
 in T1, the placed design area with macros in P1, and the sign-off's cell

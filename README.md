@@ -16,7 +16,7 @@ integration [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](doc/figures/routed.png)
 
-The picture is the routed layout of the frozen design (runs C5 and V1),
+The picture is the routed layout of the frozen design (runs C5, V1 and V2),
 drawn by `make picture-routed` with the supply nets and the wiring above M2
 left out, and scaled to 900 pixels. The macro row lies on the south edge:
 bank 0's data macros and tag copy in the west, bank 1's in the east, and the
@@ -27,68 +27,75 @@ logic fills the rows under the north-edge pins.
 
 ## Status
 
-**The frozen design `peach_xip` passes the sign-off command but is not
-signed off by the project's own checks.** The release run V1, one
-`make signoff` from a clean checkout of commit 31065b7, gave **SIGNOFF PASS**
-for it (28 checks passed), and its figures are recorded in
-[runs/signoff.csv](runs/signoff.csv). The floorplan, cells and SLVT share,
-four-state reset and scan shift checks pass. The clock check fails the clock
-plan: 311.7 ps of insertion and 46.6 ps of skew at SS against 300 ps and
-30 ps (best 304.6 ps and 39.6 ps in run C3), after three tree builds that
-tried different settings ([runs/c-closure.rst](runs/c-closure.rst), Section
-6). The miss stands in [signoff/pending](signoff/pending) with its figures
-and cause. A second listed miss is a bench run: a ring frame that starts in
-the first ring cycle after `ring_rst_n` rises is dropped, where the
-interface description says it is taken (`test=ring_release`, kept outside
-the registered runs).
+**Release 1.0 is commit d34aa36, with two listed misses.** The release run
+V2, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
+commit, gave **SIGNOFF PASS** for both designs: the frozen design
+`peach_xip` (28 checks passed) and the ECO `peach_xip_eco` (30
+checks passed). Its figures are recorded in [runs/signoff.csv](runs/signoff.csv)
+and [runs/v2-release.rst](runs/v2-release.rst). On both designs the
+project's floorplan, cells and SLVT share, four-state reset and scan shift
+checks pass, and the hand-off views build and pass their check.
 
-**The ECO `peach_xip_eco` (range invalidation) is not signed off.** Its last
-whole sign-off (E3, commit 3c3a9e4) passed 29 checks, equivalence, the
-frozen layout, gate-level simulation, DRC, LVS, IR drop, slack and its size
-goals among them, and failed electrical on one class: 47 scan-enable pins of
-its new flops over the slew limit (worst 0.374 ns at SS), because the new
-flops joined the scan-enable nets, which case analysis holds constant, so no
-repair saw them. A repair of those nets with the case analysis lifted in the
-ECO stage (E4, commit 7498adb) still left 43 of those pins over (0.363 ns)
-and a hold miss of 0.3 fs in a sign-off of the checks that it can move, so
-it was taken back and the committed flow builds E3. The slew miss stands in
-the pending list; it needs a buffer tree for the new flops' scan enable.
-The ECO is built from the frozen database by the scripted stage `flow/eco.tcl`, which compares the
-two netlists' cones, sweeps the old ones and places and routes the new ones
-with every frozen cell locked ([runs/e1-eco.rst](runs/e1-eco.rst)). In V1
-the ECO failed its sign-off on clock slew at new flops and on unbuffered
-port inputs; both were fixed in the stage (E2, E3).
+Two targets are not met, and both stand in [signoff/pending](signoff/pending)
+with their figures and causes:
 
-Release 1.0 is therefore not declared. What it still needs: one clean-checkout
-`make signoff` of the final commit in which both designs pass and every own
-check passes, the clock plan's check among them.
+- The clock plan. The project's clock check reads 311.7 ps of insertion
+  and 46.6 ps of skew at SS on the frozen design, against 300 ps and
+  30 ps (best 304.6 ps and 39.6 ps in run C3), after three tree builds that
+  tried different settings ([runs/c-closure.rst](runs/c-closure.rst),
+  Section 6). The ECO keeps that tree and reads 318.0 ps and 52.5 ps.
+  Neither design is therefore signed off against the clock plan, although
+  the sign-off command's clocks check passes on both.
+- A ring frame that starts in the first ring cycle after `ring_rst_n` rises
+  is dropped, where the interface description says that it is taken
+  (`test=ring_release`, kept outside the registered runs because it fails).
+  The fix is an RTL change after the freeze, which was not made.
+
+The ECO is built from the frozen database by the scripted stage
+`flow/eco.tcl`, which compares the two netlists' cones, sweeps the old ones,
+and places and routes the new ones with every frozen cell locked
+([runs/e1-eco.rst](runs/e1-eco.rst)). Its last changes gave the new flops and
+the new clock gate buffers of their own on the scan enable and the clock,
+and delay cells ahead of the few hold misses left on the routed wires.
+
+### Release note, 1.0
+
+- `peach_xip`: the frozen design of the RTL freeze, closed in runs C1 to C5
+  and built again bit for bit by the release run.
+- `peach_xip_eco`: range invalidation (two ring-programmed address ranges)
+  as an ECO of the frozen layout, with the same outline, macros, pins and
+  limits, and a hit latency of 5 cycles.
+- Hand-off views for both designs from `make handoff`, described in
+  [doc/integration.rst](doc/integration.rst).
+- Open: the clock plan's insertion and skew, and the ring frame in the first
+  cycle after a ring reset, as above.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of the frozen design (release run V1, the same layout as C5) and of
-the ECO (E3, the last build with a whole sign-off), from the runs named in [runs/](runs/runs.rst). Figures that
-rest on the SRAMs' typical-only views are estimates.
+figures of both designs in the release run V2 (commit d34aa36), from the
+runs named in [runs/](runs/runs.rst). Figures that rest on the SRAMs'
+typical-only views are estimates.
 
-| Target | Limit | peach_xip (V1) | peach_xip_eco (E3) |
+| Target | Limit | peach_xip (V2) | peach_xip_eco (V2) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +95.1 ps, hold +5.4 ps (FF) | setup +52.4 ps, hold +2.8 ps (FF), sign-off of E3 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +95.1 ps, hold +5.4 ps (FF) | setup +80.4 ps, hold +2.0 ps (FF) |
 | Hit latency, AR handshake to first R beat | at most 6 cycles | 5 cycles | 5 cycles |
 | Peak fill expansion | at least 1.3 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle |
-| Cells | 42,194 synthesised (the estimate was 48,000) | 51,535 routed, 2,862 of them hold cells | 54,060 routed |
+| Cells | 42,194 synthesised (the estimate was 48,000) | 51,535 routed, 2,862 of them hold cells | 53,912 routed |
 | SLVT share of cells | at most 32% | 2.8% | 3.0% |
 | Outline | 5:2, long side north, 45,900 to 45,930 um2 | 338.85 x 135.54 um, 45,928 um2 | unchanged |
-| Starting utilisation | 52% | 51.9% (routed 56.4%) | unchanged |
-| Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | sdc and slack checks pass (E3) |
-| Port registers at the mean clock arrival | within 30 ps | 20.9 ps (own check) | not measured |
-| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 311.7 ps, 46.6 ps (missed) | clock tree of the frozen design |
+| Starting utilisation | 52% | 51.9% (routed 56.4%) | unchanged (routed 57.1%) |
+| Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | sdc and slack checks pass |
+| Port registers at the mean clock arrival | within 30 ps | 20.9 ps (own check) | 24.1 ps (own check) |
+| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 311.7 ps, 46.6 ps (missed) | 318.0 ps, 52.5 ps (missed) |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | routed on M2 to M7 |
-| Static IR drop | at most 3% per rail | 1.81% VDD, 1.32% VSS, estimate | 1.81% VDD, 1.32% VSS, estimate (E3) |
+| Static IR drop | at most 3% per rail | 1.81% VDD, 1.32% VSS, estimate | 1.81% VDD, 1.32% VSS, estimate |
 | Scan | 8 chains, full scan | 8 chains of 1,566 or 1,567 flops | 8 chains of 1,595 flops |
-| DRC and LVS | no error beyond a stock block's | both pass | both pass (E3) |
-| ECO size | at most 6,400 cells added, 13,300 nets rerouted | n/a | 5,704 cells added, 12,957 nets rerouted (E3) |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (V1) | SIGNOFF FAIL on electrical (E3), E4 judged in part |
-| Own checks | all pass | clock check fails, the rest pass | clock check not run, the rest pass |
+| DRC and LVS | no error beyond a stock block's | both pass | both pass |
+| ECO size | at most 6,400 cells added, 13,300 nets rerouted | n/a | 5,556 cells added, 12,783 nets rerouted |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Own checks | all pass | clock check fails, the rest pass | clock check fails, the rest pass |
 
 ## Building and testing
 
