@@ -58,16 +58,24 @@ module ring_node (
   // Input register
   // --------------------------------------------------------------------------
 
+  logic       reset_seen;
   logic       aligned;
   logic [7:0] in_data;
   logic       in_frame;
   logic [2:0] in_position;
 
-  // During reset, aligned follows the ring so that a frame starting in the
-  // first cycle after reset is taken, while the tail of a frame that was
-  // cut by the reset is ignored.
+  // The input register is cleared on the first edge of a ring reset and runs
+  // on through the rest of it. The synchroniser holds the node in reset for
+  // two edges after ring_rst_n rises, so a frame that starts in the first
+  // cycle after the release is already in this register, at position 0,
+  // when the node leaves reset. The tail of a frame that was cut by the
+  // reset never reaches position 0 and is ignored.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    reset_seen <= !ring_rst_n;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n & !reset_seen) begin
       aligned <= !ring_in_frame;
       in_data <= 8'd0;
       in_frame <= 1'b0;
