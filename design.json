@@ -71,7 +71,6 @@
       "+test=invalidate",
       "+test=review",
       "+test=protocol",
-      "+test=ring_release",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

@@ -780,7 +780,13 @@ until the ports open.
 ``ring_out_frame`` goes low at the first ring clock edge in reset, and frames
 that arrive during the reset are ignored. After release the node ignores the
 tail of a frame that the reset cut, and it takes a frame that starts in the
-first cycle after release. The master registers return to their reset values
+first cycle after release. The reset synchroniser holds the node in reset for
+two more edges, so the input register is cleared only on the first edge of a
+reset and keeps sampling the ring for the rest of it. A frame whose first
+byte arrives in the first cycle after release is then at position 0 of the
+input register when the node leaves reset. The first cycle after release is
+counted from the ring_clk edge at which the synchroniser first samples
+``ring_rst_n`` high. The master registers return to their reset values
 and are all marked dirty, the STATUS flags clear, and a pending symbol write
 or outstanding read is lost.
 

@@ -71,7 +71,6 @@
       "+test=invalidate +range=traffic",
       "+test=review",
       "+test=protocol",
-      "+test=ring_release +range=ring_release",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

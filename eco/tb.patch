@@ -58,7 +58,7 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
      end
      expect_register(STATUS, 32'h0000_0001);
  
-@@ -2387,6 +2391,641 @@
+@@ -2387,6 +2391,642 @@
    endtask
  
    // ==========================================================================
@@ -594,9 +594,7 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
 +  // ==========================================================================
 +  // The range writes start RELEASE_GAP ring cycles after the ring reset
 +  // ends. At 0 they are queued during the reset, so the first frame starts
-+  // in the first ring cycle after the release, which the ring node drops.
-+  // The registered run therefore waits four ring cycles, as the frozen ring
-+  // reset run does, and the first-cycle case runs as ring_release.
++  // in the first ring cycle after the release.
 +  task automatic test_range_ring_reset(input int release_gap);
 +    logic [31:0] value;
 +    int          first;
@@ -686,7 +684,10 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
 +      "directed":     test_range_directed();
 +      "traffic":      test_range_traffic();
 +      "core_reset":   test_range_core_reset();
-+      "ring_reset":   test_range_ring_reset(4);
++      "ring_reset": begin
++        test_range_ring_reset(4);
++        test_range_ring_reset(0);
++      end
 +      "ring_release": begin
 +        // The frozen ring_release test loads no symbols.
 +        boot(1'b1);
@@ -700,7 +701,7 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
    // Run selection
    // ==========================================================================
    initial begin
-@@ -2420,6 +3059,8 @@
+@@ -2423,6 +3063,8 @@
        "workload":     test_workload();
        default:        abort({"unknown test ", test_name});
      endcase

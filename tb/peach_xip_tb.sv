@@ -2412,7 +2412,10 @@ module peach_xip_tb;
       "corrupt":      test_corrupt();
       "config":       test_config();
       "core_reset":   test_core_reset();
-      "ring_reset":   test_ring_reset();
+      "ring_reset": begin
+        test_ring_reset();
+        test_ring_release();
+      end
       "ring_release": test_ring_release();
       "invalidate":   test_invalidate();
       "review":       test_review();
