@@ -12,9 +12,11 @@ export ECO_LEAF_LOADS = 6
 # Leaf buffers of new flops that one net of the frozen tree may take
 export ECO_FEED_LOADS = 2
 # Levels of the frozen tree above the register leaf that feed a new clock
-# gate, and the gate's cell
-export ECO_GATE_LEVELS = 2
+# gate, the gate's cell, and the cell of the buffer between that net and the
+# gate (one level more than without the buffer, whose delay takes its place)
+export ECO_GATE_LEVELS = 3
 export ECO_GATE_CELL = ICGx4_ASAP7_75t_L
+export ECO_GATE_TAP_CELL = BUFx12f_ASAP7_75t_SL
 # New flops that the ECO may hang on one scan-enable buffer of its own, and
 # that buffer's cell (the frozen enable tree's buffers are of LVT)
 export ECO_ENABLE_LOADS = 12

@@ -789,6 +789,45 @@ proc move_to_loads {gate} {
         $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     }
 }
+# The wire from a tree net to a gate among its flops loaded that net
+# (E10: a gate on clknet_4_0_0_core_clk put 20 ps on that buffer's stage
+# and on the registers and five memories behind it, and 112 delay cells
+# went in on the routed wires). The gate therefore takes its clock from a
+# buffer of its own beside the net's nearest load, which drives the long
+# wire (E11: those memories within 5 ps of the frozen tree, 12 delay cells).
+set gate_taps 0
+proc gate_tap {gate net} {
+    set block [ord::get_db_block]
+    lassign [$gate getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [iterm_location $load] lx ly
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$distance < $best_distance} {
+            set best $load
+            set best_distance $distance
+        }
+    }
+    set master [[ord::get_db] findMaster $::env(ECO_GATE_TAP_CELL)]
+    set tap [odb::dbInst_create $block $master eco_clktap_$::gate_taps]
+    set tap_net [odb::dbNet_create $block eco_clktapnet_$::gate_taps]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tap_net
+    lassign [iterm_location $best] lx ly
+    $tap setLocation $lx $ly
+    $tap setPlacementStatus PLACED
+    dict set ::movable $tap 1
+    touch $net
+    touch $tap_net
+    puts [format "ECO gate tap %s on %s beside %s/%s, %.1f um from the gate" [$tap getName] [$net getName] \
+        [[$best getInst] getName] [[$best getMTerm] getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    incr ::gate_taps
+    return $tap_net
+}
+
 set gate_master [[ord::get_db] findMaster $::env(ECO_GATE_CELL)]
 if {$gate_master eq "NULL"} {
     error "ECO: no cell $::env(ECO_GATE_CELL) for the new clock gates"
@@ -814,6 +853,7 @@ foreach line $clock_lines {
         set feeds [lsort -unique [lmap leaf [dict get $group_nets $value] { gate_clock_net $leaf }]]
         set net [nearest_net $gate $feeds]
         $gate swapMaster $gate_master
+        set net [gate_tap $gate $net]
     }
     $iterm connect $net
     touch $net
@@ -1333,17 +1373,22 @@ for {set round 1} {$round <= 4} {incr round} {
 # ECO_ROUTED_HOLD_MARGIN on the extracted wires gets a delay cell ahead of
 # its pin, with every other cell held in place, and only the nets of
 # those cells are routed again. A repair_timing -hold round at this point
-# took 338 buffers for three endpoints.
-extracted_timing ${out}_routed.spef
-set hold_endpoints {}
-foreach scene [lmap scene [sta::scenes] { $scene name }] {
-    foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max $::env(ECO_ROUTED_HOLD_MARGIN) \
-            -group_path_count 100 -endpoint_path_count 1] {
-        dict set hold_endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+# took 338 buffers for three endpoints. Routing those nets again moves
+# other wires: in E10 two inputs of lane 2's symbol table that were above
+# the margin fell to -7.3 ps, so the check runs again after each round.
+set routed_hold_cells 0
+for {set round 1} {$round <= 3} {incr round} {
+    extracted_timing ${out}_routed_$round.spef
+    set hold_endpoints {}
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max $::env(ECO_ROUTED_HOLD_MARGIN) \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            dict set hold_endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+        }
     }
-}
-puts "ECO hold endpoints under $::env(ECO_ROUTED_HOLD_MARGIN) ps on the routed wires: [dict size $hold_endpoints]"
-if {[dict size $hold_endpoints]} {
+    puts "ECO hold endpoints under $::env(ECO_ROUTED_HOLD_MARGIN) ps on the routed wires, round $round: [dict size $hold_endpoints]"
+    if {![dict size $hold_endpoints]} break
+
     set routed_insts {}
     foreach inst [$block getInsts] {
         dict set routed_insts $inst [$inst getPlacementStatus]
@@ -1353,7 +1398,6 @@ if {[dict size $hold_endpoints]} {
     }
     global_route -start_incremental
     set hold_cell [lindex $::env(HOLD_CELLS) 0]
-    set index 0
     dict for {name slack} $hold_endpoints {
         puts [format "ECO hold cell %s ahead of %s (%.1f ps)" $hold_cell $name $slack]
         set pin [get_pins $name]
@@ -1362,11 +1406,10 @@ if {[dict size $hold_endpoints]} {
         set y [$box yMin]
         insert_buffer -buffer_cell $hold_cell -load_pins $pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_hold_$index -net_name eco_holdnet_$index
-        incr index
+            -buffer_name eco_hold_$routed_hold_cells -net_name eco_holdnet_$routed_hold_cells
+        incr routed_hold_cells
     }
     detailed_placement
-    set routed_hold_cells 0
     foreach inst [$block getInsts] {
         if {[dict exists $routed_insts $inst]} {
             if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -1374,7 +1417,6 @@ if {[dict size $hold_endpoints]} {
             }
             continue
         }
-        incr routed_hold_cells
         incr added_cells
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -1388,14 +1430,14 @@ if {[dict size $hold_endpoints]} {
             }
         }
     }
-    global_route -end_incremental -congestion_report_file $reports/congestion_eco_hold.rpt
-    set latest $reports/drc_eco_hold.rpt
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco_hold_$round.rpt
+    set latest $reports/drc_eco_hold_$round.rpt
     set markers [route_again $latest]
     for {set call 1} {$call <= 4 && $markers > $markers_before} {incr call} {
-        set latest $reports/drc_eco_hold_$call.rpt
+        set latest $reports/drc_eco_hold_${round}_$call.rpt
         set markers [route_again $latest]
     }
-    puts "ECO hold cells on the routed wires: $routed_hold_cells, router violations after: $markers"
+    puts "ECO hold cells on the routed wires after round $round: $routed_hold_cells, router violations after: $markers"
 }
 
 set antennas [check_antennas -report_file $reports/antenna_eco.rpt]
