@@ -1485,8 +1485,8 @@ The compares and pass control go into the rows beside the tag copies, which
 the floorplan holds at 30% density for this change, and the ring registers
 and shadows go beside the ring node and the configuration transfer at the
 west end. Whether the cells fit there without moving placed cells is measured
-by the ECO's placement. In run E9, the ECO of the release, they were placed
-and routed with every frozen cell locked, and 5,556 cells were added.
+by the ECO's placement. In run E11, the ECO of release 1.1, they were
+placed and routed with every frozen cell locked, and 5,599 cells were added.
 
 The new flip-flops are added to the scan chains by the layout ECO script,
 which stitches the chains again. The rule of Section 10 that sets each chain
@@ -1503,8 +1503,11 @@ The new flip-flops take their clock from the frozen tree. Up to six join a
 register leaf directly, and more get leaf buffers of their own, fed from the
 net ahead of that leaf, with a branch buffer one level higher where more
 than two such buffers would join one net. The new clock gate is placed
-among its flip-flops and fed two levels above the register leaves, so that
-the gate and the buffers behind it take the place of two tree levels. The
+among its flip-flops and fed through a buffer of its own, which stands
+beside the nearest load of the tree net three levels above the register
+leaves. The buffer, the gate and the buffers behind the gate take the place
+of three tree levels, and the tree net carries only a short wire to the
+buffer. The
 new flip-flops and the gate take the scan enable from buffers of their own,
 at most twelve loads each, because the frozen enable buffers were sized for
 their own loads.

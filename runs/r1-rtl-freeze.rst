@@ -23,3 +23,13 @@ survivors were killed afterwards by a bench test, commit d504e4c), the scan
 shift simulation passes on all eight chains, and the whole sign-off has run
 on a routed GDS (B1, B2). The outline above is the one that the sign-off
 limits are to hold as a goal on die_area_um2.
+
+Change after the freeze
+=======================
+
+One RTL change was made after the freeze, in commit 9eb04ef. The bench run
+``test=ring_release`` failed on the frozen RTL, because a ring frame that
+starts in the first ring cycle after ``ring_rst_n`` rises was dropped where
+the interface description says that it is taken. The ring node's input
+register now runs on through the rest of a ring reset after its first edge.
+The frozen design was built again from it in run C6 (``c6-ring-release.rst``).

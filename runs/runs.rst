@@ -55,6 +55,11 @@ V2     2026-12-21   release, both         func     +95.1  0      +5.4    0      
                     (frozen)
 V2     2026-12-21   release, both         func     +80.4  0      +2.0    0         0     9,119 (57.1%)
                     sign-offs PASS (ECO)
+C6     2026-12-21   whole sign-off        func     +97.0  0      +9.3    0         0     8,763 (56.3%)
+                    (record failed)
+E10    2026-12-21   ECO whole sign-off    func     +65.4  0      +1.2    0         0     9,082
+                    (record failed)
+E11    2026-12-21   ECO routed            func     +50.4  0      +3.1    0         0     n/a
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
@@ -62,8 +67,9 @@ The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
 ``b2-rebuilt-layout.rst``, and ``r1-rtl-freeze.rst`` declares the RTL
 freeze. C1 to C5 are recorded together, class by class, in
 ``c-closure.rst`` (C4 and C5 in its Section 4), the ECO of C5 in
-``e1-eco.rst`` and the release runs in ``v1-release.rst`` and
-``v2-release.rst``. WNS and hold of
+``e1-eco.rst``, the RTL change after the freeze with its layouts C6, E10
+and E11 in ``c6-ring-release.rst``, and the release runs in
+``v1-release.rst``, ``v2-release.rst`` and ``v3-release.rst``. WNS and hold of
 the ECO runs are from the ECO stage's extraction. Their WNS and hold of routed runs come from the flow's
 extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist
 in T1, the placed design area with macros in P1, and the sign-off's cell
