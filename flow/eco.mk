@@ -24,6 +24,9 @@ export ECO_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 # Hold margin of the delay cells on the routed wires, in ps (sign-off read hold
 # at FF 0.6 ps below the stage's own extraction on E3)
 export ECO_ROUTED_HOLD_MARGIN = 3
+# Hold margin of paths from the inputs, in ps: the routed margin and the
+# port driver's delay at FF, which the hand-off models leave out
+export ECO_PORT_HOLD_MARGIN = 13
 
 ECO_RTL_FILES      = $(sort $(wildcard $(ECO_BUILD)/rtl/*.sv))
 ECO_FROZEN         = $(ECO_BUILD)/frozen

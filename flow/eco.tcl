@@ -1376,6 +1376,12 @@ for {set round 1} {$round <= 4} {incr round} {
 # took 338 buffers for three endpoints. Routing those nets again moves
 # other wires: in E10 two inputs of lane 2's symbol table that were above
 # the margin fell to -7.3 ps, so the check runs again after each round.
+#
+# The hand-off models leave out the port drivers, which delay an input by
+# about 10 ps at FF (C6: ring_in_frame +9.9 ps of hold with its driver and
+# +0.4 ps in the model, E11: port0_araddr[1] +3.1 ps and -6.6 ps). Paths
+# from the inputs therefore keep ECO_PORT_HOLD_MARGIN instead.
+set port_inputs [get_ports -filter "direction == input" {port* flash_* ring_in_* scan_in*}]
 set routed_hold_cells 0
 for {set round 1} {$round <= 3} {incr round} {
     extracted_timing ${out}_routed_$round.spef
@@ -1386,7 +1392,13 @@ for {set round 1} {$round <= 3} {incr round} {
             dict set hold_endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
         }
     }
-    puts "ECO hold endpoints under $::env(ECO_ROUTED_HOLD_MARGIN) ps on the routed wires, round $round: [dict size $hold_endpoints]"
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        foreach path [find_timing_paths -scenes $scene -from $port_inputs -path_delay min \
+                -slack_max $::env(ECO_PORT_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+            dict set hold_endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+        }
+    }
+    puts "ECO hold endpoints under $::env(ECO_ROUTED_HOLD_MARGIN) ps, or $::env(ECO_PORT_HOLD_MARGIN) ps from inputs, on the routed wires, round $round: [dict size $hold_endpoints]"
     if {![dict size $hold_endpoints]} break
 
     set routed_insts {}
