@@ -13,11 +13,13 @@ ASAP7. The block is 338.85 x 135.54 um with its long side north. It contains
 ports are given in the Peach-XIP Interface, and its structure in the
 Peach-XIP Specification.
 
-The layout handed off is that of run C5, the final flow run on the frozen
-RTL, built from the layout scripts of commit 9b9c4aa. Layout figures are
-from its database and from its hand-off (``make handoff``), and figures that
-need the whole sign-off are from the sign-off run of C5, which ended in
-SIGNOFF PASS. The clock plan's insertion and skew, which the project's own
+The layout handed off is that of run C6, the flow run on the frozen RTL
+with its one change after the freeze (the ring node's input register), built
+from the layout scripts of commit 9b9c4aa. The release run V4 built it again
+bit for bit. Layout figures are from its database and from its hand-off
+(``make handoff``), and figures that need the whole sign-off are from the
+sign-off of C6, whose checks all passed but the recorded figures, which the
+release run renewed and then passed. The clock plan's insertion and skew, which the project's own
 check measures, are missed (Section 3.1). Section 8 gives what the range
 invalidation ECO changes.
 
@@ -71,7 +73,7 @@ on M4, one macro moved and the slow model in place of the fast one.
 Signal pins are on the north and west edges only. The north edge follows
 the order of the memory interconnect, and the west edge carries the ring,
 the clocks and resets, and scan. The groups are given in the following table,
-with the span of their pin centres as placed in run C5
+with the span of their pin centres as placed in run C6
 (``pin_placement.txt``).
 
 ======== ================== ====== ============== ==========================
@@ -103,7 +105,7 @@ interface, and every bus has bit 0 westmost. The pins alternate between M5
 and M7 along each edge, starting with M5, at an average pitch of 0.415 um on
 the north edge and 1.042 um on the west edge.
 
-The pin shapes of run C5 are given in the following table. Every shape
+The pin shapes of run C6 are given in the following table. Every shape
 touches the die edge. A west pin is five minimum widths wide, so that the
 router's via enclosure onto it stays inside the die, and it is reached from
 inside by vias, because both layers run north.
@@ -135,34 +137,36 @@ core_clk   1 ns       10 ns      30 ps         10 ps
 ring_clk   10 ns      10 ns      300 ps        10 ps
 ========== ========== ========== ============= =============
 
-The insertion delays of the built trees in run C5 are given in the following
+The insertion delays of the built trees in run C6 are given in the following
 table. The register mean, the range and the skew are as
 ``scripts/check_clocks.py`` reads them from the clock arrivals report of the
 routed layout (``5_route_reports/clock_arrivals.tsv``). The range and the
 skew include the clock pins of the 17 macros. The last column is the mean
-register arrival that the sign-off of run C5 measured.
+register arrival that the sign-off of run C6 measured.
 
 ========== ====== ============== ================== ========== ==============
 Clock      Corner Register mean  Range (ps)         Skew (ps)  Sign-off mean
                   (ps)                                         (ps)
 ========== ====== ============== ================== ========== ==============
-core_clk   SS     281.6          265.1 to 311.7     46.6       283.5
-core_clk   TT     218.0          203.3 to 249.1     45.9       220.2
-core_clk   FF     184.4          169.7 to 216.8     47.0       186.8
-ring_clk   SS     100.0          99.0 to 101.0      2.0        99.7
-ring_clk   TT     72.0           70.9 to 73.0       2.1        71.9
-ring_clk   FF     57.4           56.1 to 58.4       2.3        57.4
+core_clk   SS     287.4          268.5 to 315.2     46.7       291.3
+core_clk   TT     221.0          206.8 to 243.8     36.9       225.1
+core_clk   FF     186.2          172.7 to 212.0     39.2       190.4
+ring_clk   SS     105.2          104.2 to 105.9     1.6        104.4
+ring_clk   TT     75.4           74.4 to 76.1       1.8        74.9
+ring_clk   FF     59.5           58.5 to 60.4       1.9        59.3
 ========== ====== ============== ================== ========== ==============
 
-The macros' clock pins arrive 274.7 to 304.0 ps after the ``core_clk`` pin at
-SS. Every port register is clocked within 20.9 ps of the register mean at SS
-(20.7 ps in the sign-off), inside the window of 30 ps that the port budgets
-assume. The sign-off's clocks check, which judges the port registers and the
-clock slew (26.9 ps at most), passes. It reports a clock skew of 49.1 ps
-as a figure without a limit.
+The macros' clock pins arrive 268.5 to 315.2 ps after the ``core_clk`` pin at
+SS, and they are the earliest and the latest sinks of the tree. Every port
+register is clocked within 19.8 ps of the register mean at SS and 25.8 ps at
+FF (the sign-off reports 26.5 ps), inside the window of 30 ps that the port
+budgets assume. The
+sign-off's clocks check, which judges the port registers and the clock slew
+(26.1 ps at most), passes. It reports a clock skew of 52.9 ps as a figure
+without a limit.
 
-The ``core_clk`` tree of run C5 misses the clock plan at SS, with 311.7 ps of
-insertion against 300 ps and 46.6 ps of skew against 30 ps, and its skew
+The ``core_clk`` tree of run C6 misses the clock plan at SS, with 315.2 ps of
+insertion against 300 ps and 46.7 ps of skew against 30 ps, and its skew
 misses 30 ps at TT and FF as well, so ``scripts/check_clocks.py`` fails on
 this layout. Both targets stand open in ``signoff/pending``. The timing
 models carry the insertion delays in their arcs, so the chip balances its own
@@ -205,9 +209,9 @@ once the ring has sent its reset values.
 --------------------------
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M9
-straps (15 of VDD and 16 of VSS in run C5), and the chip's grid must connect
+straps (15 of VDD and 16 of VSS in run C6), and the chip's grid must connect
 to every one of them. The grid that ``flow/power_grid.tcl`` builds is given
-in the following table, as the final DEF of run C5 holds it.
+in the following table, as the final DEF of run C6 holds it.
 
 =========== =========== =========== ================== =================================
 Layer       Direction   Width (um)  Pitch per net (um) Placement
@@ -234,8 +238,8 @@ supplies on them. In the chip the drop of the chip's grid, from the bumps to
 those pins, adds to the block's own, so the chip's grid must deliver the
 supply to every M9 strap of the block within what the block leaves of the 3%.
 
-The drop that the sign-off of run C5 measured is given in the following
-table, at the block's total power of 92.99 mW on the sustained workload
+The drop that the sign-off of run C6 measured is given in the following
+table, at the block's total power of 92.98 mW on the sustained workload
 (func mode, TT). The last column is 3% less the block's drop, rounded down,
 and is the most that the chip's grid may drop on that rail at the block's
 supply pins.
@@ -244,8 +248,8 @@ supply pins.
 Rail   Worst drop  Share of Location (um)                                  Left to the chip's
                    0.7 V                                                   grid
 ====== =========== ======== ============================================== ===================
-VDD    12.65 mV    1.81%    clock buffer ``clkbuf_memory_10`` at           1.19% (8.3 mV)
-                            (187.704, 45.630)
+VDD    10.10 mV    1.44%    symbol table macro of lane 2 at                1.55% (10.8 mV)
+                            (181.840, 23.328)
 VSS    9.21 mV     1.32%    symbol table macro of lane 0 at                1.68% (11.7 mV)
                             (171.310, 22.944)
 ====== =========== ======== ============================================== ===================
@@ -304,60 +308,59 @@ nominal conditions of their corner (0.63 V and 100 C at SS, 0.77 V and 0 C at
 FF). They leave out the constraints' exceptions that name a ``-to`` clock,
 which are the bounds between ``core_clk`` and ``ring_clk``. Every port is
 timed against one clock, so no arc of the models rests on them. The
-clock-to-output delays of the models of run C5 reach 610.0 ps at SS and
-368.8 ps at FF.
+clock-to-output delays of the models of run C6 reach 590.4 ps at SS and
+367.7 ps at FF.
 
 The kit provides one set of extraction rules, with a single model, for every
 corner. The three SPEF files therefore hold the same resistances and
 capacitances, and the corners differ only in their cell libraries. In the
-hand-off of run C5 the net capacitances of the three files were equal (53,200
+hand-off of run C6 the net capacitances of the three files were equal (52,811
 nets each).
 
-The worst slacks seen in the hand-off sessions of run C5 are given in the
+The worst slacks seen in the hand-off sessions of run C6 are given in the
 following table. The session of the constraints as timed reads the original
 constraints with the port drivers, and gives the block's own figures. The
 model sessions have no port drivers, so an input arrives with an ideal edge.
-At FF the least hold slack is then +1.5 ps, on the ring inputs into
-``u_ring_node.in_data``, and the models carry it as a hold arc on those pins.
+At FF the least hold slack is then +0.4 ps, from ``ring_in_frame`` into
+``u_ring_node.in_frame``, and the models carry it as a hold arc on that pin.
 
 =================================== ====== ============ ============
 Session                             Mode   Setup WNS    Hold WNS
 =================================== ====== ============ ============
-SS, constraints as timed            func   +35.7 ps     +27.3 ps
-SS, constraints as timed            shift  +458.8 ps    +27.3 ps
-SS, models                          func   +35.7 ps     +16.3 ps
-SS, models                          shift  +495.0 ps    +16.3 ps
-TT, parasitics                      func   +234.7 ps    +4.6 ps
-TT, parasitics                      shift  +620.2 ps    +4.6 ps
-FF, models                          func   +279.0 ps    -0.7 ps
-FF, models                          shift  +689.4 ps    -0.7 ps
+SS, constraints as timed            func   +88.6 ps     +33.3 ps
+SS, constraints as timed            shift  +432.9 ps    +33.3 ps
+SS, models                          func   +91.0 ps     +15.2 ps
+SS, models                          shift  +472.2 ps    +15.2 ps
+TT, parasitics                      func   +234.1 ps    +4.8 ps
+TT, parasitics                      shift  +607.9 ps    +4.8 ps
+FF, models                          func   +289.4 ps    +0.4 ps
+FF, models                          shift  +683.4 ps    +0.4 ps
 =================================== ====== ============ ============
 
 5.3 Sign-off slack
 ------------------
 
-The sign-off of run C5 timed the layout in both modes at SS, TT and FF, with
-its own extraction and 5% OCV, and passed. Its worst slacks are given in the
+The sign-off of run C6 timed the layout in both modes at SS, TT and FF, with
+its own extraction and 5% OCV, and its timing checks passed. Its worst slacks are given in the
 following table. Paths through the macros rest on their typical-only views
 and are estimates.
 
 ====== ====== ============ ============
 Mode   Corner Setup WNS    Hold WNS
 ====== ====== ============ ============
-func   SS     +95.1 ps     +31.2 ps
-func   TT     +236.4 ps    +17.4 ps
-func   FF     +287.6 ps    +5.4 ps
-shift  SS     +506.6 ps    +31.2 ps
-shift  TT     +633.9 ps    +17.4 ps
-shift  FF     +704.4 ps    +5.4 ps
+func   SS     +97.0 ps     +32.5 ps
+func   TT     +213.9 ps    +17.4 ps
+func   FF     +274.2 ps    +9.3 ps
+shift  SS     +481.8 ps    +32.5 ps
+shift  TT     +618.9 ps    +17.4 ps
+shift  FF     +690.8 ps    +9.3 ps
 ====== ====== ============ ============
 
-The worst setup path in func mode at SS runs from
-``u_fill_engine.u_miss_unit.entry_buffer[42]`` to
-``u_fill_engine.u_miss_unit.select_beat``, and the worst hold path at FF is a
-scan hop from ``u_bank1.lookup_tag[11]`` to ``u_bank1.compare_tag[4]``. In
+The worst setup path in func mode at SS runs from the input
+``port1_arlen[3]`` to ``u_port1.burst_error``, and the worst hold path at FF
+from ``u_bank0.install_data[5]`` into the data macro of bank 0, way 1. In
 shift mode the worst setup slack is at an output, from ``core_rst_n`` to
-``port0_arready``.
+``port3_arready``.
 
 6 Scan
 ======
@@ -372,7 +375,7 @@ placement and stitched again after the clock tree
 (``flow/scan_restitch.tcl``), so that each hop stays on one clock net where
 it can.
 
-The chains of run C5 are given in the following table, as
+The chains of run C6 are given in the following table, as
 ``scripts/scan_shift.py`` traced them in the final netlist
 (``6_final.v``) and then shifted a pattern through every chain in simulation
 (pass, 4,733 shift cycles at 10 ns).
@@ -380,13 +383,13 @@ The chains of run C5 are given in the following table, as
 ======= ========== ======== ============ =========================
 Chain   Flops      Latches  Polarity     Clock at scan_out
 ======= ========== ======== ============ =========================
-0 to 4  1,567 each 0        inverting    core_clk
-5, 6    1,566 each 0        direct       core_clk
+0 to 5  1,567 each 0        inverting    core_clk
+6       1,566      0        direct       core_clk
 7       1,566      1        direct       ring_clk
 ======= ========== ======== ============ =========================
 
-The chains hold 12,533 flops. The four flops of the reset synchronisers are
-the only ones left off. Chain 7 ends with the 434 ring-domain flops, behind
+The chains hold 12,534 flops. The four flops of the reset synchronisers are
+the only ones left off. Chain 7 ends with the 435 ring-domain flops, behind
 the lockup latch ``scan_lockup_7`` (DLLx1), so ``scan_out[7]`` leaves on
 ``ring_clk``. The polarity counts the scan flops, which have an inverting
 output only, and the inverters on the chain. It follows from the layout and
@@ -397,7 +400,8 @@ can change with each run.
 
 The macro placement is committed as ``doc/macro_placement.txt``, a copy of the
 list that ``flow/handoff.tcl`` writes from the final database of run C5
-(``make macro-placement LAYOUT_RUN=C5`` copies it). Each line gives the
+(``make macro-placement LAYOUT_RUN=C5`` copies it), and the hand-off of run
+C6 writes the same list. Each line gives the
 instance, the master, the lower left corner in um from the die origin and the
 DEF orientation. ``make handoff`` fails when the list of a hand-off differs
 from the committed copy, which also holds the ECO to the frozen design's
@@ -488,8 +492,9 @@ netlist, the three SPEF files, the four timing models and the written
 constraints all change, because the ECO adds and removes cells and reroutes
 their nets. The chip must therefore time again with the ECO's models and
 parasitics, and must not mix them with the frozen design's. In the hand-off
-of the ECO built on run C5, the pin placement and the macro placement are
-equal to those of the frozen design, and the hand-off check passes.
+of the ECO built on run C6 (run E12), the pin placement and the macro
+placement are equal to those of the frozen design, and the hand-off check
+passes.
 
 The worst slacks of the ECO's hand-off sessions are given in the following
 table, with the sessions of Section 5.2.
@@ -497,23 +502,23 @@ table, with the sessions of Section 5.2.
 =================================== ====== ============ ============
 Session                             Mode   Setup WNS    Hold WNS
 =================================== ====== ============ ============
-SS, constraints as timed            func   +57.4 ps     +29.4 ps
-SS, constraints as timed            shift  +469.8 ps    +29.4 ps
-SS, models                          func   +57.4 ps     +18.7 ps
-SS, models                          shift  +506.0 ps    +18.7 ps
-TT, parasitics                      func   +230.9 ps    +4.2 ps
-TT, parasitics                      shift  +628.1 ps    +4.2 ps
-FF, models                          func   +279.0 ps    -2.6 ps
-FF, models                          shift  +695.8 ps    -2.6 ps
+SS, constraints as timed            func   +50.4 ps     +24.2 ps
+SS, constraints as timed            shift  +428.3 ps    +24.2 ps
+SS, models                          func   +50.4 ps     +24.2 ps
+SS, models                          shift  +462.9 ps    +18.2 ps
+TT, parasitics                      func   +224.4 ps    +11.5 ps
+TT, parasitics                      shift  +604.5 ps    +6.1 ps
+FF, models                          func   +279.2 ps    +2.6 ps
+FF, models                          shift  +675.2 ps    +0.9 ps
 =================================== ====== ============ ============
 
-Unlike the frozen design, the ECO's models ask for more than an ideal input
-edge gives on a few host port inputs: at FF the worst falls 2.6 ps short
-(``port1_araddr[22]``), and the sum over the failing pins is 5.4 ps
-(hand-off of run E9). The models
-carry these as hold arcs, so the chip's drivers and wires on those inputs
-must supply the delay. With the port driver of the constraints the ECO's
-own timing holds at FF (Section 8.5).
+At FF the least hold slack of the models is +2.6 ps in func, from
+``port0_rready`` into ``u_port0.slot_filled[4]``, and +0.9 ps in shift, from
+``ring_rst_n`` into the ring reset synchroniser. The ECO stage keeps 13 ps of
+hold on paths from the inputs with the port driver of the constraints,
+because the models leave that driver out and it delays an input by about
+10 ps at FF. Without that margin (run E11) the models read -6.6 ps on
+``port0_araddr[1]``.
 
 8.4 Scan
 --------
@@ -523,29 +528,31 @@ chains again. The new core flops join the core part of the chains and the new
 ring-domain flops join the ring part of chain 7, behind its lockup latch. Core
 flops are then moved from the end of the core part of chain 7 to the other
 chains, so that the eight chains differ by at most one flop and the
-ring-domain flops stay last. On the ECO built on run C5,
-``scripts/scan_shift.py`` traced 12,760 flops on the chains, 1,595 on every
-chain and all eight inverting, and shifted a pattern through every chain in
-simulation (pass, 4,817 shift cycles at 10 ns). By this construction chain 7
-ends with 526 ring-domain flops, the 434 of the frozen design and the 92 new
-ones. The trace does not count them separately.
+ring-domain flops stay last. On the ECO built on run C6 (run E12),
+``scripts/scan_shift.py`` traced 12,761 flops on the chains, 1,595 on chains
+0 to 6 and 1,596 on chain 7, chains 0 to 6 inverting and chain 7 direct, and
+shifted a pattern through every chain in simulation (pass, 4,820 shift
+cycles at 10 ns). By this construction chain 7 ends with 527 ring-domain
+flops, the 435 of the frozen design and the 92 new ones. The trace does not
+count them separately.
 
 8.5 Layout figures
 ------------------
 
-The ECO was built from the database of run C5, and the frozen database that
+The ECO was built from the database of run C6, and the frozen database that
 it started from is equal to that of Section 1. The figures in the following
-table come from the stage log of run E9, the ECO's final build.
+table come from the stage log of run E12, the ECO's final build.
 
 ========================================== ===================
-Figure                                     ECO E9 on run C5
+Figure                                     ECO E12 on run C6
 ========================================== ===================
-cells added                                5,556
-cells removed (gates of the old cones)     3,179
-nets rerouted, by the stage's count        9,021
-new cones: endpoints, cells                1,247, 4,116
-clock leaf and branch buffers              38, 3
-scan-enable buffers                        43 on 36 nets
+cells added                                5,634
+cells removed (gates of the old cones)     3,143
+nets rerouted, by the stage's count        9,393
+new cones: endpoints, cells                1,247, 4,099
+clock leaf, branch and gate buffers        40, 2, 1
+scan-enable buffers                        41 on 32 nets
+delay cells on the routed wires            47, in two rounds
 router violations at the end               0, none new
 ========================================== ===================
 
@@ -556,20 +563,21 @@ in the following table.
 Mode        Setup WNS   Setup WNS    Hold WNS    Hold WNS
             before      after        before      after
 =========== =========== ============ =========== ============
-func SS     +75.4 ps    +57.4 ps     +31.3 ps    +29.4 ps
-shift SS    +465.6 ps   +468.8 ps    +31.3 ps    +29.4 ps
-func FF     +290.0 ps   +271.6 ps    +6.0 ps     +3.5 ps
-shift FF    +680.1 ps   +679.9 ps    +6.0 ps     +3.5 ps
+func SS     +88.7 ps    +50.4 ps     +33.3 ps    +24.2 ps
+shift SS    +433.2 ps   +426.4 ps    +33.3 ps    +24.2 ps
+func FF     +275.7 ps   +267.8 ps    +9.9 ps     +4.4 ps
+shift FF    +666.9 ps   +659.5 ps    +9.9 ps     +4.4 ps
 =========== =========== ============ =========== ============
 
 New flops are clocked from leaf buffers of their own where more than six
 would join one leaf, fed from the net ahead of that leaf, and where more
 than two such buffers would join one net they hang on a branch buffer fed
 one level higher. The ECO's new clock gate in the offset cache stands among
-its 32 flops and is fed two levels above the register leaves, and its flops
-hang on buffers behind it. The chip sees the ECO's clock arrivals at SS
-between 265.5 and 318.0 ps, with a register mean of 283.0 ps (run E9),
-against 265.1 to 311.7 ps and a mean of 281.6 ps on the frozen design. New
+its 32 flops and takes its clock from a buffer of its own beside a tree net
+three levels above the register leaves, and its flops hang on buffers
+behind it. The chip sees the ECO's clock arrivals at SS between 270.6 and
+320.0 ps, with a register mean of 289.0 ps (run E12), against 268.5 to
+315.2 ps and a mean of 287.4 ps on the frozen design. New
 flops and the new gate take the scan enable from buffers of their own,
 fed from the input of the enable buffer next to them. The ECO's sign-off
 is given in the README with its run.

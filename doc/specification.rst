@@ -1098,8 +1098,9 @@ below shows. The first synthesis was run at each of the three values (run T1
 of the run table, LVT at the slow corner, registers kept), and LANES = 4,
 the planned count with the highest fill rate, is frozen. The requirements
 estimated the design at about 48,000 cells. The measured count at LANES = 4
-replaces that estimate: 42,279 cells at the first synthesis, and 42,194 in
-the synthesis of the frozen RTL (run C3).
+replaces that estimate: 42,279 cells at the first synthesis, 42,194 in
+the synthesis of the frozen RTL (run C3), and 42,351 after the one change
+after the freeze (run C6).
 
 ======= ============== ========== =============== ================ ==================
 LANES   Macro area     Macros     Lane-limited    Cells            Cell area (um2)

@@ -1,6 +1,6 @@
-======================================================
-C6, E10 and E11: the ring node change and its layouts
-======================================================
+=============================================================
+C6 and E10 to E12: the ring node change and its layouts
+=============================================================
 
 The interface description says that a ring frame starting in the first ring
 cycle after ``ring_rst_n`` rises is taken. On the frozen RTL it was dropped,
@@ -117,5 +117,38 @@ ECO clock skew, SS                 52.5       65.9       49.4
 ECO clock skew, TT and FF          46.4, 47.8 56.9, 54.2 39.7, 38.8
 ================================== ========== ========== ==========
 
-E11's sign-off figures are those of the release run V3
-(``v3-release.rst``), which built it again bit for bit.
+E11's whole sign-off passed every check but the recorded figures, at
++62.3 ps of setup at SS and +2.5 ps of hold at FF.
+
+E12: hold on the inputs for the hand-off models
+===============================================
+
+The hand-off of E11 wrote fast models whose hold on six host inputs fell
+short of an ideal input edge, by up to 6.6 ps and 38.3 ps in all:
+
+.. code-block:: text
+
+   Hand-off timing func FF: setup WNS 279.2 ps, TNS 0.0 ps, hold WNS -6.6 ps, TNS -38.3 ps
+   -6.61 port0_araddr[1] -> u_port0.burst_address[1]$_SDFFE_PP0P_
+   -5.89 port0_araddr[7] -> u_port0.burst_address[7]$_SDFFE_PP0P_
+
+The models are written without the port driver of the constraints, which
+delays an input by about 10 ps at FF: the same endpoint read +3.1 ps with
+it, and on C6 ``ring_in_frame`` read +9.9 ps with it and +0.4 ps in the
+model. In E12 the routed hold check keeps 13 ps on paths from the inputs,
+the routed margin of 3 ps and the driver's 10 ps. It put 37 delay cells in,
+then 10 more, and the fast models' least hold is +2.6 ps in func and +0.9 ps
+in shift, with setup unchanged at +50.4 ps and the clock figures of E11.
+
+================================== ========== ==========
+Figure                             E11        E12
+================================== ========== ==========
+setup, func SS, stage              +50.4      +50.4
+hold, func FF, stage               +3.1       +4.4
+delay cells on the routed wires    12         47
+cells added                        5,599      5,634
+fast models' hold, func and shift  -6.6, -6.6 +2.6, +0.9
+================================== ========== ==========
+
+E12's sign-off figures are those of the release run V4
+(``v4-release.rst``), which built it again bit for bit.

@@ -59,7 +59,16 @@ C6     2026-12-21   whole sign-off        func     +97.0  0      +9.3    0      
                     (record failed)
 E10    2026-12-21   ECO whole sign-off    func     +65.4  0      +1.2    0         0     9,082
                     (record failed)
-E11    2026-12-21   ECO routed            func     +50.4  0      +3.1    0         0     n/a
+E11    2026-12-21   ECO whole sign-off    func     +62.3  0      +2.5    0         0     9,078
+                    (record failed)
+E12    2026-12-21   ECO routed            func     +50.4  0      +4.4    0         0     n/a
+V3     2026-12-21   release, stopped      n/a      n/a    n/a    n/a     n/a       n/a   n/a
+                    for E12
+V4     2026-12-21   release, both         func     +97.0  0      +9.3    0         0     8,763 (56.3%)
+                    sign-offs PASS
+                    (frozen)
+V4     2026-12-21   release, both         func     +62.0  0      +4.1    0         0     9,080 (57.0%)
+                    sign-offs PASS (ECO)
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,

@@ -16,7 +16,7 @@ integration [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](doc/figures/routed.png)
 
-The picture is the routed layout of the frozen design (runs C5, V1 and V2),
+The picture is the routed layout of the frozen design (runs C6 and V4),
 drawn by `make picture-routed` with the supply nets and the wiring above M2
 left out, and scaled to 900 pixels. The macro row lies on the south edge:
 bank 0's data macros and tag copy in the west, bank 1's in the east, and the
@@ -27,73 +27,85 @@ logic fills the rows under the north-edge pins.
 
 ## Status
 
-**Release 1.0 is commit d34aa36, with two listed misses.** The release run
-V2, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
+**Release 1.1 is commit d983431, with one listed miss.** The release run
+V4, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
 commit, gave **SIGNOFF PASS** for both designs: the frozen design
-`peach_xip` (28 checks passed) and the ECO `peach_xip_eco` (30
-checks passed). Its figures are recorded in [runs/signoff.csv](runs/signoff.csv)
-and [runs/v2-release.rst](runs/v2-release.rst). On both designs the
-project's floorplan, cells and SLVT share, four-state reset and scan shift
-checks pass, and the hand-off views build and pass their check.
+`peach_xip` (27 checks passed) and the ECO `peach_xip_eco`
+(29 checks passed). Its figures are recorded in
+[runs/signoff.csv](runs/signoff.csv) and
+[runs/v4-release.rst](runs/v4-release.rst). On both designs the project's
+floorplan, cells and SLVT share, four-state reset and scan shift checks
+pass, and the hand-off views build and pass their check.
 
-Two targets are not met, and both stand in [signoff/pending](signoff/pending)
-with their figures and causes:
+One target is not met, and it stands in [signoff/pending](signoff/pending)
+with its figures and cause: the clock plan. The project's clock check reads
+315.2 ps of insertion and 46.7 ps of skew at SS on the frozen design,
+against 300 ps and 30 ps (best 304.6 ps and 39.6 ps in run C3), after three
+tree builds that tried different settings
+([runs/c-closure.rst](runs/c-closure.rst), Section 6). The ECO keeps that
+tree and reads 320.0 ps and 49.4 ps. Neither design is therefore signed off
+against the clock plan, although the sign-off command's clocks check passes
+on both.
 
-- The clock plan. The project's clock check reads 311.7 ps of insertion
-  and 46.6 ps of skew at SS on the frozen design, against 300 ps and
-  30 ps (best 304.6 ps and 39.6 ps in run C3), after three tree builds that
-  tried different settings ([runs/c-closure.rst](runs/c-closure.rst),
-  Section 6). The ECO keeps that tree and reads 318.0 ps and 52.5 ps.
-  Neither design is therefore signed off against the clock plan, although
-  the sign-off command's clocks check passes on both.
-- A ring frame that starts in the first ring cycle after `ring_rst_n` rises
-  is dropped, where the interface description says that it is taken
-  (`test=ring_release`, kept outside the registered runs because it fails).
-  The fix is an RTL change after the freeze, which was not made.
+Release 1.1 carries the one RTL change after the freeze. A ring frame that
+starts in the first ring cycle after `ring_rst_n` rises was dropped on the
+frozen RTL of release 1.0, where the interface description says that it is
+taken. The ring node's input register now runs on through a ring reset
+after its first edge, the registered ring reset run tests the case, and the
+frozen design was built again from that RTL in run C6
+([runs/c6-ring-release.rst](runs/c6-ring-release.rst)).
 
 The ECO is built from the frozen database by the scripted stage
 `flow/eco.tcl`, which compares the two netlists' cones, sweeps the old ones,
 and places and routes the new ones with every frozen cell locked
-([runs/e1-eco.rst](runs/e1-eco.rst)). Its last changes gave the new flops and
-the new clock gate buffers of their own on the scan enable and the clock,
-and delay cells ahead of the few hold misses left on the routed wires.
+([runs/e1-eco.rst](runs/e1-eco.rst) and
+[runs/c6-ring-release.rst](runs/c6-ring-release.rst)). Its new clock gate
+takes its clock through a buffer of its own, its delay cells on the routed
+wires are chosen again after each round, and paths from the inputs keep the
+hold that the hand-off models need without the port driver.
 
-### Release note, 1.0
+### Release notes
 
-- `peach_xip`: the frozen design of the RTL freeze, closed in runs C1 to C5
-  and built again bit for bit by the release run.
-- `peach_xip_eco`: range invalidation (two ring-programmed address ranges)
-  as an ECO of the frozen layout, with the same outline, macros, pins and
-  limits, and a hit latency of 5 cycles.
-- Hand-off views for both designs from `make handoff`, described in
-  [doc/integration.rst](doc/integration.rst).
-- Open: the clock plan's insertion and skew, and the ring frame in the first
-  cycle after a ring reset, as above.
+Release 1.1 (commit d983431):
+
+- `peach_xip`: a ring frame in the first ring cycle after a ring reset is
+  taken, as the interface description says. Layout run C6, built again bit
+  for bit by the release run V4.
+- `peach_xip_eco`: rebuilt on C6 (run E12). The new clock gate no longer
+  slows the frozen tree net that feeds it, and the fast timing models need
+  no more hold at the inputs than an ideal edge gives.
+- Open: the clock plan's insertion and skew, as above.
+
+Release 1.0 (commit d34aa36): the frozen design of the RTL freeze and the
+range invalidation ECO (two ring-programmed address ranges, hit latency of
+5 cycles), with hand-off views for both, and two listed misses, the clock
+plan and the ring frame in the first cycle after a ring reset (run V2,
+[runs/v2-release.rst](runs/v2-release.rst)).
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figures of both designs in the release run V2 (commit d34aa36), from the
+figures of both designs in the release run V4 (commit d983431), from the
 runs named in [runs/](runs/runs.rst). Figures that rest on the SRAMs'
 typical-only views are estimates.
 
-| Target | Limit | peach_xip (V2) | peach_xip_eco (V2) |
+| Target | Limit | peach_xip (V4) | peach_xip_eco (V4) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +95.1 ps, hold +5.4 ps (FF) | setup +80.4 ps, hold +2.0 ps (FF) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +97.0 ps, hold +9.3 ps (FF) | setup +62.0 ps, hold +4.1 ps (FF) |
 | Hit latency, AR handshake to first R beat | at most 6 cycles | 5 cycles | 5 cycles |
 | Peak fill expansion | at least 1.3 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle |
-| Cells | 42,194 synthesised (the estimate was 48,000) | 51,535 routed, 2,862 of them hold cells | 53,912 routed |
-| SLVT share of cells | at most 32% | 2.8% | 3.0% |
+| Cells | 42,351 synthesised (the estimate was 48,000) | 51,144 routed, 2,643 of them hold cells | 53,635 routed |
+| SLVT share of cells | at most 32% | 2.9% | 3.3% |
 | Outline | 5:2, long side north, 45,900 to 45,930 um2 | 338.85 x 135.54 um, 45,928 um2 | unchanged |
-| Starting utilisation | 52% | 51.9% (routed 56.4%) | unchanged (routed 57.1%) |
+| Starting utilisation | 52% | 51.9% (routed 56.3%) | unchanged (routed 57.0%) |
 | Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | sdc and slack checks pass |
-| Port registers at the mean clock arrival | within 30 ps | 20.9 ps (own check) | 24.1 ps (own check) |
-| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 311.7 ps, 46.6 ps (missed) | 318.0 ps, 52.5 ps (missed) |
+| Port registers at the mean clock arrival | within 30 ps | 25.8 ps (own check, FF) | 25.4 ps (own check, FF) |
+| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 315.2 ps, 46.7 ps (missed) | 320.0 ps, 49.4 ps (missed) |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | routed on M2 to M7 |
-| Static IR drop | at most 3% per rail | 1.81% VDD, 1.32% VSS, estimate | 1.81% VDD, 1.32% VSS, estimate |
-| Scan | 8 chains, full scan | 8 chains of 1,566 or 1,567 flops | 8 chains of 1,595 flops |
+| Static IR drop | at most 3% per rail | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate |
+| Scan | 8 chains, full scan | 8 chains of 1,566 or 1,567 flops | 8 chains of 1,595 or 1,596 flops |
 | DRC and LVS | no error beyond a stock block's | both pass | both pass |
-| ECO size | at most 6,400 cells added, 13,300 nets rerouted | n/a | 5,556 cells added, 12,783 nets rerouted |
+| ECO size | at most 6,400 cells added, 13,300 nets rerouted | n/a | 5,634 cells added, 13,208 nets rerouted |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Own checks | all pass | clock check fails, the rest pass | clock check fails, the rest pass |
 
