@@ -162,13 +162,31 @@ ring_clk    100 MHz      100 MHz      ring node and the ring side of the transfe
 The core clock enters on the west edge. Its tree is planned at no more than
 300 ps of insertion and 30 ps of skew at the slow corner, and both figures are
 checked on the routed layout at SS, TT and FF, with the macros' clock pins
-among the sinks. The routed layout of run C3 reaches 304.6 ps and 39.6 ps at
-SS, so both stay open (Peach-XIP run record of C1 to C3). The macros' clock pins join the
-register tree after it is built, so that macros and flip-flops share one
-insertion delay. The ring clock has its own small tree in the west. Port
+among the sinks. The ring clock has its own small tree in the west. Port
 budgets count from the mean clock arrival at the block's registers, so the
 insertion delay is not charged to them, and every port register must be
 clocked within 30 ps of that mean.
+
+The core clock tree is built in three parts, derived in Section 11.9.
+
+1. The clock gates are the tree's local level. Each gate is copied once for
+   every column of the register area, an eighth of its width, that holds at
+   least eight of the gate's registers, and for the channels below the macro
+   row apart from the strip above it. Every gate and copy is placed at the
+   centre of its registers and drives them directly, or through leaf buffers
+   of 16 registers each.
+2. Above the gates, the tree builder builds the trunk and the distribution
+   from the pin over the gates, the free registers and their leaves, and
+   balances them against the time behind each gate. The root buffer stands
+   beside the pin, and the nets between tree cells are routed on M6 and M7
+   with double width and spacing.
+3. The memories' clock pins join the tree after it is built, each through a
+   buffer of its own at the depth of the leaves.
+
+The gates and the leaf buffers are then sized to the mean register arrival,
+once on the placement's estimates and once on the global routes. The routed
+layout of run C9 reaches 284.8 ps of insertion and 29.0 ps of skew at SS
+(27.8 ps at TT, 28.0 ps at FF).
 
 The flash port runs on ``core_clk``. The xSPI controller, which is outside the
 block, crosses to its 200 MHz flash clock, and the core clock is five times
@@ -1118,6 +1136,58 @@ The routed design of run C3 holds 51,425 cells without taps and fillers,
 
 The outline of Section 11.1 is then recomputed from the frozen value's macro
 and cell areas.
+
+11.9 Clock tree
+---------------
+
+The core clock pin is at 110.4 um on the west edge. The tree's sinks in the
+placed design of run C9 are given in the following table. Five sixths of the
+registers are behind
+161 clock gates, whose registers spread over up to 140 um of the strip, so
+that a single gate's own tree needed three levels.
+
+===================================== ========= ==============================
+Sinks                                 Count     Place
+===================================== ========= ==============================
+registers behind the 161 clock gates  10,195    strip above the macro row and
+                                                its channels
+free registers and the lockup latch   1,907     the same, most east of centre
+memory clock pins                     17        top edge of the macro row
+===================================== ========= ==============================
+
+The register area spans 25.9 to 328.1 um in x (0.5% to 99.5% of the clock
+pins) and lies above the macro row's top at 86.3 um, with a median at
+108.9 um. The gates are copied by column of this span, 37.8 um wide.
+
+The budget of the slowest sink at SS is derived below from the kit's SS
+tables for the cells at the loads they drive and from the wire RC of the
+layers. A stage of SLVT buffers takes 25 to 30 ps, and the clock pin's
+driver 26 ps to reach the root.
+
+=============================================================== =========
+Item                                                            ps
+=============================================================== =========
+port driver to the root buffer                                  26
+root buffer (BUFx24) and the 130-um trunk                       55
+three levels of distribution (BUFx8 to BUFx16f)                 85
+feed to the gates (one builder level)                           25
+clock gate (ICGx2 to ICGx5, up to five leaves)                  30
+leaf buffer (BUFx12f, 16 registers)                             23
+routed wire over the placement's estimate                       26
+largest insertion                                               270
+=============================================================== =========
+
+The skew is the sum of the builder's spread over the gates (about 10 ps),
+the sizing tolerance (5 ps on either side of the mean) and the spread that
+routing adds (2.3 ps standard deviation on the global routes of run C8, so
+about 8 ps over the extreme sinks), 28 ps in all.
+
+Three earlier trees, each a trunk from the pin to the centre of the register
+area with a binary spine to 4 or 8 taps and the builder below the taps, missed
+this budget before routing (runs D1 to D3 of the run record of the clock
+builds). Their trunk and spine reached the taps at 168 to 213 ps, and the
+gates' own trees and the builder's root buffer at each tap and gate took 100
+to 160 ps more.
 
 12 Range invalidation (ECO)
 ===========================
