@@ -34,7 +34,7 @@ export THREADS
         flow-ci picture synth-lanes pin-order clean FORCE \
         ci model-test function eco-bench scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault model \
         cts route final gds signoff check-clocks check-clocks-fault check-cells check-cells-fault \
-        picture-routed
+        picture-routed clock-levels clock-picture
 
 all: flow-ci
 
@@ -62,10 +62,12 @@ $(BUILD)/place.stamp: $(FLOORPLAN).odb FORCE
 	    flow/scan.tcl flow/config.mk)
 
 $(BUILD)/cts.stamp: $(PLACE).odb FORCE
-	$(call content_stamp,$(PLACE).odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl flow/scan.tcl flow/scan_restitch.tcl flow/config.mk)
+	$(call content_stamp,$(PLACE).odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
+	    flow/scan.tcl flow/scan_restitch.tcl flow/config.mk)
 
 $(BUILD)/route.stamp: $(CTS).odb FORCE
-	$(call content_stamp,$(CTS).odb $(SDC_FILES) flow/setup.tcl flow/corners.tcl flow/route.tcl flow/config.mk)
+	$(call content_stamp,$(CTS).odb $(SDC_FILES) flow/setup.tcl flow/corners.tcl flow/route.tcl flow/clock_balance.tcl \
+	    flow/config.mk)
 
 $(BUILD)/repair.stamp: $(DROUTE).odb FORCE
 	$(call content_stamp,$(DROUTE).odb $(SDC_FILES) flow/setup.tcl flow/corners.tcl flow/route_repair.tcl \
@@ -168,6 +170,24 @@ $(ROUTED_PICTURE): $(FINAL).odb flow/picture.tcl
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
+# Clock tree cells by level with their routed arrivals at SS, and the
+# picture of the tree drawn from them
+CLOCK_LEVELS   = $(BUILD)/clock_levels
+CLOCK_PICTURE  = $(BUILD)/clock_tree.png
+
+clock-levels: $(CLOCK_LEVELS).tsv
+
+$(CLOCK_LEVELS).tsv: $(ROUTE).odb flow/clock_levels.tcl
+	STAGE_INPUT=$(ROUTE).odb STAGE_SPEF=$(ROUTE).spef STAGE_OUT=$(CLOCK_LEVELS) $(PNR_RUN) flow/clock_levels.tcl \
+	    > $(CLOCK_LEVELS).log 2>&1 || { tail -20 $(CLOCK_LEVELS).log; exit 1; }
+
+clock-picture: $(CLOCK_PICTURE)
+
+$(CLOCK_PICTURE): $(CLOCK_LEVELS).tsv scripts/clock_tree_picture.py
+	python3 scripts/clock_tree_picture.py --levels $(CLOCK_LEVELS).tsv --def $(ROUTE).def \
+	    $(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeram_256x64.lef %fakeram7_256x32.lef,$(ADDITIONAL_LEFS))) \
+	    --output $@
+
 equiv: $(BUILD)/equiv/pass
 
 $(BUILD)/equiv/pass: $(BUILD)/equiv.stamp

@@ -76,20 +76,49 @@ puts "Memories off the tree: [llength $memory_clocks]"
 # Clock trees
 # ----------------------------------------------------------------------
 # The platform estimates clock wires at the resistance of the lower
-# layers. The trunks run on M5 and above, so M5 stands for all of them.
+# layers. The trunks run on the layers of CLOCK_TRUNK_LAYERS, and M5
+# stands for them.
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+source flow/clock_trunk.tcl
 
 set cts_options {}
 if {$::env(CTS_BUF_DISTANCE) ne ""} { lappend cts_options -distance_between_buffers $::env(CTS_BUF_DISTANCE) }
 if {$::env(CTS_CLUSTER_SIZE) ne ""} { lappend cts_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE) }
-clock_tree_synthesis {*}$cts_options \
-    -buf_list      $::env(CTS_BUF_LIST) \
+set cts_options [concat $cts_options \
+    -buf_list      [list $::env(CTS_BUF_LIST)] \
     -root_buf      $::env(CTS_ROOT_BUF) \
     -max_skew      $::env(CTS_MAX_SKEW) \
     -max_sink_slew $::env(CTS_MAX_SINK_SLEW) \
     -apply_ndr     none \
-    -no_inverters
+    -no_inverters]
+
+if {$::env(CLOCK_STRUCTURE) eq "designed"} {
+    # Trunk, spine and taps by script; the builder builds the gates' trees
+    # first and then the taps' trees, balanced against the gates behind them.
+    clock_trunk::build core_clk
+    detailed_placement
+    foreach inst [clock_trunk::cells] { $inst setPlacementStatus FIRM }
+    estimate_parasitics -placement
+    set gate_nets [clock_trunk::gate_nets]
+    puts "Tree builder, first pass: [llength $gate_nets] clock gate outputs"
+    clock_tree_synthesis {*}$cts_options -clk_nets $gate_nets
+    set tap_nets [concat [clock_trunk::tap_nets] ring_clk]
+    puts "Tree builder, second pass: [llength $tap_nets] taps and the ring clock"
+    clock_tree_synthesis {*}$cts_options -clk_nets $tap_nets
+} else {
+    # The builder's own tree over the gate copies and the trees behind
+    # them, which stay as they are
+    clock_trunk::copy_core_clk_gates core_clk
+    clock_trunk::gate_trees core_clk
+    detailed_placement
+    estimate_parasitics -placement
+    clock_tree_synthesis {*}$cts_options -clk_nets {core_clk ring_clk}
+
+    # The root buffer goes beside the pin, so that the port drives no wire
+    # and the root drives the trunk on the wide rule (run K7: the builder put
+    # it where the port's driver took 40 ps to reach it, against 26 ps).
+    clock_trunk::root_to_pin core_clk
+}
 
 # ----------------------------------------------------------------------
 # Memories onto the register tree
@@ -163,55 +192,56 @@ foreach entry $memory_clocks {
 global_connect
 detailed_placement
 
-# A memory more than the skew limit away from the registers of its leaf
-# is fed one level higher when late, or from the leaf net when early.
-proc clock_arrival {pin} {
-    with_output_to_variable text { report_arrival -scene func -digits 3 $pin }
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no core_clk arrival at $pin"
-    }
-    return [expr {($early + $late) / 2}]
-}
-
+# ----------------------------------------------------------------------
+# Memories and leaves to the register mean
+# ----------------------------------------------------------------------
+# A memory buffer more than CLOCK_MEMORY_TOLERANCE from the mean of all
+# core_clk registers is fed one level higher when late, or from its leaf
+# net when early, unless that leaves it further away.
+source flow/clock_balance.tcl
+read_constraints_with_tree
 estimate_parasitics -placement
+set reference [register_mean]
+set tolerance $::env(CLOCK_MEMORY_TOLERANCE)
 foreach inst [$block getInsts] {
     if {![string match clkbuf_memory_* [$inst getName]]} continue
-    set feed [[$inst findITerm A] getNet]
     foreach term [[[$inst findITerm Y] getNet] getITerms] {
         if {[[[$term getInst] getMaster] isBlock]} { set memory_pin $term }
     }
     set memory_name [string map {\\ ""} [[$memory_pin getInst] getName]]/clk
+    set feed   [[$inst findITerm A] getNet]
+    set offset [expr {[clock_arrival $memory_name] - $reference}]
     set leaf ""
     foreach term [$feed getITerms] {
-        set cell [[[$term getInst] getMaster] getName]
-        if {[$term isInputSignal] && [lsearch -exact $::env(CTS_BUF_LIST) $cell] >= 0 && $term ne [$inst findITerm A]} {
+        if {[$term isInputSignal] && [tree_buffer [$term getInst]] && $term ne [$inst findITerm A]} {
             set leaf [[[$term getInst] findITerm Y] getNet]
             break
         }
     }
-    if {$leaf eq ""} continue
-    set register ""
-    foreach term [$leaf getITerms] {
-        set cell [[[$term getInst] getMaster] getName]
-        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK" && ![string match ICG* $cell]} {
-            set register [string map {\\ ""} [[$term getInst] getName]]/CLK
-            break
-        }
-    }
-    if {$register eq ""} continue
-    set offset [expr {[clock_arrival $memory_name] - [clock_arrival $register]}]
     set driver [$feed getFirstOutput]
-    if {$offset > $::env(CTS_MAX_SKEW) && $driver ne "NULL"} {
-        [$inst findITerm A] disconnect
-        [$inst findITerm A] connect [[[$driver getInst] findITerm A] getNet]
-    } elseif {$offset < -$::env(CTS_MAX_SKEW)} {
-        [$inst findITerm A] disconnect
-        [$inst findITerm A] connect $leaf
+    set pin    [$inst findITerm A]
+    if {$offset > $tolerance && $driver ne "NULL" && [tree_buffer [$driver getInst]]} {
+        $pin disconnect
+        $pin connect [[[$driver getInst] findITerm A] getNet]
+    } elseif {$offset < -$tolerance && $leaf ne ""} {
+        $pin disconnect
+        $pin connect $leaf
     }
     estimate_parasitics -placement
-    puts [format "Memory clock: %s %+.1f ps from %s, now %+.1f ps" $memory_name $offset $register \
-        [expr {[clock_arrival $memory_name] - [clock_arrival $register]}]]
+    if {abs([clock_arrival $memory_name] - $reference) >= abs($offset)} {
+        $pin disconnect
+        $pin connect $feed
+        estimate_parasitics -placement
+    }
+    puts [format "Memory clock: %s %+.1f ps from the register mean, now %+.1f ps" $memory_name $offset \
+        [expr {[clock_arrival $memory_name] - $reference}]]
 }
+
+# Clock gates, then leaf and memory buffers, are sized to their sinks'
+# offset from the register mean (flow/clock_balance.tcl), here on the
+# placement's estimates and again at global route.
+size_clock_cells -placement 2 3
+detailed_placement
 
 # ----------------------------------------------------------------------
 # Scan chains by leaf
@@ -221,9 +251,11 @@ source flow/scan_restitch.tcl
 # ----------------------------------------------------------------------
 # Trunk wiring rule
 # ----------------------------------------------------------------------
-# Nets between tree cells get double width and spacing, the leaf nets at
-# the registers keep the default rule.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Nets between tree cells and into the clock gates get double width and
+# spacing, the leaf nets at the registers keep the default rule.
+if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk -width *2 -spacing *2
+}
 set trunks 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -232,7 +264,8 @@ foreach net [$block getNets] {
     foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         set cell [[[$load getInst] getMaster] getName]
-        if {[lsearch -exact $::env(CTS_BUF_LIST) $cell] >= 0 || $cell eq $::env(CTS_ROOT_BUF)} {
+        if {[lsearch -exact $::env(CTS_BUF_LIST) $cell] >= 0 || $cell eq $::env(CTS_ROOT_BUF) \
+                || ([string match ICG* $cell] && [[$load getMTerm] getName] eq "CLK")} {
             incr tree_loads
         } else {
             incr other_loads

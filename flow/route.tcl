@@ -49,6 +49,22 @@ estimate_parasitics -global_routing
 report_stage_timing "global route"
 
 # ----------------------------------------------------------------------
+# Clock gates and leaves on global routes
+# ----------------------------------------------------------------------
+# The global routes foretell the routed clock arrivals far better than
+# the placement's estimates (C8: 3 ps low with a spread of 2.3 ps, against
+# 26 ps and 2.9 ps), so the sizing of the tree stage is done again here.
+source flow/clock_balance.tcl
+global_route -start_incremental
+size_clock_cells -global_routing 2 3
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_clock.rpt
+lassign [adjusted_overflow $reports/congestion_clock.rpt] edges tracks
+puts "Global route after clock sizing: $edges gcells over the adjusted capacity by $tracks tracks"
+estimate_parasitics -global_routing
+report_stage_timing "global route, clock sized"
+
+# ----------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------
 if {[worst_setup] < 0 || [worst_hold] < 0} {
