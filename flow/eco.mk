@@ -94,6 +94,9 @@ ECO_LIBERTY        = $(foreach vt,$(VT_LIST),$(wildcard $(LIB_DIR)/asap7sc7p5t_*
                      $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_$(DRIVER_VT)_$(CORNER)_nldm_2*.lib*) \
                      $(ADDITIONAL_LIBS)
 
+# The frozen layout sizes its clock gates (flow/clock_balance.tcl)
+ECO_GATE_SIZES     = $(foreach size,$(CLOCK_GATE_SIZES),ICGx1_ASAP7_75t_L=$(size))
+
 $(ECO_BUILD)/cones.stamp: $(addprefix $(ECO_FROZEN)/,$(ECO_FROZEN_FILES)) $(ECO_NETLIST) FORCE
 	$(call content_stamp,$(ECO_FROZEN)/1_synth.v $(ECO_FROZEN)/6_final.v $(ECO_NETLIST) scripts/eco_cones.py)
 
@@ -102,7 +105,7 @@ eco-cones: $(ECO_CONES)
 $(ECO_CONES): $(ECO_BUILD)/cones.stamp
 	python3 scripts/eco_cones.py --old $(ECO_FROZEN)/1_synth.v --new $(ECO_NETLIST) \
 	    --database $(ECO_FROZEN)/6_final.v --twin $(SCAN_FLOP_CELL)=$(SCAN_TWIN_CELL) \
-	    --liberty $(ECO_LIBERTY) --output $@.new > $(ECO_BUILD)/cones.log 2>&1 \
+	    --resized $(ECO_GATE_SIZES) --liberty $(ECO_LIBERTY) --output $@.new > $(ECO_BUILD)/cones.log 2>&1 \
 	    || { cat $(ECO_BUILD)/cones.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@cat $(ECO_BUILD)/cones.log
@@ -115,7 +118,7 @@ eco-cones-fault: $(ECO_NETLIST) $(addprefix $(ECO_FROZEN)/,$(ECO_FROZEN_FILES))
 	sed '0,/ AND2x2_ASAP7_75t_L /s// AND2x9_ASAP7_75t_L /' $(ECO_NETLIST) > $(ECO_FAULT_NETLIST)
 	! python3 scripts/eco_cones.py --old $(ECO_FROZEN)/1_synth.v --new $(ECO_FAULT_NETLIST) \
 	    --database $(ECO_FROZEN)/6_final.v --twin $(SCAN_FLOP_CELL)=$(SCAN_TWIN_CELL) \
-	    --liberty $(ECO_LIBERTY) --output $(ECO_BUILD)/fault_cones.txt > $(ECO_BUILD)/fault_cones.log 2>&1
+	    --resized $(ECO_GATE_SIZES) --liberty $(ECO_LIBERTY) --output $(ECO_BUILD)/fault_cones.txt > $(ECO_BUILD)/fault_cones.log 2>&1
 	grep -E '^ERROR eco_cones: .* is a AND2x9_ASAP7_75t_L, which no Liberty file given defines' \
 	    $(ECO_BUILD)/fault_cones.log
 

@@ -1232,7 +1232,11 @@ foreach inst [$block getInsts] {
 # Routing of the changed nets
 # ----------------------------------------------------------------------
 # Every net of a new or repaired cell, and every net that gained or lost
-# a pin, loses its wires and is routed again.
+# a pin, loses its wires and is routed again, but for the frozen tree's
+# clock nets: these keep their wires and the router adds the new pins, so
+# that their frozen sinks keep their arrivals (E13: the tree net that took
+# the new gate's tap, routed again whole, put 8 to 14 ps on 546 frozen
+# registers and a memory behind it, and the SS skew went to 33.2 ps).
 set added_cells 0
 foreach inst [$block getInsts] {
     if {[dict exists $frozen_status $inst]} continue
@@ -1247,8 +1251,11 @@ set rerouted 0
 dict for {name -} $touched_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    set wire   [$net getWire]
+    set driver [$net getFirstOutput]
+    set frozen_clock [expr {[$net getSigType] eq "CLOCK" && $driver ne "NULL" \
+        && [dict exists $frozen_status [$driver getInst]]}]
+    if {$wire ne "NULL" && !$frozen_clock} {
         odb::dbWire_destroy $wire
     }
     incr rerouted

@@ -962,6 +962,10 @@ def compare(arguments):
     # ------------------------------------------------------------------
     if arguments.database:
         twins = dict(pair.split("=", 1) for pair in arguments.twin)
+        sizes = {}
+        for pair in arguments.resized:
+            cell, _, size = pair.partition("=")
+            sizes.setdefault(cell, set()).add(size)
         needed = {frozen_name[name] for kind, name, _ in changed if kind == "inst" and name in pairs}
         needed |= set(removed)
         for _, edge in boundaries:
@@ -978,7 +982,7 @@ def compare(arguments):
         resized = {placed.driver[candidate][1] for candidate in reused.values()}
         for name in sorted(needed - resized):
             master = old.netlist.instances[name][0]
-            if database[name] not in (master, twins.get(master)):
+            if database[name] not in {master, twins.get(master)} | sizes.get(master, set()):
                 raise EcoError(f"{name} is a {database[name]} in the database and a {master} in the frozen netlist")
 
     # ------------------------------------------------------------------
@@ -1028,6 +1032,8 @@ def main():
     parser.add_argument("--database", help="netlist written from the routed database")
     parser.add_argument("--twin", nargs="*", default=[], metavar="CELL=SCAN_CELL",
                         help="scan twin that stands in the database for a register cell")
+    parser.add_argument("--resized", nargs="*", default=[], metavar="CELL=SIZE",
+                        help="another size of a cell that the layout may have given it")
     parser.add_argument("--prefix", default="", help="text after eco_ in the names of new cells")
     parser.add_argument("--solver", default="z3", help="SMT solver that reads SMT-LIB 2 on its command line")
     parser.add_argument("--solver-timeout-ms", type=int, default=20000, help="time for each query")
