@@ -1578,7 +1578,9 @@ among its flip-flops and fed through a buffer of its own, which stands
 beside the nearest load of the tree net three levels above the register
 leaves. The buffer, the gate and the buffers behind the gate take the place
 of three tree levels, and the tree net carries only a short wire to the
-buffer. The
+buffer. A frozen tree net that gains a pin keeps its wires, and the router
+adds the new pins to them, so that the frozen sinks keep their arrivals
+within the clock plan (runs E14 and E15). The
 new flip-flops and the gate take the scan enable from buffers of their own,
 at most twelve loads each, because the frozen enable buffers were sized for
 their own loads.
