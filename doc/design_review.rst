@@ -10,8 +10,9 @@ plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it step by step and by recomputing its budgets, and
 only faults with a failing case were kept. Rows DR-01 to DR-13 come from that
 review. Rows DR-14 to DR-16 come from a second review of the configuration
-and reset paths, and rows DR-17 to DR-23 from a review of the range
-invalidation of the ECO design, both held to the same rules. Every fix is
+and reset paths, rows DR-17 to DR-23 from a review of the range
+invalidation of the ECO design, both held to the same rules, and row DR-24
+from a review of the ECO's goal on rerouted nets. Every fix is
 part of the Peach-XIP Specification or the Peach-XIP Interface.
 
 Testbench runs are named by their plusargs (``test=NAME``), the protocol
@@ -283,3 +284,23 @@ produces. The findings are listed in the following table.
        and ``test=ring_reset,range=ring_reset``, with an AR held from the end
        of a ring reset during a pass. Both passed in the last ECO bench run.
        No run serves a burst between the two items.
+   * - DR-24
+     - The goal of 13,300 rerouted nets was set after 13,003 had been
+       measured on run C5, and release 1.1 read 13,208, a quarter of the
+       frozen design's signal nets, so the bound did not say what the ECO
+       may disturb.
+     - low
+     - None to the bound, which stays. The count is split by
+       ``scripts/eco_rerouted.py``: on release 1.1 (E12) 12,378 nets are
+       connected to the ECO (5,634 new, 3,143 removed, 3,601 with changed
+       pins) and 830 are untouched neighbours, and on the ECO of run E15
+       11,892 and 900. The neighbours come from the router, which moves
+       frozen wires aside when it lays the new ones (640 of E12's 741 router
+       neighbours keep 75 to 99% of their wire), and 89 from nets the ECO
+       script rips up whose pins end unchanged. Congestion-tolerant global
+       routing and untouched nets held under dont_touch gave the same layout
+       bit for bit, so the neighbours cannot be confined with the router's
+       own settings. This stays a weakness: the goal bounds the ECO's own
+       nets and its neighbours together.
+     - ``scripts/eco_rerouted.py`` on the final DEFs of C6 and E12 and of C9
+       and E15 (run record of the clock builds, Section 4).

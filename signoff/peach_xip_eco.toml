@@ -138,13 +138,13 @@ workload = "test=workload"
 figure = "cells_added"
 max    = 6400
 
-# The incremental router also rips up and reroutes frozen nets that share
-# gcells with the changed ones, so the count is not bounded by the pins
-# that the ECO touches (two nets an added cell gave 12,800, against 13,003
-# measured on the layout of run C5). The bound is how much of the frozen
-# wiring the ECO may disturb: a quarter of the 53,356 signal nets of the
-# frozen layout of run C5, so that three quarters keep the wires that were
-# signed off.
+# Every net whose wiring differs from the frozen layout counts: the ECO's
+# new and removed nets, the frozen nets whose pins it changes, and frozen
+# neighbours that the router moves aside (830 of 13,208 in run E12 and 900
+# of 12,792 in run E15, split by scripts/eco_rerouted.py). The bound is how
+# much of the frozen wiring the ECO may disturb: a quarter of the 53,356
+# signal nets of the frozen layout of run C5, so that three quarters keep
+# the wires that were signed off.
 [[goal]]
 figure = "nets_rerouted"
 max    = 13300
