@@ -13,15 +13,13 @@ ASAP7. The block is 338.85 x 135.54 um with its long side north. It contains
 ports are given in the Peach-XIP Interface, and its structure in the
 Peach-XIP Specification.
 
-The layout handed off is that of run C6, the flow run on the frozen RTL
-with its one change after the freeze (the ring node's input register), built
-from the layout scripts of commit 9b9c4aa. The release run V4 built it again
-bit for bit. Layout figures are from its database and from its hand-off
+The layout handed off is that of run C9, the flow run on the RTL of release
+1.1 (the frozen RTL with its one change after the freeze) with the clock
+tree of release 1.2. The release run V5 built it again bit for bit from
+commit 9f07028. Layout figures are from its database and from its hand-off
 (``make handoff``), and figures that need the whole sign-off are from the
-sign-off of C6, whose checks all passed but the recorded figures, which the
-release run renewed and then passed. The clock plan's insertion and skew, which the project's own
-check measures, are missed (Section 3.1). Section 8 gives what the range
-invalidation ECO changes.
+sign-off of V5. The clock plan's insertion and skew are met at SS, TT and
+FF (Section 3.1). Section 8 gives what the range invalidation ECO changes.
 
 1.1 Views
 ---------
@@ -73,8 +71,8 @@ on M4, one macro moved and the slow model in place of the fast one.
 Signal pins are on the north and west edges only. The north edge follows
 the order of the memory interconnect, and the west edge carries the ring,
 the clocks and resets, and scan. The groups are given in the following table,
-with the span of their pin centres as placed in run C6
-(``pin_placement.txt``).
+with the span of their pin centres as placed in run C9, which are those of
+run C6 (``pin_placement.txt``).
 
 ======== ================== ====== ============== ==========================
 Edge     Group              Pins   Layers         Span (um)
@@ -105,7 +103,7 @@ interface, and every bus has bit 0 westmost. The pins alternate between M5
 and M7 along each edge, starting with M5, at an average pitch of 0.415 um on
 the north edge and 1.042 um on the west edge.
 
-The pin shapes of run C6 are given in the following table. Every shape
+The pin shapes of run C9, the same as those of C6, are given in the following table. Every shape
 touches the die edge. A west pin is five minimum widths wide, so that the
 router's via enclosure onto it stays inside the die, and it is reached from
 inside by vias, because both layers run north.
@@ -137,40 +135,40 @@ core_clk   1 ns       10 ns      30 ps         10 ps
 ring_clk   10 ns      10 ns      300 ps        10 ps
 ========== ========== ========== ============= =============
 
-The insertion delays of the built trees in run C6 are given in the following
+The insertion delays of the built trees in run C9 are given in the following
 table. The register mean, the range and the skew are as
 ``scripts/check_clocks.py`` reads them from the clock arrivals report of the
 routed layout (``5_route_reports/clock_arrivals.tsv``). The range and the
 skew include the clock pins of the 17 macros. The last column is the mean
-register arrival that the sign-off of run C6 measured.
+register arrival that the sign-off measured.
 
 ========== ====== ============== ================== ========== ==============
 Clock      Corner Register mean  Range (ps)         Skew (ps)  Sign-off mean
                   (ps)                                         (ps)
 ========== ====== ============== ================== ========== ==============
-core_clk   SS     287.4          268.5 to 315.2     46.7       291.3
-core_clk   TT     221.0          206.8 to 243.8     36.9       225.1
-core_clk   FF     186.2          172.7 to 212.0     39.2       190.4
-ring_clk   SS     105.2          104.2 to 105.9     1.6        104.4
-ring_clk   TT     75.4           74.4 to 76.1       1.8        74.9
-ring_clk   FF     59.5           58.5 to 60.4       1.9        59.3
+core_clk   SS     270.4          255.8 to 284.8     29.0       273.7
+core_clk   TT     207.1          194.2 to 222.1     27.8       210.4
+core_clk   FF     173.4          161.5 to 189.5     28.0       176.8
+ring_clk   SS     102.4          100.9 to 103.4     2.4        102.0
+ring_clk   TT     73.8           72.4 to 74.7       2.3        73.6
+ring_clk   FF     58.5           57.0 to 59.4       2.3        58.4
 ========== ====== ============== ================== ========== ==============
 
-The macros' clock pins arrive 268.5 to 315.2 ps after the ``core_clk`` pin at
-SS, and they are the earliest and the latest sinks of the tree. Every port
-register is clocked within 19.8 ps of the register mean at SS and 25.8 ps at
-FF (the sign-off reports 26.5 ps), inside the window of 30 ps that the port
-budgets assume. The
-sign-off's clocks check, which judges the port registers and the clock slew
-(26.1 ps at most), passes. It reports a clock skew of 52.9 ps as a figure
-without a limit.
-
-The ``core_clk`` tree of run C6 misses the clock plan at SS, with 315.2 ps of
-insertion against 300 ps and 46.7 ps of skew against 30 ps, and its skew
-misses 30 ps at TT and FF as well, so ``scripts/check_clocks.py`` fails on
-this layout. Both targets stand open in ``signoff/pending``. The timing
-models carry the insertion delays in their arcs, so the chip balances its own
-tree against the models and not against the block's clock pin.
+The ``core_clk`` tree meets the clock plan, 300 ps of insertion and 30 ps
+of skew, at all three corners. Its root buffer stands beside the pin, and
+the tree builder's trunk and distribution (four levels, on M6 and M7 with
+double width and spacing) feed 386 clock gates, the 161 of the netlist and
+copies of them by column of the register area, each placed at the centre
+of its registers and driving them directly or through leaf buffers. The
+memories' clock pins hang at the depth of the leaves and arrive 261.8 to
+284.7 ps after the ``core_clk`` pin at SS. Every port register is clocked
+within 14.4 ps of the register mean at SS and 12.0 ps at FF (the sign-off
+reports 13.8 ps at most), inside the window of 30 ps that the port budgets
+assume. The sign-off's clocks check, which judges the port registers and
+the clock slew (35.0 ps at most), passes. It reports a clock skew of
+31.2 ps as a figure without a limit. The timing models carry the insertion
+delays in their arcs, so the chip balances its own tree against the models
+and not against the block's clock pin.
 
 3.2 Resets
 ----------
@@ -209,9 +207,9 @@ once the ring has sent its reset values.
 --------------------------
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M9
-straps (15 of VDD and 16 of VSS in run C6), and the chip's grid must connect
+straps (15 of VDD and 16 of VSS in run C9), and the chip's grid must connect
 to every one of them. The grid that ``flow/power_grid.tcl`` builds is given
-in the following table, as the final DEF of run C6 holds it.
+in the following table, as the final DEF of run C9 holds it.
 
 =========== =========== =========== ================== =================================
 Layer       Direction   Width (um)  Pitch per net (um) Placement
@@ -238,9 +236,10 @@ supplies on them. In the chip the drop of the chip's grid, from the bumps to
 those pins, adds to the block's own, so the chip's grid must deliver the
 supply to every M9 strap of the block within what the block leaves of the 3%.
 
-The drop that the sign-off of run C6 measured is given in the following
-table, at the block's total power of 92.98 mW on the sustained workload
-(func mode, TT). The last column is 3% less the block's drop, rounded down,
+The drop that the sign-off of run V5 measured is given in the following
+table, at the block's total power of 93.65 mW on the sustained workload
+(func mode, TT). It is the drop of run C6 to the tenth of a millivolt,
+because the memories' loads set it. The last column is 3% less the block's drop, rounded down,
 and is the most that the chip's grid may drop on that rail at the block's
 supply pins.
 
@@ -308,59 +307,61 @@ nominal conditions of their corner (0.63 V and 100 C at SS, 0.77 V and 0 C at
 FF). They leave out the constraints' exceptions that name a ``-to`` clock,
 which are the bounds between ``core_clk`` and ``ring_clk``. Every port is
 timed against one clock, so no arc of the models rests on them. The
-clock-to-output delays of the models of run C6 reach 590.4 ps at SS and
-367.7 ps at FF.
+clock-to-output delays of the models of run C9 reach 621.5 ps at SS and
+391.6 ps at FF.
 
 The kit provides one set of extraction rules, with a single model, for every
 corner. The three SPEF files therefore hold the same resistances and
 capacitances, and the corners differ only in their cell libraries. In the
-hand-off of run C6 the net capacitances of the three files were equal (52,811
+hand-off of run C9 the net capacitances of the three files were equal (52,886
 nets each).
 
-The worst slacks seen in the hand-off sessions of run C6 are given in the
-following table. The session of the constraints as timed reads the original
-constraints with the port drivers, and gives the block's own figures. The
-model sessions have no port drivers, so an input arrives with an ideal edge.
-At FF the least hold slack is then +0.4 ps, from ``ring_in_frame`` into
-``u_ring_node.in_frame``, and the models carry it as a hold arc on that pin.
+The worst slacks seen in the hand-off sessions of run C9 (written by the
+release run V5) are given in the following table. The session of the
+constraints as timed reads the original constraints with the port drivers,
+and gives the block's own figures. The model sessions have no port drivers,
+so an input arrives with an ideal edge. At FF the least hold slack is then
++2.2 ps, from ``ring_in_data[6]`` into ``u_ring_node.in_data[6]``, and the
+models carry it as a hold arc on that pin.
 
 =================================== ====== ============ ============
 Session                             Mode   Setup WNS    Hold WNS
 =================================== ====== ============ ============
-SS, constraints as timed            func   +88.6 ps     +33.3 ps
-SS, constraints as timed            shift  +432.9 ps    +33.3 ps
-SS, models                          func   +91.0 ps     +15.2 ps
-SS, models                          shift  +472.2 ps    +15.2 ps
-TT, parasitics                      func   +234.1 ps    +4.8 ps
-TT, parasitics                      shift  +607.9 ps    +4.8 ps
-FF, models                          func   +289.4 ps    +0.4 ps
-FF, models                          shift  +683.4 ps    +0.4 ps
+SS, constraints as timed            func   +60.5 ps     +33.0 ps
+SS, constraints as timed            shift  +377.6 ps    +33.0 ps
+SS, models                          func   +60.5 ps     +15.9 ps
+SS, models                          shift  +413.4 ps    +15.9 ps
+TT, parasitics                      func   +219.0 ps    +7.7 ps
+TT, parasitics                      shift  +562.3 ps    +7.6 ps
+FF, models                          func   +269.9 ps    +2.2 ps
+FF, models                          shift  +645.1 ps    +2.2 ps
 =================================== ====== ============ ============
 
 5.3 Sign-off slack
 ------------------
 
-The sign-off of run C6 timed the layout in both modes at SS, TT and FF, with
-its own extraction and 5% OCV, and its timing checks passed. Its worst slacks are given in the
-following table. Paths through the macros rest on their typical-only views
-and are estimates.
+The sign-off of run V5 timed the layout in both modes at SS, TT and FF,
+with its own extraction and 5% OCV, and its timing checks passed. Its
+worst slacks are given in the following table. Paths through the macros
+rest on their typical-only views and are estimates.
 
 ====== ====== ============ ============
 Mode   Corner Setup WNS    Hold WNS
 ====== ====== ============ ============
-func   SS     +97.0 ps     +32.5 ps
-func   TT     +213.9 ps    +17.4 ps
-func   FF     +274.2 ps    +9.3 ps
-shift  SS     +481.8 ps    +32.5 ps
-shift  TT     +618.9 ps    +17.4 ps
-shift  FF     +690.8 ps    +9.3 ps
+func   SS     +73.9 ps     +30.3 ps
+func   TT     +215.5 ps    +17.1 ps
+func   FF     +278.5 ps    +7.6 ps
+shift  SS     +419.6 ps    +30.3 ps
+shift  TT     +569.2 ps    +17.1 ps
+shift  FF     +651.8 ps    +7.6 ps
 ====== ====== ============ ============
 
-The worst setup path in func mode at SS runs from the input
-``port1_arlen[3]`` to ``u_port1.burst_error``, and the worst hold path at FF
-from ``u_bank0.install_data[5]`` into the data macro of bank 0, way 1. In
-shift mode the worst setup slack is at an output, from ``core_rst_n`` to
-``port3_arready``.
+The worst setup path in func mode at SS runs from
+``u_fill_engine.u_miss_unit.decoded[14]`` to
+``u_fill_engine.u_miss_unit.select_beat``, and the worst hold path at FF
+from ``u_fill_engine.u_code_table.table_symbol[2]`` into the symbol table
+macro of lane 2. In shift mode the worst setup slack is at an output, from
+``core_rst_n`` to ``port1_arready``.
 
 6 Scan
 ======
@@ -375,7 +376,7 @@ placement and stitched again after the clock tree
 (``flow/scan_restitch.tcl``), so that each hop stays on one clock net where
 it can.
 
-The chains of run C6 are given in the following table, as
+The chains of run C9 are given in the following table, as
 ``scripts/scan_shift.py`` traced them in the final netlist
 (``6_final.v``) and then shifted a pattern through every chain in simulation
 (pass, 4,733 shift cycles at 10 ns).
@@ -400,8 +401,8 @@ can change with each run.
 
 The macro placement is committed as ``doc/macro_placement.txt``, a copy of the
 list that ``flow/handoff.tcl`` writes from the final database of run C5
-(``make macro-placement LAYOUT_RUN=C5`` copies it), and the hand-off of run
-C6 writes the same list. Each line gives the
+(``make macro-placement LAYOUT_RUN=C5`` copies it), and the hand-offs of
+runs C6 and C9 write the same list. Each line gives the
 instance, the master, the lower left corner in um from the die origin and the
 DEF orientation. ``make handoff`` fails when the list of a hand-off differs
 from the committed copy, which also holds the ECO to the frozen design's
@@ -492,9 +493,9 @@ netlist, the three SPEF files, the four timing models and the written
 constraints all change, because the ECO adds and removes cells and reroutes
 their nets. The chip must therefore time again with the ECO's models and
 parasitics, and must not mix them with the frozen design's. In the hand-off
-of the ECO built on run C6 (run E12), the pin placement and the macro
-placement are equal to those of the frozen design, and the hand-off check
-passes.
+of the ECO built on run C9 (run E15, built again by the release run V5),
+the pin placement and the macro placement are equal to those of the frozen
+design, and the hand-off check passes.
 
 The worst slacks of the ECO's hand-off sessions are given in the following
 table, with the sessions of Section 5.2.
@@ -502,23 +503,24 @@ table, with the sessions of Section 5.2.
 =================================== ====== ============ ============
 Session                             Mode   Setup WNS    Hold WNS
 =================================== ====== ============ ============
-SS, constraints as timed            func   +50.4 ps     +24.2 ps
-SS, constraints as timed            shift  +428.3 ps    +24.2 ps
-SS, models                          func   +50.4 ps     +24.2 ps
-SS, models                          shift  +462.9 ps    +18.2 ps
-TT, parasitics                      func   +224.4 ps    +11.5 ps
-TT, parasitics                      shift  +604.5 ps    +6.1 ps
-FF, models                          func   +279.2 ps    +2.6 ps
-FF, models                          shift  +675.2 ps    +0.9 ps
+SS, constraints as timed            func   +28.0 ps     +23.6 ps
+SS, constraints as timed            shift  +368.5 ps    +23.6 ps
+SS, models                          func   +28.0 ps     +17.2 ps
+SS, models                          shift  +402.0 ps    +15.9 ps
+TT, parasitics                      func   +211.5 ps    +12.1 ps
+TT, parasitics                      shift  +554.2 ps    +6.8 ps
+FF, models                          func   +261.7 ps    +4.9 ps
+FF, models                          shift  +640.2 ps    +2.7 ps
 =================================== ====== ============ ============
 
-At FF the least hold slack of the models is +2.6 ps in func, from
-``port0_rready`` into ``u_port0.slot_filled[4]``, and +0.9 ps in shift, from
-``ring_rst_n`` into the ring reset synchroniser. The ECO stage keeps 13 ps of
+At FF the least hold slack of the models is +4.9 ps in func, from
+``port3_arlen[7]`` into ``u_port3.burst_remaining[7]``, and +2.7 ps in shift,
+from ``ring_rst_n`` into the ring reset synchroniser. The ECO stage keeps 13 ps of
 hold on paths from the inputs with the port driver of the constraints,
 because the models leave that driver out and it delays an input by about
 10 ps at FF. Without that margin (run E11) the models read -6.6 ps on
-``port0_araddr[1]``.
+``port0_araddr[1]``. The ECO's models reach 651.0 ps of clock to output at
+SS and 398.8 ps at FF.
 
 8.4 Scan
 --------
@@ -528,31 +530,32 @@ chains again. The new core flops join the core part of the chains and the new
 ring-domain flops join the ring part of chain 7, behind its lockup latch. Core
 flops are then moved from the end of the core part of chain 7 to the other
 chains, so that the eight chains differ by at most one flop and the
-ring-domain flops stay last. On the ECO built on run C6 (run E12),
-``scripts/scan_shift.py`` traced 12,761 flops on the chains, 1,595 on chains
-0 to 6 and 1,596 on chain 7, chains 0 to 6 inverting and chain 7 direct, and
-shifted a pattern through every chain in simulation (pass, 4,820 shift
-cycles at 10 ns). By this construction chain 7 ends with 527 ring-domain
+ring-domain flops stay last. On the ECO built on run C9 (run E15, built
+again by the release run V5), ``scripts/scan_shift.py`` traced 12,761 flops
+on the chains, 1,595 on chains 0 to 6 and 1,596 on chain 7, chains 0 to 6
+inverting and chain 7 direct, and shifted a pattern through every chain in
+simulation (pass, 4,820 shift cycles at 10 ns). By this construction chain 7 ends with 527 ring-domain
 flops, the 435 of the frozen design and the 92 new ones. The trace does not
 count them separately.
 
 8.5 Layout figures
 ------------------
 
-The ECO was built from the database of run C6, and the frozen database that
+The ECO was built from the database of run C9, and the frozen database that
 it started from is equal to that of Section 1. The figures in the following
-table come from the stage log of run E12, the ECO's final build.
+table come from the stage log of run E15, the ECO's final build.
 
 ========================================== ===================
-Figure                                     ECO E12 on run C6
+Figure                                     ECO E15 on run C9
 ========================================== ===================
-cells added                                5,634
-cells removed (gates of the old cones)     3,143
-nets rerouted, by the stage's count        9,393
+cells added                                5,369
+cells removed (gates of the old cones)     2,909
+nets rerouted, by the stage's count        9,135
 new cones: endpoints, cells                1,247, 4,099
-clock leaf, branch and gate buffers        40, 2, 1
-scan-enable buffers                        41 on 32 nets
-delay cells on the routed wires            47, in two rounds
+clock gate copies that follow their gate   10 pins of 5 gates
+clock leaf, branch and gate buffers        39, 3, 1
+scan-enable buffers                        44 on 35 nets
+delay cells on the routed wires            30
 router violations at the end               0, none new
 ========================================== ===================
 
@@ -563,10 +566,10 @@ in the following table.
 Mode        Setup WNS   Setup WNS    Hold WNS    Hold WNS
             before      after        before      after
 =========== =========== ============ =========== ============
-func SS     +88.7 ps    +50.4 ps     +33.3 ps    +24.2 ps
-shift SS    +433.2 ps   +426.4 ps    +33.3 ps    +24.2 ps
-func FF     +275.7 ps   +267.8 ps    +9.9 ps     +4.4 ps
-shift FF    +666.9 ps   +659.5 ps    +9.9 ps     +4.4 ps
+func SS     +60.5 ps    +28.0 ps     +33.0 ps    +23.6 ps
+shift SS    +378.2 ps   +366.8 ps    +33.0 ps    +23.6 ps
+func FF     +269.7 ps   +263.8 ps    +9.4 ps     +7.0 ps
+shift FF    +628.2 ps   +621.6 ps    +9.4 ps     +7.0 ps
 =========== =========== ============ =========== ============
 
 New flops are clocked from leaf buffers of their own where more than six
@@ -575,9 +578,11 @@ than two such buffers would join one net they hang on a branch buffer fed
 one level higher. The ECO's new clock gate in the offset cache stands among
 its 32 flops and takes its clock from a buffer of its own beside a tree net
 three levels above the register leaves, and its flops hang on buffers
-behind it. The chip sees the ECO's clock arrivals at SS between 270.6 and
-320.0 ps, with a register mean of 289.0 ps (run E12), against 268.5 to
-315.2 ps and a mean of 287.4 ps on the frozen design. New
+behind it. The frozen tree's nets that gain a pin keep their wires. Where
+the ECO changes a clock gate's enable, the gate's copies take the new
+enable too. The chip sees the ECO's clock arrivals at SS between 259.0 and
+287.9 ps, with a register mean of 272.4 ps and a skew of 28.9 ps (run E15),
+against 255.8 to 284.8 ps and a mean of 270.4 ps on the frozen design. New
 flops and the new gate take the scan enable from buffers of their own,
 fed from the input of the enable buffer next to them. The ECO's sign-off
 is given in the README with its run.

@@ -69,6 +69,25 @@ V4     2026-12-21   release, both         func     +97.0  0      +9.3    0      
                     (frozen)
 V4     2026-12-21   release, both         func     +62.0  0      +4.1    0         0     9,080 (57.0%)
                     sign-offs PASS (ECO)
+D1     2026-12-21   clock tree, trial     n/a      n/a    n/a    n/a     n/a       n/a   n/a
+D2     2026-12-21   clock tree, trial     n/a      n/a    n/a    n/a     n/a       n/a   n/a
+D3     2026-12-21   clock tree, trial     n/a      n/a    n/a    n/a     n/a       n/a   n/a
+K1-K10 2026-12-21   clock tree, trials    n/a      n/a    n/a    n/a     n/a       n/a   n/a
+C7     2026-12-21   routed                func     +88.1  0      +9.8    0         0     n/a
+C8     2026-12-21   routed                func     +98.4  0      +9.7    0         0     n/a
+C9     2026-12-21   routed, partial       func     +73.9  0      +7.6    0         0     8,817
+                    sign-off
+E13    2026-12-21   ECO routed            func     +33.8  0      +3.5    0         0     n/a
+E14    2026-12-21   ECO, partial          func     +30.3  0      +5.1    0         0     n/a
+                    sign-off (equiv
+                    failed)
+E15    2026-12-21   ECO, partial          func     +28.0  0      +7.0    0         0     n/a
+                    sign-off
+V5     2026-12-21   release, both         func     +73.9  0      +7.6    0         0     8,817 (56.4%)
+                    sign-offs PASS
+                    (frozen)
+V5     2026-12-21   release, both         func     +58.1  0      +4.3    0         0     9,142 (57.1%)
+                    sign-offs PASS (ECO)
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
@@ -78,7 +97,12 @@ freeze. C1 to C5 are recorded together, class by class, in
 ``c-closure.rst`` (C4 and C5 in its Section 4), the ECO of C5 in
 ``e1-eco.rst``, the RTL change after the freeze with its layouts C6, E10
 and E11 in ``c6-ring-release.rst``, and the release runs in
-``v1-release.rst``, ``v2-release.rst`` and ``v3-release.rst``. WNS and hold of
+``v1-release.rst``, ``v2-release.rst`` and ``v3-release.rst``. The clock
+tree builds D1 to D3 and K1 to K10, judged at the tree stage on the
+placement's estimates, their routed builds C7 to C9 and the ECOs E13 to E15
+on C9 are recorded in ``c9-clock-tree.rst``. C9's WNS, hold and area are
+from its partial sign-off (timing and logic checks). Release 1.2 is
+recorded in ``v5-release.rst``. WNS and hold of
 the ECO runs are from the ECO stage's extraction. Their WNS and hold of routed runs come from the flow's
 extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist
 in T1, the placed design area with macros in P1, and the sign-off's cell

@@ -16,65 +16,78 @@ integration [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](doc/figures/routed.png)
 
-The picture is the routed layout of the frozen design (runs C6 and V4),
-drawn by `make picture-routed` with the supply nets and the wiring above M2
-left out, and scaled to 900 pixels. The macro row lies on the south edge:
-bank 0's data macros and tag copy in the west, bank 1's in the east, and the
-offset cache and the symbol tables in the middle, stacked in pairs. The
-hatched channels between facing macro pins stay free of cells, the dark
-rows over the two tag copies are the sparse rows kept for the ECO, and the
-logic fills the rows under the north-edge pins.
+The picture is the routed layout of the frozen design (runs C9 and V5),
+drawn by `make picture-routed` at 1,200 pixels with the supply nets and the
+wiring above M2 left out. The macro row lies on the south edge: bank 0's
+data macros and tag copy in the west, bank 1's in the east, and the offset
+cache and the symbol tables in the middle, stacked in pairs. The hatched
+channels between facing macro pins stay free of cells, the dark rows over
+the two tag copies are the sparse rows kept for the ECO, and the logic
+fills the rows under the north-edge pins.
 
 ## Status
 
-**Release 1.1 is commit d983431, with one listed miss.** The release run
-V4, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
+**Release 1.2 is commit 9f07028, with no listed miss.** The release run
+V5, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
 commit, gave **SIGNOFF PASS** for both designs: the frozen design
-`peach_xip` (27 checks passed) and the ECO `peach_xip_eco`
-(29 checks passed). Its figures are recorded in
+`peach_xip` (28 checks passed) and the ECO `peach_xip_eco`
+(30 checks passed). Its figures are recorded in
 [runs/signoff.csv](runs/signoff.csv) and
-[runs/v4-release.rst](runs/v4-release.rst). On both designs the project's
-floorplan, cells and SLVT share, four-state reset and scan shift checks
-pass, and the hand-off views build and pass their check.
+[runs/v5-release.rst](runs/v5-release.rst). On both designs every own
+check passes: floorplan, clock plan, cells and SLVT share, four-state
+reset and scan shift, and the hand-off views build and pass their check.
+[signoff/pending](signoff/pending) is empty.
 
-One target is not met, and it stands in [signoff/pending](signoff/pending)
-with its figures and cause: the clock plan. The project's clock check reads
-315.2 ps of insertion and 46.7 ps of skew at SS on the frozen design,
-against 300 ps and 30 ps (best 304.6 ps and 39.6 ps in run C3), after three
-tree builds that tried different settings
-([runs/c-closure.rst](runs/c-closure.rst), Section 6). The ECO keeps that
-tree and reads 320.0 ps and 49.4 ps. Neither design is therefore signed off
-against the clock plan, although the sign-off command's clocks check passes
-on both.
+Release 1.2 changes the layout alone: the RTL and the bench are those of
+release 1.1. The core clock tree was built again to meet the clock plan
+(300 ps of insertion and 30 ps of skew at SS, TT and FF). The clock gates
+are copied by column of the register area and placed at the centre of
+their registers, each driving its own leaves, the tree builder's trunk and
+distribution feed them from a root beside the pin, and the gates and leaves
+are sized to the mean register arrival before and at global route. The
+routed tree of run C9 reads 284.8 ps of insertion and 29.0 ps of skew at
+SS (27.8 ps at TT, 28.0 ps at FF), against 315.2 ps and 46.7 ps in
+release 1.1. Three trees fed from a trunk to the centre of the register
+area missed the plan before routing and were not routed
+([runs/c9-clock-tree.rst](runs/c9-clock-tree.rst)).
 
-Release 1.1 carries the one RTL change after the freeze. A ring frame that
-starts in the first ring cycle after `ring_rst_n` rises was dropped on the
-frozen RTL of release 1.0, where the interface description says that it is
-taken. The ring node's input register now runs on through a ring reset
-after its first edge, the registered ring reset run tests the case, and the
-frozen design was built again from that RTL in run C6
-([runs/c6-ring-release.rst](runs/c6-ring-release.rst)).
+![Clock tree](doc/figures/clock_tree.png)
+
+The picture shows the routed core clock tree of run C9, drawn by
+`make clock-picture` from the tree's cells and their drivers: the root
+beside the west pin and the trunk (red), the builder's distribution
+(orange, yellow and olive), the clock gates and their copies (dark blue)
+with their leaves (light blue), the builder's lower buffers and the leaves
+of free registers (grey) and the memories' clock buffers on the top edge of
+the macro row (purple). Wires
+are drawn from each cell to its driver, horizontal first.
 
 The ECO is built from the frozen database by the scripted stage
 `flow/eco.tcl`, which compares the two netlists' cones, sweeps the old ones,
 and places and routes the new ones with every frozen cell locked
-([runs/e1-eco.rst](runs/e1-eco.rst) and
-[runs/c6-ring-release.rst](runs/c6-ring-release.rst)). Its new clock gate
-takes its clock through a buffer of its own, its delay cells on the routed
-wires are chosen again after each round, and paths from the inputs keep the
-hold that the hand-off models need without the port driver.
+([runs/e1-eco.rst](runs/e1-eco.rst),
+[runs/c6-ring-release.rst](runs/c6-ring-release.rst) and
+[runs/c9-clock-tree.rst](runs/c9-clock-tree.rst)). A changed clock gate's
+copies take its new enable, and the frozen tree's clock nets keep their
+wires when the ECO adds a pin to them.
 
 ### Release notes
 
-Release 1.1 (commit d983431):
+Release 1.2 (commit 9f07028):
 
-- `peach_xip`: a ring frame in the first ring cycle after a ring reset is
-  taken, as the interface description says. Layout run C6, built again bit
-  for bit by the release run V4.
-- `peach_xip_eco`: rebuilt on C6 (run E12). The new clock gate no longer
-  slows the frozen tree net that feeds it, and the fast timing models need
-  no more hold at the inputs than an ideal edge gives.
-- Open: the clock plan's insertion and skew, as above.
+- `peach_xip`: the core clock tree meets the clock plan at SS, TT and FF
+  (run C9, built again bit for bit by the release run V5). Clock gates are
+  copied by column (386 gates for 161), hold cells fell from 2,096 to
+  1,723, and the worst setup slack at SS went from +97.0 ps to
+  +73.9 ps in the sign-off (hold at FF +7.6 ps).
+- `peach_xip_eco`: rebuilt on C9 (run E15), within the clock plan too.
+- The ECO's rerouted-net count is split into its own nets and the
+  router's neighbours by `scripts/eco_rerouted.py` (review table, DR-24).
+
+Release 1.1 (commit d983431): a ring frame in the first ring cycle after a
+ring reset is taken, as the interface description says (layout run C6,
+ECO run E12, release run V4, [runs/v4-release.rst](runs/v4-release.rst)),
+with the clock plan listed as missed.
 
 Release 1.0 (commit d34aa36): the frozen design of the RTL freeze and the
 range invalidation ECO (two ring-programmed address ranges, hit latency of
@@ -85,29 +98,30 @@ plan and the ring frame in the first cycle after a ring reset (run V2,
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figures of both designs in the release run V4 (commit d983431), from the
+figures of both designs in the release run V5 (commit 9f07028), from the
 runs named in [runs/](runs/runs.rst). Figures that rest on the SRAMs'
 typical-only views are estimates.
 
-| Target | Limit | peach_xip (V4) | peach_xip_eco (V4) |
+| Target | Limit | peach_xip (V5) | peach_xip_eco (V5) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +97.0 ps, hold +9.3 ps (FF) | setup +62.0 ps, hold +4.1 ps (FF) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +73.9 ps, hold +7.6 ps (FF) | setup +58.1 ps, hold +4.3 ps (FF) |
 | Hit latency, AR handshake to first R beat | at most 6 cycles | 5 cycles | 5 cycles |
 | Peak fill expansion | at least 1.3 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle |
-| Cells | 42,351 synthesised (the estimate was 48,000) | 51,144 routed, 2,643 of them hold cells | 53,635 routed |
-| SLVT share of cells | at most 32% | 2.9% | 3.3% |
+| Cells | 42,351 synthesised (the estimate was 48,000) | 51,219 routed, 1,723 of them delay cells | 53,679 routed |
+| SLVT share of cells | at most 32% | 3.9% | 4.0% |
 | Outline | 5:2, long side north, 45,900 to 45,930 um2 | 338.85 x 135.54 um, 45,928 um2 | unchanged |
-| Starting utilisation | 52% | 51.9% (routed 56.3%) | unchanged (routed 57.0%) |
+| Starting utilisation | 52% | 51.9% (routed 56.4%) | unchanged (routed 57.1%) |
 | Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | sdc and slack checks pass |
-| Port registers at the mean clock arrival | within 30 ps | 25.8 ps (own check, FF) | 25.4 ps (own check, FF) |
-| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 315.2 ps, 46.7 ps (missed) | 320.0 ps, 49.4 ps (missed) |
+| Port registers at the mean clock arrival | within 30 ps | 14.4 ps (own check, SS) | 15.2 ps (own check, SS) |
+| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 284.8 ps, 29.0 ps | 287.9 ps, 28.9 ps |
+| Clock plan, skew at TT and FF | 30 ps | 27.8 ps, 28.0 ps | 27.8 ps, 28.1 ps |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | routed on M2 to M7 |
 | Static IR drop | at most 3% per rail | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate |
 | Scan | 8 chains, full scan | 8 chains of 1,566 or 1,567 flops | 8 chains of 1,595 or 1,596 flops |
 | DRC and LVS | no error beyond a stock block's | both pass | both pass |
-| ECO size | at most 6,400 cells added, 13,300 nets rerouted | n/a | 5,634 cells added, 13,208 nets rerouted |
+| ECO size | at most 6,400 cells added, 13,300 nets rerouted | n/a | 5,369 cells added, 12,792 nets rerouted |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Own checks | all pass | clock check fails, the rest pass | clock check fails, the rest pass |
+| Own checks | all pass | all pass | all pass |
 
 ## Building and testing
 
