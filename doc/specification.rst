@@ -1182,6 +1182,11 @@ the sizing tolerance (5 ps on either side of the mean) and the spread that
 routing adds (2.3 ps standard deviation on the global routes of run C8, so
 about 8 ps over the extreme sinks), 28 ps in all.
 
+The routed tree of run C9 reaches 284.8 ps and 29.0 ps at SS. The 15 ps over
+the insertion estimate lie mostly in the trunk's wire, which the router
+laid at the default width although the net carries the wide rule (22.7 ps
+against 10.7 ps estimated).
+
 Three earlier trees, each a trunk from the pin to the centre of the register
 area with a binary spine to 4 or 8 taps and the builder below the taps, missed
 this budget before routing (runs D1 to D3 of the run record of the clock
