@@ -129,12 +129,6 @@ export CTS_BUF_DISTANCE          =
 export CTS_CLUSTER_SIZE          =
 export MEMORY_CLOCK_BUFFER       = BUFx12f_ASAP7_75t_SL
 
-# core_clk structure (specification 1.3 and 11.9, flow/clock_trunk.tcl).
-# "builder" is the tree builder's trunk and distribution over the gate
-# copies; "designed" is the centre-fed trunk, spine and taps of runs D1 to
-# D3, which missed the plan before routing (run record of the clock builds).
-export CLOCK_STRUCTURE           = builder
-
 # Gate copies, one a column of CLOCK_GATE_COLUMNS that holds at least
 # CLOCK_GATE_COPY_MIN of the gate's registers, each driving its registers
 # directly up to CLOCK_GATE_DIRECT, or else leaf buffers of
@@ -153,18 +147,6 @@ export CLOCK_MEMORY_TOLERANCE    = 12
 # resized (ps), the gates among these sizes
 export CLOCK_SIZE_TOLERANCE      = 5
 export CLOCK_GATE_SIZES          = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-
-# Centre-fed trunk of the designed structure: root at the pin, repeaters
-# at most CLOCK_TRUNK_STEP um apart, a spine of CLOCK_SPINE_LEVELS binary
-# levels from the centre out, one cell a level, and a register tap per
-# column, with a gate tap beside it if CLOCK_GATE_TAP_CELL is set
-export CLOCK_ROOT_CELL           = BUFx24_ASAP7_75t_SL
-export CLOCK_TRUNK_CELL          = BUFx24_ASAP7_75t_SL
-export CLOCK_TRUNK_STEP          = 200
-export CLOCK_SPINE_LEVELS        = 2
-export CLOCK_SPINE_CELLS         = BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CLOCK_TAP_CELL            = BUFx24_ASAP7_75t_SL
-export CLOCK_GATE_TAP_CELL       =
 
 # Nets between tree cells are routed on M6 and M7
 export CLOCK_TRUNK_LAYERS        = M6-M7

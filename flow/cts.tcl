@@ -92,33 +92,18 @@ set cts_options [concat $cts_options \
     -apply_ndr     none \
     -no_inverters]
 
-if {$::env(CLOCK_STRUCTURE) eq "designed"} {
-    # Trunk, spine and taps by script; the builder builds the gates' trees
-    # first and then the taps' trees, balanced against the gates behind them.
-    clock_trunk::build core_clk
-    detailed_placement
-    foreach inst [clock_trunk::cells] { $inst setPlacementStatus FIRM }
-    estimate_parasitics -placement
-    set gate_nets [clock_trunk::gate_nets]
-    puts "Tree builder, first pass: [llength $gate_nets] clock gate outputs"
-    clock_tree_synthesis {*}$cts_options -clk_nets $gate_nets
-    set tap_nets [concat [clock_trunk::tap_nets] ring_clk]
-    puts "Tree builder, second pass: [llength $tap_nets] taps and the ring clock"
-    clock_tree_synthesis {*}$cts_options -clk_nets $tap_nets
-} else {
-    # The builder's own tree over the gate copies and the trees behind
-    # them, which stay as they are
-    clock_trunk::copy_core_clk_gates core_clk
-    clock_trunk::gate_trees core_clk
-    detailed_placement
-    estimate_parasitics -placement
-    clock_tree_synthesis {*}$cts_options -clk_nets {core_clk ring_clk}
+# The builder's own tree over the gate copies and the trees behind them,
+# which stay as they are
+clock_trunk::copy_core_clk_gates core_clk
+clock_trunk::gate_trees core_clk
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis {*}$cts_options -clk_nets {core_clk ring_clk}
 
-    # The root buffer goes beside the pin, so that the port drives no wire
-    # and the root drives the trunk on the wide rule (run K7: the builder put
-    # it where the port's driver took 40 ps to reach it, against 26 ps).
-    clock_trunk::root_to_pin core_clk
-}
+# The root buffer goes beside the pin, so that the port drives no wire and
+# the root drives the trunk on the wide rule (run K7: the builder put it
+# where the port's driver took 40 ps to reach it, against 26 ps).
+clock_trunk::root_to_pin core_clk
 
 # ----------------------------------------------------------------------
 # Memories onto the register tree

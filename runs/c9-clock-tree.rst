@@ -42,8 +42,9 @@ the timing repair, from the placed database, and was judged with
 K4 ran on C6's placement, K5 to K10 on C7's, which differs from C6's only by
 the clock layers that the placer reads (M6 and M7 for the tree nets). These
 builds were made from the working copy; the committed flow builds K10 with
-the sizing at global route added (C9), and ``CLOCK_STRUCTURE = designed``
-builds the trunk of D3 with the gate copies of K6.
+the sizing at global route added (C9). The mode
+``CLOCK_STRUCTURE = designed``, which built the trunk of D3 with the gate
+copies of K6, was taken out of the flow, and commit 529452f holds it.
 
 ===== ============================================================= ========= ===== ===== =====
 Build What changed                                                  Insertion Skew  Skew  Skew
