@@ -37,7 +37,7 @@ ECO_EXCEPT         = $(ECO_BUILD)/frozen_except.toml
 ECO_EXCEPT_COPY    = signoff/peach_xip_eco.except.toml
 
 .PHONY: eco-rtl eco-synth eco-cones eco eco-except eco-arrivals eco-equiv eco-signoff-lock eco-signoff-layout \
-        eco-signoff-function eco-cones-fault
+        eco-signoff-function eco-cones-fault eco-patch-fault
 
 # ----------------------------------------------------------------------
 # Patched RTL
@@ -94,33 +94,42 @@ ECO_LIBERTY        = $(foreach vt,$(VT_LIST),$(wildcard $(LIB_DIR)/asap7sc7p5t_*
                      $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_$(DRIVER_VT)_$(CORNER)_nldm_2*.lib*) \
                      $(ADDITIONAL_LIBS)
 
-# The frozen layout sizes its clock gates (flow/clock_balance.tcl)
-ECO_GATE_SIZES     = $(foreach size,$(CLOCK_GATE_SIZES),ICGx1_ASAP7_75t_L=$(size))
-
 $(ECO_BUILD)/cones.stamp: $(addprefix $(ECO_FROZEN)/,$(ECO_FROZEN_FILES)) $(ECO_NETLIST) FORCE
-	$(call content_stamp,$(ECO_FROZEN)/1_synth.v $(ECO_FROZEN)/6_final.v $(ECO_NETLIST) scripts/eco_cones.py)
+	$(call content_stamp,$(ECO_FROZEN)/1_synth.v $(ECO_FROZEN)/6_final.v $(ECO_NETLIST) scripts/eco_cones.py \
+	    scripts/eco_patch.py)
 
 eco-cones: $(ECO_CONES)
 
+# The patch of the routed netlist, found and proved before the layout
+# changes (scripts/eco_patch.py), with its report of the rectification points
+ECO_PATCH          = python3 scripts/eco_patch.py --old $(ECO_FROZEN)/1_synth.v \
+                     --database $(ECO_FROZEN)/6_final.v --liberty $(ECO_LIBERTY)
+ECO_PATCH_REPORT   = $(ECO_BUILD)/eco_patch.rpt
+
 $(ECO_CONES): $(ECO_BUILD)/cones.stamp
-	python3 scripts/eco_cones.py --old $(ECO_FROZEN)/1_synth.v --new $(ECO_NETLIST) \
-	    --database $(ECO_FROZEN)/6_final.v --twin $(SCAN_FLOP_CELL)=$(SCAN_TWIN_CELL) \
-	    --resized $(ECO_GATE_SIZES) --liberty $(ECO_LIBERTY) --output $@.new > $(ECO_BUILD)/cones.log 2>&1 \
+	$(ECO_PATCH) --new $(ECO_NETLIST) --output $@.new --report $(ECO_PATCH_REPORT) > $(ECO_BUILD)/cones.log 2>&1 \
 	    || { cat $(ECO_BUILD)/cones.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
-	@cat $(ECO_BUILD)/cones.log
+	@grep -vE '^Refuted' $(ECO_BUILD)/cones.log
 
-# The comparison must stop on a new netlist that uses a cell no library
-# defines, and must name it.
+# The patch must stop on a new netlist that uses a cell no library defines,
+# and name it, and its proof must refute a patch with one rewired pin left
+# on its frozen net.
 ECO_FAULT_NETLIST  = $(ECO_BUILD)/fault_unknown_cell.v
 
 eco-cones-fault: $(ECO_NETLIST) $(addprefix $(ECO_FROZEN)/,$(ECO_FROZEN_FILES))
 	sed '0,/ AND2x2_ASAP7_75t_L /s// AND2x9_ASAP7_75t_L /' $(ECO_NETLIST) > $(ECO_FAULT_NETLIST)
-	! python3 scripts/eco_cones.py --old $(ECO_FROZEN)/1_synth.v --new $(ECO_FAULT_NETLIST) \
-	    --database $(ECO_FROZEN)/6_final.v --twin $(SCAN_FLOP_CELL)=$(SCAN_TWIN_CELL) \
-	    --resized $(ECO_GATE_SIZES) --liberty $(ECO_LIBERTY) --output $(ECO_BUILD)/fault_cones.txt > $(ECO_BUILD)/fault_cones.log 2>&1
-	grep -E '^ERROR eco_cones: .* is a AND2x9_ASAP7_75t_L, which no Liberty file given defines' \
+	! $(ECO_PATCH) --new $(ECO_FAULT_NETLIST) --output $(ECO_BUILD)/fault_cones.txt \
+	    --report $(ECO_BUILD)/fault_cones.rpt > $(ECO_BUILD)/fault_cones.log 2>&1
+	grep -E '^ERROR eco_patch: .* is a AND2x9_ASAP7_75t_L, which no Liberty file given defines' \
 	    $(ECO_BUILD)/fault_cones.log
+
+eco-patch-fault: $(ECO_NETLIST) $(addprefix $(ECO_FROZEN)/,$(ECO_FROZEN_FILES))
+	! $(ECO_PATCH) --new $(ECO_NETLIST) --plant-fault --output $(ECO_BUILD)/fault_patch.txt \
+	    --report $(ECO_BUILD)/fault_patch.rpt > $(ECO_BUILD)/fault_patch.log 2>&1
+	grep -E '^Planted fault: ' $(ECO_BUILD)/fault_patch.log
+	grep -E '^ERROR eco_patch: the patch is not proved at [0-9]+ endpoints, first .*, behind the rewired pin ' \
+	    $(ECO_BUILD)/fault_patch.log
 
 # ----------------------------------------------------------------------
 # Layout

@@ -150,29 +150,17 @@ proc is_register {master} {
     regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]
 }
 
-# The frozen layout copies a clock gate by column (flow/clock_trunk.tcl),
-# and each copy must follow its gate: an endpoint on a gate's enable or
-# test enable is one on each of its copies as well (E14 left the copies on
-# the old enable, and 221 registers behind them failed equivalence).
-set gate_copies {}
+# Copies of the frozen clock gates (flow/clock_trunk.tcl). The patch takes
+# each copy's enable as an endpoint of its own.
+set gate_copies 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set name [string map {\\ ""} [$inst getName]]
     if {[regexp {^(.+)_col[0-9]+s?$} $name -> gate] && [$block findInst [database_name $gate]] ne "NULL"} {
-        dict lappend gate_copies $gate $name
+        incr gate_copies
     }
 }
-set copy_endpoints {}
-foreach endpoint $endpoints {
-    lassign $endpoint kind name pin net_id
-    if {$kind eq "inst" && $pin in {ENA SE} && [dict exists $gate_copies $name]} {
-        foreach copy [dict get $gate_copies $name] {
-            lappend copy_endpoints [list inst $copy $pin $net_id]
-        }
-    }
-}
-lappend endpoints {*}$copy_endpoints
-puts "ECO gate copies: [dict size $gate_copies] gates with copies, [llength $copy_endpoints] copy pins follow a changed gate"
+puts "ECO gate copies: $gate_copies"
 
 # The frozen cells and their state, before any edit
 set frozen_status {}
