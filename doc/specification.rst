@@ -1590,7 +1590,92 @@ new flip-flops and the gate take the scan enable from buffers of their own,
 at most twelve loads each, because the frozen enable buffers were sized for
 their own loads.
 
-12.6 Decisions
+12.6 Patch of the routed netlist
+--------------------------------
+
+The ECO is brought into the signed-off layout as a patch of its routed
+netlist. The patched RTL is synthesised with the frozen design's script, and
+the registers, macro pins and output ports whose input function differs from
+the frozen synthesis are the changed endpoints (1,247, of which 229 are pins
+of the added registers). For each changed endpoint on a frozen pin, the
+patch keeps the frozen gates of its cone and looks, from the endpoint back,
+for the nets where the function changes, the rectification points. At each
+frozen gate on the path it either keeps the gate and gives one or more of
+its inputs the value that the new function needs of them, or drives the
+gate's output net anew. A net is driven anew by a net of the new netlist,
+built from cells of the new netlist where no frozen net computes the same,
+or by a two-input gate of the frozen net and such a net. A kept gate whose
+frozen output is still read elsewhere is copied, and a kept buffer in that
+case is passed over. The added registers take the cones of the new netlist,
+which read every frozen net that computes one of their nets.
+
+The points are found on simulation patterns and proved by the solver on the
+patched netlist, endpoint by endpoint, against the new netlist before the
+layout changes. An endpoint that the solver refutes gives its counterexample
+to the patterns, and is planned again. An endpoint still refuted after five
+rounds is rebuilt whole from the new netlist, and the stage's report lists
+it. Every endpoint whose cone the patch changes must be proved in the last
+round, and an endpoint that is not stops the stage with its name. The
+stage's proof is seen to fail on a planted fault, a rewired pin left on its
+frozen net (``make eco-patch-fault``).
+
+The patch of the released frozen layout (run C9) is given in the following
+table, as the patch script found and proved it before the first layout run
+of the patch stage.
+
+=============================================================== ===========
+Part                                                            Cells
+=============================================================== ===========
+added registers (227 flip-flops and the pass's clock gate)      228
+cones of the added registers                                    995
+frozen endpoints, cells built from the new netlist              906
+frozen endpoints, copies of kept frozen gates                   463
+frozen endpoints, patch gates and inverters                     41
+total of the patch                                              2,633
+=============================================================== ===========
+
+The frozen endpoints take 309 rectification points. 1,714 frozen gates are
+rewired in place, 31 endpoints are rebuilt whole, and 413 frozen cells are
+left driving nothing and are removed. The largest points are the
+install-read term that 190 endpoints of both banks read, the ports' accept
+terms (one patch gate each, up to 99 endpoints behind it), and the tag
+macros' write data, whose held word and cleared valid bits need a
+multiplexer input for every bit (128 held word bits and 160 write data
+bits).
+
+The layout adds buffers and repair to the patch. The estimates below take
+the clock and scan-enable buffers at the counts of run E15 (43 and 44), and
+setup repair and hold cells at E15's counts (304 and 675 for 4,099 new cone
+cells) scaled to the patch's 2,405 new cells.
+
+=============================================================== =========== ===========
+Part                                                            Cells       Nets
+=============================================================== =========== ===========
+patch, new cells and their nets                                 2,633       2,633
+clock leaf, branch and gate buffers, scan-enable buffers         90          90
+setup and design repair                                          180         180
+hold cells on the new paths                                      400         400
+frozen nets of the removed cells                                            413
+frozen nets that gain or lose a pin in the patch                             1,692
+scan chains stitched again (227 flip-flops and 80 moved)                     390
+frozen clock and scan-enable nets that gain a pin                            100
+router neighbours, at E15's rate of 7.6% of the nets above                  450
+total                                                           3,303       6,346
+=============================================================== =========== ===========
+
+The patch needs more than 2,500 cells because of the function itself
+(1,223 cells for the added registers and their cones, close to the 1,560
+of Section 12.5) and the 1,410 cells of the frozen endpoints, most of them
+in the held word and write data of the tag macros and in the ports. It
+needs more than 5,000 rerouted nets because every new cell drives a new
+net, and 1,692 frozen nets take or lose a pin of the patch. The goals of the
+ECO's sign-off are 3,700 cells added and 7,000 nets rerouted. The margins
+of about 400 cells and 650 nets cover half of the repair and hold estimate,
+which is scaled from E15 rather than measured, and the spread of the patch
+between planning runs of different pattern sets (2,405 to 2,911 new cells
+in its development).
+
+12.7 Decisions
 --------------
 
 The choices of the ECO and their reasons are given in the following table.
@@ -1663,7 +1748,7 @@ The choices of the ECO and their reasons are given in the following table.
        group, which costs only an entry fetch but differs from the rule of
        Section 12.2.
 
-12.7 Unchanged by the ECO
+12.8 Unchanged by the ECO
 -------------------------
 
 The ECO leaves the following unchanged: the hit latency of five cycles

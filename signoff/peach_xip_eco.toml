@@ -127,24 +127,24 @@ workload = "test=workload"
 # ----------------------------------------------------------------------------
 # Size of the change
 # ----------------------------------------------------------------------------
-# The ECO builds each changed cone again from the new netlist, reading
-# frozen gates only where it can prove them equal, so it adds more than the
-# specification's estimate of 1,560 cells. The bound is set by room, not by
-# that estimate: 6,400 cells, about a tenth of the frozen layout's cells
-# with its taps and fillers left out, take about 1,060 um2 at the average
-# cell of 0.165 um2, or 2.4 points of the core's 43,897 um2, which leaves
-# the rows beside the tag copies their room.
+# The ECO is a patch of the routed netlist (specification, Section 12.6).
+# Its estimate before the first layout run of the patch stage is 3,303
+# cells: 2,633 of the patch as proved, 90 clock and scan-enable buffers, and
+# 180 repair and 400 hold cells scaled from run E15. The margin of about 400
+# cells is half of that repair and hold estimate, which is not measured, and
+# the spread of the patch between planning runs on different pattern sets.
 [[goal]]
 figure = "cells_added"
-max    = 6400
+max    = 3700
 
 # Every net whose wiring differs from the frozen layout counts: the ECO's
 # new and removed nets, the frozen nets whose pins it changes, and frozen
-# neighbours that the router moves aside (830 of 13,208 in run E12 and 900
-# of 12,792 in run E15, split by scripts/eco_rerouted.py). The bound is how
-# much of the frozen wiring the ECO may disturb: a quarter of the 53,356
-# signal nets of the frozen layout of run C5, so that three quarters keep
-# the wires that were signed off.
+# neighbours that the router moves aside. The estimate is 6,346 nets: 3,303
+# new, 413 of removed cells, 1,692 frozen nets that gain or lose a pin of
+# the patch, 490 of the scan chains, clock and scan-enable nets, and 448
+# neighbours at E15's rate (900 of 11,892 nets that the ECO touched, split by
+# scripts/eco_rerouted.py). The margin of about 650 nets covers the same
+# repair and hold estimate and the nets of its buffers.
 [[goal]]
 figure = "nets_rerouted"
-max    = 13300
+max    = 7000
