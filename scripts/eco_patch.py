@@ -33,6 +33,9 @@ NODE_BUDGET = 3000
 VERSIONS = 3
 COMBINATIONS = 64
 
+# Nets of the added registers alone that a two-input source may combine
+SIGNALS = 300
+
 # Counterexamples taken in a round, spread over the refuted endpoints
 EXAMPLES_PER_ROUND = 256
 
@@ -126,7 +129,10 @@ class Planner:
       ("descend", net, inst, ((pin, below), ...))
                                              frozen gate kept, pins on below"""
 
-    def __init__(self, placed, new, prover, protected, reusable, idle_vector):
+    def __init__(self, placed, new, prover, protected, reusable, idle_vector, added):
+        self.added = set(added)
+        self.pure_memo = {}
+        self.signal_pools = {}
         self.placed = placed
         self.new = new
         self.prover = prover
@@ -138,7 +144,31 @@ class Planner:
         self.indexed = set()
         self.memo = {}
         self.build_memo = {}
+        self.paid_nets = set()
+        self.paid_nodes = set()
         self.opened = 0
+
+    def pay(self, plan):
+        """Marks what a chosen plan builds, so that the endpoints planned
+        after it read that at no cost."""
+        stack = [plan]
+        while stack:
+            node = stack.pop()
+            self.paid_nodes.add(id(node))
+            if node[0] == "descend":
+                stack.extend(below for _, below in node[3])
+            elif node[0] == "patch":
+                stack.append(node[3])
+            elif node[0] in ("build", "pair"):
+                nets = [node[1]] if node[0] == "build" else [node[2], node[3]]
+                while nets:
+                    net = nets.pop()
+                    if net in self.paid_nets or self.prover.new.signer.boundary(net) is not None \
+                            or self.value(net) in self.reusable:
+                        continue
+                    self.paid_nets.add(net)
+                    nets.extend(self.new.inputs[self.new.driver[net][1]].values())
+        self.build_memo = {}
 
     def index(self, nets):
         """New versions of frozen functions: nets of the new netlist that
@@ -175,7 +205,8 @@ class Planner:
             current, expanded = stack.pop()
             if current in self.build_memo:
                 continue
-            if self.prover.new.signer.boundary(current) is not None or self.value(current) in self.reusable:
+            if self.prover.new.signer.boundary(current) is not None or self.value(current) in self.reusable \
+                    or current in self.paid_nets:
                 self.build_memo[current] = 0
                 continue
             _, name, _ = self.new.driver[current]
@@ -199,7 +230,8 @@ class Planner:
         if ones(care) < MIN_CARE:
             return best
         nets, matrix = pool
-        difference = matrix ^ row(target)
+        target_row = row(target)
+        difference = matrix ^ target_row
         care_row = row(care)
         same = ~(difference & care_row).any(axis=1)
         opposite = ~((~difference) & care_row).any(axis=1)
@@ -209,7 +241,59 @@ class Planner:
                 cost = self.build_cost(net) + (1 if inverted else 0)
                 if best is None or cost < best[0]:
                     best = (cost, ("build", net, inverted))
+        if best is not None and best[0] <= 1:
+            return best
+
+        # A gate of two nets that depend on the added registers alone, such
+        # as the OR of two new busy flags
+        signals, signal_matrix = self.signals(pool)
+        for gate, wanted in (("and", target_row), ("nand", ~target_row), ("or", target_row),
+                             ("nor", ~target_row)):
+            if gate in ("and", "nand"):
+                firsts = ~((~signal_matrix) & wanted & care_row).any(axis=1)
+            else:
+                firsts = ~(signal_matrix & ~wanted & care_row).any(axis=1)
+            for first in numpy.nonzero(firsts)[0]:
+                where = signal_matrix[first] if gate in ("and", "nand") else ~signal_matrix[first]
+                seconds = ~((signal_matrix ^ wanted) & care_row & where).any(axis=1)
+                for second in numpy.nonzero(seconds)[0]:
+                    if second == first:
+                        continue
+                    cost = 1 + self.build_cost(signals[first]) + self.build_cost(signals[second])
+                    if best is None or cost < best[0]:
+                        best = (cost, ("pair", gate, signals[first], signals[second]))
         return best
+
+    def pure(self, net):
+        """Whether a net of the new netlist reads the added registers alone."""
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.pure_memo:
+                continue
+            edge = self.prover.new.signer.boundary(current)
+            if edge is not None:
+                self.pure_memo[current] = edge.startswith("const ") or (
+                    edge.startswith("register ") and edge.split(" ")[1] in self.added)
+                continue
+            _, name, _ = self.new.driver[current]
+            inputs = set(self.new.inputs[name].values())
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((source, False) for source in inputs if source not in self.pure_memo)
+                continue
+            self.pure_memo[current] = all(self.pure_memo[source] for source in inputs)
+        return self.pure_memo[net]
+
+    def signals(self, pool):
+        key = id(pool)
+        if key not in self.signal_pools:
+            nets = [net for net in pool[0] if self.pure(net)]
+            nets = sorted(nets, key=self.build_cost)[:SIGNALS]
+            matrix = numpy.vstack([row(self.value(net)) for net in nets]) if nets else \
+                numpy.zeros((0, WORDS), dtype=numpy.uint64)
+            self.signal_pools[key] = (nets, matrix)
+        return self.signal_pools[key]
 
     def descendable(self, name):
         cell = self.placed.master(name)
@@ -221,7 +305,10 @@ class Planner:
             return (0, ("keep", net))
         key = (net, target & care, care)
         if key in self.memo:
-            return self.memo[key]
+            found = self.memo[key]
+            if found is not None and id(found[1]) in self.paid_nodes:
+                return (0, found[1])
+            return found
         self.memo[key] = None
         self.opened += 1
         best = self.find(target, care, pool)
@@ -339,7 +426,7 @@ KEYS = {}
 def node_key(node):
     """Plans that are equal node for node compute the same, and are built
     once."""
-    if node[0] in ("keep", "frozen", "build"):
+    if node[0] in ("keep", "frozen", "build", "pair"):
         return node
     if id(node) not in KEYS:
         if node[0] == "patch":
@@ -497,6 +584,9 @@ class Patch:
         return output
 
     def source(self, found):
+        if found[0] == "pair":
+            _, gate, first, second = found
+            return self.gate(gate, [self.build(first), self.build(second)], "pair")
         kind, net, inverted = found
         identifier = self.frozen(net) if kind == "frozen" else self.build(net)
         return self.gate("inv", [identifier], net) if inverted else identifier
@@ -526,7 +616,7 @@ def make_patch(placed, new, cells, frozen_name, new_signer, reuse_prover, reusab
     patch.settle()
     added_cells = len(patch.new_cells)
     for node in nodes:
-        if node[0] in ("frozen", "build"):
+        if node[0] in ("frozen", "build", "pair"):
             refs[node_key(node)] = patch.source(node)
     patch.settle()
     counts = {"added_cones": added_cells, "rewired": 0, "copied": 0, "passed": 0, "patched": 0, "driven": 0}
@@ -567,7 +657,7 @@ def make_patch(placed, new, cells, frozen_name, new_signer, reuse_prover, reusab
         kind = node[0]
         if kind == "keep":
             refs[key] = ("frozen", node[1])
-        elif kind in ("frozen", "build"):
+        elif kind in ("frozen", "build", "pair"):
             refs[key] = ("id", refs[key])
         elif kind == "patch":
             _, net, gate, source = node
@@ -859,7 +949,7 @@ def run(arguments, loaded=None):
         idle = {f"register {name} {pin}": (MASK if pin == "QN" else 0)
                 for name in added for pin in cells[new.netlist.instances[name][0]].outputs}
         planner = Planner(placed, new, reuse_prover, protected, reusable,
-                          lambda edge: idle[edge] if edge in idle else patterns.vector(edge))
+                          lambda edge: idle[edge] if edge in idle else patterns.vector(edge), added)
         pools = {}
         for _, _, counterpart in targets:
             start = new_points[counterpart]
@@ -880,6 +970,7 @@ def run(arguments, loaded=None):
                 rebuilt.add(label)
                 plan = (planner.build_cost(start), ("build", start, False))
             plans[point] = plan[1]
+            planner.pay(plan[1])
         print(f"Round {round_index}: {len(plans)} endpoints planned, {len(failed)} again, "
               f"on {len(patterns.examples)} counterexamples "
               f"in {time.time() - started:.0f} s, {len(rebuilt)} rebuilt whole")
@@ -1016,8 +1107,8 @@ def write_outputs(arguments, patch, counts, nodes, plans, targets, new_targets, 
             out.write(f"register_added {quote(name)} {new.netlist.instances[name][0]}\n")
         for name in changed_registers:
             out.write(f"register_changed {quote(name)}\n")
-        for name, master, _, _ in patch.new_cells:
-            out.write(f"cell {name} {master} {quote(name)}\n")
+        for name, master, origin, kind in patch.new_cells:
+            out.write(f"cell {name} {master} {quote(origin)} {kind}\n")
         for name, pin, identifier in patch.connections:
             out.write(f"connect {name} {quote(pin)} {identifier}\n")
         for identifier, edge in patch.boundaries.items():
@@ -1043,8 +1134,8 @@ def write_outputs(arguments, patch, counts, nodes, plans, targets, new_targets, 
                 stack.extend((below, placed.inputs[name][bit]) for bit, below in belows)
             elif node[0] == "patch":
                 behind.setdefault((frozen_net, f"patch {node[2]}"), set()).add(point)
-            elif node[0] in ("build", "frozen"):
-                kind = "new net" if node[0] == "build" else "frozen net"
+            elif node[0] in ("build", "frozen", "pair"):
+                kind = {"build": "new net", "frozen": "frozen net", "pair": "new gate"}[node[0]]
                 behind.setdefault((frozen_net, kind), set()).add(point)
     with open(arguments.report, "w") as out:
         out.write(f"# generated by scripts/eco_patch.py\n")
