@@ -1049,6 +1049,20 @@ def clock_lines(new, cells, added, frozen_name, patch):
     return lines
 
 
+def endpoint_group(point, placed):
+    kind, name, pin = point
+    if kind == "port":
+        return ("ports", "output port")
+    parts = name.split(".")
+    module = ".".join(parts[:2]) if parts[0] == "u_fill_engine" else parts[0]
+    master = placed.netlist.instances[name][0]
+    if master.startswith("ICG"):
+        return (module, "clock gate enable")
+    if master.startswith("fakeram"):
+        return (module, "macro " + pin.split("[")[0])
+    return (module, "register")
+
+
 def layout_effect(placed, graph):
     """Frozen cells that drive nothing once the patch is in, their nets,
     and the other frozen nets whose pins the patch changes."""
@@ -1161,6 +1175,18 @@ def write_outputs(arguments, patch, counts, nodes, plans, targets, new_targets, 
         for (net, kind), points in sorted(behind.items(), key=lambda item: (-len(item[1]), item[0])):
             out.write(f"point {net} {fanout.get(net, 0)} {kind.replace(' ', '_')} {len(points)} "
                       f"{label_of(sorted(points)[0])}\n")
+
+        # Changed frozen endpoints by module and pin kind, with the points
+        # that serve them
+        groups = {}
+        for (net, kind), points in behind.items():
+            for point in points:
+                groups.setdefault(endpoint_group(point, placed), [set(), set()])[1].add((net, kind))
+        for point, _, _ in targets:
+            groups.setdefault(endpoint_group(point, placed), [set(), set()])[0].add(point)
+        out.write("groups: module, endpoint kind, frozen endpoints, rectification points serving them\n")
+        for (module, kind), (points, served) in sorted(groups.items()):
+            out.write(f"group {module} {kind} {len(points)} {len(served)}\n")
     print(f"Patch: {counts['added_cones']} cells in the cones of the added registers")
     print(f"Patch: {len(removed)} frozen cells left driving nothing, {len(changed_nets)} frozen nets whose "
           f"pins change, {len(behind)} rectification points")
