@@ -11,8 +11,9 @@ concrete cases through it step by step and by recomputing its budgets, and
 only faults with a failing case were kept. Rows DR-01 to DR-13 come from that
 review. Rows DR-14 to DR-16 come from a second review of the configuration
 and reset paths, rows DR-17 to DR-23 from a review of the range
-invalidation of the ECO design, both held to the same rules, and row DR-24
-from a review of the ECO's goal on rerouted nets. Every fix is
+invalidation of the ECO design, both held to the same rules, row DR-24
+from a review of the ECO's goal on rerouted nets, and row DR-25 from the
+review of the ECO as a netlist patch. Every fix is
 part of the Peach-XIP Specification or the Peach-XIP Interface.
 
 Testbench runs are named by their plusargs (``test=NAME``), the protocol
@@ -301,6 +302,27 @@ produces. The findings are listed in the following table.
        routing and untouched nets held under dont_touch gave the same layout
        bit for bit, so the neighbours cannot be confined with the router's
        own settings. This stays a weakness: the goal bounds the ECO's own
-       nets and its neighbours together.
+       nets and its neighbours together. The ECO as a patch (E17) has 5,048
+       nets connected to it (2,967 new, 365 removed, 1,716 with changed
+       pins) and 693 neighbours, 5,741 in all, against a goal of 7,000 set
+       from its estimate before the first patch run.
      - ``scripts/eco_rerouted.py`` on the final DEFs of C6 and E12 and of C9
-       and E15 (run record of the clock builds, Section 4).
+       and E15 (run record of the clock builds, Section 4), and of C9 and
+       E17 (run record of the ECO as a patch, Section 3).
+   * - DR-25
+     - The patch keeps frozen gates and moves some of their pins to new
+       nets. A patched net whose fanout keeps one gate on the old net, or a
+       kept gate with one input left unmoved, computes the old function at
+       some registers while the layout still looks complete.
+     - high
+     - The patch stage proves every endpoint whose cone the patch changed
+       against the new netlist on the patched netlist, before the layout
+       changes, and stops with the endpoint and the rewired pin when one is
+       not proved. Every other endpoint must keep its frozen cone
+       structure. ``make eco-patch-fault`` leaves one rewired pin of E17's
+       patch (``_046017_/A``) on its frozen net, and the stage stops:
+       "the patch is not proved at 1 endpoints, first
+       u_bank0.install_read$_SDFF_PP0_/D, behind the rewired pin
+       _046017_/A".
+     - ``make eco-patch-fault``, and the sign-off's equiv and rtl checks on
+       the ECO layout (E16, E17 and the release run).

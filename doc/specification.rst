@@ -1675,6 +1675,34 @@ which is scaled from E15 rather than measured, and the spread of the patch
 between planning runs of different pattern sets (2,405 to 2,911 new cells
 in its development).
 
+The patch of the release (run E17) takes the plan further than the first
+patch run (E16): an endpoint planned later reads at no cost the chains,
+gates and new nets that earlier endpoints chose, and a net may be driven by
+a gate of two nets that read only the added registers. The measured figures
+are given against the estimate in the following table, from the ECO
+stage's log and ``scripts/eco_rerouted.py`` on the final DEFs.
+
+=============================================================== =========== =========== ===========
+Part                                                            Estimate    E16         E17
+=============================================================== =========== =========== ===========
+patch cells written                                             2,405       2,405       2,331
+added registers and clock gate                                  228         228         228
+clock and scan-enable buffers                                   90          83          82
+setup and design repair, net of removals                        180         134         153
+hold cells                                                      400         192         181
+cells added (the goal's figure, at most 3,700)                  3,303       3,038       2,967
+frozen cells removed                                            413         413         365
+new nets                                                        3,303       3,038       2,967
+frozen nets with changed pins, scan, clock and enable included  2,182       1,842       1,716
+router neighbours                                               448         710         693
+nets rerouted (the goal's figure, at most 7,000)                6,346       6,003       5,741
+=============================================================== =========== =========== ===========
+
+Repair takes out some of the stage's own cells, so the parts of the
+measured columns do not add up to the total exactly. The router moved more
+neighbours for each net of the ECO than in E15 (about 14% of the ECO's own
+nets, against 7.6%), and the cause was not studied.
+
 12.7 Decisions
 --------------
 

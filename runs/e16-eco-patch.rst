@@ -88,3 +88,203 @@ The following points were not checked or are open:
   its first module would move them into the rows above.
 - The script read netlists and the log only. The routed database and the
   sign-off reports were not read, and no sign-off check was run.
+
+2 The patch stage
+=================
+
+From E16 on, ``make eco`` brings the change in as a patch of the routed
+netlist (``scripts/eco_patch.py``, Specification Section 12.6). The script
+takes the 1,247 changed endpoints of the cone comparison and, for each of
+the 1,028 on frozen pins, walks the frozen cone back from the endpoint. At
+each frozen gate it either keeps the gate, with one or more inputs on the
+value that the new function needs of them, or drives the net anew from a
+net of the new netlist, a frozen net or a two-input patch gate. The plan is
+found on 6,144 simulation patterns. The solver then proves every endpoint
+of the patched netlist against the new netlist, and each refuted endpoint
+gives its counterexample to the patterns of the next round. The layout
+stage applies the patch as before: moved pins, new cells placed by their
+connections with every frozen cell locked, repair on the touched nets only,
+and incremental routing in which the frozen clock nets keep their wires.
+
+E16 was the first layout run of the stage (commit 288f586, goals committed
+before it in 8b65a76). Its planner weighed each endpoint alone, so an
+endpoint often built a cone of its own rather than reading a chain of kept
+gates that an earlier endpoint had already paid for, and 31 endpoints that
+were still refuted after five rounds were rebuilt whole. E17 counts the
+gates, chains and new nets that earlier endpoints chose as free, and may
+drive a net by a gate of two nets that read only the added registers (the
+busy flags of both banks, for example). The rounds then converged with 3
+endpoints rebuilt whole, and the patch fell from 2,405 to 2,331 new cells.
+
+3 Runs against E15
+==================
+
+The figures of E15, E16 and E17 are given in the following table. The cell
+and net counts are from ``scripts/eco_rerouted.py`` on the final DEFs of
+C9 and each ECO, which count as the sign-off does, and the split of the
+added cells by name from ``scripts/eco_picture.py``. Repair took out 16, 19
+and 23 of the stage's own cells in E15, E16 and E17, so the split counts
+the cells that the final netlists hold. Flow slacks are the
+stage's own extraction, sign-off slacks are from ``signoff run`` on the
+ECO's configuration, and the clock figures from ``make eco-arrivals`` with
+``scripts/check_clocks.py`` and ``scripts/clock_shift.py`` against C9's
+arrivals. Times are in ps.
+
+=========================================== ========== ========== ==========
+Figure                                      E15        E16        E17
+=========================================== ========== ========== ==========
+cells added                                 5,369      3,038      2,967
+  patch or cone cells                       4,089      2,389      2,308
+  added registers and clock gate            228        228        228
+  clock buffers                             43         44         42
+  scan-enable buffers                       24         20         21
+  repair buffers and logic                  310        165        187
+  hold cells, repair and routed             675        192        181
+cells removed                               2,909      413        365
+cells resized or moved                      0          0          0
+nets rerouted (the goal's figure)           12,792     6,003      5,741
+  new nets                                  5,369      3,038      2,967
+  removed nets                              2,909      413        365
+  frozen nets with changed pins             3,614      1,842      1,716
+  neighbours                                900        710        693
+rectification points                        n/a        309        268
+frozen gates rewired in place               n/a        1,714      1,765
+frozen gates copied                         n/a        463        527
+endpoints rebuilt whole                     1,247      31         3
+setup, SS (flow)                            +28.0      +40.0      +38.6
+hold, FF (flow)                             +7.0       +5.0       +5.0
+setup, SS (sign-off)                        +58.1      +59.4      E17SETUP
+hold, FF (sign-off)                         +4.3       +4.1       E17HOLD
+clock insertion, SS                         287.9      286.5      287.2
+clock skew, SS, TT, FF                      28.9, 27.8 28.8, 27.6 29.5, 28.2
+                                            28.1       27.9       28.3
+frozen sinks 8 ps or more later, SS         163        175        175
+densest row region beside the tag copies    13.4%      12.8%      12.8%
+scan chains                                 7 x 1,595  7 x 1,595  7 x 1,595
+                                            1 x 1,596  1 x 1,596  1 x 1,596
+sign-off                                    PASS (V5)  PASS (31)  E17SIGNOFF
+=========================================== ========== ========== ==========
+
+The patch's own figures, from ``build/peach_xip_eco/eco_patch.rpt``, are
+the following for E17: 995 cells in the cones of the added registers, and
+for the frozen endpoints 791 cells built from the new netlist, 527 copies
+of kept frozen gates, 13 patch gates and 5 inverters. 382 frozen nets are
+read by the new cones. The frozen density of those rows is 8.8%.
+
+The largest rectification points of E17 are listed in the following table
+(the report names every point). Fanout is that of the frozen net, and the
+endpoints are the frozen endpoints whose patch passes through the point.
+
+============ ====== ===================== ========= ==================================================
+Frozen net   Fanout Driven by             Endpoints First endpoint
+============ ====== ===================== ========= ==================================================
+_016089_     5      net of the new design 173       u_crossbar.last_grant[2]
+_012285_     2      net of the new design 122       u_port0.burst_address[11]
+_012287_     3      net of the new design 117       u_bank0.install_read
+net5138      3      net of the new design 100       u_port1.burst_active
+net6212      10     net of the new design 79        u_port0.burst_address[0]
+_027142_     1      net of the new design 70        u_port2.burst_address[10]
+net5136      5      net of the new design 44        u_bank1.lookup_port[0]
+net6695      46     net of the new design 43        u_bank0.u_tag_ram.u_macro/wd_in[0]
+============ ====== ===================== ========= ==================================================
+
+The changed frozen endpoints of E17 by module and pin, with the points
+that serve them, are given in the following table, from the groups of the
+patch report (script of commit 22cf745 on E17's netlists, whose patch it
+leaves unchanged). The clock gate enables count each gate's copies.
+
+============================= ================== ========= ======
+Module                        Endpoint pins      Endpoints Points
+============================= ================== ========= ======
+u_port0 to u_port3            register inputs    476       81
+u_crossbar                    register inputs    4         6
+u_bank0, u_bank1              register inputs    202       40
+u_bank0, u_bank1              clock gate enables 14        4
+u_bank0, u_bank1              tag macro wd_in    128       14
+u_bank0, u_bank1              tag macro addr_in  16        14
+u_bank0, u_bank1              tag macro ce, we   4         4
+u_fill_engine.u_offset_cache  register inputs    36        18
+u_fill_engine.u_offset_cache  macro wd_in        32        32
+u_fill_engine.u_offset_cache  macro addr_in      24        6
+u_fill_engine.u_offset_cache  macro ce, we       6         4
+u_fill_engine.u_miss_unit     register inputs    16        8
+u_config_sync                 register inputs    41        40
+u_ring_node                   register inputs    29        26
+============================= ================== ========= ======
+
+The ports' 476 endpoints need 81 points in all, because the pass closes
+their address channel through the crossbar's accept and each port's own
+accept, which are spread over several frozen nets. The configuration and
+ring registers need nearly a point each, because the new items and
+addresses change each register's load terms.
+
+These are the places where the pass enters the frozen logic: the
+crossbar's and the ports' accept terms, which the pass closes like a
+sweep, the banks' install and lookup control, and the tag macro's write
+data. Behind them, the kept frozen gates carry the change to the
+registers.
+
+4 Paths and picture
+===================
+
+The worst setup path through the new cells of E16 and E17 is the new
+function's own: from ``u_bank0.sweep_index[3]`` through the 21-bit bound
+compares (a chain of 14 OA332 and AO cells) to
+``u_bank0.g_range_compare.clear_mask[2]``, +40.0 ps on E16 and +38.6 ps on
+E17 on the stage's extraction. E1 met the same path at +17.7 ps. The patch
+does not touch it, and the RTL of the compare was not changed. The worst
+hold at FF through the new cells is +5.3 ps on E16, and 12 and 12 delay
+cells were put on the routed wires of E16 and E17 ahead of scan and ring
+inputs.
+
+.. image:: ../doc/figures/eco_patch.png
+
+The picture (``scripts/eco_picture.py``, E17 over C9) shows the patch's
+cells in blue, the added registers in green, clock buffers in red,
+scan-enable buffers in orange, repair and hold cells in cyan and magenta,
+and removed frozen cells as black crosses. The patch sits where the logic
+that it changes sits: the ring and configuration registers in the north
+west, the port and crossbar logic under the north pins, the compare and
+pass control in the upper half of the region beside tag copy 0, and the
+offset cache's pass at the mouth of the channel beside its 256x32 macros.
+745 of E17's 2,967 cells lie in the two regions held for the ECO (25%,
+against 28% of E15's), and 101 in the channels between facing macro pins,
+most of them the offset pass's cells and repair buffers ahead of the
+offset macros' address and enable pins. The channels are soft blockages
+for the placer alone, and the routing of E17 has no router violation.
+
+5 Faults of the stage
+=====================
+
+``make eco-patch-fault`` plants a fault in the proved patch of E17: one
+rewired pin of a kept frozen gate (``_046017_/A``) is left on its frozen
+net. The stage's proof then refutes the patch and stops::
+
+   Planted fault: _046017_/A left on its frozen net
+   Proof, fault: 1257 endpoints, 280 over every input pattern, 976 of 976 by the solver, 1 not proved
+   ERROR eco_patch: the patch is not proved at 1 endpoints, first u_bank0.install_read$_SDFF_PP0_/D, behind the rewired pin _046017_/A
+
+``make eco-cones-fault`` gives the stage a new netlist with a cell that no
+Liberty file defines, and it stops naming the cell (``_045547_ is a
+AND2x9_ASAP7_75t_L``). Both targets passed on E17's build.
+
+6 Not done or open
+==================
+
+- The aim of 2,500 cells and 5,000 nets is not met. The function itself
+  takes 1,223 cells, and the frozen endpoints 1,336, most of them copies of
+  kept gates whose frozen output other logic still reads (ports and
+  crossbar, 432 of the 527) and the bit-wise write data and held word of
+  the tag macros. No RTL rewrite of the ECO was tried to shrink them.
+- The planner is greedy in endpoint order and its costs are estimates. No
+  bound on the smallest patch was computed.
+- The SS skew of E17 is 29.5 ps, 0.5 ps under the limit (E16 28.8 ps).
+  The latest sinks are frozen (``u_bank0.g_way[2]`` data macro and
+  ``u_port2.rdata``), which the added loads on the frozen tree made about
+  2 ps later than in C9.
+- The new clock gate's output net is of signal type in the DEF, where the
+  frozen gates' are of clock type. The sign-off's clock checks pass, and
+  the effect on routing rules was not checked.
+- The E15 breakdown of Section 1 was not made for E16 and E17 by module.
+- 101 cells of E17 (102 of E16) stand in the channels between facing
+  macro pins, which the frozen design keeps free.

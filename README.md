@@ -62,14 +62,25 @@ of free registers (grey) and the memories' clock buffers on the top edge of
 the macro row (purple). Wires
 are drawn from each cell to its driver, horizontal first.
 
-The ECO is built from the frozen database by the scripted stage
-`flow/eco.tcl`, which compares the two netlists' cones, sweeps the old ones,
-and places and routes the new ones with every frozen cell locked
-([runs/e1-eco.rst](runs/e1-eco.rst),
-[runs/c6-ring-release.rst](runs/c6-ring-release.rst) and
-[runs/c9-clock-tree.rst](runs/c9-clock-tree.rst)). A changed clock gate's
-copies take its new enable, and the frozen tree's clock nets keep their
-wires when the ECO adds a pin to them.
+The ECO is built from the frozen database as a patch of its routed
+netlist (`scripts/eco_patch.py`, applied by the scripted stage
+`flow/eco.tcl`). The patch keeps the frozen gates of every changed cone,
+finds the nets where the function changes, adds new logic there and moves
+the pins behind them, and proves every changed endpoint against the
+resynthesised netlist before the layout changes. The new cells are placed
+and routed with every frozen cell locked, and the frozen tree's clock nets
+keep their wires when the ECO adds a pin to them
+([runs/e16-eco-patch.rst](runs/e16-eco-patch.rst),
+[runs/e1-eco.rst](runs/e1-eco.rst) for the cone rebuild of earlier
+releases).
+
+![ECO patch](doc/figures/eco_patch.png)
+
+The picture shows the ECO of run E17 over the frozen layout, drawn by
+`scripts/eco_picture.py`: patch cells in blue, the added registers in green,
+clock buffers in red, scan-enable buffers in orange, repair and hold cells
+in cyan and magenta, and removed frozen cells as crosses, with the two
+regions held for the ECO outlined.
 
 ### Release notes
 
@@ -139,7 +150,8 @@ models of the miss path (Debian package rumur), outside CI.
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD for pictures,
-KLayout, Verilator, GNU patch and Python 3 with pytest. The synthesis,
+KLayout, Verilator, GNU patch, Python 3 with pytest and NumPy, and the Z3
+solver for the ECO's patch. The synthesis,
 place-and-route, simulation and equivalence tools, their versions and the
 step each runs are listed in [tools/README.rst](tools/README.rst).
 
@@ -157,7 +169,7 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | constraints/ | SDC by mode |
 | flow/ | floorplan, pins, grid, scan, placement, clock tree, routing, repair, finish, ECO and hand-off scripts and settings |
 | tools/ | tool commands, synthesis script, router hook and equivalence job |
-| scripts/ | the project's own checks and the ECO's cone comparison |
+| scripts/ | the project's own checks, the ECO's patch and its measurements |
 | signoff/ | sign-off configurations of both designs, locked limits, open items |
 | doc/ | specification, interface, integration notes, review table, macro placement |
 | runs/ | run table, run records and recorded sign-off figures |
