@@ -23,6 +23,13 @@ PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 
 CAUSES = ("new function", "rebuilt copy", "stage buffer", "repair, hold")
 
+# Patch runs split the cone cells by the kind that the cone file gives them
+PATCH_CAUSES = ("new function", "for frozen endpoints", "gate copy", "patch gate", "inverter", "stage buffer",
+                "repair, hold")
+KIND_CAUSE = {"copy": "gate copy", "patch": "patch gate", "inverter": "inverter"}
+PATCH_KINDS = ("built",) + tuple(KIND_CAUSE)
+CELL_LINE = re.compile(r"cell (\S+) (\S+) \{([^}]*)\}(?: (\S+))?")
+
 # Names that flow/eco.tcl gives the cells it makes
 CONE_CELL = re.compile(r"eco_\d+")
 STAGE_CELLS = (
@@ -80,6 +87,8 @@ class Cones:
     def __init__(self, path, cells):
         self.added = {}
         self.cells = {}
+        self.origin = {}
+        self.kind = {}
         self.pins = defaultdict(list)
         self.endpoints = []
         self.summary = None
@@ -94,10 +103,19 @@ class Cones:
                 elif kind == "register_added":
                     self.added[braced(line)[0]] = fields[-1]
                 elif kind == "cell":
-                    if fields[2] not in cells:
-                        raise BreakdownError(f"{path}:{number}: {fields[1]} is a {fields[2]}, "
+                    found = CELL_LINE.fullmatch(line.strip())
+                    if not found:
+                        raise BreakdownError(f"{path}:{number}: cannot read the line {line.strip()!r}")
+                    name, master, origin, cell_kind = found.groups()
+                    if master not in cells:
+                        raise BreakdownError(f"{path}:{number}: {name} is a {master}, "
                                              "which no Liberty file defines")
-                    self.cells[fields[1]] = fields[2]
+                    if cell_kind is not None and cell_kind not in PATCH_KINDS:
+                        raise BreakdownError(f"{path}:{number}: {name} is of the kind {cell_kind!r}, which is "
+                                             f"none of {', '.join(PATCH_KINDS)}")
+                    self.cells[name] = master
+                    self.origin[name] = origin
+                    self.kind[name] = cell_kind
                 elif kind == "connect":
                     self.pins[fields[1]].append((braced(line)[0], fields[-1]))
                 elif kind == "endpoint":
@@ -114,6 +132,13 @@ class Cones:
                     raise BreakdownError(f"{path}:{number}: cannot read the line {line.strip()!r}")
         if self.summary is None:
             raise BreakdownError(f"{path}: no summary line")
+
+        # A patch cone file gives every cell its kind, an older one none
+        untyped = [name for name, cell_kind in self.kind.items() if cell_kind is None]
+        self.patch = len(untyped) < len(self.kind)
+        if self.patch and untyped:
+            raise BreakdownError(f"{path}: {untyped[0]} and {len(untyped) - 1} more cells have no kind, "
+                                 f"the other {len(self.kind) - len(untyped)} have one")
         for name in self.pins:
             if name not in self.cells:
                 raise BreakdownError(f"{path}: {name} has connections but no cell line")
@@ -151,9 +176,8 @@ class Cones:
                 raise BreakdownError(f"cone cell {name} serves no endpoint of the cone file")
         return served
 
-    def modules(self, served):
-        return {cell: {module_of(self.endpoints[index][0]) if self.endpoints[index][0] else "top"
-                       for index in indices}
+    def modules(self, served, endpoint_modules):
+        return {cell: set().union(*(endpoint_modules[index] for index in indices))
                 for cell, indices in served.items()}
 
 
@@ -185,6 +209,27 @@ def read_log(path):
         "repair hold buffers": number(r"RSZ-0032\] Inserted (\d+) hold buffers", False),
         "rebuilt cones": number(r"RSZ-9903\] Rebuilt (\d+) cones", False),
     }
+
+
+def read_patch_report(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise BreakdownError(f"cannot read the patch report: {error}")
+    added = re.search(r"^cells of the added registers' cones (\d+)$", text, re.M)
+    made = re.search(r"^new cells (\d+): (.*)$", text, re.M)
+    if not added or not made:
+        raise BreakdownError(f"{path}: no line of the added registers' cones or of the new cells")
+    kinds = {}
+    for item in made.group(2).split(", "):
+        found = re.fullmatch(r"(\w+) (\d+)", item)
+        if not found:
+            raise BreakdownError(f"{path}: cannot read {item!r} of the new cells")
+        kinds[found.group(1)] = int(found.group(2))
+    if sum(kinds.values()) != int(made.group(1)):
+        raise BreakdownError(f"{path}: the new cells by kind add up to {sum(kinds.values())}, not {made.group(1)}")
+    return int(added.group(1)), kinds
 
 
 def module_of(name):
@@ -575,19 +620,63 @@ def breakdown(arguments):
         if found != logged:
             raise BreakdownError(f"{found} {label} in the ECO netlist, the log says {logged}")
 
-    # Buffers made by the stage and repair, less those that repair took
-    # out again, must be those left in the netlist.
+    # Cells that repair may take out again: the cone cells, the scan-enable
+    # buffers and its own buffers. The log counts the buffers that repair
+    # took out and the cones that it rebuilt but names no cell, so the cells
+    # gone are only held to those counts. Cone inverters may be among the
+    # buffers taken out: on E17 the log counts more than the buffers gone,
+    # and two inverter pairs of the patch went with no rebuilt cell in their
+    # place.
+    if log["cone cells"] != len(cones.cells):
+        raise BreakdownError(f"the log applied {log['cone cells']} cone cells, the cone file holds {len(cones.cells)}")
     cone_buffers = [name for name, master in cones.cells.items() if master.startswith("BUF")]
-    made = log["scan-enable buffers"] + log["design buffers"] + log["setup buffers"] + len(cone_buffers)
+    gone_cone = [name for name in cones.cells if name not in eco_masters]
+    removable = [
+        ("cone cells", log["cone cells"], len(cones.cells) - len(gone_cone)),
+        ("scan-enable buffers", log["scan-enable buffers"], counts["scan-enable buffers"]),
+        ("repair buffers", log["design buffers"] + log["setup buffers"], counts["repair buffers"]),
+    ]
+    for label, made, found in removable:
+        if found > made:
+            raise BreakdownError(f"{found} {label} in the ECO netlist, but the log made {made}")
+    gone = {label: made - found for label, made, found in removable}
+    gone_buffers = (gone["scan-enable buffers"] + gone["repair buffers"]
+                    + sum(1 for name in gone_cone if name in cone_buffers))
+    gone_inverters = sum(1 for name in gone_cone if cones.cells[name].startswith("INV"))
+    taken = log["buffers taken out"]
+    rebuilt = log["rebuilt cones"]
+    remapped = counts["repair rebuilt logic"]
+    if gone_buffers > taken:
+        raise BreakdownError(f"{gone_buffers} buffers of the stage, the cones and repair are gone from the ECO "
+                             f"netlist, but the log took out {taken}")
+    if taken > gone_buffers + gone_inverters:
+        raise BreakdownError(f"the log took out {taken} buffers, but only {gone_buffers} buffers and "
+                             f"{gone_inverters} cone inverters are gone from the ECO netlist")
+    in_rebuilt = sum(gone.values()) - taken
+    if not rebuilt and (in_rebuilt or remapped):
+        raise BreakdownError(f"{in_rebuilt} cone cells are gone beside the buffers taken out and {remapped} "
+                             "rebuilt cells added, but the log rebuilt no cone")
+    if rebuilt and (in_rebuilt < rebuilt or remapped < rebuilt):
+        raise BreakdownError(f"the log rebuilt {rebuilt} cones, but {in_rebuilt} cone cells are gone beside the "
+                             f"buffers taken out and {remapped} rebuilt cells are in the ECO netlist")
     left = (counts["scan-enable buffers"] + counts["repair buffers"]
             + sum(1 for name in cone_buffers if name in eco_masters))
-    if made - log["buffers taken out"] != left:
-        raise BreakdownError(f"{made} buffers made and {log['buffers taken out']} taken out by the log, "
-                             f"but {left} in the ECO netlist")
 
-    # Modules
+    # Modules. An endpoint on a kept frozen gate goes to the modules that
+    # the gate drives.
+    endpoint_fanout = Fanout(eco_graph)
+    endpoint_modules = []
+    for name, pin, _ in cones.endpoints:
+        if name is None:
+            endpoint_modules.append({"top"})
+        elif name not in eco_graph.inputs:
+            raise BreakdownError(f"endpoint {name}/{pin} of the cone file is not in {arguments.eco_netlist}")
+        elif eco_graph.is_boundary(name):
+            endpoint_modules.append({module_of(name)})
+        else:
+            endpoint_modules.append(endpoint_fanout.cell_modules(name))
     served = cones.served()
-    cone_modules = cones.modules(served)
+    cone_modules = cones.modules(served, endpoint_modules)
     known = {name: cone_modules[name] for name in cones.cells if name in eco_masters}
     eco_fanout = Fanout(eco_graph, known)
     frozen_fanout = Fanout(frozen_graph)
@@ -601,6 +690,102 @@ def breakdown(arguments):
             module[name] = place(eco_fanout.cell_modules(name))
     # A removed cell goes to the modules that it fed in the frozen netlist.
     removed_module = {name: place(frozen_fanout.cell_modules(name)) for name in removed}
+    removed_counts = Counter(removed_module.values())
+    present = [name for name in added if group[name] == "cone cells"]
+    unit = "patch cells" if cones.patch else "cone cells"
+
+    def table(causes, cause, last=None):
+        counted = defaultdict(Counter)
+        for name in added:
+            counted[module[name]][cause[name]] += 1
+        header = ["Module"] + [label.capitalize() for label in causes] + ["Added", "Removed"]
+        if last:
+            header.append(last[0])
+        rows = []
+        for name in sorted(set(counted) | set(removed_counts), key=module_order):
+            row = [counted[name][label] for label in causes]
+            rows.append([name] + row + [sum(row), removed_counts[name]] + ([last[1][name]] if last else []))
+        totals = [sum(row[1 + index] for row in rows) for index in range(len(causes))]
+        rows.append(["total"] + totals + [sum(totals), len(removed)] + ([sum(last[1].values())] if last else []))
+        if sum(totals) != len(added) or any(cause[name] not in causes for name in added):
+            raise BreakdownError(f"the table holds {sum(totals)} cells of {len(added)} added")
+        print(rst_table(header, rows))
+        print()
+
+    def stage_rows():
+        rows = []
+        for label, _ in STAGE_CELLS:
+            rows.append([label, CAUSES[2], counts[label], log.get(label, "")])
+        return rows + [
+            ["repair buffers", CAUSES[3], counts["repair buffers"], log["design buffers"] + log["setup buffers"]],
+            ["repair rebuilt logic", CAUSES[3], counts["repair rebuilt logic"], ""],
+            ["repair hold buffers", CAUSES[3], counts["repair hold buffers"], log["repair hold buffers"]],
+            ["hold cells on routed wires", CAUSES[3], counts["hold cells on routed wires"],
+             log["hold cells on routed wires"]],
+            ["total", "", len(added), log["added"]],
+        ]
+
+    def closing_lines():
+        buffers = sum(1 for name in gone_cone if name in cone_buffers)
+        print(f"Taken out by repair: {gone['cone cells']} {unit} ({buffers} buffers, {gone_inverters} "
+              f"inverters), {gone['scan-enable buffers']} scan-enable buffers and "
+              f"{gone['repair buffers']} repair buffers, against {taken} buffers taken out and {rebuilt} cones "
+              f"rebuilt by the log, which leaves {in_rebuilt} cells to the rebuilt cones.")
+        print(f"Buffers: {log['scan-enable buffers']} scan-enable and {log['design buffers'] + log['setup buffers']} "
+              f"repair buffers made, {taken} taken out by repair, {left} left.")
+
+    if cones.patch:
+        # The patch builds the cones of the added registers first and lists
+        # their cells first, so the built cells that reach an added register
+        # must be exactly the first ones that the report counts.
+        report = arguments.patch_report or str(Path(arguments.cones).with_name("eco_patch.rpt"))
+        reported, reported_kinds = read_patch_report(report)
+        kinds = Counter(cones.kind.values())
+        if kinds != Counter(reported_kinds):
+            raise BreakdownError(f"the cone file has cells of each kind {dict(kinds)}, {report} says "
+                                 f"{reported_kinds}")
+
+        added_endpoints = {index for index, (name, _, _) in enumerate(cones.endpoints) if name in cones.added}
+        reaching = [name for name in cones.cells if served[name] & added_endpoints]
+        odd = [name for name in reaching if cones.kind[name] != "built"]
+        if odd:
+            raise BreakdownError(f"{odd[0]} ({cones.kind[odd[0]]}) and {len(odd) - 1} more cells that are not built "
+                                 "reach an added register")
+        built = [name for name in cones.cells if cones.kind[name] == "built"]
+        if reaching != built[:len(reaching)] or len(reaching) != reported:
+            first = next((name for name, other in zip(reaching, built) if name != other), None)
+            raise BreakdownError(f"{len(reaching)} built cells reach an added register, {report} counts {reported}"
+                                 + (f", and {first} is out of the cone file's order" if first else ""))
+        new_function = set(reaching)
+
+        def patch_cause(name):
+            if cones.kind[name] != "built":
+                return KIND_CAUSE[cones.kind[name]]
+            return PATCH_CAUSES[0] if name in new_function else PATCH_CAUSES[1]
+
+        cause = {name: patch_cause(name) if group[name] == "cone cells" else GROUP_CAUSE[group[name]]
+                 for name in added}
+        table(PATCH_CAUSES, cause)
+
+        kept = Counter(cause[name] for name in present)
+        planned = Counter(patch_cause(name) for name in cones.cells)
+        origin = [
+            ["new registers", PATCH_CAUSES[0], counts["new registers"], log["new registers"]],
+            ["built, added registers' cones", PATCH_CAUSES[0], kept[PATCH_CAUSES[0]], planned[PATCH_CAUSES[0]]],
+            ["built, frozen endpoints", PATCH_CAUSES[1], kept[PATCH_CAUSES[1]], planned[PATCH_CAUSES[1]]],
+            ["copies of kept frozen gates", PATCH_CAUSES[2], kept[PATCH_CAUSES[2]], planned[PATCH_CAUSES[2]]],
+            ["patch gates", PATCH_CAUSES[3], kept[PATCH_CAUSES[3]], planned[PATCH_CAUSES[3]]],
+            ["inverters", PATCH_CAUSES[4], kept[PATCH_CAUSES[4]], planned[PATCH_CAUSES[4]]],
+            ["patch cells, all", "", len(present), log["cone cells"]],
+        ]
+        print(rst_table(["Origin", "Cause", "Netlist", "Made"], origin + stage_rows()))
+        print()
+        print(f"Patch cells: {len(present)} of {len(cones.cells)} left in the ECO netlist; {len(new_function)} built "
+              f"cells reach an added register, as {report} counts, and are the first built cells of the cone file.")
+        closing_lines()
+        shared = sum(1 for name in added if module[name] == "shared")
+        print(f"Shared: {shared} added and {removed_counts['shared']} removed cells serve more than one module.")
+        return 0
 
     # New function or rebuilt copy
     new_outputs_of = defaultdict(list)
@@ -627,7 +812,6 @@ def breakdown(arguments):
     for side in frozen_sides:
         side.simulate()
 
-    present = [name for name in added if group[name] == "cone cells"]
     with tempfile.TemporaryDirectory(prefix="eco_breakdown_") as scratch:
         verdicts = copy_test(present, new_side, frozen_sides, scratch, arguments.solver,
                              arguments.solver_timeout_ms)
@@ -650,23 +834,8 @@ def breakdown(arguments):
     restructured = [name for name in present if cause[name] == CAUSES[0]
                     and all(endpoint_answers[index] == "equal" for index in served[name])]
     restructured_constant = sum(1 for name in restructured if verdicts[name] == "constant")
-    table = defaultdict(Counter)
-    for name in added:
-        table[module[name]][cause[name]] += 1
-    removed_counts = Counter(removed_module.values())
-    modules = sorted(set(table) | set(removed_counts), key=module_order)
     unchanged = Counter(module[name] for name in restructured)
-    header = ["Module"] + [cause.capitalize() for cause in CAUSES] + ["Added", "Removed", "Unchanged cones"]
-    rows = []
-    for name in modules:
-        row = [table[name][cause] for cause in CAUSES]
-        rows.append([name] + row + [sum(row), removed_counts[name], unchanged[name]])
-    totals = [sum(table[name][cause] for name in modules) for cause in CAUSES]
-    rows.append(["total"] + totals + [sum(totals), len(removed), len(restructured)])
-    if sum(totals) != len(added):
-        raise BreakdownError(f"the table holds {sum(totals)} cells of {len(added)} added")
-    print(rst_table(header, rows))
-    print()
+    table(CAUSES, cause, ("Unchanged cones", unchanged))
 
     cone_total = Counter(cause[name] for name in present)
     constant = sum(1 for verdict in verdicts.values() if verdict == "constant")
@@ -676,24 +845,12 @@ def breakdown(arguments):
         ["cone cells, rebuilt copies", CAUSES[1], cone_total[CAUSES[1]], ""],
         ["cone cells, all", "", len(present), log["cone cells"]],
     ]
-    for label, _ in STAGE_CELLS:
-        origin.append([label, CAUSES[2], counts[label], log.get(label, "")])
-    origin += [
-        ["repair buffers", CAUSES[3], counts["repair buffers"],
-         log["design buffers"] + log["setup buffers"]],
-        ["repair rebuilt logic", CAUSES[3], counts["repair rebuilt logic"], ""],
-        ["repair hold buffers", CAUSES[3], counts["repair hold buffers"], log["repair hold buffers"]],
-        ["hold cells on routed wires", CAUSES[3], counts["hold cells on routed wires"],
-         log["hold cells on routed wires"]],
-        ["total", "", len(added), log["added"]],
-    ]
-    print(rst_table(["Origin", "Cause", "Netlist", "Log"], origin))
+    print(rst_table(["Origin", "Cause", "Netlist", "Log"], origin + stage_rows()))
     print()
     print(f"Cone cells: {len(present)} of {len(cones.cells)} left in the ECO netlist, "
           f"{len(cones.cells) - len(present)} taken out when repair rebuilt {log['rebuilt cones']} cones; "
           f"{cone_total[CAUSES[1]]} proved copies of frozen nets, {constant} constant with the new registers at 0.")
-    print(f"Buffers: {log['scan-enable buffers']} scan-enable and {log['design buffers'] + log['setup buffers']} "
-          f"repair buffers made, {log['buffers taken out']} taken out by repair, {left} left.")
+    closing_lines()
     print(f"Endpoints: {endpoint_counts['equal']} of {len(cones.endpoints)} compute their frozen function with the "
           f"new registers at 0, {endpoint_counts['differ']} do not, {endpoint_counts['changed']} are new, "
           f"{endpoint_counts['unknown']} undecided. {len(restructured)} cone cells of new function serve only "
@@ -711,6 +868,8 @@ def main():
     parser.add_argument("--log", required=True, help="log of the ECO stage")
     parser.add_argument("--removed", help="cells that the ECO stage removed, one a line")
     parser.add_argument("--frozen-synth", help="synthesized netlist of the frozen design, for more candidates")
+    parser.add_argument("--patch-report", help="report of scripts/eco_patch.py, for a cone file that it wrote "
+                        "(eco_patch.rpt beside the cone file unless given)")
     parser.add_argument("--liberty", nargs="+", help="Liberty files of every cell used")
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--solver-timeout-ms", type=int, default=20000)
