@@ -493,7 +493,7 @@ netlist, the three SPEF files, the four timing models and the written
 constraints all change, because the ECO adds and removes cells and reroutes
 their nets. The chip must therefore time again with the ECO's models and
 parasitics, and must not mix them with the frozen design's. In the hand-off
-of the ECO built on run C9 (run E15, built again by the release run V5),
+of the ECO built on run C9 (run E17, built again by the release run V6),
 the pin placement and the macro placement are equal to those of the frozen
 design, and the hand-off check passes.
 
@@ -503,24 +503,28 @@ table, with the sessions of Section 5.2.
 =================================== ====== ============ ============
 Session                             Mode   Setup WNS    Hold WNS
 =================================== ====== ============ ============
-SS, constraints as timed            func   +28.0 ps     +23.6 ps
-SS, constraints as timed            shift  +368.5 ps    +23.6 ps
-SS, models                          func   +28.0 ps     +17.2 ps
-SS, models                          shift  +402.0 ps    +15.9 ps
-TT, parasitics                      func   +211.5 ps    +12.1 ps
-TT, parasitics                      shift  +554.2 ps    +6.8 ps
-FF, models                          func   +261.7 ps    +4.9 ps
-FF, models                          shift  +640.2 ps    +2.7 ps
+SS, constraints as timed            func   +38.6 ps     +23.5 ps
+SS, constraints as timed            shift  +345.1 ps    +23.5 ps
+SS, models                          func   +38.6 ps     +16.8 ps
+SS, models                          shift  +380.9 ps    +13.9 ps
+TT, parasitics                      func   +201.6 ps    +12.0 ps
+TT, parasitics                      shift  +542.1 ps    +5.0 ps
+FF, models                          func   +257.5 ps    +5.0 ps
+FF, models                          shift  +629.8 ps    +1.3 ps
 =================================== ====== ============ ============
 
-At FF the least hold slack of the models is +4.9 ps in func, from
-``port3_arlen[7]`` into ``u_port3.burst_remaining[7]``, and +2.7 ps in shift,
-from ``ring_rst_n`` into the ring reset synchroniser. The ECO stage keeps 13 ps of
-hold on paths from the inputs with the port driver of the constraints,
-because the models leave that driver out and it delays an input by about
-10 ps at FF. Without that margin (run E11) the models read -6.6 ps on
-``port0_araddr[1]``. The ECO's models reach 651.0 ps of clock to output at
-SS and 398.8 ps at FF.
+At FF the least hold slack of the models is +5.0 ps in func, from
+``u_fill_engine.u_offset_cache.entry[4]`` into the added register
+``u_fill_engine.u_offset_cache.pass_word[4]``, and +1.3 ps in shift, from
+``ring_rst_n`` into the ring reset synchroniser (+3.7 ps on the frozen
+design). The ECO's 92 ring-domain flops load the ring clock tree, and
+frozen ring registers' clocks arrive later, by up to 9.8 ps at FF, which
+takes hold from input paths like this one. The arrival of the
+synchroniser's own clock was not read. The ECO stage keeps 13 ps of hold on paths from
+the inputs with the port driver of the constraints, because the models
+leave that driver out and it delays an input by about 10 ps at FF. Without
+that margin (run E11) the models read -6.6 ps on ``port0_araddr[1]``. The
+ECO's models reach 648.7 ps of clock to output at SS and 407.9 ps at FF.
 
 8.4 Scan
 --------
@@ -530,8 +534,8 @@ chains again. The new core flops join the core part of the chains and the new
 ring-domain flops join the ring part of chain 7, behind its lockup latch. Core
 flops are then moved from the end of the core part of chain 7 to the other
 chains, so that the eight chains differ by at most one flop and the
-ring-domain flops stay last. On the ECO built on run C9 (run E15, built
-again by the release run V5), ``scripts/scan_shift.py`` traced 12,761 flops
+ring-domain flops stay last. On the ECO built on run C9 (run E17, built
+again by the release run V6), ``scripts/scan_shift.py`` traced 12,761 flops
 on the chains, 1,595 on chains 0 to 6 and 1,596 on chain 7, chains 0 to 6
 inverting and chain 7 direct, and shifted a pattern through every chain in
 simulation (pass, 4,820 shift cycles at 10 ns). By this construction chain 7 ends with 527 ring-domain
@@ -542,20 +546,24 @@ count them separately.
 ------------------
 
 The ECO was built from the database of run C9, and the frozen database that
-it started from is equal to that of Section 1. The figures in the following
-table come from the stage log of run E15, the ECO's final build.
+it started from is equal to that of Section 1. The ECO is a patch of that
+database's netlist: the frozen gates of each changed cone stay where they
+are, new logic is added where the function changes, and the pins behind it
+are moved onto the new nets. The figures in the following table come from
+the stage log and the patch report of run E17, the ECO's final build.
 
 ========================================== ===================
-Figure                                     ECO E15 on run C9
+Figure                                     ECO E17 on run C9
 ========================================== ===================
-cells added                                5,369
-cells removed (gates of the old cones)     2,909
-nets rerouted, by the stage's count        9,135
-new cones: endpoints, cells                1,247, 4,099
-clock gate copies that follow their gate   10 pins of 5 gates
-clock leaf, branch and gate buffers        39, 3, 1
-scan-enable buffers                        44 on 35 nets
-delay cells on the routed wires            30
+cells added                                2,967
+frozen cells removed                       365
+nets rerouted, by the stage's count        4,748
+changed endpoints, rectification points    1,247, 268
+patch cells                                2,331
+frozen gates rewired in place, copied      1,765, 527
+clock leaf, branch and gate buffers        38, 3, 1
+scan-enable buffers                        40 on 34 nets
+delay cells on the routed wires            12
 router violations at the end               0, none new
 ========================================== ===================
 
@@ -566,10 +574,10 @@ in the following table.
 Mode        Setup WNS   Setup WNS    Hold WNS    Hold WNS
             before      after        before      after
 =========== =========== ============ =========== ============
-func SS     +60.5 ps    +28.0 ps     +33.0 ps    +23.6 ps
-shift SS    +378.2 ps   +366.8 ps    +33.0 ps    +23.6 ps
-func FF     +269.7 ps   +263.8 ps    +9.4 ps     +7.0 ps
-shift FF    +628.2 ps   +621.6 ps    +9.4 ps     +7.0 ps
+func SS     +60.5 ps    +38.6 ps     +33.0 ps    +23.5 ps
+shift SS    +378.2 ps   +345.7 ps    +33.0 ps    +23.5 ps
+func FF     +269.7 ps   +254.3 ps    +9.4 ps     +5.0 ps
+shift FF    +628.2 ps   +613.2 ps    +9.4 ps     +5.0 ps
 =========== =========== ============ =========== ============
 
 New flops are clocked from leaf buffers of their own where more than six
@@ -580,9 +588,10 @@ its 32 flops and takes its clock from a buffer of its own beside a tree net
 three levels above the register leaves, and its flops hang on buffers
 behind it. The frozen tree's nets that gain a pin keep their wires. Where
 the ECO changes a clock gate's enable, the gate's copies take the new
-enable too. The chip sees the ECO's clock arrivals at SS between 259.0 and
-287.9 ps, with a register mean of 272.4 ps and a skew of 28.9 ps (run E15),
-against 255.8 to 284.8 ps and a mean of 270.4 ps on the frozen design. New
+enable too, each proved as an endpoint of its own. The chip sees the ECO's
+clock arrivals at SS between 257.7 and 287.2 ps, with a register mean of
+272.5 ps and a skew of 29.5 ps (run E17), against 255.8 to 284.8 ps and a
+mean of 270.4 ps on the frozen design. New
 flops and the new gate take the scan enable from buffers of their own,
 fed from the input of the enable buffer next to them. The ECO's sign-off
 is given in the README with its run.

@@ -122,9 +122,10 @@ endpoints rebuilt whole, and the patch fell from 2,405 to 2,331 new cells.
 The figures of E15, E16 and E17 are given in the following table. The cell
 and net counts are from ``scripts/eco_rerouted.py`` on the final DEFs of
 C9 and each ECO, which count as the sign-off does, and the split of the
-added cells by name from ``scripts/eco_picture.py``. Repair took out 16, 19
-and 23 of the stage's own cells in E15, E16 and E17, so the split counts
-the cells that the final netlists hold. Flow slacks are the
+added cells by name from ``scripts/eco_picture.py``. Repair took out 30, 35
+and 42 of the stage's own cone or patch cells and scan-enable buffers in
+E15, E16 and E17, so the split counts the cells that the final netlists
+hold. Flow slacks are the
 stage's own extraction, sign-off slacks are from ``signoff run`` on the
 ECO's configuration, and the clock figures from ``make eco-arrivals`` with
 ``scripts/check_clocks.py`` and ``scripts/clock_shift.py`` against C9's
@@ -153,8 +154,8 @@ frozen gates copied                         n/a        463        527
 endpoints rebuilt whole                     1,247      31         3
 setup, SS (flow)                            +28.0      +40.0      +38.6
 hold, FF (flow)                             +7.0       +5.0       +5.0
-setup, SS (sign-off)                        +58.1      +59.4      E17SETUP
-hold, FF (sign-off)                         +4.3       +4.1       E17HOLD
+setup, SS (sign-off)                        +58.1      +59.4      +50.0
+hold, FF (sign-off)                         +4.3       +4.1       +3.3
 clock insertion, SS                         287.9      286.5      287.2
 clock skew, SS, TT, FF                      28.9, 27.8 28.8, 27.6 29.5, 28.2
                                             28.1       27.9       28.3
@@ -162,8 +163,45 @@ frozen sinks 8 ps or more later, SS         163        175        175
 densest row region beside the tag copies    13.4%      12.8%      12.8%
 scan chains                                 7 x 1,595  7 x 1,595  7 x 1,595
                                             1 x 1,596  1 x 1,596  1 x 1,596
-sign-off                                    PASS (V5)  PASS (31)  E17SIGNOFF
+sign-off                                    PASS (V5)  PASS (31)  PASS (31)
 =========================================== ========== ========== ==========
+
+E17's added cells by module and cause are given in the following table,
+made by ``scripts/eco_breakdown.py`` (commit 2bc8f5f) from the two routed
+netlists, the stage log and the patch report, as Section 1 made E15's. The
+patch cells are split by the kind that the cone file gives them, and the
+built cells that reach an added register count as new function. Repair took
+out 23 patch cells, 19 scan-enable buffers and 4 of its own buffers, which
+the table leaves out.
+
+============================ ============ ==================== ========= ========== ======== ============ ============ ===== =======
+Module                       New function For frozen endpoints Gate copy Patch gate Inverter Stage buffer Repair, hold Added Removed
+============================ ============ ==================== ========= ========== ======== ============ ============ ===== =======
+u_bank0                               296                   70         5          1        0            0           37   409      40
+u_bank1                                18                   89        10          3        1            1           19   141      37
+u_config_sync                         246                  140         4          0        0           19           48   457      39
+u_crossbar                              0                    9         1          0        0            0            0    10       3
+u_fill_engine.g_lane[0]                 0                    0         0          0        0            0            1     1       0
+u_fill_engine.u_miss_unit               0                    4        10          0        2            0            4    20       0
+u_fill_engine.u_offset_cache          240                  108        35          7        1           11          125   527      89
+u_port0                                 0                   67        80          0        0            0           26   173      42
+u_port1                                 0                   21       145          0        0            0           17   183       4
+u_port2                                 0                   52        99          0        0            0           19   170      38
+u_port3                                 0                   50       105          0        0            0            5   160      18
+u_ring_node                           327                  135         3          1        0           24           20   510      55
+shared                                 94                   40        15          1        1            8           47   206       0
+total                                1221                  785       512         13        5           63          368  2967     365
+============================ ============ ==================== ========= ========== ======== ============ ============ ===== =======
+
+E17 holds 1,221 cells of new function (228 registers and 993 built cells)
+and 512 copies of kept frozen gates, 429 of them in the four ports. The
+new function of E15 in Section 1 is counted by another rule, by the nets
+that a cell computes, so the two columns are not compared.
+
+Both patch runs passed their whole sign-off (31 checks, goals included).
+E17's sign-off setup slack is 9.4 ps below E16's and its hold slack 0.8 ps
+below, and both stay met. Its least hold at FF (+3.3 ps) ends at an added
+register, ``u_bank1.pass_active``.
 
 The patch's own figures, from ``build/peach_xip_eco/eco_patch.rpt``, are
 the following for E17: 995 cells in the cones of the added registers, and
@@ -285,6 +323,9 @@ AND2x9_ASAP7_75t_L``). Both targets passed on E17's build.
 - The new clock gate's output net is of signal type in the DEF, where the
   frozen gates' are of clock type. The sign-off's clock checks pass, and
   the effect on routing rules was not checked.
-- The E15 breakdown of Section 1 was not made for E16 and E17 by module.
+- The breakdown by module was made for E15 and E17, not for E16. Its
+  removal bookkeeping on E17 is bounded rather than exact: the log counts
+  29 buffers taken out by repair, and 28 of the cells gone can be traced by
+  name.
 - 101 cells of E17 (102 of E16) stand in the channels between facing
   macro pins, which the frozen design keeps free.

@@ -88,6 +88,15 @@ V5     2026-12-21   release, both         func     +73.9  0      +7.6    0      
                     (frozen)
 V5     2026-12-21   release, both         func     +58.1  0      +4.3    0         0     9,142 (57.1%)
                     sign-offs PASS (ECO)
+E16    2026-12-21   ECO patch, whole      func     +59.4  0      +4.1    0         0     9,137 (57.1%)
+                    sign-off PASS
+E17    2026-12-21   ECO patch, whole      func     +50.0  0      +3.3    0         0     9,135 (57.1%)
+                    sign-off PASS
+V6     2026-12-21   release, both         func     +73.9  0      +7.6    0         0     8,817 (56.4%)
+                    sign-offs PASS
+                    (frozen)
+V6     2026-12-21   release, both         func     +50.0  0      +3.3    0         0     9,135 (57.1%)
+                    sign-offs PASS (ECO)
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
@@ -100,9 +109,10 @@ and E11 in ``c6-ring-release.rst``, and the release runs in
 ``v1-release.rst``, ``v2-release.rst`` and ``v3-release.rst``. The clock
 tree builds D1 to D3 and K1 to K10, judged at the tree stage on the
 placement's estimates, their routed builds C7 to C9 and the ECOs E13 to E15
-on C9 are recorded in ``c9-clock-tree.rst``. C9's WNS, hold and area are
+on C9 are recorded in ``c9-clock-tree.rst``, the ECO as a netlist patch
+(E16 and E17, with E15 split by cause) in ``e16-eco-patch.rst``. C9's WNS, hold and area are
 from its partial sign-off (timing and logic checks). Release 1.2 is
-recorded in ``v5-release.rst``. WNS and hold of
+recorded in ``v5-release.rst``, release 1.3 in ``v6-release.rst``. WNS and hold of
 the ECO runs are from the ECO stage's extraction. Their WNS and hold of routed runs come from the flow's
 extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist
 in T1, the placed design area with macros in P1, and the sign-off's cell

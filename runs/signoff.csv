@@ -22,17 +22,17 @@ peach_xip_eco,bench_fill_peak_bytes_per_cycle,3.7
 peach_xip_eco,bench_hit_latency_cycles,5
 peach_xip_eco,bench_range_pass_closed_cycles,519
 peach_xip_eco,bench_workload_beats,15632
-peach_xip_eco,cell_area_um2,9142.45
+peach_xip_eco,cell_area_um2,9134.63
 peach_xip_eco,core_area_um2,43897
 peach_xip_eco,die_area_um2,45927.7
 peach_xip_eco,die_aspect_ratio,2.5
 peach_xip_eco,excepted_endpoints,5294
 peach_xip_eco,exceptions,12
-peach_xip_eco,hold_slack_ns,0.004263
+peach_xip_eco,hold_slack_ns,0.003344
 peach_xip_eco,max_delays_ns,11
 peach_xip_eco,period_ns,1
-peach_xip_eco,power_mw,94.1267
-peach_xip_eco,setup_slack_ns,0.058127
+peach_xip_eco,power_mw,94.1533
+peach_xip_eco,setup_slack_ns,0.050029
 peach_xip_eco,synth_cells,43971
 peach_xip_eco,timed_endpoints,56044
-peach_xip_eco,wire_length_um,693162
+peach_xip_eco,wire_length_um,688489

@@ -16,7 +16,7 @@ integration [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](doc/figures/routed.png)
 
-The picture is the routed layout of the frozen design (runs C9 and V5),
+The picture is the routed layout of the frozen design (runs C9, V5 and V6),
 drawn by `make picture-routed` at 1,200 pixels with the supply nets and the
 wiring above M2 left out. The macro row lies on the south edge: bank 0's
 data macros and tag copy in the west, bank 1's in the east, and the offset
@@ -27,28 +27,26 @@ fills the rows under the north-edge pins.
 
 ## Status
 
-**Release 1.2 is commit 9f07028, with no listed miss.** The release run
-V5, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
+**Release 1.3 is commit d0710a9, with no listed miss.** The release run
+V6, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
 commit, gave **SIGNOFF PASS** for both designs: the frozen design
 `peach_xip` (28 checks passed) and the ECO `peach_xip_eco`
 (30 checks passed). Its figures are recorded in
 [runs/signoff.csv](runs/signoff.csv) and
-[runs/v5-release.rst](runs/v5-release.rst). On both designs every own
+[runs/v6-release.rst](runs/v6-release.rst). On both designs every own
 check passes: floorplan, clock plan, cells and SLVT share, four-state
 reset and scan shift, and the hand-off views build and pass their check.
 [signoff/pending](signoff/pending) is empty.
 
-Release 1.2 changes the layout alone: the RTL and the bench are those of
-release 1.1. The core clock tree was built again to meet the clock plan
-(300 ps of insertion and 30 ps of skew at SS, TT and FF). The clock gates
-are copied by column of the register area and placed at the centre of
-their registers, each driving its own leaves, the tree builder's trunk and
-distribution feed them from a root beside the pin, and the gates and leaves
-are sized to the mean register arrival before and at global route. The
-routed tree of run C9 reads 284.8 ps of insertion and 29.0 ps of skew at
-SS (27.8 ps at TT, 28.0 ps at FF), against 315.2 ps and 46.7 ps in
-release 1.1. Three trees fed from a trunk to the centre of the register
-area missed the plan before routing and were not routed
+Release 1.3 changes the ECO alone. The frozen design is that of release
+1.2, built again bit for bit (run C9), and the RTL, the ECO's RTL patch and
+the bench are unchanged. The ECO is now a patch of the signed-off layout's
+netlist: it adds 2,967 cells, removes 365 and reroutes 5,741 nets (run
+E17), where release 1.2 rebuilt every changed cone (5,369 cells added,
+2,909 removed, 12,792 nets rerouted). The core clock tree of release 1.2
+meets the clock plan (300 ps of insertion and 30 ps of skew at SS, TT and
+FF) on both designs: 284.8 ps and 29.0 ps at SS on the frozen design, and
+287.2 ps and 29.5 ps on the ECO
 ([runs/c9-clock-tree.rst](runs/c9-clock-tree.rst)).
 
 ![Clock tree](doc/figures/clock_tree.png)
@@ -84,6 +82,25 @@ regions held for the ECO outlined.
 
 ### Release notes
 
+Release 1.3 (commit d0710a9):
+
+- `peach_xip_eco`: the ECO is a patch of the routed netlist (run E17,
+  built again bit for bit by the release run V6,
+  [runs/e16-eco-patch.rst](runs/e16-eco-patch.rst)). It adds 2,967 cells and
+  removes 365, against 5,369 and 2,909 in release 1.2, and reroutes 5,741
+  nets, against 12,792. Every changed endpoint is proved against the
+  resynthesised netlist before the layout changes, and the proof is seen to
+  fail on a planted fault (`make eco-patch-fault`, review table DR-25).
+  The goals of the ECO's sign-off are now 3,700 cells and 7,000 nets, set
+  from the patch's estimate before its first layout run (specification,
+  Section 12.6).
+- `peach_xip`: unchanged, built again bit for bit (run C9). The tree
+  builder's unused centre-fed mode was taken out of the flow.
+- The ECO's added cells are split by cause and module
+  (`scripts/eco_breakdown.py`), drawn over the frozen layout
+  (`scripts/eco_picture.py`), and its frozen clock sinks that moved are
+  counted (`scripts/clock_shift.py`).
+
 Release 1.2 (commit 9f07028):
 
 - `peach_xip`: the core clock tree meets the clock plan at SS, TT and FF
@@ -109,28 +126,28 @@ plan and the ring frame in the first cycle after a ring reset (run V2,
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figures of both designs in the release run V5 (commit 9f07028), from the
+figures of both designs in the release run V6 (commit d0710a9), from the
 runs named in [runs/](runs/runs.rst). Figures that rest on the SRAMs'
 typical-only views are estimates.
 
-| Target | Limit | peach_xip (V5) | peach_xip_eco (V5) |
+| Target | Limit | peach_xip (V6) | peach_xip_eco (V6) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +73.9 ps, hold +7.6 ps (FF) | setup +58.1 ps, hold +4.3 ps (FF) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +73.9 ps, hold +7.6 ps (FF) | setup +50.0 ps, hold +3.3 ps (FF) |
 | Hit latency, AR handshake to first R beat | at most 6 cycles | 5 cycles | 5 cycles |
 | Peak fill expansion | at least 1.3 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle |
-| Cells | 42,351 synthesised (the estimate was 48,000) | 51,219 routed, 1,723 of them delay cells | 53,679 routed |
-| SLVT share of cells | at most 32% | 3.9% | 4.0% |
+| Cells | 42,351 synthesised (the estimate was 48,000) | 51,219 routed, 1,723 of them delay cells | 53,821 routed |
+| SLVT share of cells | at most 32% | 3.9% | 4.2% |
 | Outline | 5:2, long side north, 45,900 to 45,930 um2 | 338.85 x 135.54 um, 45,928 um2 | unchanged |
 | Starting utilisation | 52% | 51.9% (routed 56.4%) | unchanged (routed 57.1%) |
 | Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | sdc and slack checks pass |
-| Port registers at the mean clock arrival | within 30 ps | 14.4 ps (own check, SS) | 15.2 ps (own check, SS) |
-| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 284.8 ps, 29.0 ps | 287.9 ps, 28.9 ps |
-| Clock plan, skew at TT and FF | 30 ps | 27.8 ps, 28.0 ps | 27.8 ps, 28.1 ps |
+| Port registers at the mean clock arrival | within 30 ps | 14.4 ps (own check, SS) | 14.3 ps (own check, SS) |
+| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 284.8 ps, 29.0 ps | 287.2 ps, 29.5 ps |
+| Clock plan, skew at TT and FF | 30 ps | 27.8 ps, 28.0 ps | 28.2 ps, 28.3 ps |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | routed on M2 to M7 |
 | Static IR drop | at most 3% per rail | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate |
 | Scan | 8 chains, full scan | 8 chains of 1,566 or 1,567 flops | 8 chains of 1,595 or 1,596 flops |
 | DRC and LVS | no error beyond a stock block's | both pass | both pass |
-| ECO size | at most 6,400 cells added, 13,300 nets rerouted | n/a | 5,369 cells added, 12,792 nets rerouted |
+| ECO size | at most 3,700 cells added and 7,000 nets rerouted, from the patch's estimate (specification 12.6) | n/a | 2,967 cells added, 5,741 nets rerouted |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Own checks | all pass | all pass | all pass |
 
