@@ -799,3 +799,225 @@ result.
    * - A host read of a covered line during the update
      - Before STATUS[1] reads 0 it may return any of the results that
        Section 9.3 lists. After it, the new bytes.
+
+10 Display priority (metal change)
+==================================
+
+This section applies to the metal change design, ``peach_xip_metal``, alone.
+That design is the ECO design with CONTROL[2] added, so Sections 1 to 9 hold
+for it as for ``peach_xip_eco``, with the changes given below. While
+CONTROL[2] is 0 it behaves exactly as ``peach_xip_eco``. The construction is
+given in the specification, Section 13.
+
+10.1 Registers
+--------------
+
+CONTROL keeps its address, and bit 2 is added as the following table gives.
+Like the other bits of CONTROL it is reset by ``ring_rst_n`` alone. Bits 31:3
+read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 10 8 46
+
+   * - Address
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - CONTROL
+     - [0]
+     - read, write
+     - 0
+     - enable, as in Section 5.2
+   * -
+     -
+     - [1]
+     - write
+     - 0
+     - invalidate all, as in Section 5.2. Reads 0.
+   * -
+     -
+     - [2]
+     - read, write
+     - 0
+     - display priority. While 1, each bank grants port 3 ahead of the
+       round-robin order by the rule of Section 10.2.
+
+A read returns the ring domain's copy, which may not yet be applied in the
+core (STATUS[1]). A write of 0xFFFF_FFFC therefore reads back as 0x4.
+
+10.2 Behaviour at the ports
+---------------------------
+
+While CONTROL[2] is 0, each bank grants by the round robin of Section 3.5.
+While it is 1, each bank grants port 3 when port 3 wants the bank, unless
+the bank's last grant went to port 3 and another port wants the bank. In that
+case the round-robin order of Section 3.5 grants among the waiting ports
+other than port 3. A grant to port 3 under this rule does not move the
+round-robin pointer, so the order among ports 0 to 2 goes on where it
+stopped. With all four ports waiting at one bank, the grants run 3, a, 3, b,
+3, c, 3, a and so on, where a, b and c are ports 0 to 2 in round-robin order.
+Port 3 then receives half of the bank's grants and each other port a sixth.
+
+A beat waits at a bank in every cycle in which its port presents it to that
+bank and it is not granted. A port presents its next beat in every cycle in
+which it has a beat to issue and a free return slot, and it presents the same
+beat until the beat is granted. Each cycle of wait adds one cycle to the hit
+latency of Section 3.7. The hit latency without contention, the fill rate and
+the data and responses of every beat are the same at both values of the bit.
+
+A bank takes one cycle for each grant. During traffic it grants nothing in one
+kind of cycle only, the tag macro access of an install. An install accesses
+the tag macro twice, to read the set and then to write it (specification,
+Section 7.5). Each access first gives way to waiting lookups for up to three
+cycles and then takes one cycle in which the bank grants no lookup. The next
+such cycle comes at least five cycles later, so of any five consecutive cycles
+with lookups waiting, a bank grants in at least four. Sweeps, the invalidation
+pass and invalidate all also stop the grants, but they start only while no
+burst is outstanding and keep the ports closed (Section 10.3), so no beat
+waits through them.
+
+The wait of one beat at one bank is bounded as the following table gives. The
+bound in grants counts the grants to other ports before the beat's own grant,
+and holds whatever the bank's stalls. The bound in cycles adds the install
+cycles that can fall among those grants at one in five cycles. It assumes the
+install timing above and counts every cycle from the first in which the beat
+is presented to the last before its grant.
+
+========= =================== =================== ==========================
+Port      CONTROL[2] = 0      CONTROL[2] = 1      Worst order at 1
+========= =================== =================== ==========================
+0, 1, 2   3 grants, 4 cycles  5 grants, 7 cycles  3, a, 3, b, 3, the port
+3         3 grants, 4 cycles  1 grant, 2 cycles   another port, port 3
+========= =================== =================== ==========================
+
+With the bit at 0 a port that waits sees each other port granted at most once
+before itself (Section 3.5). With the bit at 1, a port of 0 to 2 sees each of
+the two other ports of 0 to 2 granted at most once, because only those grants
+move the pointer, and port 3 granted at most once before each of them and
+once before its own grant, which gives 5. Port 3 waits only when the bank's
+last grant went to port 3, and then for one grant. Six grant cycles (five
+others and the beat's own) leave room for at most two install cycles, and
+four leave room for one, which gives the cycle bounds.
+
+10.3 When the bit takes effect
+------------------------------
+
+A CONTROL write sends the whole register to the core as one configuration
+item, and the core copy of bit 2 is loaded when that item is applied, in the
+same cycle as the enable and any invalidate all. Like every configuration
+item it is applied only when no burst is outstanding and the ports are closed
+(specification, Section 6.2). Bursts accepted before the item arrived
+complete under the old rule, bursts accepted after it under the new one, and
+no beat waits at a bank while the rule changes. STATUS[1] reads 1 until the
+item has been applied. Bit 2 does not change the place of CONTROL in the
+transfer order, which depends on the enable alone. The round-robin pointer
+and the record of a grant to port 3 keep their values across a change, and
+the bounds of Section 10.2 hold from any value of them. While CONTROL[0] is 0
+no burst makes a lookup, so the bit has no effect until the cache is enabled.
+
+In the metal change design two entries of this document read differently, as
+the following table gives.
+
+=================== ==============================================================
+Entry               Text in the metal change design
+=================== ==============================================================
+Section 3.5, the    Each bank grants the four ports by the rule of Section 10.2,
+last two sentences  and a port waits at a bank for at most the grants that
+                    Section 10.2 gives for the value of CONTROL[2].
+Section 5.2,        CONTROL has bits [0] to [2] as Section 10.1 gives.
+CONTROL
+=================== ==============================================================
+
+10.4 Resets
+-----------
+
+The ports behave during and after a reset as Sections 6 and 9.4 give. The
+state of the change after each reset alone is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - State
+     - core reset alone
+     - ring reset alone
+   * - CONTROL[2] in the ring
+     - kept
+     - 0, and read as 0 from the first read after the reset
+   * - Core copy of CONTROL[2]
+     - 0, then loaded from the ring by the reload, before the ports open
+     - kept until the ring's CONTROL = 0 is applied, then 0
+   * - Round-robin pointers and the records of a grant to port 3
+     - 0, so the round robin starts at port 1 and no earlier grant counts
+       as one to port 3
+     - kept
+
+After a core reset the reload sends CONTROL before the reload done, so the
+ports open with the bit that the ring holds, and no burst is arbitrated with
+the core copy at 0 meanwhile. After a ring reset, bursts accepted before
+CONTROL = 0 is applied complete under the old rule, and later bursts are
+answered with SLVERR and make no lookup until software enables the cache
+again.
+
+10.5 Requests that meet
+-----------------------
+
+Where a write of CONTROL[2] meets another request, the outcome is as the
+following table gives. The rows of Sections 8 and 9.5 hold as well. Where the
+order is free, every order given is a correct result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Port 3 and other ports at one bank in one cycle
+     - The rule of Section 10.2 decides the grant at each bank, and the two
+       banks decide independently. The order between the ports' bursts
+       stays free within the bounds of Section 10.2.
+   * - The bit written while bursts are in flight
+     - The write closes the ports, and accepted bursts complete under the
+       old rule and its bounds. The item is then applied, and bursts
+       accepted afterwards are arbitrated under the new rule. No beat is
+       lost, repeated or reordered within its port.
+   * - A CONTROL write during a range-invalidation pass
+     - The ring copy takes the value at once and reads back. The item waits
+       until the pass has ended and its arm item has completed, and is then
+       sent under the rule of Section 6.2. The ports open between the two
+       items for about 50 to 90 core cycles, and bursts accepted then are
+       arbitrated under the old bit. The pass clears the same lines whatever
+       the bit.
+   * - The bit written with a pass armed and not yet applied
+     - Both are applied as separate items. A CONTROL with its enable clear
+       goes first, else the range registers go first, unless the arm item
+       was already in transfer, which then goes first in either case.
+       Between the items the ports open as in the row above, and bursts
+       accepted then are arbitrated under the bit then in force. The lines
+       cleared are those of Section 9.5 in either order.
+   * - A CONTROL write with invalidate all and display priority together
+     - One item carries both. It is applied with the block idle and closed,
+       the core copy of bit 2 is loaded and the sweep starts in the same
+       cycle, and the ports stay closed for the 256 cycles of the sweep. The
+       first lookups after the sweep are arbitrated under the new bit.
+       CONTROL then reads with bit 2 set and bit 1 clear.
+   * - Two CONTROL writes in a row, the second before STATUS[1] reads 0
+     - The later value wins if the first had not yet been sent. Otherwise
+       both are applied in turn, and bursts accepted between them are
+       arbitrated under the first.
+   * - The bit set while CONTROL[0] is 0
+     - The bit is applied, but no burst makes a lookup until the cache is
+       enabled, so no grant uses it before then.
+   * - A core reset with the bit set
+     - The core copy, the pointers and the records clear. The ring keeps the
+       bit, and the reload sends it again before the ports open, so every
+       burst accepted after the reset is arbitrated under it.
+   * - A ring reset with the bit set
+     - CONTROL reads 0. Bursts accepted before the ring's CONTROL = 0 is
+       applied complete under the priority rule. Later bursts are answered
+       with SLVERR, and once software enables the cache again the bit is 0
+       unless written.

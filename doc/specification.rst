@@ -1789,3 +1789,92 @@ The only changes seen outside the block are the registers at 0x10 to 0x14,
 the pass, STATUS[0] and ``portN_arready`` low while a pass runs (Section
 12.3), and the longer reload after a core reset. The Peach-XIP Interface,
 Section 9.2, amends its own entries for STATUS[0] and ``portN_arready``.
+
+13 Display priority (metal change)
+==================================
+
+This section applies to the metal change design, ``peach_xip_metal``, alone.
+It is the ECO design of Section 12 with one more bit, CONTROL[2], which lets
+the display controller (port 3) go ahead of the round robin at each bank.
+Its behaviour at the ports, its wait bounds and its resets are given in the
+Peach-XIP Interface, Section 10. The change is a patch over the ECO's patched
+RTL. It keeps the top module ``peach_xip``, its ports, the macros and the
+clocks, and it adds no timing exception.
+
+While CONTROL[2] is 0 the design behaves exactly as ``peach_xip_eco``. The
+grant logic with the bit at 0 is the round robin of the Peach-XIP Interface,
+Section 3.5, the added flops reach no output, and the
+only read that differs is CONTROL after bit 2 has been written 1.
+
+13.1 Grant rule
+---------------
+
+With ``wanted(b, p)`` the request of port p at bank b, ``last_grant(b)`` the
+round-robin pointer of bank b and ``display_last(b)`` the flop that records
+that the bank's last grant went to port 3, each bank decides as follows in
+the cycle of edge E1 of Section 7.1. ::
+
+   others(b)       = wanted(b, 0) or wanted(b, 1) or wanted(b, 2)
+   priority(b)     = CONTROL[2] and wanted(b, 3)
+                     and not (display_last(b) and others(b))
+   round(b, p)     = wanted(b, p) and not (CONTROL[2] and p = 3)
+   granted port    = 3 if priority(b), else the first p of last_grant(b) + 1,
+                     + 2, + 3, + 4 (mod 4) with round(b, p)
+
+When the bank is ready and a port is granted, ``display_last(b)`` takes
+(granted port = 3), and ``last_grant(b)`` takes the granted port unless
+priority(b). With the bit at 1 the round robin never grants port 3, so every
+grant to port 3 is a priority grant and the pointer moves only among ports 0
+to 2. With the bit at 0 priority(b) is 0, round(b, p) is wanted(b, p), and
+the pointer moves as in the ECO design.
+
+13.2 Construction
+-----------------
+
+The change touches four modules of the ECO's RTL, as the following table
+lists. It adds four flip-flops, three in the core domain and one in the ring
+domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Module
+     - Change
+   * - ``ring_node``
+     - master flop of CONTROL[2], loaded by a CONTROL write and reset by
+       ``ring_rst_n``, bit 2 of the CONTROL read view, and bit 2 of the
+       CONTROL item's payload. The dirty flag and the transfer order of
+       CONTROL are unchanged.
+   * - ``config_sync``
+     - core copy of CONTROL[2] (``cfg_display_priority``), loaded from bit 2
+       of an applied CONTROL item in the cycle that loads ``cfg_enable``,
+       and reset by the core reset
+   * - ``bank_crossbar``
+     - one flop a bank (``display_last``) recording that the last grant went
+       to port 3, the priority term, port 3 masked from the round robin, and
+       the pointer held on a priority grant
+   * - ``peach_xip``
+     - ``cfg_display_priority`` wired from the configuration transfer to the
+       crossbar
+
+The grant adds about two gate levels to the path from the port's burst
+register to the bank request register, whose estimate in Section 11.4 is
+450 ps with 400 ps to spare. The priority term and the mask depend on
+registers and on the ports' requests only, so they form in parallel with the
+round-robin search, and the last level selects port 3 or the search result.
+
+13.3 Gate estimate
+------------------
+
+The added logic is estimated in the following table from the register count
+and the terms of Section 13.1, before synthesis.
+
+=================================================== ======== ===========
+Part                                                Flops    Cells
+=================================================== ======== ===========
+ring master, read view and payload bit              1        5
+core copy and its load                              1        2
+grant rule, two banks                               2        30
+total                                               4        37
+=================================================== ======== ===========
