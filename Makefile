@@ -358,6 +358,7 @@ clean:
 # ECO and hand-off
 # ----------------------------------------------------------------------
 include flow/eco.mk
+include flow/metal.mk
 include flow/handoff.mk
 
 FORCE:
