@@ -1828,6 +1828,14 @@ grant to port 3 is a priority grant and the pointer moves only among ports 0
 to 2. With the bit at 0 priority(b) is 0, round(b, p) is wanted(b, p), and
 the pointer moves as in the ECO design.
 
+The RTL forms the same rule in two terms. The hold, CONTROL[2] and not
+``display_last(b)`` and wanted(b, 3), clears the round robin's grant to
+ports 0 to 2 and grants port 3. Otherwise port 3 is granted when CONTROL[2]
+is set, port 3 wants the bank and the round robin finds no other port. A
+round-robin grant to a port of 0 to 2 implies that others(b) holds, so the
+hold needs none of their requests. It reads only registers and port 3's
+request, and the round robin's own search keeps its depth.
+
 13.2 Construction
 -----------------
 
@@ -1858,23 +1866,80 @@ domain.
      - ``cfg_display_priority`` wired from the configuration transfer to the
        crossbar
 
-The grant adds about two gate levels to the path from the port's burst
-register to the bank request register, whose estimate in Section 11.4 is
-450 ps with 400 ps to spare. The priority term and the mask depend on
-registers and on the ports' requests only, so they form in parallel with the
-round-robin search, and the last level selects port 3 or the search result.
+The grant lies on the path from the ports' burst registers through the
+crossbar's grant to ``lookup_ready`` and back into the burst register of the
+granted port, which issues its next beat in the same cycle. In synthesis
+with the frozen design's script (slacks by ideal clocks and wires by fan-out,
+before repair), the worst path into the ports' burst registers has 9.5 ps of
+slack, against 21.1 ps in the ECO's synthesis. A first form of the rule, in
+which the priority term read the requests of ports 0 to 2 and then replaced
+the round robin's choice, gave -29.9 ps on the same path and was not kept.
+The whole design's worst slack in synthesis moved from -10.5 ps to -54.5 ps,
+on paths inside the miss unit, which the change does not touch. The
+synthesis result of that unit shifts with unrelated changes elsewhere (-38.2
+ps with the first form), and these paths are left to the layout's repair as
+in the ECO.
 
 13.3 Gate estimate
 ------------------
 
-The added logic is estimated in the following table from the register count
-and the terms of Section 13.1, before synthesis.
+The added logic was estimated before synthesis at 4 flip-flops and 37
+cells (5 cells for the ring master, its read view and payload bit, 2 for
+the core copy and its load, 30 for the grant rule of two banks). The
+measured counts are given in the following table, from the synthesis of the
+patched RTL of commit f04ec97 (``make metal-synth``) against the ECO's
+(``make eco-synth``), both with the frozen design's script. The three changed
+modules were also synthesized alone, with the same libraries and register
+settings and without constraints, because the whole design's counts move
+with the synthesis of unchanged modules.
 
-=================================================== ======== ===========
-Part                                                Flops    Cells
-=================================================== ======== ===========
-ring master, read view and payload bit              1        5
-core copy and its load                              1        2
-grant rule, two banks                               2        30
-total                                               4        37
-=================================================== ======== ===========
+=============================== ========== ========== ========= ========= =========
+Part                            ECO cells  Cells      Flops     Logic     Buffers,
+                                                                          inverters
+=============================== ========== ========== ========= ========= =========
+``bank_crossbar`` alone         699        727        +2        +17       +9
+``ring_node`` alone             2,090      2,084      +1        0         -7
+``config_sync`` alone           1,186      1,188      +1        +1        0
+three modules alone             3,975      3,999      +4        +18       +2
+whole design                    43,988     43,818     +4        -115      -59
+=============================== ========== ========== ========= ========= =========
+
+The change itself costs 4 flip-flops and about 24 cells, close to the
+estimate. In the whole design synthesis placed 170 fewer cells than for
+the ECO and 10.1 um2 less area (22,648.5 um2 against 22,658.7 um2), because
+the synthesis of unchanged modules came out differently, so the
+whole-design figure does not measure the change. No clock gate is added.
+
+13.4 Equality with the ECO and the wait bounds
+----------------------------------------------
+
+With the bit at 0 the design was checked equal to the ECO design as
+follows. A copy of the patched RTL with the crossbar's priority input and
+bit 2 of the CONTROL read view tied to 0 synthesizes, with the frozen
+design's script, to a netlist identical byte for byte to the ECO's
+synthesized netlist. The equivalence checker, in the mode of the project's
+own equivalence step (both clocks, ``scan_en`` held at 0, registers free),
+proves that copy's RTL equal to that netlist, and the ECO's RTL equal to the
+same netlist. It also proves the metal change's RTL equal to its own
+synthesized netlist. The same check of the untied RTL against the ECO's
+netlist ends without an answer (exit 2), which fails as a check. The
+crossbar alone was proved by k-induction equal to the ECO's crossbar with
+the bit at 0, and equal at both values of the bit to the rule of Section
+13.1 from any value of the pointers and records.
+
+The wait bounds of the Peach-XIP Interface, Section 10.2, were proved by
+k-induction on the crossbar alone, at each value of the bit held, from any
+value of the pointers and records, with each beat held until granted and
+each bank not ready in at most one cycle of five. Each bound fails when
+lowered by one. That spacing of the install cycles was proved on one bank
+alone, with no sweep or pass and with the miss unit's install handshake (an
+install is held until taken, and the next is offered after the write), and a
+spacing of one in six fails. These proofs ran outside the repository's flow
+and are not part of it.
+
+The ECO's testbench on this design with the bit at 0 passes 15 of its 16
+items. The configuration run fails with two errors, both CONTROL reading
+0x4 where the ECO reads 0: the read after the write of 0xFFFF_FFFC, and the
+later read in the same run after the frames for other nodes, because bit 2
+stays set between them. The other eleven runs pass with the ECO's figures
+(hit latency 5 cycles, fill peak 3.7 bytes a cycle, 15,632 workload beats).
