@@ -4,10 +4,16 @@
 # ----------------------------------------------------------------------
 import argparse
 import csv
+import importlib.util
 import re
 import struct
 import sys
 import zlib
+from pathlib import Path
+
+spec = importlib.util.spec_from_file_location("picture_text", Path(__file__).with_name("picture_text.py"))
+font = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(font)
 
 BACKGROUND = (255, 255, 255)
 OUTLINE = (40, 40, 40)
@@ -48,6 +54,12 @@ class Canvas:
         half = width // 2
         self.box(x0, y0 - half, x1, y0 + half - 1 + width % 2, colour)
         self.box(x1 - half, y0, x1 + half - 1 + width % 2, y1, colour)
+
+    def text(self, x, y, string, colour, scale=1):
+        """Draws a string with its top left corner at x, y and returns its right end."""
+        for dx, dy in font.lit(string, scale):
+            self.dot(x + dx, y + dy, colour)
+        return x + font.text_width(string, scale)
 
     def png(self, path):
         rows = b"".join(b"\x00" + bytes(self.pixels[3 * y * self.width:3 * (y + 1) * self.width])
