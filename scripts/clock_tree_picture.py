@@ -49,6 +49,16 @@ class Canvas:
         self.box(x0, y0, x0, y1, colour)
         self.box(x1, y0, x1, y1, colour)
 
+    def dashed(self, x0, y0, x1, y1, colour):
+        for x in range(x0, x1 + 1):
+            if x // 6 % 2 == 0:
+                for y in (y0, y0 + 1, y1 - 1, y1):
+                    self.dot(x, y, colour)
+        for y in range(y0, y1 + 1):
+            if y // 6 % 2 == 0:
+                for x in (x0, x0 + 1, x1 - 1, x1):
+                    self.dot(x, y, colour)
+
     def wire(self, x0, y0, x1, y1, colour, width):
         # Horizontal first, then vertical, as the router would lay it
         half = width // 2

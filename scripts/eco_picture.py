@@ -35,6 +35,11 @@ KINDS = (
 )
 OTHER = KINDS[-1][0]
 
+LEGEND_SCALE = 2
+LEGEND_SWATCH = 15
+LEGEND_GAP = 6
+LEGEND_ROW = 24
+
 LEGEND = ([("frozen cells", "light grey dots", FROZEN)]
           + [(label, f"{name} squares", colour) for label, name, colour, _, _ in KINDS]
           + [("removed frozen cells", "black crosses", REMOVED),
@@ -98,17 +103,6 @@ def read_keepouts(path):
     return keepouts
 
 
-def dashed_frame(canvas, x0, y0, x1, y1, colour):
-    for x in range(x0, x1 + 1):
-        if x // 6 % 2 == 0:
-            for y in (y0, y0 + 1, y1 - 1, y1):
-                canvas.dot(x, y, colour)
-    for y in range(y0, y1 + 1):
-        if y // 6 % 2 == 0:
-            for x in (x0, x0 + 1, x1 - 1, x1):
-                canvas.dot(x, y, colour)
-
-
 def kind_of(name):
     for label, _, _, _, patterns in KINDS:
         for pattern in patterns:
@@ -127,7 +121,7 @@ def main():
                       for label, _, _, _, patterns in KINDS if patterns)
     parser = argparse.ArgumentParser(
         description="Picture of an ECO's cells over its frozen layout",
-        epilog=f"Legend squares below the die, left to right: {legend}. "
+        epilog=f"Legend below the die, named and counted in the picture, in this order: {legend}. "
                f"Cells of the ECO DEF only, by name: {names}. Other new cells are those that no name matches.")
     parser.add_argument("--frozen", required=True, help="frozen final DEF")
     parser.add_argument("--eco", required=True, help="ECO final DEF")
@@ -163,9 +157,22 @@ def main():
     removed = [(name, x, y) for name, (master, x, y) in frozen.items() if name not in eco]
     kept = [(x, y) for name, (master, x, y) in frozen.items() if name in eco]
 
-    # Canvas
+    # Legend rows, wrapped to the width
+    counts = ([len(kept)] + [len(added[label]) for label, *_ in KINDS]
+              + [len(removed), len(keepouts["spare"])])
     margin = 10
-    legend_height = 30
+    places = []
+    left, row = margin, 0
+    for (label, _, colour), count in zip(LEGEND, counts):
+        text = f"{label} ({count:,})"
+        span = LEGEND_SWATCH + LEGEND_GAP + picture.font.text_width(text, LEGEND_SCALE)
+        if left > margin and left + span > args.width - margin:
+            left, row = margin, row + 1
+        places.append((left, row, text, colour))
+        left += span + 3 * LEGEND_GAP
+    legend_height = 12 + (row + 1) * LEGEND_ROW
+
+    # Canvas
     scale = (args.width - 2 * margin) / (die[2] - die[0])
     die_height = int((die[3] - die[1]) * scale)
     height = die_height + 2 * margin + legend_height
@@ -185,7 +192,7 @@ def main():
         canvas.dot(*point(x, y), FROZEN)
     for x0, y0, x1, y1 in keepouts["spare"]:
         (px0, py0), (px1, py1) = point(x0, y0), point(x1, y1)
-        dashed_frame(canvas, px0, py1, px1, py0, SPARE)
+        canvas.dashed(px0, py1, px1, py0, SPARE)
 
     # Removed cells under the new ones, the small kinds last
     for _, x, y in removed:
@@ -201,18 +208,20 @@ def main():
                 canvas.frame(px - size - 1, py - size - 1, px + size + 1, py + size + 1, REMOVED)
 
     # Legend
-    top = margin + die_height + 12
-    for index, (_, _, colour) in enumerate(LEGEND):
-        left = margin + 30 * index
+    for left, row, text, colour in places:
+        top = margin + die_height + 12 + row * LEGEND_ROW
+        side = LEGEND_SWATCH - 1
         if colour == REMOVED:
-            for step in range(-5, 6):
-                canvas.dot(left + 6 + step, top + 6 + step, colour)
-                canvas.dot(left + 6 + step, top + 6 - step, colour)
+            for step in range(-(side // 2), side // 2 + 1):
+                canvas.dot(left + side // 2 + step, top + side // 2 + step, colour)
+                canvas.dot(left + side // 2 + step, top + side // 2 - step, colour)
         elif colour == SPARE:
-            dashed_frame(canvas, left, top, left + 12, top + 12, colour)
+            canvas.dashed(left, top, left + side, top + side, colour)
         else:
-            canvas.box(left, top, left + 12, top + 12, colour)
-            canvas.frame(left, top, left + 12, top + 12, picture.MACRO_EDGE)
+            canvas.box(left, top, left + side, top + side, colour)
+            canvas.frame(left, top, left + side, top + side, picture.MACRO_EDGE)
+        text_top = top + (LEGEND_SWATCH - picture.font.HEIGHT * LEGEND_SCALE) // 2
+        canvas.text(left + LEGEND_SWATCH + LEGEND_GAP, text_top, text, picture.OUTLINE, LEGEND_SCALE)
     canvas.png(args.output)
 
     # Counts
