@@ -4,10 +4,11 @@
 # ----------------------------------------------------------------------
 """Hold a placed DEF and the flow settings to the floorplan and scan targets.
 
-Checks the outline and utilisation, macro halos and keep-outs, pin sides,
-order and layers, macro orientation and row, the scan chains and the
-routing layers. Prints one line per check and exits 1 if any fails; a
-section of the DEF that cannot be read is a failure too.
+Checks the outline and utilisation, macro halos, keep-outs and the cells
+in the channels, pin sides, order and layers, macro orientation and row,
+the scan chains and the routing layers. Prints one line per check and
+exits 1 if any fails; a section of the DEF that cannot be read is a
+failure too.
 """
 
 import argparse
@@ -25,6 +26,7 @@ PLAIN_FLOP = re.compile(r"^DFFHQN")
 LOCKUP_CELL = re.compile(r"^DLL")
 AND_CELL = re.compile(r"^AND2")
 PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 FIRST_STAGE = re.compile(r"_sync\.stage1")
 
 
@@ -273,6 +275,59 @@ def check_keepouts(report, layout, floorplan, settings, sizes):
                  f"{len(spares)} regions beside the tag copies, densest {worst:.1f}% (target {limit:.0f}%)")
 
 
+def in_channels(layout, floorplan, sizes):
+    """Logic cells that overlap a channel box, split at the macro row's top."""
+    top = floorplan["macro_top"]
+    channels = [k["box"] for k in floorplan["keepouts"] if k["kind"] == "channel"]
+    if not channels:
+        raise ValueError("floorplan record: no keep-out of kind channel")
+    proper, mouth = [], []
+    for name, c in layout.components.items():
+        if c["cell"] in MACROS or c["x"] is None or c["cell"].startswith(PHYSICAL):
+            continue
+        w, h = sizes[c["cell"]]
+        for x0, y0, x1, y1 in channels:
+            if c["x"] < x1 and c["x"] + w > x0:
+                if c["y"] < min(y1, top) and c["y"] + h > y0:
+                    proper.append(name)
+                    break
+                if c["y"] < y1 and c["y"] + h > max(y0, top):
+                    mouth.append(name)
+                    break
+    return proper, mouth
+
+
+def check_channel_cells(report, layout, floorplan, sizes, frozen):
+    # The frozen design keeps repair buffers and macro pin drivers in the
+    # channels, because the soft blockages guide only global placement, so
+    # only a build on that design is held to adding none there.
+    proper, mouth = in_channels(layout, floorplan, sizes)
+    if frozen is None:
+        report.check("channel cells", True,
+                     f"{len(proper)} cells in the channels below the macro row's top, {len(mouth)} in their mouths;"
+                     f" no limit without a frozen DEF")
+        return
+    new_proper = [name for name in proper if name not in frozen]
+    new_mouth = [name for name in mouth if name not in frozen]
+    first = (new_proper + new_mouth)[:3]
+    report.check("channel cells", not new_proper and not new_mouth,
+                 f"{len(new_proper)} cells beyond the frozen DEF's in the channels below the macro row's top,"
+                 f" {len(new_mouth)} in their mouths ({len(proper) - len(new_proper)} and"
+                 f" {len(mouth) - len(new_mouth)} frozen cells)" + (f"; first {', '.join(first)}" if first else ""))
+
+
+def frozen_cells(path):
+    """Instance names of a frozen DEF."""
+    text = open(path).read()
+    match = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"{path}: no COMPONENTS section")
+    names = {unescape(name) for name in re.findall(r"^\s*- (\S+) ", match.group(2), re.M)}
+    if len(names) != int(match.group(1)):
+        raise ValueError(f"{path}: {len(names)} components read, the section gives {match.group(1)}")
+    return names
+
+
 def check_pins(report, layout, pin_order):
     x0, y0, x1, y1 = layout.die
     sides = {}
@@ -487,6 +542,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="record written by the floorplan stage")
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--settings", required=True, help="flow settings (make include)")
+    parser.add_argument("--frozen", help="frozen final DEF, whose cells may stand in the channels")
     args = parser.parse_args()
 
     try:
@@ -494,6 +550,7 @@ def main():
         sizes = read_lef_sizes([settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split())
         floorplan = json.load(open(args.floorplan))
         layout = Def(args.def_file)
+        frozen = frozen_cells(args.frozen) if args.frozen else None
         pin_order = [tuple(line.split()[:2]) for line in open(args.pin_order)
                      if line.strip() and not line.startswith("#")]
     except (OSError, KeyError, ValueError) as error:
@@ -505,6 +562,7 @@ def main():
         check_outline(report, layout, floorplan, settings, sizes)
         check_macros(report, layout, floorplan, sizes, settings)
         check_keepouts(report, layout, floorplan, settings, sizes)
+        check_channel_cells(report, layout, floorplan, sizes, frozen)
         check_pins(report, layout, pin_order)
         check_scan(report, layout, settings)
         check_layers(report, layout, settings)
