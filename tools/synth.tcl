@@ -45,6 +45,24 @@ set_dont_use {
     ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 }
 
+# A change that must land on spare cells is built from their kinds alone:
+# SYNTH_ONLY_CELLS names them, and every other cell of the read libraries
+# but the flops, ties and clock gate that the rest of the design needs is
+# left out.
+if {[info exists ::env(SYNTH_ONLY_CELLS)] && $::env(SYNTH_ONLY_CELLS) ne ""} {
+    set keep [concat $::env(SYNTH_ONLY_CELLS) DFFHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L \
+        TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L ICGx1_ASAP7_75t_L]
+    set others {}
+    foreach library [glob $lib_dir/asap7sc7p5t_*_LVT_SS_nldm_*.lib*] {
+        set text [exec {*}[expr {[string match *.gz $library] ? "zcat" : "cat"}] $library]
+        foreach {- cell} [regexp -all -inline -line {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text] {
+            if {[lsearch -exact $keep $cell] < 0} { lappend others $cell }
+        }
+    }
+    set_dont_use $others
+    puts "Synthesis from [llength $::env(SYNTH_ONLY_CELLS)] spare kinds, [llength $others] cells left out"
+}
+
 # ----------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------
