@@ -34,7 +34,7 @@ export THREADS
         flow-ci picture synth-lanes pin-order clean FORCE \
         ci model-test function eco-bench scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault model \
         cts route final gds signoff check-clocks check-clocks-fault check-cells check-cells-fault \
-        picture-routed clock-levels clock-picture
+        picture-routed clock-levels clock-picture spare-plan check-spares check-spares-fault spare-picture
 
 all: flow-ci
 
@@ -51,7 +51,7 @@ define content_stamp
 endef
 
 $(BUILD)/synth.stamp: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,LANES=$(LANES))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,LANES=$(LANES) $(SYNTH_ONLY_CELLS))
 
 $(BUILD)/floorplan.stamp: $(NETLIST) FORCE
 	$(call content_stamp,$(NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl \
@@ -63,7 +63,7 @@ $(BUILD)/place.stamp: $(FLOORPLAN).odb FORCE
 
 $(BUILD)/cts.stamp: $(PLACE).odb FORCE
 	$(call content_stamp,$(PLACE).odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
-	    flow/scan.tcl flow/scan_restitch.tcl flow/config.mk)
+	    flow/scan.tcl flow/scan_restitch.tcl flow/spares.tcl $(SPARE_PLAN) $(FLOORPLAN).json flow/config.mk)
 
 $(BUILD)/route.stamp: $(CTS).odb FORCE
 	$(call content_stamp,$(CTS).odb $(SDC_FILES) flow/setup.tcl flow/corners.tcl flow/route.tcl flow/clock_balance.tcl \
@@ -86,7 +86,7 @@ synth: $(NETLIST)
 
 $(NETLIST): $(BUILD)/synth.stamp
 	@mkdir -p $(SYNTH_OUT)
-	SYNTH_OUT=$(SYNTH_OUT) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 \
+	SYNTH_OUT=$(SYNTH_OUT) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" SYNTH_ONLY_CELLS="$(SYNTH_ONLY_CELLS)" $(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
 	@grep -hE 'cells$$|Chip area' $(SYNTH_OUT)/cell_usage.rpt
 
@@ -129,9 +129,10 @@ $(CTS).odb $(DROUTE).odb $(ROUTE).odb $(FINAL).odb: THREADS = $(PNR_THREADS)
 cts: $(CTS).odb
 
 $(CTS).odb: $(BUILD)/cts.stamp
-	STAGE_INPUT=$(PLACE).odb STAGE_OUT=$(CTS) $(PNR_PINNED) flow/cts.tcl > $(CTS).log 2>&1 \
+	STAGE_INPUT=$(PLACE).odb STAGE_OUT=$(CTS) FLOORPLAN_JSON=$(FLOORPLAN).json $(PNR_PINNED) flow/cts.tcl \
+	    > $(CTS).log 2>&1 \
 	    || { tail -30 $(CTS).log; exit 1; }
-	@grep -E '^(Timing after|Memories|Clock trunks)' $(CTS).log
+	@grep -E '^(Timing after|Memories|Clock trunks|Spares)' $(CTS).log
 
 route: $(ROUTE).odb
 
@@ -250,6 +251,41 @@ check-cells-fault: $(FINAL).odb
 	! $(CHECK_CELLS) --netlist $(FINAL).v --def $(FAULT_OUTLINE) > $(BUILD)/fault_outline.log
 	grep -E '^FAIL  outline .* aspect 1\.0000, target 2\.5000' $(BUILD)/fault_outline.log
 
+# Spare cells: the mix from two patches as proved on the netlist (the
+# range invalidation ECO of E17 and the display priority change on E17's
+# netlist), their reach and state on a layout, and their picture. The
+# repair and delay figures are E17's, from its run record.
+SPARE_E17_CONES   ?= build/spare_inputs/e17_cones.txt
+SPARE_METAL_CONES ?= build/spare_inputs/metal_e17_cones.txt
+CHECK_SPARES       = python3 scripts/spare_reach.py --plan $(SPARE_PLAN) --floorplan $(FLOORPLAN).json \
+                     --max-reach-um 150 --ring-reach-um 30
+SPARE_PICTURE      = doc/figures/spare_cells.png
+MACRO_LEFS         = $(filter %fakeram_256x128.lef %fakeram_256x64.lef %fakeram7_256x32.lef,$(ADDITIONAL_LEFS))
+
+spare-plan:
+	python3 scripts/spare_plan.py --cones "range invalidation ECO E17=$(SPARE_E17_CONES)" \
+	    --cones "display priority on E17=$(SPARE_METAL_CONES)" --frozen-cells 51219 --share-pct 1.5 \
+	    --repair 187 --hold HB1xp67_ASAP7_75t_L=121 --hold HB3xp67_ASAP7_75t_L=60 --ring 'u_ring_node.*' \
+	    --clusters 87 --output $(SPARE_PLAN)
+
+check-spares: $(FINAL).odb
+	$(CHECK_SPARES) --def $(FINAL).def | tee $(BUILD)/check_spares.log
+
+# The check must fail on a copy of the final DEF with one spare input moved
+# from its cluster's tie to another cluster's.
+FAULT_SPARE = $(BUILD)/fault_spare_input.def
+
+check-spares-fault: $(FINAL).odb
+	sed -e '0,/( spare_0_0 A )/s/( spare_0_0 A )//' -e 's/^\( *- spare_low_1 \)/\1( spare_0_0 A ) /' \
+	    $(FINAL).def > $(FAULT_SPARE)
+	! $(CHECK_SPARES) --def $(FAULT_SPARE) > $(BUILD)/fault_spare_input.log
+	grep -E '^FAIL  1 spares are in use, first spare_0_0 \(A on spare_low_1' $(BUILD)/fault_spare_input.log
+
+spare-picture: $(FINAL).odb
+	python3 scripts/spare_picture.py --def $(FINAL).def --floorplan $(FLOORPLAN).json --lef $(SC_LEF) \
+	    $(addprefix --lef ,$(filter %_SL_1x_220121a.lef,$(ADDITIONAL_LEFS))) \
+	    $(addprefix --lef ,$(MACRO_LEFS)) --output $(SPARE_PICTURE)
+
 # Whole sign-off on the final layout; nothing else heavy runs beside it.
 SIGNOFF_OUT      = build/signoff/full
 ECO_SIGNOFF_OUT  = build/signoff/full_eco
@@ -259,7 +295,7 @@ SIGNOFF_ARGS    ?=
 # built from the frozen layout, its sign-off and its own checks. Every step
 # runs, and any failure fails the target. SIGNOFF_ARGS=--record renews the
 # recorded figures.
-SIGNOFF_SCRIPTS  = check-floorplan check-clocks check-cells reset-xcheck
+SIGNOFF_SCRIPTS  = check-floorplan check-clocks check-cells check-spares reset-xcheck
 ECO_FINAL_DEF    = build/peach_xip_eco/6_final.def
 ECO_FINAL_V      = build/peach_xip_eco/6_final.v
 
@@ -267,11 +303,14 @@ signoff: $(FINAL).odb
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff_full.log || status=1; \
 	for step in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	python3 scripts/check_floorplan.py --def $(FINAL).def --floorplan $(FLOORPLAN).json \
+	    --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk || status=1; \
 	python3 scripts/scan_shift.py $(FINAL).v || status=1; \
 	if $(MAKE) --no-print-directory eco-synth && $(MAKE) --no-print-directory eco; then \
 	    signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee build/signoff_eco.log || status=1; \
 	    python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --floorplan $(FLOORPLAN).json \
-	        --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk || status=1; \
+	        --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk --frozen $(FINAL).def || status=1; \
+	    $(CHECK_SPARES) --def $(ECO_FINAL_DEF) || status=1; \
 	    $(CHECK_CELLS) --netlist $(ECO_FINAL_V) --def $(ECO_FINAL_DEF) || status=1; \
 	    { $(MAKE) --no-print-directory eco-arrivals && $(CHECK_CLOCKS) --arrivals $(ECO_ARRIVALS); } || status=1; \
 	    python3 scripts/reset_xcheck.py --design eco/design.json --work build/checks/reset_xcheck_eco || status=1; \

@@ -106,6 +106,22 @@ export TNS_END_PERCENT           = 100
 export SETUP_SLACK_MARGIN        = 0
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+# Mix from scripts/spare_plan.py. A cluster a grid point, at this pitch in
+# x and y (um) over the logic rows and at half of it in the boxes where
+# changes land. A cluster needs this width (um) clear of keep-outs.
+export SPARE_PLAN                = flow/spare_plan.txt
+export SPARE_PITCH               = 28 14
+export SPARE_CLUSTER_WIDTH       = 6
+export SPARE_HOT_REGIONS         = crossbar:u_crossbar.*,u_bank*.lookup_*,u_bank*.compare_* \
+                                   ring:u_ring_node.*,u_config_sync.* \
+                                   port0:u_port0.skid_*,u_port0.burst_*,u_port0.arready_q* \
+                                   port1:u_port1.skid_*,u_port1.burst_*,u_port1.arready_q* \
+                                   port2:u_port2.skid_*,u_port2.burst_*,u_port2.arready_q* \
+                                   port3:u_port3.skid_*,u_port3.burst_*,u_port3.arready_q*
+
+# ----------------------------------------------------------------------
 # Corners after placement
 # ----------------------------------------------------------------------
 # Setup is repaired at SS, hold at FF and SS; TT is reported only.

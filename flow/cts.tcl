@@ -25,6 +25,7 @@ foreach corner $::env(OTHER_CORNERS) {
 }
 
 source flow/setup.tcl
+source flow/spares.tcl
 
 set block   [ord::get_db_block]
 set out     $::env(STAGE_OUT)
@@ -309,6 +310,17 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $
 set_dont_use [hold_cells]
 detailed_placement
 optimize_mirroring
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+# The spares go on free sites once the tree and its repair stand, so that
+# neither the placement nor the tree of the design moves for them. Each
+# spare flop is clocked from the nearest leaf of its clock and joins the
+# chains beside its nearest flop.
+insert_spare_cells $::env(SPARE_PLAN) $::env(FLOORPLAN_JSON) $leaves
+hold_spares
+stitch_spare_flops
 global_connect
 
 # ----------------------------------------------------------------------
