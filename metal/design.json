@@ -69,7 +69,7 @@
       "+test=core_reset +range=core_reset",
       "+test=ring_reset +range=ring_reset",
       "+test=invalidate +range=traffic",
-      "+test=review",
+      "+test=review +priority",
       "+test=protocol",
       "+test=workload"
     ],
