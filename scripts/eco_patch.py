@@ -50,6 +50,12 @@ PATCH_CELLS = {
 }
 
 COPY_NAME = re.compile(r"^(.+)_col[0-9]+s?$")
+SPARE_NAME = re.compile(r"^spare_")
+
+# Names of the patch's cells and nets; a later patch of the same layout
+# takes another prefix
+PREFIX = "eco"
+DRIVE_SUFFIX = re.compile(r"(x\d+p?\d*f?|xp\d+)_ASAP7_75t_(L|SL|R)$")
 BUFFER = re.compile(r"^(BUF|HB)")
 
 
@@ -129,8 +135,9 @@ class Planner:
       ("descend", net, inst, ((pin, below), ...))
                                              frozen gate kept, pins on below"""
 
-    def __init__(self, placed, new, prover, protected, reusable, idle_vector, added):
+    def __init__(self, placed, new, prover, protected, reusable, idle_vector, added, allowed=None):
         self.added = set(added)
+        self.allowed = allowed
         self.pure_memo = {}
         self.signal_pools = {}
         self.placed = placed
@@ -249,6 +256,8 @@ class Planner:
         signals, signal_matrix = self.signals(pool)
         for gate, wanted in (("and", target_row), ("nand", ~target_row), ("or", target_row),
                              ("nor", ~target_row)):
+            if not self.takes(gate):
+                continue
             if gate in ("and", "nand"):
                 firsts = ~((~signal_matrix) & wanted & care_row).any(axis=1)
             else:
@@ -297,7 +306,12 @@ class Planner:
 
     def descendable(self, name):
         cell = self.placed.master(name)
-        return not self.placed.is_boundary(name) and len(cell.outputs) == 1 and bool(self.placed.inputs[name])
+        return not self.placed.is_boundary(name) and len(cell.outputs) == 1 and bool(self.placed.inputs[name]) \
+            and not SPARE_NAME.match(name)
+
+    def takes(self, gate):
+        """Whether a patch gate, or an inverter, may be added."""
+        return self.allowed is None or PATCH_CELLS[gate] in self.allowed
 
     def solve(self, net, target, care, pool):
         current = self.old(net)
@@ -327,13 +341,15 @@ class Planner:
                         continue
                     gate = {(False, False): "and", (True, False): "nand",
                             (False, True): "nor", (True, True): "or"}[(out_inverted, frozen_inverted)]
+                    if not self.takes(gate):
+                        continue
                     # With the frozen net inverted the source is found
                     # inverted too: AND(!n, y) is NOR(n, !y), and
                     # NAND(!n, y) is OR(n, !y)
                     cost, source = found
                     if best is None or 1 + cost < best[0]:
                         best = (1 + cost, ("patch", net, gate, source))
-            found = self.find(target ^ current, care, pool)
+            found = self.find(target ^ current, care, pool) if self.takes("xor") else None
             if found is not None and (best is None or 1 + found[0] < best[0]):
                 best = (1 + found[0], ("patch", net, "xor", found[1]))
 
@@ -349,10 +365,13 @@ class Planner:
             inputs = self.placed.inputs[name]
             values = {bit: self.old(input_net) for bit, input_net in inputs.items()}
             copy = 1 if net in self.protected and not BUFFER.match(cell.name) else 0
-            varying = [(bit, options) for bit, options in
-                       ((bit, self.candidates(input_net)) for bit, input_net in sorted(inputs.items()))
-                       if len(options) > 1]
-            combinations = [()]
+            # A copy must be of a cell that the patch may add
+            varying = None if copy and self.allowed is not None and cell.name not in self.allowed else []
+            if varying is not None:
+                varying = [(bit, options) for bit, options in
+                           ((bit, self.candidates(input_net)) for bit, input_net in sorted(inputs.items()))
+                           if len(options) > 1]
+            combinations = [] if varying is None else [()]
             if varying:
                 combinations = itertools.islice(itertools.product(*[options for _, options in varying]),
                                                 COMBINATIONS)
@@ -480,10 +499,10 @@ class Patch:
 
     def fresh(self):
         self.counter += 1
-        return f"eco_net_{self.counter}"
+        return f"{PREFIX}_net_{self.counter}"
 
     def add_cell(self, master, origin, kind):
-        name = f"eco_{len(self.new_cells)}"
+        name = f"{PREFIX}_{len(self.new_cells)}"
         self.new_cells.append((name, master, origin, kind))
         return name
 
@@ -867,15 +886,57 @@ def prove_patch(placed, new, cells, patch, targets, new_points, added, frozen_na
 # ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
+def spare_cells(path):
+    """Cells of the spare plan, and the plain flop whose scan twin the
+    spare flop is."""
+    allowed = set()
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split("#")[0].split()
+            if fields:
+                allowed.add(fields[0])
+    if not allowed:
+        raise EcoError(f"{path} lists no spare cell")
+    if "SDFHx1_ASAP7_75t_L" in allowed:
+        allowed.add("DFFHQNx1_ASAP7_75t_L")
+    return allowed
+
+
 def load(arguments):
     cells = cones.read_liberty(arguments.liberty)
+    if arguments.spare_plan:
+        arguments.allowed = spare_cells(arguments.spare_plan)
+        for kind, master in list(PATCH_CELLS.items()):
+            base = DRIVE_SUFFIX.sub("", master)
+            choices = sorted(name for name in arguments.allowed if DRIVE_SUFFIX.sub("", name) == base)
+            if choices:
+                PATCH_CELLS[kind] = choices[0]
     for master in PATCH_CELLS.values():
         if master not in cells:
             raise EcoError(f"the patch cell {master} is in no Liberty file given")
     old = cones.Graph(cones.read_netlist(arguments.old), cells)
     new = cones.Graph(cones.read_netlist(arguments.new), cells)
     placed = cones.Graph(cones.read_netlist(arguments.database), cells)
-    changed, added, frozen_name, _, new_points = changed_endpoints(old, new, cells, arguments)
+    taken = [name for name in placed.netlist.instances if name.startswith(f"{PREFIX}_")]
+    if taken:
+        raise EcoError(f"the layout already holds {taken[0]}: give the patch another prefix")
+    if arguments.changed_from:
+        # The endpoints that change are found against a netlist of the full
+        # library, and built from the one of the spare kinds
+        reference = cones.Graph(cones.read_netlist(arguments.changed_from), cells)
+        changed, added, frozen_name, _, _ = changed_endpoints(old, reference, cells, arguments)
+        reference_registers = {name for name in reference.netlist.instances if reference.is_boundary(name)}
+        new_registers = {name for name in new.netlist.instances if new.is_boundary(name)}
+        if reference_registers != new_registers:
+            first = sorted(reference_registers ^ new_registers)[0]
+            raise EcoError(f"the netlists of the full library and of the spare kinds differ in their registers, "
+                           f"first {first}")
+        new_points = new.endpoints()
+        missing = sorted(point for point in changed if point not in new_points)
+        if missing:
+            raise EcoError(f"{label_of(missing[0])} changes but has no pin in the netlist of the spare kinds")
+    else:
+        changed, added, frozen_name, _, new_points = changed_endpoints(old, new, cells, arguments)
     return cells, old, new, placed, changed, added, frozen_name, new_points
 
 
@@ -949,7 +1010,8 @@ def run(arguments, loaded=None):
         idle = {f"register {name} {pin}": (MASK if pin == "QN" else 0)
                 for name in added for pin in cells[new.netlist.instances[name][0]].outputs}
         planner = Planner(placed, new, reuse_prover, protected, reusable,
-                          lambda edge: idle[edge] if edge in idle else patterns.vector(edge), added)
+                          lambda edge: idle[edge] if edge in idle else patterns.vector(edge), added,
+                          arguments.allowed)
         pools = {}
         for _, _, counterpart in targets:
             start = new_points[counterpart]
@@ -1105,6 +1167,19 @@ def write_outputs(arguments, patch, counts, nodes, plans, targets, new_targets, 
                   frozen_name, changed, rebuilt, placed):
     before = (len(patch.tentative), len(patch.built))
     clocks = clock_lines(new, cells, added, frozen_name, patch)
+
+    # Spare cells stay as they are, and a patch of the spare kinds holds
+    # no other cell
+    for kind, name, pin, _ in patch.moves:
+        if kind == "inst" and SPARE_NAME.match(name):
+            raise EcoError(f"the patch moves pin {name}/{pin} of a spare cell")
+    for identifier, edge in patch.boundaries.items():
+        if edge.startswith("cell ") and SPARE_NAME.match(edge.split(" ")[1].strip("{}")):
+            raise EcoError(f"the patch reads {edge}, a spare cell")
+    if arguments.allowed is not None:
+        for name, master, origin, kind in patch.new_cells:
+            if master not in arguments.allowed:
+                raise EcoError(f"patch cell {name} ({kind} of {origin}) is a {master}, which is no spare kind")
     if (len(patch.tentative), len(patch.built)) != before:
         raise EcoError("a clock pin of an added register needs cells that the patch did not prove")
     changed_registers = sorted({point[1] for point, _, _ in targets if point[0] == "inst"})
@@ -1213,9 +1288,16 @@ def main():
                         help="rebuild refuted endpoints whole without asking for counterexamples")
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--solver-timeout-ms", type=int, default=20000)
+    parser.add_argument("--prefix", default="eco", help="prefix of the names of the patch's cells and nets")
+    parser.add_argument("--spare-plan", help="build the patch from the cells of this spare plan alone")
+    parser.add_argument("--changed-from", help="netlist of the full library that finds the changed endpoints, "
+                        "where --new is synthesized from the spare kinds")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
+    arguments.allowed = None
+    global PREFIX
+    PREFIX = arguments.prefix
     sys.setrecursionlimit(100000)
     try:
         return run(arguments)
