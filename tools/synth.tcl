@@ -46,21 +46,14 @@ set_dont_use {
 }
 
 # A change that must land on spare cells is built from their kinds alone:
-# SYNTH_ONLY_CELLS names them, and every other cell of the read libraries
-# but the flops, ties and clock gate that the rest of the design needs is
-# left out.
+# SYNTH_ONLY_CELLS names them, and every other cell but the flops, ties and
+# clock gate that the rest of the design needs is left out.
 if {[info exists ::env(SYNTH_ONLY_CELLS)] && $::env(SYNTH_ONLY_CELLS) ne ""} {
     set keep [concat $::env(SYNTH_ONLY_CELLS) DFFHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L \
         TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L ICGx1_ASAP7_75t_L]
-    set others {}
-    foreach library [glob $lib_dir/asap7sc7p5t_*_LVT_SS_nldm_*.lib*] {
-        set text [exec {*}[expr {[string match *.gz $library] ? "zcat" : "cat"}] $library]
-        foreach {- cell} [regexp -all -inline -line {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text] {
-            if {[lsearch -exact $keep $cell] < 0} { lappend others $cell }
-        }
-    }
-    set_dont_use $others
-    puts "Synthesis from [llength $::env(SYNTH_ONLY_CELLS)] spare kinds, [llength $others] cells left out"
+    set_dont_use [get_lib_cells *_ASAP7_75t_*]
+    unset_dont_use $keep
+    puts "Synthesis from [llength $::env(SYNTH_ONLY_CELLS)] spare kinds"
 }
 
 # ----------------------------------------------------------------------
