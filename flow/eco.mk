@@ -140,7 +140,7 @@ ECO_THREADS       ?= 4
 
 $(ECO_BUILD)/eco.stamp: $(ECO_CONES) FORCE
 	$(call content_stamp,$(ECO_FROZEN)/6_final.odb $(ECO_CONES) $(SDC_FILES) flow/setup.tcl flow/eco.tcl \
-	    flow/gds_merge.py flow/config.mk flow/eco.mk)
+	    $(FLOORPLAN).json flow/gds_merge.py flow/config.mk flow/eco.mk)
 
 eco: $(ECO_EXCEPT)
 
@@ -160,7 +160,7 @@ eco-except: $(ECO_EXCEPT)
 
 $(ECO_FINAL).odb: THREADS = $(ECO_THREADS)
 $(ECO_FINAL).odb: $(ECO_BUILD)/eco.stamp
-	STAGE_INPUT=$(ECO_FROZEN)/6_final.odb STAGE_OUT=$(ECO_FINAL) ECO_CONES=$(ECO_CONES) \
+	STAGE_INPUT=$(ECO_FROZEN)/6_final.odb STAGE_OUT=$(ECO_FINAL) ECO_CONES=$(ECO_CONES) FLOORPLAN_JSON=$(FLOORPLAN).json \
 	    taskset -c $(ECO_CORES) $(PNR_RUN) flow/eco.tcl > $(ECO_FINAL).log 2>&1 \
 	    || { tail -30 $(ECO_FINAL).log; exit 1; }
 	@grep -E '^ECO ' $(ECO_FINAL).log

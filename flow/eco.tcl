@@ -852,6 +852,8 @@ foreach line $clock_lines {
     set iterm [find_iterm [find_inst $name] $pin]
     if {$kind eq "net"} {
         connect_pin $iterm $value
+        # A new clock gate's output is a clock net, as the frozen gates' are
+        [$iterm getNet] setSigType CLOCK
         dict lappend new_gated_loads [$iterm getNet] $iterm
         continue
     }
@@ -1188,6 +1190,62 @@ if {[llength $faults]} {
 # ----------------------------------------------------------------------
 # Legalisation
 # ----------------------------------------------------------------------
+# The channels between facing macro pins and their mouths stay as free as
+# the frozen layout left them: where new cells land in one, the channels
+# become hard blockages for one more legalisation of the new cells.
+set channels {}
+set stream [open $::env(FLOORPLAN_JSON)]
+set floorplan_text [read $stream]
+close $stream
+foreach {- kind box} [regexp -all -inline {"kind": "([a-z]+)", "box": \[([^\]]*)\]} $floorplan_text] {
+    if {$kind eq "channel"} {
+        lappend channels [lmap value [split [string map {" " ""} $box] ,] { expr {round($value * $dbu)} }]
+    }
+}
+
+proc channel_cells {} {
+    set inside {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::frozen_status $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        foreach channel $::channels {
+            lassign $channel x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                lappend inside $inst
+                break
+            }
+        }
+    }
+    return $inside
+}
+
+proc clear_channels {label} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [channel_cells] { dict set cells $inst 1 }
+    set inside [dict size $cells]
+    if {$inside} {
+        set blockages [lmap channel $::channels { odb::dbBlockage_create $block {*}$channel }]
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $cells $inst]} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        foreach blockage $blockages {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+    set left [llength [channel_cells]]
+    puts "ECO cells moved out of the channels ($label): [expr {$inside - $left}], $left left"
+    if {$left} { error "ECO: [[lindex [channel_cells] 0] getName] stays in a channel" }
+}
+
 # Two sites of padding on each side keep the new cells' pins reachable
 # where they land among the frozen ones.
 set padded [lmap inst $new_insts { $inst getName }]
@@ -1195,6 +1253,7 @@ set_placement_padding -instances [get_cells $padded] -left 2 -right 2
 lock_frozen
 detailed_placement
 unlock_frozen
+clear_channels "legalised"
 set_placement_padding -instances [get_cells $padded] -left 0 -right 0
 
 # ----------------------------------------------------------------------
@@ -1228,6 +1287,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERC
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
 unlock_frozen
+clear_channels "repaired"
 set slacks_repaired [scene_slacks]
 report_scene_slacks "placed estimate" $slacks_repaired
 
@@ -1441,6 +1501,7 @@ for {set round 1} {$round <= 3} {incr round} {
         incr routed_hold_cells
     }
     detailed_placement
+    clear_channels "routed hold round $round"
     foreach inst [$block getInsts] {
         if {[dict exists $routed_insts $inst]} {
             if {[$inst getPlacementStatus] eq "LOCKED"} {
