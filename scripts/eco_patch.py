@@ -305,9 +305,13 @@ class Planner:
         return self.signal_pools[key]
 
     def descendable(self, name):
+        """A frozen gate that the plan may keep with new inputs. Where the
+        patch may use given cells alone, the gate must be one of them,
+        since whether it is copied is known only once every plan stands."""
         cell = self.placed.master(name)
         return not self.placed.is_boundary(name) and len(cell.outputs) == 1 and bool(self.placed.inputs[name]) \
-            and not SPARE_NAME.match(name)
+            and not SPARE_NAME.match(name) and (self.allowed is None or cell.name in self.allowed
+                                                 or BUFFER.match(cell.name) is not None)
 
     def takes(self, gate):
         """Whether a patch gate, or an inverter, may be added."""
