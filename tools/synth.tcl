@@ -63,6 +63,11 @@ if {[info exists ::env(SYNTH_ONLY_CELLS)] && $::env(SYNTH_ONLY_CELLS) ne ""} {
 # constant or equal from reset, so that the register-level checks against
 # the RTL can pair them. Registers hold the source polarity for the same
 # reason.
+# A change built for a layout may keep the modules where it is made
+# (SYNTH_KEEP_MODULES), so that their outputs stand as nets of their own
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+    set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP_MODULES)
+}
 set_reset_inputs {core_rst_n ring_rst_n}
 set_register_policy keep
 set_keep_registers
@@ -80,4 +85,8 @@ report_results                  > $out/results.rpt
 report_cell_usage               > $out/cell_usage.rpt
 report_design_area              > $out/area.rpt
 report_checks -path_count 20    > $out/checks.rpt
-write_netlist $::env(SYNTH_NETLIST)
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+    write_netlist -flat -paths -noattr $::env(SYNTH_NETLIST)
+} else {
+    write_netlist $::env(SYNTH_NETLIST)
+}
