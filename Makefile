@@ -51,7 +51,7 @@ define content_stamp
 endef
 
 $(BUILD)/synth.stamp: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,LANES=$(LANES) $(SYNTH_ONLY_CELLS))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,LANES=$(LANES) $(SYNTH_ONLY_CELLS) $(SYNTH_KEEP_MODULES))
 
 $(BUILD)/floorplan.stamp: $(NETLIST) FORCE
 	$(call content_stamp,$(NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl \
@@ -86,7 +86,8 @@ synth: $(NETLIST)
 
 $(NETLIST): $(BUILD)/synth.stamp
 	@mkdir -p $(SYNTH_OUT)
-	SYNTH_OUT=$(SYNTH_OUT) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" SYNTH_ONLY_CELLS="$(SYNTH_ONLY_CELLS)" $(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 \
+	SYNTH_OUT=$(SYNTH_OUT) SYNTH_NETLIST=$@ RTL_FILES="$(RTL_FILES)" SYNTH_ONLY_CELLS="$(SYNTH_ONLY_CELLS)" \
+	    SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" $(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
 	@grep -hE 'cells$$|Chip area' $(SYNTH_OUT)/cell_usage.rpt
 

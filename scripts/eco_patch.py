@@ -615,6 +615,99 @@ class Patch:
         return self.gate("inv", [identifier], net) if inverted else identifier
 
 
+def rectify_at(planner, placed, new, modules, targets, new_points):
+    """Points at the outputs of the named modules of the new netlist: each
+    output whose function changes, and whose function while the added
+    registers are idle some frozen nets compute, takes over every load of
+    those nets. The changed endpoints behind such nets keep their frozen
+    cones, and the proof judges them as any other."""
+    prefixes = tuple(f"{module}." for module in modules)
+    readers = {}
+    for name, pins in new.inputs.items():
+        for net in pins.values():
+            readers.setdefault(net, set()).add(name)
+    outputs = sorted(net for net, (kind, name, _) in new.driver.items()
+                     if kind == "inst" and name.startswith(prefixes) and not new.is_boundary(name)
+                     and any(not reader.startswith(prefixes) for reader in readers.get(net, ())))
+    if not outputs:
+        raise EcoError(f"the new netlist has no outputs of {', '.join(modules)}")
+    by_value = {}
+    for net, (kind, name, _) in placed.driver.items():
+        if kind == "inst" and not placed.is_boundary(name) and not SPARE_NAME.match(name):
+            by_value.setdefault(planner.old(net), []).append(net)
+    points = {}
+    changed = unmatched = 0
+    for net in outputs:
+        full = planner.value(net)
+        idle = planner.prover.new.value(net, planner.idle_vector, MASK, planner.idle_memo)
+        if full == idle:
+            continue
+        changed += 1
+        hits = [(frozen, False) for frozen in by_value.get(idle, [])] + \
+               [(frozen, True) for frozen in by_value.get(MASK ^ idle, [])]
+        if not hits:
+            unmatched += 1
+            continue
+        for frozen, inverted in hits:
+            points.setdefault(frozen, (net, inverted))
+
+    # Every load of a point net moves, but for the buffers and inverters
+    # between two point nets, whose outputs move anyway
+    placed_readers = {}
+    for name, pins in placed.inputs.items():
+        for bit, net in pins.items():
+            placed_readers.setdefault(net, []).append((name, bit))
+    output_of = {name: net for net, (kind, name, _) in placed.driver.items() if kind == "inst"}
+    # A changed endpoint on a point net takes the new net as its plan, and
+    # an unchanged one stays on the frozen net.
+    changed_points = {point for point, _, _ in targets}
+    plans = {}
+    extra = []
+    for frozen, (net, inverted) in sorted(points.items()):
+        counterpart = ("rectify", net, inverted)
+        new_points[counterpart] = net
+        for name, bit in placed_readers.get(frozen, []):
+            point = ("inst", name, bit)
+            if placed.is_boundary(name):
+                if point in changed_points:
+                    plans[point] = ("build", net, inverted)
+                continue
+            if output_of.get(name) in points:
+                continue
+            extra.append((point, frozen, counterpart))
+            plans[point] = ("build", net, inverted)
+
+    # Changed endpoints whose frozen cones hold a point net keep them
+    cone_memo = {}
+
+    def reaches(net):
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in points:
+                return True
+            if current in seen:
+                continue
+            seen.add(current)
+            source = placed.driver.get(current)
+            if source is not None and source[0] == "inst" and not placed.is_boundary(source[1]):
+                stack.extend(placed.inputs[source[1]].values())
+        return False
+
+    kept = 0
+    for point, net, _ in targets:
+        if point in plans:
+            continue
+        if reaches(net):
+            plans[point] = ("keep", net)
+            kept += 1
+    print(f"Rectified at {', '.join(modules)}: {len(outputs)} outputs, {changed} of them changed, "
+          f"{unmatched} with no frozen net, {len(points)} frozen nets, {len(extra)} loads moved, "
+          f"{kept} changed endpoints behind them")
+    return extra, plans
+
+
 def make_patch(placed, new, cells, frozen_name, new_signer, reuse_prover, reusable, protected,
                plans, targets, new_targets, new_points):
     patch = Patch(placed, new, cells, frozen_name, new_signer, reuse_prover, reusable)
@@ -1016,6 +1109,13 @@ def run(arguments, loaded=None):
         planner = Planner(placed, new, reuse_prover, protected, reusable,
                           lambda edge: idle[edge] if edge in idle else patterns.vector(edge), added,
                           arguments.allowed)
+        if round_index == 1 and arguments.rectify_at:
+            extra, first_plans = rectify_at(planner, placed, new, arguments.rectify_at, targets, new_points)
+            moved = {point for point, _, _ in extra}
+            targets = [item for item in targets if item[0] not in moved] + extra
+            plans.update(first_plans)
+            for plan in first_plans.values():
+                planner.pay(plan)
         pools = {}
         for _, _, counterpart in targets:
             start = new_points[counterpart]
@@ -1293,6 +1393,8 @@ def main():
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--solver-timeout-ms", type=int, default=20000)
     parser.add_argument("--prefix", default="eco", help="prefix of the names of the patch's cells and nets")
+    parser.add_argument("--rectify-at", nargs="+", metavar="INSTANCE",
+                        help="make the patch at the outputs of these instances, which the new netlist keeps whole")
     parser.add_argument("--spare-plan", help="build the patch from the cells of this spare plan alone")
     parser.add_argument("--changed-from", help="netlist of the full library that finds the changed endpoints, "
                         "where --new is synthesized from the spare kinds")
