@@ -6,12 +6,14 @@ METAL_BUILD        ?= build/peach_xip_metal
 METAL_CONFIG       ?= signoff/peach_xip_metal.toml
 METAL_PATCHES       = $(wildcard metal/rtl.patch metal/tb.patch)
 METAL_RTL_FILES     = $(sort $(wildcard $(METAL_BUILD)/rtl/*.sv))
+METAL_SPARE_BUILD   = $(METAL_BUILD)/spare_synth
 
-# The synthesis of the patched RTL runs this Makefile again with BUILD set
-# to the metal change's folder, whose stage rules would then clash with these.
-ifneq ($(BUILD),$(METAL_BUILD))
+# The syntheses of the patched RTL run this Makefile again with BUILD set
+# to the metal change's folders, whose stage rules would then clash with
+# these.
+ifeq ($(filter $(METAL_BUILD) $(METAL_SPARE_BUILD),$(BUILD)),)
 
-.PHONY: metal-rtl metal-synth metal-bench
+.PHONY: metal-rtl metal-synth metal-bench metal-spare-synth metal metal-map-fault metal-clock-fault
 
 # ----------------------------------------------------------------------
 # Patched RTL
@@ -58,5 +60,134 @@ metal-bench:
 	signoff run $(METAL_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(METAL_FUNCTION_OUT) 2>&1 \
 	    | tee build/metal_function.log
 	@tail -1 build/metal_function.log | grep -q 'SIGNOFF PARTIAL'
+
+# ----------------------------------------------------------------------
+# Start: the ECO's routed database
+# ----------------------------------------------------------------------
+# The change works on copies of the ECO's layout and synthesis, which are
+# also the start that the sign-off's frozen check compares with.
+METAL_FROZEN       = $(METAL_BUILD)/frozen
+METAL_FROZEN_FILES = 6_final.odb 6_final.def 6_final.v
+
+$(METAL_FROZEN)/6_final.%: $(ECO_BUILD)/6_final.%
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+$(METAL_FROZEN)/1_synth.v: $(ECO_BUILD)/1_synth.v
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+# ----------------------------------------------------------------------
+# Synthesis from the spare kinds
+# ----------------------------------------------------------------------
+# The patch may use only cells that the layout holds as spares, so the
+# changed RTL is synthesized again from those kinds alone. The endpoints
+# that change are found against the synthesis of the full library.
+SPARE_KINDS        = $(sort $(shell awk '!/^#/ && NF { print $$1 }' $(SPARE_PLAN)))
+
+
+metal-spare-synth: metal-rtl
+	$(MAKE) --no-print-directory synth BUILD=$(METAL_SPARE_BUILD) RTL_FILES="$(METAL_RTL_FILES)" \
+	    SYNTH_ONLY_CELLS="$(SPARE_KINDS)"
+
+$(METAL_BUILD)/1_synth.v: metal-synth
+$(METAL_SPARE_BUILD)/1_synth.v: metal-spare-synth
+
+# ----------------------------------------------------------------------
+# Patch and its map onto the spares
+# ----------------------------------------------------------------------
+METAL_CONES        = $(METAL_BUILD)/metal_cones.txt
+METAL_MAP          = $(METAL_BUILD)/spare_map.txt
+METAL_PATCH        = python3 scripts/eco_patch.py --prefix metal --old $(METAL_FROZEN)/1_synth.v \
+                     --database $(METAL_FROZEN)/6_final.v --liberty $(ECO_LIBERTY) \
+                     --spare-plan $(SPARE_PLAN) --changed-from $(METAL_BUILD)/1_synth.v \
+                     $(if $(SYNTH_KEEP_INSTANCES),--rectify-at $(SYNTH_KEEP_INSTANCES))
+
+$(METAL_BUILD)/cones.stamp: $(addprefix $(METAL_FROZEN)/,1_synth.v $(METAL_FROZEN_FILES)) \
+        $(METAL_BUILD)/1_synth.v $(METAL_SPARE_BUILD)/1_synth.v FORCE
+	$(call content_stamp,$(METAL_FROZEN)/1_synth.v $(METAL_FROZEN)/6_final.v $(METAL_BUILD)/1_synth.v \
+	    $(METAL_SPARE_BUILD)/1_synth.v $(SPARE_PLAN) scripts/eco_cones.py scripts/eco_patch.py)
+
+$(METAL_CONES): $(METAL_BUILD)/cones.stamp
+	$(METAL_PATCH) --new $(METAL_SPARE_BUILD)/1_synth.v --output $@.new --report $(METAL_BUILD)/metal_patch.rpt \
+	    > $(METAL_BUILD)/cones.log 2>&1 || { cat $(METAL_BUILD)/cones.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@grep -vE '^Refuted' $(METAL_BUILD)/cones.log
+
+$(METAL_MAP): $(METAL_CONES) $(METAL_FROZEN)/6_final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --cones $(METAL_CONES) --def $(METAL_FROZEN)/6_final.def \
+	    --output $@ --report $(METAL_BUILD)/spare_map.rpt
+
+# ----------------------------------------------------------------------
+# Connections on the spares, and their proof
+# ----------------------------------------------------------------------
+# The mapped netlist is proved equal to the changed RTL before any wire
+# is drawn, in a folder of its own as make eco-equiv does.
+METAL_MAPPED       = $(METAL_BUILD)/6_mapped
+METAL_PROOF        = $(METAL_BUILD)/proof
+
+$(METAL_MAPPED).odb: THREADS = $(ECO_THREADS)
+$(METAL_MAPPED).odb: $(METAL_MAP) $(METAL_FROZEN)/6_final.odb flow/metal_map.tcl flow/setup.tcl
+	STAGE_INPUT=$(METAL_FROZEN)/6_final.odb STAGE_OUT=$(METAL_MAPPED) METAL_CONES=$(METAL_CONES) \
+	    METAL_MAP=$(METAL_MAP) taskset -c $(ECO_CORES) $(PNR_RUN) flow/metal_map.tcl > $(METAL_MAPPED).log 2>&1 \
+	    || { tail -30 $(METAL_MAPPED).log; exit 1; }
+	@grep -E '^Metal ' $(METAL_MAPPED).log
+
+define metal_proof
+	rm -rf $(2)
+	mkdir -p $(2)/synth
+	cp $(1) $(2)/3_place.odb
+	cp -r $(METAL_BUILD)/synth/stages $(2)/synth/stages
+	BUILD=$(2) RTL_FILES="$(METAL_RTL_FILES)" THREADS=$(ECO_THREADS) taskset -c $(ECO_CORES) $(EQUIV_RUN)
+endef
+
+$(METAL_PROOF)/pass: $(METAL_MAPPED).odb
+	rm -f $@
+	$(call metal_proof,$(METAL_MAPPED).odb,$(METAL_PROOF))
+	touch $@
+
+# ----------------------------------------------------------------------
+# Incremental routing
+# ----------------------------------------------------------------------
+METAL_FINAL        = $(METAL_BUILD)/6_final
+
+$(METAL_FINAL).odb: THREADS = $(ECO_THREADS)
+$(METAL_FINAL).odb: $(METAL_PROOF)/pass flow/metal_route.tcl
+	STAGE_INPUT=$(METAL_MAPPED).odb STAGE_OUT=$(METAL_FINAL) METAL_TOUCHED=$(METAL_MAPPED)_touched.txt \
+	    taskset -c $(ECO_CORES) $(PNR_RUN) flow/metal_route.tcl > $(METAL_FINAL).log 2>&1 \
+	    || { tail -30 $(METAL_FINAL).log; exit 1; }
+	@grep -E '^Metal ' $(METAL_FINAL).log
+	python3 scripts/clock_wires.py --before $(METAL_FROZEN)/6_final.def --after $(METAL_FINAL).def
+
+metal: $(METAL_FINAL).odb
+
+# ----------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------
+# A mapped spare with one input left on its tie must fail the proof, and
+# a clock wire moved by one track in a copy of the final DEF must fail the
+# clock wire comparison.
+METAL_FAULT        = $(METAL_BUILD)/fault_map
+
+metal-map-fault: $(METAL_CONES) $(METAL_FROZEN)/6_final.odb
+	mkdir -p $(METAL_FAULT)
+	python3 scripts/spare_map.py --cones $(METAL_CONES) --def $(METAL_FROZEN)/6_final.def --plant-fault \
+	    --output $(METAL_FAULT)/spare_map.txt --report $(METAL_FAULT)/spare_map.rpt | tee $(METAL_FAULT)/map.log
+	STAGE_INPUT=$(METAL_FROZEN)/6_final.odb STAGE_OUT=$(METAL_FAULT)/6_mapped METAL_CONES=$(METAL_CONES) \
+	    METAL_MAP=$(METAL_FAULT)/spare_map.txt THREADS=$(ECO_THREADS) taskset -c $(ECO_CORES) \
+	    $(PNR_RUN) flow/metal_map.tcl > $(METAL_FAULT)/6_mapped.log 2>&1
+	grep -E '^Planted fault: ' $(METAL_FAULT)/6_mapped.log
+	! { $(call metal_proof,$(METAL_FAULT)/6_mapped.odb,$(METAL_FAULT)/proof); } > $(METAL_FAULT)/proof.log 2>&1
+	tail -3 $(METAL_FAULT)/proof.log
+
+METAL_CLOCK_FAULT  = $(METAL_BUILD)/fault_clock_wire.def
+
+metal-clock-fault: $(METAL_FINAL).odb
+	awk '/^ *- / { clock = 0 } /USE CLOCK/ { clock = 1 } \
+	     clock && !moved && /ROUTED/ { sub(/\( [0-9]+ /, "( 1 "); moved = 1 } { print }' \
+	    $(METAL_FINAL).def > $(METAL_CLOCK_FAULT)
+	! python3 scripts/clock_wires.py --before $(METAL_FROZEN)/6_final.def --after $(METAL_CLOCK_FAULT) \
+	    > $(METAL_BUILD)/fault_clock_wire.log
+	grep -E '^FAIL  clock net .* has other wires' $(METAL_BUILD)/fault_clock_wire.log
 
 endif

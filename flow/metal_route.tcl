@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------
+# metal_route.tcl  Incremental routing of a metal-only change
+# ----------------------------------------------------------------------
+# Only the nets that the map changed lose their wires. Clock nets keep
+# theirs: the map stage stops on any change to a clock net, and no cell
+# may be added here, so antenna faults are reported and not repaired.
+
+# ----------------------------------------------------------------------
+# Libraries of the fast corner
+# ----------------------------------------------------------------------
+set lib_dir $::env(LIB_DIR)
+set fast_libraries {}
+foreach vt $::env(VT_LIST) {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend fast_libraries [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]
+    }
+    lappend fast_libraries [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_2*.lib]
+}
+lappend fast_libraries [glob $lib_dir/asap7sc7p5t_INVBUF_$::env(DRIVER_VT)_FF_nldm_2*.lib*]
+foreach liberty $fast_libraries {
+    read_liberty $liberty
+}
+lappend fast_libraries {*}$::env(ADDITIONAL_LIBS)
+
+source flow/setup.tcl
+
+set block   [ord::get_db_block]
+set out     $::env(STAGE_OUT)
+set reports ${out}_reports
+set rules   $::env(PLATFORM_DIR)/rcx_patterns.rules
+file mkdir $reports
+
+foreach mode $::env(SDC_MODES) {
+    define_scene ${mode}_ff -mode $mode -liberty $fast_libraries
+}
+
+proc read_constraints_with_tree {} {
+    set ::clock_tree_built 1
+    foreach mode $::env(SDC_MODES) {
+        read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $::env(SDC_MODES) 0]
+}
+
+proc count_markers {report} {
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# ----------------------------------------------------------------------
+# Incremental routing
+# ----------------------------------------------------------------------
+set cells_before [llength [$block getInsts]]
+detailed_route -check_only -output_drc $reports/drc_start.rpt
+set markers_before [count_markers $reports/drc_start.rpt]
+
+set stream [open $::env(METAL_TOUCHED)]
+set names [split [string trim [read $stream]] \n]
+close $stream
+
+global_route -start_incremental
+set rerouted 0
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "metal: no net $name" }
+    if {[$net getSigType] eq "CLOCK"} { error "metal: $name is a clock net" }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_metal.rpt
+
+proc route_again {report} {
+    detailed_route \
+        -output_drc $report \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -droute_end_iter 64 \
+        -droute_time_limit $::env(DROUTE_TIME_LIMIT)
+    return [count_markers $report]
+}
+set markers [route_again $reports/drc_metal.rpt]
+for {set call 1} {$call <= 4 && $markers > $markers_before} {incr call} {
+    set markers [route_again $reports/drc_metal_$call.rpt]
+}
+detailed_route -check_only -output_drc $reports/drc_metal_final.rpt
+set markers [count_markers $reports/drc_metal_final.rpt]
+set antennas [check_antennas -report_file $reports/antenna_metal.rpt]
+
+if {[llength [$block getInsts]] != $cells_before} {
+    error "metal: routing changed the cell count from $cells_before to [llength [$block getInsts]]"
+}
+puts "Metal nets rerouted: $rerouted"
+puts "Metal router violations: $markers, $markers_before at the start"
+puts "Metal antenna nets: $antennas"
+
+write_db      $out.odb
+write_def     $out.def
+write_verilog $out.v
+
+# ----------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------
+extract_parasitics -ext_model_file $rules
+write_spef $out.spef
+read_spef $out.spef
+read_constraints_with_tree
+read_spef $out.spef
+set changed [get_nets -quiet [lmap name $names { expr {[$block findNet $name] ne "NULL" ? $name : [continue]} }]]
+set changed_pins [get_pins -quiet -of_objects $changed]
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    report_checks -scenes $scene -path_delay max -through $changed_pins -group_path_count 10 \
+        -fields {fanout input_pin} > $reports/metal_setup_$scene.rpt
+    report_checks -scenes $scene -path_delay min -through $changed_pins -group_path_count 10 \
+        > $reports/metal_hold_$scene.rpt
+    puts [format "Metal timing (%s): setup WNS %.1f ps, hold WNS %.1f ps" $scene \
+        [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+
+set ::env(STAGE_DEF) $out.def
+set ::env(STAGE_GDS) $out.gds
+puts [exec $::env(PYTHON_EXE) flow/gds_merge.py 2>@1]
