@@ -626,30 +626,57 @@ def rectify_at(planner, placed, new, modules, targets, new_points):
     for name, pins in new.inputs.items():
         for net in pins.values():
             readers.setdefault(net, set()).add(name)
-    outputs = sorted(net for net, (kind, name, _) in new.driver.items()
-                     if kind == "inst" and name.startswith(prefixes) and not new.is_boundary(name)
-                     and any(not reader.startswith(prefixes) for reader in readers.get(net, ())))
+    nets = sorted(net for net, (kind, name, _) in new.driver.items()
+                  if kind == "inst" and name.startswith(prefixes) and not new.is_boundary(name))
+    outputs = [net for net in nets if any(not reader.startswith(prefixes) for reader in readers.get(net, ()))]
     if not outputs:
         raise EcoError(f"the new netlist has no outputs of {', '.join(modules)}")
     by_value = {}
     for net, (kind, name, _) in placed.driver.items():
         if kind == "inst" and not placed.is_boundary(name) and not SPARE_NAME.match(name):
             by_value.setdefault(planner.old(net), []).append(net)
-    points = {}
-    changed = unmatched = 0
-    for net in outputs:
+
+    # Nets of the instances whose function changes and that frozen nets
+    # compute while the added registers are idle; the first of them on
+    # each path are the points
+    matched = {}
+    changed = 0
+    for net in nets:
         full = planner.value(net)
         idle = planner.prover.new.value(net, planner.idle_vector, MASK, planner.idle_memo)
         if full == idle:
             continue
         changed += 1
-        hits = [(frozen, False) for frozen in by_value.get(idle, [])] + \
-               [(frozen, True) for frozen in by_value.get(MASK ^ idle, [])]
-        if not hits:
-            unmatched += 1
-            continue
-        for frozen, inverted in hits:
+        # A frozen net that an unchanged endpoint reads keeps its loads
+        hits = [(frozen, False) for frozen in by_value.get(idle, []) if frozen not in planner.protected] + \
+               [(frozen, True) for frozen in by_value.get(MASK ^ idle, []) if frozen not in planner.protected]
+        if hits:
+            matched[net] = hits
+
+    def behind_another(net):
+        stack = list(new.inputs[new.driver[net][1]].values())
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in matched:
+                return True
+            source = new.driver.get(current)
+            if source is not None and source[0] == "inst" and source[1].startswith(prefixes) \
+                    and not new.is_boundary(source[1]):
+                stack.extend(new.inputs[source[1]].values())
+        return False
+
+    points = {}
+    frontier = [net for net in matched if not behind_another(net)]
+    for net in frontier:
+        for frozen, inverted in matched[net]:
             points.setdefault(frozen, (net, inverted))
+    unmatched = sum(1 for net in outputs if net not in matched and
+                    planner.value(net) != planner.prover.new.value(net, planner.idle_vector, MASK,
+                                                                    planner.idle_memo))
 
     # Every load of a point net moves, but for the buffers and inverters
     # between two point nets, whose outputs move anyway
@@ -702,8 +729,9 @@ def rectify_at(planner, placed, new, modules, targets, new_points):
         if reaches(net):
             plans[point] = ("keep", net)
             kept += 1
-    print(f"Rectified at {', '.join(modules)}: {len(outputs)} outputs, {changed} of them changed, "
-          f"{unmatched} with no frozen net, {len(points)} frozen nets, {len(extra)} loads moved, "
+    print(f"Rectified in {', '.join(modules)}: {len(nets)} nets, {changed} of them changed, {len(matched)} "
+          f"computed by frozen nets while idle, {len(frontier)} first on their paths, {unmatched} of "
+          f"{len(outputs)} outputs with no frozen net, {len(points)} frozen nets, {len(extra)} loads moved, "
           f"{kept} changed endpoints behind them")
     return extra, plans
 
