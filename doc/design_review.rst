@@ -12,8 +12,9 @@ only faults with a failing case were kept. Rows DR-01 to DR-13 come from that
 review. Rows DR-14 to DR-16 come from a second review of the configuration
 and reset paths, rows DR-17 to DR-23 from a review of the range
 invalidation of the ECO design, both held to the same rules, row DR-24
-from a review of the ECO's goal on rerouted nets, and row DR-25 from the
-review of the ECO as a netlist patch. Every fix is
+from a review of the ECO's goal on rerouted nets, row DR-25 from the
+review of the ECO as a netlist patch, and rows DR-26 to DR-35 from the
+review of the spare cells and the display priority change. Every fix is
 part of the Peach-XIP Specification or the Peach-XIP Interface.
 
 Testbench runs are named by their plusargs (``test=NAME``), the protocol
@@ -326,3 +327,98 @@ produces. The findings are listed in the following table.
        _046017_/A".
      - ``make eco-patch-fault``, and the sign-off's equiv and rtl checks on
        the ECO layout (E16, E17 and the release run).
+   * - DR-26
+     - With display priority set and all four ports streaming to one bank,
+       a priority grant that leaves ``last_grant`` at 3 makes the round
+       robin start at port 0 every time, the grants run 3, 0, 3, 0, and
+       ports 1 and 2 wait without bound.
+     - high
+     - A priority grant does not move the pointer, each bank keeps one flop
+       recording a grant to port 3, and the round robin passes over port 3
+       while the bit is set (specification, Section 13.1).
+     - ``test=review +priority``: "bit 1, four ports at bank 0" and "at
+       both banks" (port 3 at most 1 grant, ports 0 to 2 at most 5, shares
+       451, 150, 150, 150 of 901 grants).
+   * - DR-27
+     - The ECO's configuration run writes CONTROL with 0xFFFF_FFFC and
+       expects 0 back, which bit 2 breaks on the metal design.
+     - low
+     - The metal bench patch holds bits 31 to 3 to 0 in that check, reads
+       bit 2 back and clears it before the next case. No other ECO check
+       changes.
+     - ``test=config`` on the metal design, which the ECO's bench fails
+       with two reads of 0x4 without the bench patch.
+   * - DR-28
+     - Display priority written while bursts are in flight, or with a range
+       pass armed, or together with invalidate all, could change the grants
+       of bursts already accepted.
+     - medium
+     - The bit is applied in the core like every configuration item, only
+       when no burst is outstanding (Peach-XIP Interface, Section 10).
+     - ``test=review +priority``: "bit set with bursts in flight", "bit
+       cleared with bursts in flight", "bit set with a pass armed", "bit
+       cleared during a pass", "invalidate all with the bit set", "core
+       reset with the bit set", "ring reset with the bit set".
+   * - DR-29
+     - Spare flops left off the scan chains fail the floorplan check's
+       chain item and the scan shift simulation, and a used spare would need
+       a new chain hop in metal.
+     - medium
+     - Each spare flop joins the chains beside its nearest flop in the base
+       layers, with only D tied (specification, Section 14.3).
+     - The floorplan check and ``scripts/scan_shift.py`` on C10's and E18's
+       final layouts (run record C10 onwards, Sections 1 and 2). Not run on
+       a metal design, which is not built.
+   * - DR-30
+     - A short new path of a metal change, such as the configuration
+       capture into the new core copy of CONTROL[2], misses hold at FF, and
+       no cell can be added to fix it.
+     - medium
+     - Spare delay cells (HB1xp67 and HB3xp67) and buffers stand beside the
+       spare flops of each clock (specification, Section 14.1).
+     - The metal design's sign-off hold at FF. Not run: the metal design
+       is not built.
+   * - DR-31
+     - The metal route moves a clock wire, which no cell can then repair,
+       with the ECO's SS skew close to its limit.
+     - high
+     - The metal route keeps every clock net's wires, and the map stage
+       stops on any change to a clock net.
+     - ``scripts/clock_wires.py`` against E18 (``make metal``), with
+       ``make metal-clock-fault``; run only on a stage test of one spare on
+       E18 (run record C10 onwards, Section 3), where no clock net differed.
+   * - DR-32
+     - A mapped spare with one input left on its tie computes the wrong
+       function while the layout looks complete.
+     - high
+     - The mapped netlist is proved against the changed RTL before any wire
+       is drawn.
+     - ``make metal-map-fault``. Not run: the patch of the change does not
+       fit the spares (run record C10 onwards, Section 3).
+   * - DR-33
+     - 101 cells of E17 stand in the channels between facing macro pins.
+     - low
+     - The ECO's cells that land in a channel or its mouth are legalised
+       again with the channels as hard blockages. The frozen design itself
+       holds 1,174 cells in the channel boxes (repair buffers and macro pin
+       drivers), so the check is held to the ECO's own cells.
+     - The floorplan check's channel item with the frozen DEF: it fails on
+       E17 (99 cells) and passes on E18 (0).
+   * - DR-34
+     - The new clock gate's output net is of signal use, where the frozen
+       gates' nets are of clock use.
+     - low
+     - The net has clock use.
+     - E18 against E18s, built without it (ECO run record, Section 7): 2.32
+       against 2.20 fF on the net, clock arrivals within 2 ps, the same
+       skew.
+   * - DR-35
+     - No cell of C9 or E17 is spare, so a change found after the masks are
+       made needs new base layers.
+     - medium
+     - 683 spare cells and 87 ties in C10, their mix from the measured
+       patches and their places by query (specification, Section 14). The
+       display priority change still does not fit them (run record C10
+       onwards, Section 3).
+     - ``make check-spares`` (counts, state and reach) on C10 and E18, and
+       ``make check-spares-fault``.

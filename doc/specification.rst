@@ -1943,3 +1943,143 @@ items. The configuration run fails with two errors, both CONTROL reading
 later read in the same run after the frames for other nodes, because bit 2
 stays set between them. The other eleven runs pass with the ECO's figures
 (hit latency 5 cycles, fill peak 3.7 bytes a cycle, 15,632 workload beats).
+
+With the bench patch of the change (``metal/tb.patch``), which changes only
+that configuration check and adds the display priority cases to the review
+run, ``make metal-bench`` passes all 16 items of the design check and the
+bench (commit aad1748).
+
+13.5 Metal-only construction
+----------------------------
+
+The change is to be built in the metal layers of the ECO's layout alone,
+on the spare cells of Section 14. Its patch is found as the ECO's is
+(``scripts/eco_patch.py``), on the ECO's routed netlist against the changed
+RTL synthesized from the spare kinds alone, and it may keep or copy only
+frozen gates of those kinds. ``scripts/spare_map.py`` then maps each patch
+cell and register to a free spare of its kind, by least-cost assignment
+on the new wire and the longest new path, and stops on a cell that no
+spare can take. A used spare flop changes only its D pin; its clock, scan
+enable and chain links stay as the base layers made them. The mapped
+netlist is proved against the RTL before any wire is drawn, only the
+changed nets are routed again, and every clock net keeps its wires.
+
+The patch so found is far larger than the change. On the ECO of run E18
+it takes 1,835 cells of the spare kinds, against 683 spares, where the
+change is 4 flops and about 24 cells. The grants and the request selects
+of the crossbar are not nets of the frozen layout: flat synthesis merged
+them into some 60 gates of each port and into the banks' request logic,
+so the patch must reach each of those gates. A frozen design synthesized
+with the crossbar whole has those nets, but its clock plan has not been
+closed again (run record of C10 onwards, Section 4). The metal-only
+layout of the change is therefore not built.
+
+14 Spare cells
+==============
+
+The frozen design holds spare cells from run C10 on, so that a change found
+after the masks are made can be built in the metal layers alone. A spare is
+a placed and routed cell of the base layers that drives nothing. Its inputs
+are tied low, through one TIELO cell for each cluster of spares, and its
+output is open. A metal change takes a spare by moving its inputs from the
+tie to the change's nets and by routing its output. Spare cells are physical
+cells of the layout: the RTL has none, the synthesized netlist has none, and
+the checks against the RTL see the spare flops as registers that nothing
+reads in function.
+
+14.1 Mix
+--------
+
+The mix follows the patches that this design has needed, not a stock
+ratio. ``scripts/spare_plan.py`` counts the cells of two patches as proved
+on the netlist before any layout run: the range invalidation ECO of run E17
+(2,331 cells and 227 registers) and the display priority change of Section
+13 on E17's netlist (776 cells and 4 registers, found by the same patch
+stage without a limit on its cell kinds). Every function that holds at
+least 2% of their logic cells gets a kind of its own, at the drive that
+the patches used most, in the low-threshold library. The flops follow the
+patches' registers by clock. Repair buffers and delay cells follow E17's
+measured ratio to its patch (187 repair buffers and 181 hold cells for 2,558
+cells and registers), and they stand beside the spare flops of each clock,
+because a metal change cannot add a cell and a hold miss at FF on a short
+new path is fixed only with a spare delay cell. The delay cells are split
+two to one between HB1xp67 and the slower HB3xp67. The plan is sized at
+1.5% of the frozen design's 51,219 cells, with the cluster ties counted.
+The following table lists the plan (``flow/spare_plan.txt``, made by
+``make spare-plan``).
+
+=================== =========================== ======= ===========================
+Kind                Cell                        Count   Placed
+=================== =========================== ======= ===========================
+inverter            INVx1_ASAP7_75t_L           151     grid
+AO32                AO32x1_ASAP7_75t_L          98      grid
+OA332               OA332x1_ASAP7_75t_L         70      grid
+AND2                AND2x2_ASAP7_75t_L          40      grid
+OR2                 OR2x2_ASAP7_75t_L           38      grid
+OR3                 OR3x1_ASAP7_75t_L           30      grid
+AO332               AO332x1_ASAP7_75t_L         20      grid
+AND3                AND3x1_ASAP7_75t_L          19      grid
+AO21                AO21x1_ASAP7_75t_L          19      grid
+NOR2                NOR2x1_ASAP7_75t_L          15      grid
+NAND2               NAND2x1_ASAP7_75t_L         15      grid
+OA211               OA211x2_ASAP7_75t_L         14      grid
+OR4                 OR4x1_ASAP7_75t_L           14      grid
+flop, core_clk      SDFHx1_ASAP7_75t_L          24      grid
+flop, ring_clk      SDFHx1_ASAP7_75t_L          16      ring node box
+buffer              BUFx2_ASAP7_75t_L           43      beside the flops (26 core, 17 ring)
+delay cell          HB1xp67_ASAP7_75t_L         28      beside the flops (17 core, 11 ring)
+delay cell          HB3xp67_ASAP7_75t_L         14      beside the flops (8 core, 6 ring)
+tie high            TIEHIx1_ASAP7_75t_L         15      grid
+cluster tie         TIELOx1_ASAP7_75t_L         87      one a cluster
+total                                           770     1.50% of 51,219
+=================== =========================== ======= ===========================
+
+The display priority patch on E17's netlist is larger than the spares
+(776 cells against 683). Its size is discussed in Section 13.5, and it
+enters the mix only through its cell kinds and shares.
+
+14.2 Places
+-----------
+
+The spares stand in clusters, one at each point of a grid laid over the
+logic rows by query of the finished placement. The grid pitch is 28 um in x
+and 14 um in y, and half of that in the boxes where changes land: the
+middle half of the registers of the crossbar and the bank requests, of the
+ring node and configuration sync, and of each port's accept registers
+(``SPARE_HOT_REGIONS``). Logic farther than one pitch from every point
+gets a point of its own where a cluster fits. No point lies in a channel
+between facing macro pins, in a channel's mouth or in the rows held beside
+the tag copies, which stay for the ECO's placement. Each kind is spread
+evenly over the points in serpentine order, ring-domain flops over the
+points of the ring node's box, and buffers and delay cells over the points
+that hold the flops of their clock. C10 has 87 clusters, 62 of them in the
+boxes.
+
+The spares are placed by the clock tree stage after its repair, on free
+sites nearest their point, so that no placed cell moves for them and the
+tree is built as for C9. They are then fixed in place.
+
+14.3 Clocks and scan
+--------------------
+
+A spare flop is clocked from the nearest leaf of its clock's tree, in the
+base layers, so that a later metal change does not move the clock plan. Its
+scan enable is the nearest flop's, its scan input and output are links of
+a chain, and only its D pin is tied. The spare flops join the chains beside
+their nearest flop of the same clock, ring-domain spares behind the lockup
+latch with the ring's flops, and the chains are cut again into equal
+lengths. The scan shift simulation and the floorplan check's scan item run
+through them. A used spare flop changes only its D pin.
+
+14.4 Reach
+----------
+
+The reach of a kind is the largest distance, as the sum of the x and y
+distances between cell origins, from a logic cell outside the keep-outs to
+the nearest spare of that kind. The target is 150 um for every kind, less
+than half the length of the logic strip, and 30 um for the ring-domain
+flops from the ring node's registers. The delay of a connection of that
+length is not estimated here: the metal change's own sign-off timing is
+what binds. ``make check-spares`` measures it, with the
+95th percentile, and also checks the count of each kind against the plan
+and that every spare is still free.

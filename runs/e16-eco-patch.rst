@@ -329,3 +329,66 @@ AND2x9_ASAP7_75t_L``). Both targets passed on E17's build.
   name.
 - 101 cells of E17 (102 of E16) stand in the channels between facing
   macro pins, which the frozen design keeps free.
+
+7 E18: the ECO on C10
+=====================
+
+E18 is the ECO stage run on C10, the frozen design with spare cells (record
+c10-spare-cells.rst), from commit bde9a8e, with two fixes of the review of
+release 1.3 at their cause:
+
+- C9 itself holds 1,174 cells in the channel boxes between facing macro
+  pins, repair buffers and the drivers of the macro pins, because the
+  channels are soft blockages for the placer alone. The ECO's own cells are
+  now kept out: those that land in a channel or its mouth are legalised
+  again with the channels as hard blockages. The floorplan check has an
+  item for cells that the frozen DEF does not hold in a channel; it fails
+  on E17's DEF (99 cells below the macro row's top, by their outlines) and
+  passes on E18's (0 and 0).
+- The new clock gate's output net has clock use. E18 was built a second
+  time from the same commit without that line (E18s), to see what it
+  changes. The net's extracted capacitance is 2.32 fF against 2.20 fF, its
+  resistance 683 ohm in both, and the router laid it differently. The
+  stage's setup at SS was +26.4 ps against +28.0 ps and its hold at FF
+  +5.9 ps against +5.7 ps; the clock arrivals of E18 differ from E18s by
+  -1.3 to +2.0 ps at SS, and the SS skew is 27.5 ps in both. Clock use is
+  kept because the net carries a clock, as the frozen gates' nets do, and
+  the metal change's clock wire comparison then holds it with them.
+- The ECO picture names each kind in the image (doc/figures/eco_patch.png
+  of E17; E18's is not drawn).
+
+The figures of E18 are given beside E17's in the following table. The
+cell and net counts are the sign-off's figures, the clock plan is from
+``make eco-arrivals`` with ``scripts/check_clocks.py``.
+
+=========================================== ========== ==========
+Figure                                      E17        E18
+=========================================== ========== ==========
+cells added                                 2,967      2,953
+cells removed                               365        368
+cells resized or moved                      0          0
+nets rerouted (the goal's figure)           5,741      5,730
+  new nets                                  2,967      2,953
+  removed nets                              365        368
+  frozen nets with changed pins             1,716      1,717
+  neighbours                                693        692
+setup, SS (flow)                            +38.6      +26.4
+hold, FF (flow)                             +5.0       +5.9
+setup, SS (sign-off)                        +50.0      +54.2
+hold, FF (sign-off)                         +3.3       +1.5
+clock insertion, SS                         287.2      289.2
+clock skew, SS, TT, FF                      29.5, 28.2 27.5, 25.7
+                                            28.3       27.0
+ECO cells in the channels and mouths        101        0
+spares free and unmoved                     n/a        683 of 683
+sign-off                                    PASS (31)  PASS (31)
+=========================================== ========== ==========
+
+E18's sign-off gives SIGNOFF PASS with 31 checks (``signoff run
+signoff/peach_xip_eco.toml`` in a clean worktree of bde9a8e, 15 minutes).
+``make check-spares`` on E18's DEF finds every spare free and in place.
+The hold at FF fell from +3.3 to +1.5 ps. The worst hold path at FF is a
+scan hop, from the new register ``u_fill_engine.u_offset_cache.pass_word[28]``
+behind the new clock gate (clock at 165.4 ps) into the scan input of the
+frozen ``u_bank1.result_data[6]`` (clock at 188.2 ps), whose data arrives
+30.3 ps after its clock edge.

@@ -97,6 +97,18 @@ V6     2026-12-21   release, both         func     +73.9  0      +7.6    0      
                     (frozen)
 V6     2026-12-21   release, both         func     +50.0  0      +3.3    0         0     9,135 (57.1%)
                     sign-offs PASS (ECO)
+C10    2026-12-21   whole sign-off PASS   func     +72.4  0      +7.7    0         0     8,903
+                    (spare cells)
+E18    2026-12-21   ECO on C10, whole     func     +54.2  0      +1.5    0         0     9,221
+                    sign-off PASS
+E18s   2026-12-21   ECO on C10, stage     func     +28.0  0      +5.7    0         0     n/a
+                    (clock gate net of
+                    signal use)
+C11    2026-12-21   routed, clock plan    func     +81.4  0      +9.5    0         0     n/a
+                    fails (skew 46.7 ps)
+MT1-4  2026-12-21   patch of the display  n/a      n/a    n/a    n/a     n/a       n/a   n/a
+                    priority change, no
+                    layout
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
@@ -112,7 +124,10 @@ placement's estimates, their routed builds C7 to C9 and the ECOs E13 to E15
 on C9 are recorded in ``c9-clock-tree.rst``, the ECO as a netlist patch
 (E16 and E17, with E15 split by cause) in ``e16-eco-patch.rst``. C9's WNS, hold and area are
 from its partial sign-off (timing and logic checks). Release 1.2 is
-recorded in ``v5-release.rst``, release 1.3 in ``v6-release.rst``. WNS and hold of
+recorded in ``v5-release.rst``, release 1.3 in ``v6-release.rst``. The
+spare cells (C10), the crossbar kept whole (C11) and the trials of the
+display priority patch (MT1 to MT4) are recorded in ``c10-spare-cells.rst``,
+the ECO on C10 (E18, E18s) in ``e16-eco-patch.rst``, Section 7. WNS and hold of
 the ECO runs are from the ECO stage's extraction. Their WNS and hold of routed runs come from the flow's
 extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist
 in T1, the placed design area with macros in P1, and the sign-off's cell

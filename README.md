@@ -27,6 +27,39 @@ fills the rows under the north-edge pins.
 
 ## Status
 
+**Main is on its way to release 1.4, which is not made yet.** Since release
+1.3 the frozen design holds 683 spare cells and 87 cluster ties (run C10),
+placed after the clock tree on free sites, so that its placement and tree
+are those of C9: `signoff run signoff/peach_xip.toml` gives **SIGNOFF PASS**
+(29 checks, setup +72.4 ps, hold +7.7 ps), and the clock plan is met with
+286.0 ps of insertion and 26.3 ps of skew at SS. C10 replaces C9 as the
+frozen design because a change found after the masks are made can then use
+the spares in the metal layers. The range invalidation ECO built on C10
+(run E18, commit bde9a8e) gives **SIGNOFF PASS** (31 checks; 2,953 cells
+added, 368 removed, 5,730 nets rerouted, setup +54.2 ps, hold +1.5 ps), keeps
+its cells out of the channels between facing macro pins and leaves every
+spare free ([runs/c10-spare-cells.rst](runs/c10-spare-cells.rst),
+[runs/e16-eco-patch.rst](runs/e16-eco-patch.rst), Section 7).
+
+The display priority change (`peach_xip_metal`, CONTROL[2]) is specified
+(Peach-XIP Interface, Section 10; specification, Section 13), its RTL and
+bench are patches over the ECO's in `metal/`, and `make metal-bench` passes
+all 16 items. **Its metal-only layout is not built:** the patch that the
+ECO's patch stage finds and proves on E18 needs 1,835 cells of the spare
+kinds, against 683 spares, because the crossbar's grants are not nets of
+the frozen layout (specification, Section 13.5). The metal design is
+therefore not signed off, and the hand-off and release 1.4 wait for it.
+These figures are from runs outside `make signoff`, which still builds and
+signs off the frozen design and the ECO only.
+
+![Spare cells](doc/figures/spare_cells.png)
+
+The picture shows C10's spare cells by kind over the layout, drawn by
+`make spare-picture`: clusters on a 28 x 14 um grid over the logic rows,
+twice as dense over the crossbar and bank requests, the ring node and
+configuration sync and the ports' accept registers, none in the channels
+(dashed green) or the rows held beside the tag copies (dashed purple).
+
 **Release 1.3 is commit d0710a9, with no listed miss.** The release run
 V6, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
 commit, gave **SIGNOFF PASS** for both designs: the frozen design
@@ -126,30 +159,34 @@ plan and the ring frame in the first cycle after a ring reset (run V2,
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figures of both designs in the release run V6 (commit d0710a9), from the
-runs named in [runs/](runs/runs.rst). Figures that rest on the SRAMs'
-typical-only views are estimates.
+figures of both designs in the release run V6 (commit d0710a9), and of the
+frozen design C10 and the ECO E18 built on it since (commits 4142542 and
+bde9a8e, `signoff run` on each and the own checks, run by hand outside
+`make signoff`), from the runs named in [runs/](runs/runs.rst). Figures that
+rest on the SRAMs' typical-only views are estimates. The metal design has
+no layout yet, so it has no column.
 
-| Target | Limit | peach_xip (V6) | peach_xip_eco (V6) |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +73.9 ps, hold +7.6 ps (FF) | setup +50.0 ps, hold +3.3 ps (FF) |
-| Hit latency, AR handshake to first R beat | at most 6 cycles | 5 cycles | 5 cycles |
-| Peak fill expansion | at least 1.3 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle |
-| Cells | 42,351 synthesised (the estimate was 48,000) | 51,219 routed, 1,723 of them delay cells | 53,821 routed |
-| SLVT share of cells | at most 32% | 3.9% | 4.2% |
-| Outline | 5:2, long side north, 45,900 to 45,930 um2 | 338.85 x 135.54 um, 45,928 um2 | unchanged |
-| Starting utilisation | 52% | 51.9% (routed 56.4%) | unchanged (routed 57.1%) |
-| Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | sdc and slack checks pass |
-| Port registers at the mean clock arrival | within 30 ps | 14.4 ps (own check, SS) | 14.3 ps (own check, SS) |
-| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 284.8 ps, 29.0 ps | 287.2 ps, 29.5 ps |
-| Clock plan, skew at TT and FF | 30 ps | 27.8 ps, 28.0 ps | 28.2 ps, 28.3 ps |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | routed on M2 to M7 |
-| Static IR drop | at most 3% per rail | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate |
-| Scan | 8 chains, full scan | 8 chains of 1,566 or 1,567 flops | 8 chains of 1,595 or 1,596 flops |
-| DRC and LVS | no error beyond a stock block's | both pass | both pass |
-| ECO size | at most 3,700 cells added and 7,000 nets rerouted, from the patch's estimate (specification 12.6) | n/a | 2,967 cells added, 5,741 nets rerouted |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Own checks | all pass | all pass | all pass |
+| Target | Limit | peach_xip (V6) | peach_xip_eco (V6) | peach_xip (C10) | peach_xip_eco (E18) |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +73.9 ps, hold +7.6 ps (FF) | setup +50.0 ps, hold +3.3 ps (FF) | setup +72.4 ps, hold +7.7 ps (FF) | setup +54.2 ps, hold +1.5 ps (FF) |
+| Hit latency, AR handshake to first R beat | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
+| Peak fill expansion | at least 1.3 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle |
+| Cells | 42,351 synthesised (the estimate was 48,000) | 51,219 routed, 1,723 of them delay cells | 53,821 routed | 52,123 placed, 770 of them spares and ties | 54,708 placed |
+| SLVT share of cells | at most 32% | 3.9% | 4.2% | 3.8% | 3.9% |
+| Outline | 5:2, long side north, 45,900 to 45,930 um2 | 338.85 x 135.54 um, 45,928 um2 | unchanged | unchanged | unchanged |
+| Starting utilisation | 52% | 51.9% (routed 56.4%) | unchanged (routed 57.1%) | unchanged | unchanged |
+| Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass |
+| Port registers at the mean clock arrival | within 30 ps | 14.4 ps (own check, SS) | 14.3 ps (own check, SS) | 24.2 ps (own check, SS) | 15.0 ps (own check, SS) |
+| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 284.8 ps, 29.0 ps | 287.2 ps, 29.5 ps | 286.0 ps, 26.3 ps | 289.2 ps, 27.5 ps |
+| Clock plan, skew at TT and FF | 30 ps | 27.8 ps, 28.0 ps | 28.2 ps, 28.3 ps | 25.1 ps, 26.6 ps | 25.7 ps, 27.0 ps |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | routed on M2 to M7 | routing check passes | routing check passes |
+| Static IR drop | at most 3% per rail | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate | 1.44%, estimate | 1.44%, estimate |
+| Scan | 8 chains, full scan | 8 chains of 1,566 or 1,567 flops | 8 chains of 1,595 or 1,596 flops | 8 chains of 1,571 or 1,572 flops | 8 chains of 1,600 or 1,601 flops |
+| DRC and LVS | no error beyond a stock block's | both pass | both pass | both pass | both pass |
+| ECO size | at most 3,700 cells added and 7,000 nets rerouted, from the patch's estimate (specification 12.6) | n/a | 2,967 cells added, 5,741 nets rerouted | n/a | 2,953 cells added, 5,730 nets rerouted |
+| Spare cells | 1% to 2% of the frozen cells, every one free on the ECO | none | none | 683 and 87 ties, 1.50% | 683 of 683 free |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (29) | SIGNOFF PASS (31) |
+| Own checks | all pass | all pass | all pass | all pass | all pass, the floorplan check with its channel item |
 
 ## Building and testing
 
