@@ -595,3 +595,27 @@ mean of 270.4 ps on the frozen design. New
 flops and the new gate take the scan enable from buffers of their own,
 fed from the input of the enable buffer next to them. The ECO's sign-off
 is given in the README with its run.
+
+9 Spare cells
+=============
+
+From run C10 on, the frozen design and the ECO built on it hold 683 spare
+cells and 87 tie cells in the base layers, for a change that is found after
+the masks are made (Peach-XIP Specification, Section 14). They are not yet
+part of a release: release 1.3 hands off C9 and E17, and the views of C10
+and E18 have been written and checked by ``make handoff`` only, from commit
+bde9a8e. A spare drives nothing and has every input tied low to the TIELO
+cell of its cluster, so it adds leakage and the clock load of its flops and
+nothing else. The 40 spare flops sit on leaves of the clock trees (24 on
+``core_clk``, 16 on ``ring_clk`` behind the lockup latch of chain 7) and on
+the scan chains, so the chains of C10 hold 1,571 or 1,572 flops and those of
+E18 1,600 or 1,601.
+
+The spares are named ``spare_<cluster>_<n>`` and their ties
+``spare_tie_<cluster>``, with the tie nets ``spare_low_<cluster>``. All 683
+are free on C10 and on E18, by ``make check-spares``. They stand in 87
+clusters over the logic rows, none in a channel between facing macro pins
+or in the rows held beside the tag copies. No metal-only change has been
+made: the display priority change of the Peach-XIP Interface, Section 10,
+needs more cells than the spares hold (Specification, Section 13.5), so no
+mask layer differs yet from E18.

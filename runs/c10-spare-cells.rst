@@ -88,6 +88,13 @@ TIEHIx1              -             15       87.9    43.3
 ``doc/figures/spare_cells.png`` (``make spare-picture``) shows the spares
 by kind over C10.
 
+``make handoff`` in the worktree of E18's sign-off (commit bde9a8e) wrote
+and checked the views of C10 and E18 (23 of 23 items each). The hold of
+the hand-off timing models at FF is +1.9 ps in both modes on C10 (C9:
++3.7 ps in shift) and +4.5 ps in function and +2.9 ps in shift on E18. The
+models leave out the port drivers, which delay an input by about 10 ps at
+FF.
+
 2 The range invalidation ECO on C10 (E18)
 =========================================
 
