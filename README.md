@@ -21,7 +21,9 @@ drawn by `make picture-routed` at 1,200 pixels with the supply nets and the
 wiring above M2 left out. The macro row lies on the south edge: bank 0's
 data macros and tag copy in the west, bank 1's in the east, and the offset
 cache and the symbol tables in the middle, stacked in pairs. The hatched
-channels between facing macro pins stay free of cells, the dark rows over
+channels between facing macro pins are kept for the macros' pin wiring
+(the placer keeps out of them, while repair buffers and pin drivers stand
+in them: 1,174 cells on C9), the dark rows over
 the two tag copies are the sparse rows kept for the ECO, and the logic
 fills the rows under the north-edge pins.
 
