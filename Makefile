@@ -293,12 +293,16 @@ ECO_SIGNOFF_OUT  = build/signoff/full_eco
 SIGNOFF_ARGS    ?=
 
 # The whole sign-off of the frozen design, its own checks, then the ECO
-# built from the frozen layout, its sign-off and its own checks. Every step
-# runs, and any failure fails the target. SIGNOFF_ARGS=--record renews the
+# built from the frozen layout, its sign-off and its own checks, then the
+# metal-only change built from the ECO's layout, its sign-off and its own
+# checks. Every step runs, and any failure fails the target. SIGNOFF_ARGS=--record renews the
 # recorded figures.
 SIGNOFF_SCRIPTS  = check-floorplan check-clocks check-cells check-spares reset-xcheck
 ECO_FINAL_DEF    = build/peach_xip_eco/6_final.def
 ECO_FINAL_V      = build/peach_xip_eco/6_final.v
+METAL_SIGNOFF_OUT = build/signoff/full_metal
+METAL_FINAL_DEF  = build/peach_xip_metal/6_final.def
+METAL_FINAL_V    = build/peach_xip_metal/6_final.v
 
 signoff: $(FINAL).odb
 	@status=0; \
@@ -318,6 +322,18 @@ signoff: $(FINAL).odb
 	    python3 scripts/scan_shift.py $(ECO_FINAL_V) --work build/checks/scan_shift_eco || status=1; \
 	else \
 	    echo "signoff: the ECO did not build"; status=1; \
+	fi; \
+	if $(MAKE) --no-print-directory metal-synth && $(MAKE) --no-print-directory metal metal-arrivals; then \
+	    signoff run $(METAL_CONFIG) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT) 2>&1 | tee build/signoff_metal.log || status=1; \
+	    python3 scripts/check_floorplan.py --def $(METAL_FINAL_DEF) --floorplan $(FLOORPLAN).json \
+	        --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk --frozen $(FINAL).def || status=1; \
+	    $(CHECK_CELLS) --netlist $(METAL_FINAL_V) --def $(METAL_FINAL_DEF) || status=1; \
+	    $(CHECK_CLOCKS) --arrivals $(METAL_ARRIVALS) || status=1; \
+	    $(CHECK_SPARES) --def $(METAL_FINAL_DEF) --used || status=1; \
+	    python3 scripts/reset_xcheck.py --design metal/design.json --work build/checks/reset_xcheck_metal || status=1; \
+	    python3 scripts/scan_shift.py $(METAL_FINAL_V) --work build/checks/scan_shift_metal || status=1; \
+	else \
+	    echo "signoff: the metal design did not build"; status=1; \
 	fi; \
 	exit $$status
 

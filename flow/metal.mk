@@ -13,7 +13,7 @@ METAL_SPARE_BUILD   = $(METAL_BUILD)/spare_synth
 # these.
 ifeq ($(filter $(METAL_BUILD) $(METAL_SPARE_BUILD),$(BUILD)),)
 
-.PHONY: metal-rtl metal-synth metal-bench metal-spare-synth metal metal-map-fault metal-clock-fault
+.PHONY: metal-rtl metal-synth metal-bench metal-spare-synth metal metal-arrivals metal-map-fault metal-clock-fault
 
 # ----------------------------------------------------------------------
 # Patched RTL
@@ -160,6 +160,17 @@ $(METAL_FINAL).odb: $(METAL_PROOF)/pass flow/metal_route.tcl
 	python3 scripts/clock_wires.py --before $(METAL_FROZEN)/6_final.def --after $(METAL_FINAL).def
 
 metal: $(METAL_FINAL).odb
+
+# Clock arrivals at the three corners, as the ECO's are taken
+METAL_ARRIVALS     = $(METAL_FINAL)_reports/clock_arrivals.tsv
+
+metal-arrivals: $(METAL_ARRIVALS)
+
+$(METAL_ARRIVALS): THREADS = $(ECO_THREADS)
+$(METAL_ARRIVALS): $(METAL_FINAL).odb
+	STAGE_INPUT=$(METAL_FINAL).odb STAGE_SPEF=$(METAL_FINAL).spef STAGE_OUT=$@ \
+	    taskset -c $(ECO_CORES) $(PNR_RUN) flow/eco_arrivals.tcl > $(METAL_FINAL)_arrivals.log 2>&1 \
+	    || { tail -30 $(METAL_FINAL)_arrivals.log; exit 1; }
 
 # ----------------------------------------------------------------------
 # Faults

@@ -16,6 +16,17 @@ def   = "$metal/6_final.def"
 gds   = "$metal/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+# The start is the ECO's routed database as the metal stage copied it. No
+# cell is added, moved, resized or removed, and the fillers stay: only the
+# metal layers may differ.
+[frozen]
+start  = "$metal/frozen/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
+reason = "the change uses spare cells of the base layers and moves only their connections and those of the frozen pins it rewires"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
@@ -105,3 +116,18 @@ reason = "assertion clears the reset synchroniser at once, and its output resets
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Size of the change
+# ----------------------------------------------------------------------------
+# Set from the change of the specification, Section 13.3, before any layout
+# run of it. About 28 spares are used (4 flops and about 24 gates), each
+# with a new output net and its inputs off its cluster's tie: 28 new nets
+# and about 20 tie nets. The frozen nets whose pins change are those of the
+# grants and request selects that the patch takes over, about 60, and the
+# router's neighbours come at E17's rate of about 14% of the nets that the
+# change connects. That gives about 125 nets; the margin covers a patch
+# twice the change's size.
+[[goal]]
+figure = "nets_rerouted"
+max    = 250
