@@ -854,7 +854,8 @@ core (STATUS[1]). A write of 0xFFFF_FFFC therefore reads back as 0x4.
 
 While CONTROL[2] is 0, each bank grants by the round robin of Section 3.5.
 While it is 1, each bank grants port 3 when port 3 wants the bank, unless
-the bank's last grant went to port 3 and another port wants the bank. In that
+the bank's last grant went to port 3 while the bit was 1 and another port
+wants the bank. In that
 case the round-robin order of Section 3.5 grants among the waiting ports
 other than port 3. A grant to port 3 under this rule does not move the
 round-robin pointer, so the order among ports 0 to 2 goes on where it

@@ -1821,20 +1821,28 @@ the cycle of edge E1 of Section 7.1. ::
    granted port    = 3 if priority(b), else the first p of last_grant(b) + 1,
                      + 2, + 3, + 4 (mod 4) with round(b, p)
 
-When the bank is ready and a port is granted, ``display_last(b)`` takes
-(granted port = 3), and ``last_grant(b)`` takes the granted port unless
-priority(b). With the bit at 1 the round robin never grants port 3, so every
-grant to port 3 is a priority grant and the pointer moves only among ports 0
-to 2. With the bit at 0 priority(b) is 0, round(b, p) is wanted(b, p), and
-the pointer moves as in the ECO design.
+When the bank is ready and a port is granted, ``display_last(b)`` takes 1
+for a grant to port 3 while CONTROL[2] is set and 0 for any other grant,
+and ``last_grant(b)`` takes the granted port unless the grant went to port
+3 while CONTROL[2] is set. With the bit at 1 the round robin never grants
+port 3, so every grant to port 3 is a priority grant and the pointer moves
+only among ports 0 to 2. With the bit at 0 priority(b) is 0, round(b, p) is
+wanted(b, p), the pointer moves as in the ECO design, and every grant clears
+``display_last(b)``.
 
-The RTL forms the same rule in two terms. The hold, CONTROL[2] and not
-``display_last(b)`` and wanted(b, 3), clears the round robin's grant to
-ports 0 to 2 and grants port 3. Otherwise port 3 is granted when CONTROL[2]
-is set, port 3 wants the bank and the round robin finds no other port. A
-round-robin grant to a port of 0 to 2 implies that others(b) holds, so the
-hold needs none of their requests. It reads only registers and port 3's
-request, and the round robin's own search keeps its depth.
+The RTL forms the rule on the requests, ahead of the round robin, in a
+module of its own (``display_order``): while CONTROL[2] is set and port 3
+wants a bank, the requests of ports 0 to 2 for that bank are held back
+unless ``display_last`` is set there, and port 3's request is held back when
+``display_last`` is set and another port wants the bank. The round robin
+then sees only port 3, or only ports 0 to 2, exactly where the rule above
+grants port 3 or passes it over. The form is chosen for the metal-only
+construction of Section 13.5: the frozen layout holds nets for the ports'
+requests, and the change takes them over there, where the grants
+themselves were merged into the ports' and banks' logic by synthesis.
+``lookup_pending``, the OR of the requests, keeps reading them unheld, and
+it is the same, because a request is held back only while another of the
+same bank stays.
 
 13.2 Construction
 -----------------
@@ -1859,21 +1867,25 @@ domain.
        of an applied CONTROL item in the cycle that loads ``cfg_enable``,
        and reset by the core reset
    * - ``bank_crossbar``
-     - one flop a bank (``display_last``) recording that the last grant went
-       to port 3, the priority term, port 3 masked from the round robin, and
-       the pointer held on a priority grant
+     - ``display_order``, which holds back requests as Section 13.1 gives,
+       one flop a bank (``display_last``) recording a grant to port 3 under
+       the bit, and the pointer held on such a grant
    * - ``peach_xip``
      - ``cfg_display_priority`` wired from the configuration transfer to the
        crossbar
 
 The grant lies on the path from the ports' burst registers through the
 crossbar's grant to ``lookup_ready`` and back into the burst register of the
-granted port, which issues its next beat in the same cycle. In synthesis
-with the frozen design's script (slacks by ideal clocks and wires by fan-out,
-before repair), the worst path into the ports' burst registers has 9.5 ps of
-slack, against 21.1 ps in the ECO's synthesis. A first form of the rule, in
-which the priority term read the requests of ports 0 to 2 and then replaced
-the round robin's choice, gave -29.9 ps on the same path and was not kept.
+granted port, which issues its next beat in the same cycle. The figures of
+this paragraph are for the first RTL of the change (commit 02ca3de), whose
+hold term acted on the round robin's grant. In synthesis with the frozen
+design's script (slacks by ideal clocks and wires by fan-out, before
+repair), its worst path into the ports' burst registers had 9.5 ps of
+slack, against 21.1 ps in the ECO's synthesis. A form in which the priority
+term read the requests of ports 0 to 2 and then replaced the round robin's
+choice gave -29.9 ps on the same path and was not kept. The request form of
+Section 13.1 adds the holding gates ahead of the round robin; the metal-only
+layout's own timing is what binds it.
 The whole design's worst slack in synthesis moved from -10.5 ps to -54.5 ps,
 on paths inside the miss unit, which the change does not touch. The
 synthesis result of that unit shifts with unrelated changes elsewhere (-38.2
