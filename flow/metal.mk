@@ -85,10 +85,17 @@ $(METAL_FROZEN)/1_synth.v: $(ECO_BUILD)/1_synth.v
 # that change are found against the synthesis of the full library.
 SPARE_KINDS        = $(sort $(shell awk '!/^#/ && NF { print $$1 }' $(SPARE_PLAN)))
 
+# The request ordering of the change is kept whole in that synthesis, and
+# the patch is made at its outputs: the frozen layout holds nets for the
+# ports' requests, where the grants themselves were merged into the ports'
+# and banks' logic.
+METAL_KEEP_MODULES = display_order
+METAL_KEEP_INSTANCE = u_crossbar.u_order
+
 
 metal-spare-synth: metal-rtl
 	$(MAKE) --no-print-directory synth BUILD=$(METAL_SPARE_BUILD) RTL_FILES="$(METAL_RTL_FILES)" \
-	    SYNTH_ONLY_CELLS="$(SPARE_KINDS)"
+	    SYNTH_ONLY_CELLS="$(SPARE_KINDS)" SYNTH_KEEP_MODULES="$(METAL_KEEP_MODULES)"
 
 $(METAL_BUILD)/1_synth.v: metal-synth
 $(METAL_SPARE_BUILD)/1_synth.v: metal-spare-synth
@@ -101,7 +108,7 @@ METAL_MAP          = $(METAL_BUILD)/spare_map.txt
 METAL_PATCH        = python3 scripts/eco_patch.py --prefix metal --old $(METAL_FROZEN)/1_synth.v \
                      --database $(METAL_FROZEN)/6_final.v --liberty $(ECO_LIBERTY) \
                      --spare-plan $(SPARE_PLAN) --changed-from $(METAL_BUILD)/1_synth.v \
-                     $(if $(SYNTH_KEEP_INSTANCES),--rectify-at $(SYNTH_KEEP_INSTANCES))
+                     --rectify-at $(METAL_KEEP_INSTANCE)
 
 $(METAL_BUILD)/cones.stamp: $(addprefix $(METAL_FROZEN)/,1_synth.v $(METAL_FROZEN_FILES)) \
         $(METAL_BUILD)/1_synth.v $(METAL_SPARE_BUILD)/1_synth.v FORCE

@@ -636,47 +636,25 @@ def rectify_at(planner, placed, new, modules, targets, new_points):
         if kind == "inst" and not placed.is_boundary(name) and not SPARE_NAME.match(name):
             by_value.setdefault(planner.old(net), []).append(net)
 
-    # Nets of the instances whose function changes and that frozen nets
-    # compute while the added registers are idle; the first of them on
-    # each path are the points
-    matched = {}
-    changed = 0
-    for net in nets:
+    # Each output whose function changes takes over the loads of the frozen
+    # nets that compute its function while the added registers are idle.
+    # Endpoints whose function stays but whose cones then change are proved
+    # with the changed ones.
+    points = {}
+    changed = unmatched = 0
+    for net in outputs:
         full = planner.value(net)
         idle = planner.prover.new.value(net, planner.idle_vector, MASK, planner.idle_memo)
         if full == idle:
             continue
         changed += 1
-        # A frozen net that an unchanged endpoint reads keeps its loads
-        hits = [(frozen, False) for frozen in by_value.get(idle, []) if frozen not in planner.protected] + \
-               [(frozen, True) for frozen in by_value.get(MASK ^ idle, []) if frozen not in planner.protected]
-        if hits:
-            matched[net] = hits
-
-    def behind_another(net):
-        stack = list(new.inputs[new.driver[net][1]].values())
-        seen = set()
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            if current in matched:
-                return True
-            source = new.driver.get(current)
-            if source is not None and source[0] == "inst" and source[1].startswith(prefixes) \
-                    and not new.is_boundary(source[1]):
-                stack.extend(new.inputs[source[1]].values())
-        return False
-
-    points = {}
-    frontier = [net for net in matched if not behind_another(net)]
-    for net in frontier:
-        for frozen, inverted in matched[net]:
+        hits = [(frozen, False) for frozen in by_value.get(idle, [])] + \
+               [(frozen, True) for frozen in by_value.get(MASK ^ idle, [])]
+        if not hits:
+            unmatched += 1
+            continue
+        for frozen, inverted in hits:
             points.setdefault(frozen, (net, inverted))
-    unmatched = sum(1 for net in outputs if net not in matched and
-                    planner.value(net) != planner.prover.new.value(net, planner.idle_vector, MASK,
-                                                                    planner.idle_memo))
 
     # Every load of a point net moves, but for the buffers and inverters
     # between two point nets, whose outputs move anyway
@@ -729,9 +707,8 @@ def rectify_at(planner, placed, new, modules, targets, new_points):
         if reaches(net):
             plans[point] = ("keep", net)
             kept += 1
-    print(f"Rectified in {', '.join(modules)}: {len(nets)} nets, {changed} of them changed, {len(matched)} "
-          f"computed by frozen nets while idle, {len(frontier)} first on their paths, {unmatched} of "
-          f"{len(outputs)} outputs with no frozen net, {len(points)} frozen nets, {len(extra)} loads moved, "
+    print(f"Rectified at {', '.join(modules)}: {len(outputs)} outputs, {changed} of them changed, "
+          f"{unmatched} with no frozen net, {len(points)} frozen nets, {len(extra)} loads moved, "
           f"{kept} changed endpoints behind them")
     return extra, plans
 
@@ -975,6 +952,19 @@ class Patterns:
         return (base & ~mask & MASK) | self.values.get(edge, 0)
 
 
+def unchanged_counterpart(point, new_points, frozen_name):
+    """The new netlist's endpoint of an endpoint of the layout, if any."""
+    kind, name, pin = point
+    if kind == "port":
+        return point if point in new_points else None
+    match = COPY_NAME.match(name)
+    base = match.group(1) if match and name not in frozen_name.values() else name
+    for new_name, frozen in frozen_name.items():
+        if frozen == base and ("inst", new_name, pin) in new_points:
+            return ("inst", new_name, pin)
+    return None
+
+
 def prove_patch(placed, new, cells, patch, targets, new_points, added, frozen_name, new_signer,
                 output_nets, placed_points, arguments, label):
     """Proves every endpoint whose cone the patch changed against the new
@@ -985,6 +975,7 @@ def prove_patch(placed, new, cells, patch, targets, new_points, added, frozen_na
     placed_signer = cones.Signer(placed, lambda name: name)
     counterparts = {point: counterpart for point, _, counterpart in targets}
     pairs = []
+    prove_patch.relaxed = 0
     for point, net in sorted(graph.endpoints().items(), key=lambda item: (item[0][0], item[0][1], item[0][2] or "")):
         if point in counterparts:
             pairs.append((point, net, new_points[counterparts[point]]))
@@ -993,12 +984,19 @@ def prove_patch(placed, new, cells, patch, targets, new_points, added, frozen_na
         elif point not in placed_points:
             raise EcoError(f"the patch adds the endpoint {label_of(point)}, which the new netlist does not have")
         elif signer.sign(net) != placed_signer.sign(placed_points[point]):
-            raise EcoError(f"the patch changes the cone of {label_of(point)}, which is no changed endpoint")
+            # An endpoint whose function stays may read moved nets; it is
+            # then proved against its counterpart as a changed one is
+            counterpart = unchanged_counterpart(point, new_points, frozen_name)
+            if counterpart is None:
+                raise EcoError(f"the patch changes the cone of {label_of(point)}, which is no changed endpoint")
+            pairs.append((point, net, new_points[counterpart]))
+            prove_patch.relaxed += 1
     prover = cones.Prover(graph, new, signer, new_signer, arguments, label)
     results = prover.prove([(net, new_net) for _, net, new_net in pairs])
     failed = [point for (point, _, _), same in zip(pairs, results) if not same]
-    print(f"Proof, {label}: {len(pairs)} endpoints, {prover.exhaustive} over every input pattern, "
-          f"{prover.solved} of {prover.asked} by the solver, {len(failed)} not proved")
+    print(f"Proof, {label}: {len(pairs)} endpoints ({prove_patch.relaxed} unchanged ones with changed cones), "
+          f"{prover.exhaustive} over every input pattern, {prover.solved} of {prover.asked} by the solver, "
+          f"{len(failed)} not proved")
     refuted = [(net, new_net) for (point, net, new_net), same in zip(pairs, results) if not same]
     examples = []
     if refuted and arguments.refine:
