@@ -253,11 +253,12 @@ check-cells-fault: $(FINAL).odb
 	grep -E '^FAIL  outline .* aspect 1\.0000, target 2\.5000' $(BUILD)/fault_outline.log
 
 # Spare cells: the mix from two patches as proved on the netlist (the
-# range invalidation ECO of E17 and the display priority change on E17's
-# netlist), their reach and state on a layout, and their picture. The
-# repair and delay figures are E17's, from its run record.
+# range invalidation ECO of E17 and the display priority change on E18's
+# netlist, which the spares must hold twice over), their reach and state on
+# a layout, and their picture. The repair and delay figures are E17's, from
+# its run record.
 SPARE_E17_CONES   ?= build/spare_inputs/e17_cones.txt
-SPARE_METAL_CONES ?= build/spare_inputs/metal_e17_cones.txt
+SPARE_METAL_CONES ?= build/spare_inputs/metal_e18_cones.txt
 CHECK_SPARES       = python3 scripts/spare_reach.py --plan $(SPARE_PLAN) --floorplan $(FLOORPLAN).json \
                      --max-reach-um 150 --ring-reach-um 30
 SPARE_PICTURE      = doc/figures/spare_cells.png
@@ -265,9 +266,9 @@ MACRO_LEFS         = $(filter %fakeram_256x128.lef %fakeram_256x64.lef %fakeram7
 
 spare-plan:
 	python3 scripts/spare_plan.py --cones "range invalidation ECO E17=$(SPARE_E17_CONES)" \
-	    --cones "display priority on E17=$(SPARE_METAL_CONES)" --frozen-cells 51219 --share-pct 1.5 \
+	    --cones "display priority on E18=$(SPARE_METAL_CONES)" --frozen-cells 51219 --share-pct 1.5 \
 	    --repair 187 --hold HB1xp67_ASAP7_75t_L=121 --hold HB3xp67_ASAP7_75t_L=60 --ring 'u_ring_node.*' \
-	    --clusters 87 --output $(SPARE_PLAN)
+	    --clusters 87 --reserve 2 --output $(SPARE_PLAN)
 
 check-spares: $(FINAL).odb
 	$(CHECK_SPARES) --def $(FINAL).def | tee $(BUILD)/check_spares.log

@@ -64,6 +64,9 @@ def main():
     parser.add_argument("--clusters", type=int, required=True, help="grid points, one tie cell each")
     parser.add_argument("--min-share-pct", type=float, default=2.0,
                         help="smallest share of the patches' logic cells that gets a spare kind of its own")
+    parser.add_argument("--reserve", type=float, default=0.0,
+                        help="spares of a kind, at least, for each cell of that kind in the patches after the "
+                             "first, which the spares must hold")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -109,16 +112,25 @@ def main():
     flop_room = patch_like * flop_total / patch_total
 
     kept = {base: count for base, count in by_base.items() if 100.0 * count / logic_total >= args.min_share_pct}
+    later = Counter()
+    later_flops = Counter()
+    for _, _, cells, flops, _ in patches[1:]:
+        for master, count in cells.items():
+            later[base_of(master)] += count
+        later_flops.update(flops)
+    if args.reserve:
+        for base in later:
+            kept.setdefault(base, by_base[base])
     kept_total = sum(kept.values())
 
     rows = []
     for base in sorted(kept, key=lambda item: (-kept[item], item)):
-        count = max(round(logic_room * kept[base] / kept_total), 2)
+        count = max(round(logic_room * kept[base] / kept_total), math.ceil(args.reserve * later[base]), 2)
         rows.append((masters[base].most_common(1)[0][0], count, "-", "-", base))
     flop_counts = {}
     for domain in ("core_clk", "ring_clk"):
         count = round(flop_room * first_flops[domain] / flop_total) if flop_total else 0
-        flop_counts[domain] = max(count, 2)
+        flop_counts[domain] = max(count, math.ceil(args.reserve * later_flops[domain]), 2)
         rows.append((FLOP, flop_counts[domain], domain, "-", f"flop, {domain}"))
 
     # Buffers and delay cells beside the flops of each domain, shared as
