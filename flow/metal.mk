@@ -3,6 +3,10 @@
 # ----------------------------------------------------------------------
 
 METAL_BUILD        ?= build/peach_xip_metal
+
+# Hold margin at FF on the routed wires of the metal change, in ps, as the
+# ECO keeps on its own (ECO_ROUTED_HOLD_MARGIN)
+export METAL_HOLD_MARGIN = 3
 METAL_CONFIG       ?= signoff/peach_xip_metal.toml
 METAL_PATCHES       = $(wildcard metal/rtl.patch metal/tb.patch)
 METAL_RTL_FILES     = $(sort $(wildcard $(METAL_BUILD)/rtl/*.sv))
@@ -128,8 +132,10 @@ $(METAL_MAP): $(METAL_CONES) $(METAL_FROZEN)/6_final.def scripts/spare_map.py
 # ----------------------------------------------------------------------
 # Connections on the spares, and their proof
 # ----------------------------------------------------------------------
-# The mapped netlist is proved equal to the changed RTL before any wire
-# is drawn, in a folder of its own as make eco-equiv does.
+# The mapped netlist is proved against the synthesis of the changed RTL
+# from the spare kinds before any wire is drawn, by the patch stage's own
+# prover: every changed endpoint, and every other one whose cone differs
+# from the ECO's layout.
 METAL_MAPPED       = $(METAL_BUILD)/6_mapped
 METAL_PROOF        = $(METAL_BUILD)/proof
 
@@ -141,16 +147,15 @@ $(METAL_MAPPED).odb: $(METAL_MAP) $(METAL_FROZEN)/6_final.odb flow/metal_map.tcl
 	@grep -E '^Metal ' $(METAL_MAPPED).log
 
 define metal_proof
-	rm -rf $(2)
-	mkdir -p $(2)/synth
-	cp $(1) $(2)/3_place.odb
-	cp -r $(METAL_BUILD)/synth/stages $(2)/synth/stages
-	BUILD=$(2) RTL_FILES="$(METAL_RTL_FILES)" THREADS=$(ECO_THREADS) taskset -c $(ECO_CORES) $(EQUIV_RUN)
+	$(METAL_PATCH) --new $(METAL_SPARE_BUILD)/1_synth.v --prove-mapped $(1).v --map $(2)
 endef
 
 $(METAL_PROOF)/pass: $(METAL_MAPPED).odb
+	@mkdir -p $(@D)
 	rm -f $@
-	$(call metal_proof,$(METAL_MAPPED).odb,$(METAL_PROOF))
+	$(call metal_proof,$(METAL_MAPPED),$(METAL_MAP)) > $(METAL_PROOF)/proof.log 2>&1 \
+	    || { grep -vE '^Refuted' $(METAL_PROOF)/proof.log | tail -5; exit 1; }
+	@grep -E '^Mapped proof' $(METAL_PROOF)/proof.log
 	touch $@
 
 # ----------------------------------------------------------------------
@@ -195,8 +200,8 @@ metal-map-fault: $(METAL_CONES) $(METAL_FROZEN)/6_final.odb
 	    METAL_MAP=$(METAL_FAULT)/spare_map.txt THREADS=$(ECO_THREADS) taskset -c $(ECO_CORES) \
 	    $(PNR_RUN) flow/metal_map.tcl > $(METAL_FAULT)/6_mapped.log 2>&1
 	grep -E '^Planted fault: ' $(METAL_FAULT)/6_mapped.log
-	! { $(call metal_proof,$(METAL_FAULT)/6_mapped.odb,$(METAL_FAULT)/proof); } > $(METAL_FAULT)/proof.log 2>&1
-	tail -3 $(METAL_FAULT)/proof.log
+	! $(call metal_proof,$(METAL_FAULT)/6_mapped,$(METAL_FAULT)/spare_map.txt) > $(METAL_FAULT)/proof.log 2>&1
+	grep -E '^ERROR eco_patch: the mapped netlist is not proved at [0-9]+ endpoints' $(METAL_FAULT)/proof.log
 
 METAL_CLOCK_FAULT  = $(METAL_BUILD)/fault_clock_wire.def
 

@@ -120,7 +120,7 @@ dict for {item spare} $spare_of {
     if {[dict exists $registers $item]} {
         lassign [dict get $clock_groups $item] kind group
         set peer [find_inst [strip [lindex [dict get $clock_peers $group] 0]]]
-        set peer_clock [expr {[$peer getMaster] isBlock] ? "" : [scan_clock $peer]}]
+        set peer_clock [expr {[[$peer getMaster] isBlock] ? "" : [scan_clock $peer]}]
         if {$peer_clock eq ""} {
             set peer_net [[$peer findITerm clk] getNet]
             set peer_clock [lindex [scan_source $peer_net] 1]

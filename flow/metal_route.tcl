@@ -62,6 +62,24 @@ set stream [open $::env(METAL_TOUCHED)]
 set names [split [string trim [read $stream]] \n]
 close $stream
 
+# Clock nets are held as special nets while the router works, so that it
+# neither rips them up nor moves their wires aside for the new ones, and
+# are released for extraction and timing
+set held_clocks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+        lappend held_clocks $net
+    }
+}
+proc hold_clocks {} {
+    foreach net $::held_clocks { $net setSpecial }
+}
+proc release_clocks {} {
+    foreach net $::held_clocks { $net clearSpecial }
+}
+hold_clocks
+puts "Metal clock nets held: [llength $held_clocks]"
+
 global_route -start_incremental
 set rerouted 0
 foreach name $names {
@@ -95,6 +113,96 @@ set antennas [check_antennas -report_file $reports/antenna_metal.rpt]
 if {[llength [$block getInsts]] != $cells_before} {
     error "metal: routing changed the cell count from $cells_before to [llength [$block getInsts]]"
 }
+# ----------------------------------------------------------------------
+# Hold on the routed wires
+# ----------------------------------------------------------------------
+# A pin under the hold margin at FF on the extracted wires takes the
+# nearest free spare delay cell ahead of it, in metal alone: the delay
+# cell's input leaves its tie for the pin's net, and the pin moves to the
+# delay cell's output. Only those nets are routed again.
+proc extracted_timing {spef} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $spef
+    read_spef $spef
+    read_constraints_with_tree
+    read_spef $spef
+}
+
+proc free_delay_cells {} {
+    set free {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} continue
+        regexp {^spare_([0-9]+)_} [$inst getName] - cluster
+        set tie [[ord::get_db_block] findNet spare_low_$cluster]
+        if {[[$inst findITerm A] getNet] eq $tie && [[$inst findITerm Y] getNet] eq "NULL"} {
+            lappend free $inst
+        }
+    }
+    return $free
+}
+
+set hold_cells 0
+for {set round 1} {$round <= 3} {incr round} {
+    release_clocks
+    extracted_timing ${out}_hold_$round.spef
+    hold_clocks
+    set pins {}
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        if {![string match *_ff $scene]} continue
+        foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max $::env(METAL_HOLD_MARGIN) \
+                -group_path_count 100 -endpoint_path_count 1] {
+            dict set pins [get_full_name [get_property $path endpoint]] [get_property $path slack]
+        }
+    }
+    puts "Metal hold pins under $::env(METAL_HOLD_MARGIN) ps at FF, round $round: [dict size $pins]"
+    if {![dict size $pins]} break
+    set free [free_delay_cells]
+    global_route -start_incremental
+    dict for {name slack} $pins {
+        set pin [get_pins $name]
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [[$iterm getInst] getLocation] px py
+        set best ""
+        set best_distance inf
+        foreach cell $free {
+            lassign [$cell getLocation] cx cy
+            set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+            if {$distance < $best_distance} {
+                set best $cell
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} { error "metal: no free spare delay cell for $name ([format %.1f $slack] ps)" }
+        set free [lsearch -all -inline -not -exact $free $best]
+        set net [$iterm getNet]
+        set tie [[$best findITerm A] getNet]
+        $best setDoNotTouch 0
+        [$best findITerm A] disconnect
+        [$best findITerm A] connect $net
+        set delayed [odb::dbNet_create $block metal_hold_$hold_cells]
+        [$best findITerm Y] connect $delayed
+        $iterm disconnect
+        $iterm connect $delayed
+        foreach touched [list $net $tie $delayed] {
+            if {[$touched getWire] ne "NULL"} { odb::dbWire_destroy [$touched getWire] }
+        }
+        puts [format "Metal hold cell %s ahead of %s (%.1f ps), %.1f um away" [$best getName] $name $slack \
+            [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+        incr hold_cells
+        incr rerouted 2
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_metal_hold_$round.rpt
+    set markers [route_again $reports/drc_metal_hold_$round.rpt]
+}
+detailed_route -check_only -output_drc $reports/drc_metal_final.rpt
+set markers [count_markers $reports/drc_metal_final.rpt]
+set antennas [check_antennas -report_file $reports/antenna_metal.rpt]
+if {[llength [$block getInsts]] != $cells_before} {
+    error "metal: routing changed the cell count from $cells_before to [llength [$block getInsts]]"
+}
+
+release_clocks
+puts "Metal spare delay cells taken for hold: $hold_cells"
 puts "Metal nets rerouted: $rerouted"
 puts "Metal router violations: $markers, $markers_before at the start"
 puts "Metal antenna nets: $antennas"
@@ -106,11 +214,7 @@ write_verilog $out.v
 # ----------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------
-extract_parasitics -ext_model_file $rules
-write_spef $out.spef
-read_spef $out.spef
-read_constraints_with_tree
-read_spef $out.spef
+extracted_timing $out.spef
 set changed [get_nets -quiet [lmap name $names { expr {[$block findNet $name] ne "NULL" ? $name : [continue]} }]]
 set changed_pins [get_pins -quiet -of_objects $changed]
 foreach scene [lmap scene [sta::scenes] { $scene name }] {

@@ -1063,6 +1063,68 @@ def load(arguments):
     return cells, old, new, placed, changed, added, frozen_name, new_points
 
 
+def prove_mapped(arguments):
+    """Proves a netlist in which the patch stands on spare cells: every
+    changed endpoint against the new netlist, every other endpoint of the
+    layout by its frozen cone or, where that changed, against its
+    counterpart. A spare flop that a register took stands for it."""
+    started = time.time()
+    cells, old, new, placed, changed, added, frozen_name, new_points = load(arguments)
+    register_of = {}
+    with open(arguments.map) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] == "map" and fields[1].strip("{}") in added:
+                register_of[fields[2]] = fields[1].strip("{}")
+    mapped = cones.Graph(cones.read_netlist(arguments.prove_mapped), cells)
+    new_signer = cones.Signer(new, lambda name: frozen_name[name])
+    signer = cones.Signer(mapped, lambda name: register_of.get(name, name))
+    plain_signer = cones.Signer(mapped, lambda name: name)
+    placed_signer = cones.Signer(placed, lambda name: name)
+    new_of_frozen = {frozen: name for name, frozen in frozen_name.items()}
+    placed_points = placed.endpoints()
+    pairs = []
+    relaxed = structural = 0
+    for point, net in sorted(mapped.endpoints().items(), key=lambda item: (item[0][0], item[0][1], item[0][2] or "")):
+        kind, name, pin = point
+        counterpart = point if kind == "port" else None
+        if kind == "inst":
+            base = register_of.get(name, name)
+            match = COPY_NAME.match(base)
+            if base not in new_of_frozen and base not in added and match and match.group(1) in new_of_frozen:
+                base = match.group(1)
+            if base in added:
+                counterpart = ("inst", base, pin)
+            elif base in new_of_frozen:
+                counterpart = ("inst", new_of_frozen[base], pin)
+        if counterpart in changed:
+            pairs.append((point, net, new_points[counterpart]))
+            continue
+        if point not in placed_points:
+            raise EcoError(f"the mapped netlist adds the endpoint {label_of(point)}")
+        if plain_signer.sign(net) == placed_signer.sign(placed_points[point]):
+            structural += 1
+            continue
+        if counterpart is None or counterpart not in new_points:
+            raise EcoError(f"the mapped netlist changes the cone of {label_of(point)}, which has no counterpart")
+        pairs.append((point, net, new_points[counterpart]))
+        relaxed += 1
+    proved_nets = {new_net for _, _, new_net in pairs}
+    missing = sorted(point for point in changed if new_points[point] not in proved_nets)
+    prover = cones.Prover(mapped, new, signer, new_signer, arguments, "mapped")
+    results = prover.prove([(net, new_net) for _, net, new_net in pairs])
+    failed = [point for (point, _, _), same in zip(pairs, results) if not same]
+    print(f"Mapped proof: {len(pairs)} endpoints ({relaxed} unchanged ones with changed cones), "
+          f"{prover.exhaustive} over every input pattern, {prover.solved} of {prover.asked} by the solver, "
+          f"{len(failed)} not proved; {structural} endpoints keep their frozen cones; "
+          f"{len(register_of)} registers on spare flops; {time.time() - started:.0f} s")
+    if missing:
+        raise EcoError(f"{len(missing)} changed endpoints have no pin in the mapped netlist, first {label_of(missing[0])}")
+    if failed:
+        raise EcoError(f"the mapped netlist is not proved at {len(failed)} endpoints, first {label_of(failed[0])}")
+    return 0
+
+
 def run(arguments, loaded=None):
     started = time.time()
     cells, old, new, placed, changed, added, frozen_name, new_points = loaded or load(arguments)
@@ -1424,14 +1486,23 @@ def main():
     parser.add_argument("--spare-plan", help="build the patch from the cells of this spare plan alone")
     parser.add_argument("--changed-from", help="netlist of the full library that finds the changed endpoints, "
                         "where --new is synthesized from the spare kinds")
-    parser.add_argument("--output", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--prove-mapped", metavar="NETLIST",
+                        help="prove this netlist, the patch on spare cells, instead of making a patch")
+    parser.add_argument("--map", help="the spare map that --prove-mapped follows")
+    parser.add_argument("--output")
+    parser.add_argument("--report")
     arguments = parser.parse_args()
+    if not arguments.prove_mapped and not (arguments.output and arguments.report):
+        parser.error("--output and --report are needed to make a patch")
+    if arguments.prove_mapped and not arguments.output:
+        arguments.output = arguments.prove_mapped + ".proof"
     arguments.allowed = None
     global PREFIX
     PREFIX = arguments.prefix
     sys.setrecursionlimit(100000)
     try:
+        if arguments.prove_mapped:
+            return prove_mapped(arguments)
         return run(arguments)
     except EcoError as error:
         print(f"ERROR eco_patch: {error}", file=sys.stderr)
