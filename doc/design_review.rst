@@ -366,9 +366,9 @@ produces. The findings are listed in the following table.
      - medium
      - Each spare flop joins the chains beside its nearest flop in the base
        layers, with only D tied (specification, Section 14.3).
-     - The floorplan check and ``scripts/scan_shift.py`` on C10's and E18's
-       final layouts (run record C10 onwards, Sections 1 and 2). Not run on
-       a metal design, which is not built.
+     - The floorplan check and ``scripts/scan_shift.py`` on the final
+       layouts of C10, C12, E18 and E19 (run record C10 onwards, Sections 1,
+       2 and 5), and the metal design's sign-off on ML2.
    * - DR-30
      - A short new path of a metal change, such as the configuration
        capture into the new core copy of CONTROL[2], misses hold at FF, and
@@ -376,25 +376,30 @@ produces. The findings are listed in the following table.
      - medium
      - Spare delay cells (HB1xp67 and HB3xp67) and buffers stand beside the
        spare flops of each clock (specification, Section 14.1).
-     - The metal design's sign-off hold at FF. Not run: the metal design
-       is not built.
+     - The metal stage's hold round on the routed wires (ML2: no pin under
+       3 ps at FF, +5.4 ps, no delay cell taken) and the metal design's
+       sign-off hold at FF on ML2.
    * - DR-31
      - The metal route moves a clock wire, which no cell can then repair,
        with the ECO's SS skew close to its limit.
      - high
      - The metal route keeps every clock net's wires, and the map stage
        stops on any change to a clock net.
-     - ``scripts/clock_wires.py`` against E18 (``make metal``), with
-       ``make metal-clock-fault``; run only on a stage test of one spare on
-       E18 (run record C10 onwards, Section 3), where no clock net differed.
+     - ``scripts/clock_wires.py`` against E19 in ``make metal``: ML1's
+       router moved six clock nets' wires and the stage stopped; ML2 holds
+       the clock nets as special nets while routing and none differs.
+       ``make metal-clock-fault`` fails on a clock wire moved in a copy of
+       ML2's DEF. The clock plan on ML2: 289.8 ps and 27.5 ps at SS.
    * - DR-32
      - A mapped spare with one input left on its tie computes the wrong
        function while the layout looks complete.
      - high
      - The mapped netlist is proved against the changed RTL before any wire
        is drawn.
-     - ``make metal-map-fault``. Not run: the patch of the change does not
-       fit the spares (run record C10 onwards, Section 3).
+     - ``make metal-map-fault`` on ML2's map: the proof of the mapped
+       netlist fails ("not proved at 1 endpoints, first spare_56_8/D") with
+       ``spare_27_5/A`` left on its tie. The proof of ML2's mapped netlist
+       passes (562 endpoints).
    * - DR-33
      - 101 cells of E17 stand in the channels between facing macro pins.
      - low
@@ -416,9 +421,10 @@ produces. The findings are listed in the following table.
      - No cell of C9 or E17 is spare, so a change found after the masks are
        made needs new base layers.
      - medium
-     - 683 spare cells and 87 ties in C10, their mix from the measured
-       patches and their places by query (specification, Section 14). The
-       display priority change still does not fit them (run record C10
-       onwards, Section 3).
-     - ``make check-spares`` (counts, state and reach) on C10 and E18, and
-       ``make check-spares-fault``.
+     - 754 spare cells and 87 ties in C12, their mix from the measured
+       patches, holding the display priority patch twice over, and their
+       places by query (specification, Section 14). The change fits them
+       (ML2, 193 spares) but misses setup at SS by 741 ps (run record C10
+       onwards, Section 5).
+     - ``make check-spares`` (counts, state and reach) on C10, C12, E18 and
+       E19, and ``make check-spares-fault``.

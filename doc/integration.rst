@@ -599,23 +599,27 @@ is given in the README with its run.
 9 Spare cells
 =============
 
-From run C10 on, the frozen design and the ECO built on it hold 683 spare
-cells and 87 tie cells in the base layers, for a change that is found after
-the masks are made (Peach-XIP Specification, Section 14). They are not yet
-part of a release: release 1.3 hands off C9 and E17, and the views of C10
-and E18 have been written and checked by ``make handoff`` only, from commit
-bde9a8e. A spare drives nothing and has every input tied low to the TIELO
-cell of its cluster, so it adds leakage and the clock load of its flops and
-nothing else. The 40 spare flops sit on leaves of the clock trees (24 on
-``core_clk``, 16 on ``ring_clk`` behind the lockup latch of chain 7) and on
-the scan chains, so the chains of C10 hold 1,571 or 1,572 flops and those of
-E18 1,600 or 1,601.
+From run C10 on, the frozen design and the ECO built on it hold spare
+cells in the base layers, for a change that is found after the masks are
+made (Peach-XIP Specification, Section 14). They are not yet part of a
+release: release 1.3 hands off C9 and E17, and only the views of C10 and
+E18 have been written and checked by ``make handoff`` (commit bde9a8e).
+The current plan (C12, E19) has 754 spares and 87 tie cells. A spare drives
+nothing and has every input tied low to the TIELO cell of its cluster, so
+it adds leakage and the clock load of its flops and nothing else. The 49
+spare flops sit on leaves of the clock trees (29 on ``core_clk``, 20 on
+``ring_clk`` behind the lockup latch of chain 7) and on the scan chains,
+so the chains of C12 hold 1,572 or 1,573 flops.
 
 The spares are named ``spare_<cluster>_<n>`` and their ties
-``spare_tie_<cluster>``, with the tie nets ``spare_low_<cluster>``. All 683
-are free on C10 and on E18, by ``make check-spares``. They stand in 87
+``spare_tie_<cluster>``, with the tie nets ``spare_low_<cluster>``. All 754
+are free on C12 and on E19, by ``make check-spares``. They stand in 87
 clusters over the logic rows, none in a channel between facing macro pins
-or in the rows held beside the tag copies. No metal-only change has been
-made: the display priority change of the Peach-XIP Interface, Section 10,
-needs more cells than the spares hold (Specification, Section 13.5), so no
-mask layer differs yet from E18.
+or in the rows held beside the tag copies.
+
+The display priority change of the Peach-XIP Interface, Section 10, has a
+metal-only layout on E19 (run ML2) that takes 193 spares and changes the
+routing of 383 nets alone: no cell, fill or clock wire differs from E19
+(the sign-off's frozen check with the base layers kept, and the clock wire
+comparison). It misses setup at SS, so it is not signed off and is no view
+of the block.

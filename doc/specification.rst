@@ -1976,15 +1976,23 @@ enable and chain links stay as the base layers made them. The mapped
 netlist is proved against the RTL before any wire is drawn, only the
 changed nets are routed again, and every clock net keeps its wires.
 
-The patch so found is far larger than the change. On the ECO of run E18
-it takes 1,835 cells of the spare kinds, against 683 spares, where the
-change is 4 flops and about 24 cells. The grants and the request selects
-of the crossbar are not nets of the frozen layout: flat synthesis merged
-them into some 60 gates of each port and into the banks' request logic,
-so the patch must reach each of those gates. A frozen design synthesized
-with the crossbar whole has those nets, but its clock plan has not been
-closed again (run record of C10 onwards, Section 4). The metal-only
-layout of the change is therefore not built.
+The patch depends on where the frozen layout has nets for what the change
+acts on. Formed on the grants, the patch took 1,835 cells of the spare
+kinds on E18, because flat synthesis merged the grants and request selects
+into some 60 gates of each port and into the banks' request logic. Formed
+on the requests (Section 13.1), which are nets of the layout, it takes 189
+cells and 4 flops, at the 4 request nets and the 21 endpoints (the
+crossbar's pointers and records, the ring node's CONTROL bit and read view,
+the core copy) that it drives anew. The spare plan holds that patch twice
+over (Section 14.1).
+
+The metal-only layout on E19 (run ML2) uses 193 spares, reroutes 383 nets
+and keeps every clock net's wires, and no pin needs a spare delay cell for
+hold at FF. It misses setup at SS by 741 ps: the request logic lies on the
+block's tightest loop, from the ports' burst registers through the grant
+and back, and the pointer's next state is rebuilt 18 spare cells deep, of
+x1 drive and far apart. The metal design is therefore not signed off
+(run record of C10 onwards, Section 5).
 
 14 Spare cells
 ==============
@@ -2006,8 +2014,8 @@ The mix follows the patches that this design has needed, not a stock
 ratio. ``scripts/spare_plan.py`` counts the cells of two patches as proved
 on the netlist before any layout run: the range invalidation ECO of run E17
 (2,331 cells and 227 registers) and the display priority change of Section
-13 on E17's netlist (776 cells and 4 registers, found by the same patch
-stage without a limit on its cell kinds). Every function that holds at
+13 in its request form on E18's netlist (189 cells and 4 registers, found
+by the same patch stage from the spare kinds). Every function that holds at
 least 2% of their logic cells gets a kind of its own, at the drive that
 the patches used most, in the low-threshold library. The flops follow the
 patches' registers by clock. Repair buffers and delay cells follow E17's
@@ -2016,39 +2024,42 @@ cells and registers), and they stand beside the spare flops of each clock,
 because a metal change cannot add a cell and a hold miss at FF on a short
 new path is fixed only with a spare delay cell. The delay cells are split
 two to one between HB1xp67 and the slower HB3xp67. The plan is sized at
-1.5% of the frozen design's 51,219 cells, with the cluster ties counted.
+1.5% of the frozen design's 51,219 cells, with the cluster ties counted,
+before the reserve of the display priority patch, which takes it to
+1.64%.
 The following table lists the plan (``flow/spare_plan.txt``, made by
 ``make spare-plan``).
 
 =================== =========================== ======= ===========================
 Kind                Cell                        Count   Placed
 =================== =========================== ======= ===========================
-inverter            INVx1_ASAP7_75t_L           151     grid
-AO32                AO32x1_ASAP7_75t_L          98      grid
-OA332               OA332x1_ASAP7_75t_L         70      grid
-AND2                AND2x2_ASAP7_75t_L          40      grid
-OR2                 OR2x2_ASAP7_75t_L           38      grid
-OR3                 OR3x1_ASAP7_75t_L           30      grid
-AO332               AO332x1_ASAP7_75t_L         20      grid
-AND3                AND3x1_ASAP7_75t_L          19      grid
-AO21                AO21x1_ASAP7_75t_L          19      grid
-NOR2                NOR2x1_ASAP7_75t_L          15      grid
-NAND2               NAND2x1_ASAP7_75t_L         15      grid
-OA211               OA211x2_ASAP7_75t_L         14      grid
-OR4                 OR4x1_ASAP7_75t_L           14      grid
-flop, core_clk      SDFHx1_ASAP7_75t_L          24      grid
-flop, ring_clk      SDFHx1_ASAP7_75t_L          16      ring node box
-buffer              BUFx2_ASAP7_75t_L           43      beside the flops (26 core, 17 ring)
+inverter            INVx1_ASAP7_75t_L           146     grid
+AO32                AO32x1_ASAP7_75t_L          102     grid
+OA332               OA332x1_ASAP7_75t_L         76      grid
+AO21                AO21x1_ASAP7_75t_L          74      grid
+AND2                AND2x2_ASAP7_75t_L          58      grid
+OR2                 OR2x2_ASAP7_75t_L           34      grid
+OR3                 OR3x1_ASAP7_75t_L           24      grid
+OA211               OA211x2_ASAP7_75t_L         20      grid
+NAND2               NAND2x1_ASAP7_75t_L         16      grid
+NOR2                NOR2x1_ASAP7_75t_L          16      grid
+AND3                AND3x1_ASAP7_75t_L          15      grid
+AO332               AO332x1_ASAP7_75t_L         14      grid
+OR4                 OR4x1_ASAP7_75t_L           10      grid
+flop, core_clk      SDFHx1_ASAP7_75t_L          29      grid
+flop, ring_clk      SDFHx1_ASAP7_75t_L          20      ring node box
+buffer              BUFx2_ASAP7_75t_L           43      beside the flops (25 core, 18 ring)
 delay cell          HB1xp67_ASAP7_75t_L         28      beside the flops (17 core, 11 ring)
 delay cell          HB3xp67_ASAP7_75t_L         14      beside the flops (8 core, 6 ring)
 tie high            TIEHIx1_ASAP7_75t_L         15      grid
 cluster tie         TIELOx1_ASAP7_75t_L         87      one a cluster
-total                                           770     1.50% of 51,219
+total                                           841     1.64% of 51,219
 =================== =========================== ======= ===========================
 
-The display priority patch on E17's netlist is larger than the spares
-(776 cells against 683). Its size is discussed in Section 13.5, and it
-enters the mix only through its cell kinds and shares.
+The plan also holds the display priority patch in the request form of
+Section 13.1, as proved on E18's netlist (189 cells and 4 flops), twice
+over: each kind has at least two spares for each cell of that kind in the
+patch (``--reserve 2``), which raised the AO21 spares from 19 to 74.
 
 14.2 Places
 -----------
@@ -2064,7 +2075,7 @@ between facing macro pins, in a channel's mouth or in the rows held beside
 the tag copies, which stay for the ECO's placement. Each kind is spread
 evenly over the points in serpentine order, ring-domain flops over the
 points of the ring node's box, and buffers and delay cells over the points
-that hold the flops of their clock. C10 has 87 clusters, 62 of them in the
+that hold the flops of their clock. C10 and C12 have 87 clusters, 62 of them in the
 boxes.
 
 The spares are placed by the clock tree stage after its repair, on free

@@ -169,21 +169,77 @@ be driven anew, because the frozen logic between those nets and the ports'
 registers does not compute the new function from them. C11 was not taken
 further: its clock plan fails, and the patch would not fit the spares.
 
-5 Open
+5 The request form, C12, E19 and the metal layout
+================================================
+
+The patch can be small where the frozen layout has the nets that the
+change acts on. It has nets for the ports' requests (all 378 inputs of the
+crossbar of the ECO's synthesis have frozen nets of equal function on E18),
+and the grant rule can be formed on the requests: the RTL holds back the
+requests of ports 0 to 2 where port 3 has priority, and port 3's where it
+had the bank's last grant and another port waits (specification, Section
+13.1). The ECO's bench passes on that RTL, with all the priority cases. The
+patch stage, at the outputs of the request module kept whole in the
+synthesis from the spare kinds, moves the 16 loads of the 4 frozen request
+nets, proves 532 changed endpoints behind them and 24 unchanged ones whose
+cones it reached, and builds 189 cells and 4 flops on E18 (MT5). Its map
+stopped once more on the spare plan: it needs 37 AO21x1, of which C10 holds
+19.
+
+The spare plan was then made to hold this patch twice over (``--reserve
+2``): 754 spares and 87 ties, 1.64% of the frozen cells, AO21x1 74. C12 is
+the frozen design with that plan, E19 the ECO on it, and ML1 and ML2 the
+metal-only layouts of the change on E19, from the commits named in the run
+table. Their figures are given in the following table, with sign-off
+figures for C12 and E19 and the stage's own for ML1 and ML2.
+
+=================================== =========== =========== =========== ===========
+Figure                              C12         E19         ML1         ML2
+=================================== =========== =========== =========== ===========
+sign-off                            PASS (29)   PASS (31)   not run     FAIL, see
+                                                                        below
+setup, SS                           +60.6 ps    +50.1 ps    -719.3 ps   -741.2 ps
+hold, FF                            +8.0 ps     +4.1 ps     +5.5 ps     +5.4 ps
+core_clk insertion, SS              287.3 ps    288.9 ps    n/a         289.8 ps
+core_clk skew, SS, TT, FF           26.2, 24.7, 27.1, 25.1, n/a         27.5, 25.1,
+                                    26.1 ps     26.4 ps                 26.1 ps
+clock nets whose wires changed      n/a         n/a         6           0
+cells added, removed                n/a         2,965, 367  0, 0        0, 0
+spares used                         0 of 754    0 of 754    193         193
+nets rerouted                       n/a         5,798       383         383
+=================================== =========== =========== =========== ===========
+
+The map put the 189 cells and 4 flops on spares with 8,606 um of new wire
+by half perimeter and a longest new path of 448 um, against 46,841 um and
+2,752 um on the first free spares. ``make metal`` proves the mapped netlist
+with the patch stage's prover (``--prove-mapped``): 562 endpoints, 40,864
+endpoints with their frozen cones, the 4 registers on spare flops. ML1's
+router moved the wires of six clock nets; ML2 holds every clock net as a
+special net while the router works, and ``scripts/clock_wires.py`` finds
+the 1,451 clock nets of E19 unchanged. No pin fell under the hold margin
+at FF, so no spare delay cell was used.
+
+ML2 misses setup at SS by 741 ps. The worst path runs from a port's burst
+register through the new request logic and the frozen grant logic into the
+crossbar's pointer (``u_crossbar.last_grant[0]``): 18 spare cells of x1
+drive, each 40 to 110 ps, where E19's worst path has 50 ps to spare. The
+request logic lies on the path from the ports' burst registers through the
+grant and back into the ports, the block's tightest loop, and built from
+spares far from their logic it adds some 700 ps to it. The pointer's
+next-state logic is built anew from the spare kinds, 18 levels deep. This
+is the first attempt at the metal layout's timing. Its cause is the
+spares' drive and places and the depth of the rebuilt pointer logic, not
+the clock tree or the routing.
+
+6 Open
 ======
 
-- The display priority change has no metal-only layout. Its patch, found
-  and proved by the ECO's patch stage, needs 1,835 cells of the spare
-  kinds on E18, against 683 spares, where the change is 4 flops and about
-  24 cells. The limit is the frozen design's structure: the grants and
-  request selects are not nets of the layout. The next step is a patch
-  that takes over the crossbar's inputs as the grant logic reads them, or
-  a frozen design built with the crossbar whole whose clock plan is closed
-  again (C11 misses it by 16.7 ps of skew at SS).
-- The metal stage's proof, its planted fault (``make metal-map-fault``),
-  the clock wire comparison's planted fault (``make metal-clock-fault``)
-  and the metal design's sign-off were not run, since there is no mapped
-  patch.
+- The metal-only layout of the change (ML2) misses setup at SS by 741 ps
+  and its nets rerouted (383) exceed the goal of 250, which was set from
+  the change's size before the first layout run. The next attempt is in
+  the spare plan: spares of stronger drive and low threshold beside the
+  crossbar and the ports' accept logic, and a patch of the pointer that
+  holds it with one gate instead of rebuilding its next state.
 - The reach target of 150 um is loose for the kinds of few spares (HB3xp67
   123.7 um, 14 spares), and the delay of such a connection was not
   estimated.

@@ -392,3 +392,11 @@ scan hop, from the new register ``u_fill_engine.u_offset_cache.pass_word[28]``
 behind the new clock gate (clock at 165.4 ps) into the scan input of the
 frozen ``u_bank1.result_data[6]`` (clock at 188.2 ps), whose data arrives
 30.3 ps after its clock edge.
+
+E19 is the same stage run on C12, the frozen design with the spare plan
+that holds the display priority patch (record c10-spare-cells.rst,
+Section 5). It gives SIGNOFF PASS with 31 checks: 2,965 cells added, 367
+removed, 5,798 nets rerouted, setup +50.1 ps at SS and hold +4.1 ps at FF
+by the sign-off, the clock plan at 288.9 ps and 27.1, 25.1 and 26.4 ps of
+skew at SS, TT and FF, 27 and 70 cells moved out of the channels and none
+left, and all 754 spares free.

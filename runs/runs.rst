@@ -109,6 +109,17 @@ C11    2026-12-21   routed, clock plan    func     +81.4  0      +9.5    0      
 MT1-4  2026-12-21   patch of the display  n/a      n/a    n/a    n/a     n/a       n/a   n/a
                     priority change, no
                     layout
+MT5    2026-12-22   patch, request form   n/a      n/a    n/a    n/a     n/a       n/a   n/a
+                    on E18 (189 cells)
+C12    2026-12-22   whole sign-off PASS   func     +60.6  0      +8.0    0         0     8,918
+                    (spares, plan with
+                    reserve)
+E19    2026-12-22   ECO on C12, whole     func     +50.1  0      +4.1    0         0     9,235
+                    sign-off PASS
+ML1    2026-12-22   metal-only, routed    func     -719.3 n/a    +5.5    0         0     n/a
+                    (clock wires moved)
+ML2    2026-12-22   metal-only, routed,   func     -741.2 n/a    +5.4    0         0     n/a
+                    sign-off FAIL
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
@@ -126,7 +137,8 @@ on C9 are recorded in ``c9-clock-tree.rst``, the ECO as a netlist patch
 from its partial sign-off (timing and logic checks). Release 1.2 is
 recorded in ``v5-release.rst``, release 1.3 in ``v6-release.rst``. The
 spare cells (C10), the crossbar kept whole (C11) and the trials of the
-display priority patch (MT1 to MT4) are recorded in ``c10-spare-cells.rst``,
+display priority patch (MT1 to MT5), C12 and the metal-only layouts ML1 and
+ML2 are recorded in ``c10-spare-cells.rst``,
 the ECO on C10 (E18, E18s) in ``e16-eco-patch.rst``, Section 7. WNS and hold of
 the ECO runs are from the ECO stage's extraction. Their WNS and hold of routed runs come from the flow's
 extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist

@@ -30,33 +30,36 @@ fills the rows under the north-edge pins.
 ## Status
 
 **Main is on its way to release 1.4, which is not made yet.** Since release
-1.3 the frozen design holds 683 spare cells and 87 cluster ties (run C10),
-placed after the clock tree on free sites, so that its placement and tree
-are those of C9: `signoff run signoff/peach_xip.toml` gives **SIGNOFF PASS**
-(29 checks, setup +72.4 ps, hold +7.7 ps), and the clock plan is met with
-286.0 ps of insertion and 26.3 ps of skew at SS. C10 replaces C9 as the
-frozen design because a change found after the masks are made can then use
-the spares in the metal layers. The range invalidation ECO built on C10
-(run E18, commit bde9a8e) gives **SIGNOFF PASS** (31 checks; 2,953 cells
-added, 368 removed, 5,730 nets rerouted, setup +54.2 ps, hold +1.5 ps), keeps
-its cells out of the channels between facing macro pins and leaves every
-spare free ([runs/c10-spare-cells.rst](runs/c10-spare-cells.rst),
+1.3 the frozen design holds spare cells, placed after the clock tree on
+free sites, so that its placement and tree are those of C9. The current
+plan (run C12) has 754 spares and 87 ties, 1.64% of the frozen cells:
+`signoff run signoff/peach_xip.toml` gives **SIGNOFF PASS** (29 checks,
+setup +60.6 ps, hold +8.0 ps), and the clock plan is met with 287.3 ps of
+insertion and 26.2 ps of skew at SS. C12 replaces C9 as the frozen design
+because a change found after the masks are made can then use the spares in
+the metal layers. The range invalidation ECO built on C12 (run E19) gives
+**SIGNOFF PASS** (31 checks; 2,965 cells added, 367 removed, 5,798 nets
+rerouted, setup +50.1 ps, hold +4.1 ps), keeps its cells out of the channels
+between facing macro pins and leaves every spare free
+([runs/c10-spare-cells.rst](runs/c10-spare-cells.rst),
 [runs/e16-eco-patch.rst](runs/e16-eco-patch.rst), Section 7).
 
 The display priority change (`peach_xip_metal`, CONTROL[2]) is specified
 (Peach-XIP Interface, Section 10; specification, Section 13), its RTL and
 bench are patches over the ECO's in `metal/`, and `make metal-bench` passes
-all 16 items. **Its metal-only layout is not built:** the patch that the
-ECO's patch stage finds and proves on E18 needs 1,835 cells of the spare
-kinds, against 683 spares, because the crossbar's grants are not nets of
-the frozen layout (specification, Section 13.5). The metal design is
-therefore not signed off, and the hand-off and release 1.4 wait for it.
-These figures are from runs outside `make signoff`, which still builds and
-signs off the frozen design and the ECO only.
+all 16 items. Its metal-only layout on E19 (run ML2) takes 193 spares,
+reroutes 383 nets with no router violation, keeps every clock net's wires
+and meets hold, but **misses setup at SS by 741 ps**, and its 383 nets
+exceed the goal of 250: the change sits on the block's tightest loop, from
+the ports through the grant and back, and spares of x1 drive placed on the
+grid add some 700 ps to it. The metal design is therefore not signed off,
+it stands in [signoff/pending](signoff/pending), and release 1.4 waits for
+it. These figures are from runs made by hand outside `make signoff`, which
+now builds and signs off all three designs and fails at the metal one.
 
 ![Spare cells](doc/figures/spare_cells.png)
 
-The picture shows C10's spare cells by kind over the layout, drawn by
+The picture shows C12's spare cells by kind over the layout, drawn by
 `make spare-picture`: clusters on a 28 x 14 um grid over the logic rows,
 twice as dense over the crossbar and bank requests, the ring node and
 configuration sync and the ports' accept registers, none in the channels
