@@ -327,7 +327,7 @@ signoff: $(FINAL).odb
 	if $(MAKE) --no-print-directory metal-synth && $(MAKE) --no-print-directory metal metal-arrivals; then \
 	    signoff run $(METAL_CONFIG) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT) 2>&1 | tee build/signoff_metal.log || status=1; \
 	    python3 scripts/check_floorplan.py --def $(METAL_FINAL_DEF) --floorplan $(FLOORPLAN).json \
-	        --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk --frozen $(FINAL).def || status=1; \
+	        --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk --frozen $(ECO_FINAL_DEF) || status=1; \
 	    $(CHECK_CELLS) --netlist $(METAL_FINAL_V) --def $(METAL_FINAL_DEF) || status=1; \
 	    $(CHECK_CLOCKS) --arrivals $(METAL_ARRIVALS) || status=1; \
 	    $(CHECK_SPARES) --def $(METAL_FINAL_DEF) --used || status=1; \

@@ -219,7 +219,18 @@ special net while the router works, and ``scripts/clock_wires.py`` finds
 the 1,451 clock nets of E19 unchanged. No pin fell under the hold margin
 at FF, so no spare delay cell was used.
 
-ML2 misses setup at SS by 741 ps. The worst path runs from a port's burst
+ML2's sign-off (``signoff run signoff/peach_xip_metal.toml``, 26 checks
+passed) fails slack, electrical, goals and record. It passes frozen with
+the base layers kept, equiv, rtl, lvs, drc, clocks, the bench, coverage and
+mutants. Setup misses by 682.1 ps at SS (558 endpoints) and by 183.2 ps at
+TT. The slew is over 0.32 ns at 51 pins, where x1 spares drive long wires
+(worst 0.435 ns). The nets rerouted are 571 by the sign-off's count, against
+the goal of 250, and the record check wants figures that only a release
+writes. These four stand in signoff/pending. The own checks on ML2 pass:
+the floorplan check with the channel item against E19, clocks, cells, the
+spares (193 in use), the reset check and the scan shift.
+
+ML2 misses setup at SS by 741 ps in the stage's own extraction. The worst path runs from a port's burst
 register through the new request logic and the frozen grant logic into the
 crossbar's pointer (``u_crossbar.last_grant[0]``): 18 spare cells of x1
 drive, each 40 to 110 ps, where E19's worst path has 50 ps to spare. The

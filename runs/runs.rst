@@ -118,7 +118,7 @@ E19    2026-12-22   ECO on C12, whole     func     +50.1  0      +4.1    0      
                     sign-off PASS
 ML1    2026-12-22   metal-only, routed    func     -719.3 n/a    +5.5    0         0     n/a
                     (clock wires moved)
-ML2    2026-12-22   metal-only, routed,   func     -741.2 n/a    +5.4    0         0     n/a
+ML2    2026-12-22   metal-only, whole     func     -682.1 -2.8e5 +5.4    0         0     n/a
                     sign-off FAIL
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 

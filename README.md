@@ -48,9 +48,9 @@ The display priority change (`peach_xip_metal`, CONTROL[2]) is specified
 (Peach-XIP Interface, Section 10; specification, Section 13), its RTL and
 bench are patches over the ECO's in `metal/`, and `make metal-bench` passes
 all 16 items. Its metal-only layout on E19 (run ML2) takes 193 spares,
-reroutes 383 nets with no router violation, keeps every clock net's wires
-and meets hold, but **misses setup at SS by 741 ps**, and its 383 nets
-exceed the goal of 250: the change sits on the block's tightest loop, from
+reroutes 571 nets (the sign-off's count) with no router violation, keeps
+every clock net's wires and meets hold, but its sign-off **misses setup at
+SS by 682 ps** and slew on 51 pins, and its nets exceed the goal of 250: the change sits on the block's tightest loop, from
 the ports through the grant and back, and spares of x1 drive placed on the
 grid add some 700 ps to it. The metal design is therefore not signed off,
 it stands in [signoff/pending](signoff/pending), and release 1.4 waits for
@@ -165,33 +165,34 @@ plan and the ring frame in the first cycle after a ring reset (run V2,
 
 The table gives each target of the specification against the measured
 figures of both designs in the release run V6 (commit d0710a9), and of the
-frozen design C10 and the ECO E18 built on it since (commits 4142542 and
-bde9a8e, `signoff run` on each and the own checks, run by hand outside
-`make signoff`), from the runs named in [runs/](runs/runs.rst). Figures that
-rest on the SRAMs' typical-only views are estimates. The metal design has
-no layout yet, so it has no column.
+three designs as they stand now: the frozen design C12 (commit 376d807),
+the ECO E19 built on it (commit ff2fb90) and the metal-only change ML2 on
+E19 (commit 9db0849), each run by hand outside `make signoff`, from the runs
+named in [runs/](runs/runs.rst). Figures that rest on the SRAMs'
+typical-only views are estimates.
 
-| Target | Limit | peach_xip (V6) | peach_xip_eco (V6) | peach_xip (C10) | peach_xip_eco (E18) |
-|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +73.9 ps, hold +7.6 ps (FF) | setup +50.0 ps, hold +3.3 ps (FF) | setup +72.4 ps, hold +7.7 ps (FF) | setup +54.2 ps, hold +1.5 ps (FF) |
-| Hit latency, AR handshake to first R beat | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
-| Peak fill expansion | at least 1.3 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle |
-| Cells | 42,351 synthesised (the estimate was 48,000) | 51,219 routed, 1,723 of them delay cells | 53,821 routed | 52,123 placed, 770 of them spares and ties | 54,708 placed |
-| SLVT share of cells | at most 32% | 3.9% | 4.2% | 3.8% | 3.9% |
-| Outline | 5:2, long side north, 45,900 to 45,930 um2 | 338.85 x 135.54 um, 45,928 um2 | unchanged | unchanged | unchanged |
-| Starting utilisation | 52% | 51.9% (routed 56.4%) | unchanged (routed 57.1%) | unchanged | unchanged |
-| Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass |
-| Port registers at the mean clock arrival | within 30 ps | 14.4 ps (own check, SS) | 14.3 ps (own check, SS) | 24.2 ps (own check, SS) | 15.0 ps (own check, SS) |
-| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 284.8 ps, 29.0 ps | 287.2 ps, 29.5 ps | 286.0 ps, 26.3 ps | 289.2 ps, 27.5 ps |
-| Clock plan, skew at TT and FF | 30 ps | 27.8 ps, 28.0 ps | 28.2 ps, 28.3 ps | 25.1 ps, 26.6 ps | 25.7 ps, 27.0 ps |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | routed on M2 to M7 | routing check passes | routing check passes |
-| Static IR drop | at most 3% per rail | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate | 1.44%, estimate | 1.44%, estimate |
-| Scan | 8 chains, full scan | 8 chains of 1,566 or 1,567 flops | 8 chains of 1,595 or 1,596 flops | 8 chains of 1,571 or 1,572 flops | 8 chains of 1,600 or 1,601 flops |
-| DRC and LVS | no error beyond a stock block's | both pass | both pass | both pass | both pass |
-| ECO size | at most 3,700 cells added and 7,000 nets rerouted, from the patch's estimate (specification 12.6) | n/a | 2,967 cells added, 5,741 nets rerouted | n/a | 2,953 cells added, 5,730 nets rerouted |
-| Spare cells | 1% to 2% of the frozen cells, every one free on the ECO | none | none | 683 and 87 ties, 1.50% | 683 of 683 free |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (29) | SIGNOFF PASS (31) |
-| Own checks | all pass | all pass | all pass | all pass | all pass, the floorplan check with its channel item |
+| Target | Limit | peach_xip (V6) | peach_xip_eco (V6) | peach_xip (C12) | peach_xip_eco (E19) | peach_xip_metal (ML2) |
+|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +73.9 ps, hold +7.6 ps (FF) | setup +50.0 ps, hold +3.3 ps (FF) | setup +60.6 ps, hold +8.0 ps (FF) | setup +50.1 ps, hold +4.1 ps (FF) | **setup -682.1 ps**, hold +5.4 ps (FF, flow) |
+| Hit latency, AR handshake to first R beat | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles (bench) |
+| Peak fill expansion | at least 1.3 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle (bench) |
+| Cells | 42,351 synthesised (the estimate was 48,000) | 51,219 routed, 1,723 of them delay cells | 53,821 routed | 52,249 placed, 841 of them spares and ties | 54,847 placed | 54,847 placed, none added |
+| SLVT share of cells | at most 32% | 3.9% | 4.2% | 3.8% | 4.2% | 4.2% |
+| Outline | 5:2, long side north, 45,900 to 45,930 um2 | 338.85 x 135.54 um, 45,928 um2 | unchanged | unchanged | unchanged | unchanged |
+| Starting utilisation | 52% | 51.9% (routed 56.4%) | unchanged (routed 57.1%) | unchanged | unchanged | unchanged |
+| Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | sdc check passes, slack fails |
+| Port registers at the mean clock arrival | within 30 ps | 14.4 ps (own check, SS) | 14.3 ps (own check, SS) | 13.7 ps (own check, SS) | 13.9 ps (own check, SS) | 13.8 ps (own check, SS) |
+| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 284.8 ps, 29.0 ps | 287.2 ps, 29.5 ps | 287.3 ps, 26.2 ps | 288.9 ps, 27.1 ps | 289.8 ps, 27.5 ps |
+| Clock plan, skew at TT and FF | 30 ps | 27.8 ps, 28.0 ps | 28.2 ps, 28.3 ps | 24.7 ps, 26.1 ps | 25.1 ps, 26.4 ps | 25.1 ps, 26.1 ps |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | routed on M2 to M7 | routing check passes | routing check passes | routing check passes |
+| Static IR drop | at most 3% per rail | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate | 1.44%, estimate | 1.44%, estimate | ir check passes, estimate |
+| Scan | 8 chains, full scan | 8 chains of 1,566 or 1,567 flops | 8 chains of 1,595 or 1,596 flops | 8 chains of 1,572 or 1,573 flops | 8 chains of 1,601 or 1,602 flops | 8 chains of 1,601 or 1,602 flops |
+| DRC and LVS | no error beyond a stock block's | both pass | both pass | both pass | both pass | both pass |
+| ECO size | at most 3,700 cells added and 7,000 nets rerouted, from the patch's estimate (specification 12.6) | n/a | 2,967 cells added, 5,741 nets rerouted | n/a | 2,965 cells added, 5,798 nets rerouted | n/a |
+| Metal change size | no cell added, moved or resized; at most 250 nets rerouted, from the change's estimate | n/a | n/a | n/a | n/a | no cell changed, **571 nets rerouted**, 193 spares used |
+| Spare cells | 1% to 2% of the frozen cells, every one free on the ECO | none | none | 754 and 87 ties, 1.64% | 754 of 754 free | 561 of 754 free |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (29) | SIGNOFF PASS (31) | **SIGNOFF FAIL**: slack, electrical (slew on 51 pins), goals, record |
+| Own checks | all pass | all pass | all pass | all pass | all pass, the floorplan check with its channel item | all pass, with 193 spares in use |
 
 ## Building and testing
 
