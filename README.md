@@ -50,12 +50,14 @@ bench are patches over the ECO's in `metal/`, and `make metal-bench` passes
 all 16 items. Its metal-only layout on E19 (run ML2) takes 193 spares,
 reroutes 571 nets (the sign-off's count) with no router violation, keeps
 every clock net's wires and meets hold, but its sign-off **misses setup at
-SS by 682 ps** and slew on 51 pins, and its nets exceed the goal of 250: the change sits on the block's tightest loop, from
-the ports through the grant and back, and spares of x1 drive placed on the
-grid add some 700 ps to it. The metal design is therefore not signed off,
-it stands in [signoff/pending](signoff/pending), and release 1.4 waits for
-it. These figures are from runs made by hand outside `make signoff`, which
-now builds and signs off all three designs and fails at the metal one.
+SS by 682 ps** and slew on 51 pins, and its nets exceed the goal of 250.
+The change sits on the block's tightest loop, from the ports through the
+grant and back, and spares of x1 drive placed on the grid add some 700 ps
+to it. The metal design is therefore not signed off: its four failing
+checks stand in [signoff/pending](signoff/pending), and release 1.4 waits
+for it. These figures are from runs made by hand outside `make signoff`,
+which now builds and signs off all three designs; with those rows the
+metal design's sign-off ends SIGNOFF OPEN, which is no sign-off.
 
 ![Spare cells](doc/figures/spare_cells.png)
 
