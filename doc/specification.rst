@@ -1844,6 +1844,24 @@ themselves were merged into the ports' and banks' logic by synthesis.
 it is the same, because a request is held back only while another of the
 same bank stays.
 
+The pointer's next state is the round robin's as in the ECO design, reset
+included, and a second module of its own (``display_hold``) keeps the
+pointer where it was in a cycle in which port 3 wants the bank under the
+bit (after ``display_order``) and the core is out of reset. In that cycle
+the round robin, seeing only port 3, would move the pointer to 3 on a
+grant; without a grant its next state is the pointer itself. The pointer
+register then loads the output of ``display_hold`` in every cycle. This
+is the rule above: the pointer does not move on a priority grant. The
+form lets the metal-only patch keep the frozen next-state logic and add
+one selecting gate a bit behind it (Section 13.5).
+
+A form that held back the requests at each bank (``wanted(b, p)``
+directly) was also tried for the metal-only patch (attempt ML3a, Section
+13.5). It is equal in function, but the frozen layout also reads the
+ports' requests outside those nets: the patch's first proof failed at 264
+endpoints of ports 2 and 3 and bank 0, and the patch grew to 902 cells.
+It was not kept.
+
 13.2 Construction
 -----------------
 
@@ -1869,7 +1887,8 @@ domain.
    * - ``bank_crossbar``
      - ``display_order``, which holds back requests as Section 13.1 gives,
        one flop a bank (``display_last``) recording a grant to port 3 under
-       the bit, and the pointer held on such a grant
+       the bit, and ``display_hold``, which holds the pointer on such a
+       grant
    * - ``peach_xip``
      - ``cfg_display_priority`` wired from the configuration transfer to the
        crossbar

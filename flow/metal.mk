@@ -50,8 +50,12 @@ metal-rtl:
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------
 # The same script and stamps as the frozen design, in the change's folder.
+# The modules that the patch is made at are kept whole here as in the
+# synthesis from the spare kinds, so that the registers they feed get the
+# same names in both.
 metal-synth: metal-rtl
-	$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL_FILES)"
+	$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL_FILES)" \
+	    SYNTH_KEEP_MODULES="$(METAL_KEEP_MODULES)"
 
 # ----------------------------------------------------------------------
 # Bench
@@ -87,14 +91,16 @@ $(METAL_FROZEN)/1_synth.v: $(ECO_BUILD)/1_synth.v
 # The patch may use only cells that the layout holds as spares, so the
 # changed RTL is synthesized again from those kinds alone. The endpoints
 # that change are found against the synthesis of the full library.
-SPARE_KINDS        = $(sort $(shell awk '!/^#/ && NF { print $$1 }' $(SPARE_PLAN)))
+# The stronger spares of the plan's at: rows serve cells of the same
+# function (scripts/spare_map.py), and synthesis takes the grid's kinds.
+SPARE_KINDS        = $(sort $(shell awk '!/^#/ && NF && $$4 !~ /^at:/ { print $$1 }' $(SPARE_PLAN)))
 
 # The request ordering of the change is kept whole in that synthesis, and
 # the patch is made at its outputs: the frozen layout holds nets for the
 # ports' requests, where the grants themselves were merged into the ports'
 # and banks' logic.
-METAL_KEEP_MODULES = display_order
-METAL_KEEP_INSTANCE = u_crossbar.u_order
+METAL_KEEP_MODULES = display_terms display_order display_hold display_record
+METAL_KEEP_INSTANCE = u_crossbar.u_terms u_crossbar.u_order u_crossbar.u_hold u_crossbar.u_record
 
 
 metal-spare-synth: metal-rtl

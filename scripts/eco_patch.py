@@ -478,7 +478,10 @@ class Patch:
     """A plan as new cells, their connections and moved pins of the
     routed netlist."""
 
-    def __init__(self, placed, new, cells, frozen_name, new_signer, reuse_prover, reusable):
+    def __init__(self, placed, new, cells, frozen_name, new_signer, reuse_prover, reusable, bindings=None,
+                 kept=()):
+        self.bindings = bindings or {}
+        self.kept = tuple(f"{module}." for module in kept)
         self.placed = placed
         self.new = new
         self.cells = cells
@@ -550,7 +553,13 @@ class Patch:
                     edge = f"port {quote(edge[5:])}"
                 self.boundaries[self.new_id(net)] = edge
                 continue
-            if net not in self.refused:
+            if net in self.bindings:
+                self.new_ids[net] = self.frozen(self.bindings[net])
+                continue
+            # A kept module is built whole: a frozen net of equal function
+            # inside it may lie behind the nets whose loads it takes
+            inside = self.kept and self.new.driver[net][0] == "inst" and self.new.driver[net][1].startswith(self.kept)
+            if net not in self.refused and not inside:
                 candidate = self.reusable.get(self.reuse_prover.new_value(net))
                 if candidate is not None:
                     self.tentative[net] = candidate
@@ -619,7 +628,10 @@ def rectify_at(planner, placed, new, modules, targets, new_points):
     """Points at the outputs of the named modules of the new netlist: each
     output whose function changes, and whose function while the added
     registers are idle some frozen nets compute, takes over every load of
-    those nets. The changed endpoints behind such nets keep their frozen
+    those nets. The modules' inputs read the frozen nets of their idle
+    function, so that a module stands on the frozen nets as a buffer would,
+    and the outputs take over only nets of those inputs' buffer and
+    inverter trees. The changed endpoints behind such nets keep their frozen
     cones, and the proof judges them as any other."""
     prefixes = tuple(f"{module}." for module in modules)
     readers = {}
@@ -636,6 +648,73 @@ def rectify_at(planner, placed, new, modules, targets, new_points):
         if kind == "inst" and not placed.is_boundary(name) and not SPARE_NAME.match(name):
             by_value.setdefault(planner.old(net), []).append(net)
 
+    # The modules' inputs from outside them take the frozen nets that
+    # compute their function while the added registers are idle: the module
+    # stands on those nets as a buffer would, and the logic between them and
+    # the frozen nets whose loads it took is the frozen logic. Of equal nets
+    # the first on the path is taken, not a buffer's output. The proof of the
+    # patch judges each binding with the endpoints behind it.
+    # A net that reads an added register other than through the modules'
+    # outputs carries the change itself and is built.
+    inside = {name for name in new.inputs if name.startswith(prefixes)}
+
+    def reads_added(start):
+        stack = [start]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = new.driver.get(net)
+            if source is None or source[0] != "inst" or source[1] in inside:
+                continue
+            if new.is_boundary(source[1]):
+                if source[1] in planner.added:
+                    return True
+                continue
+            stack.extend(new.inputs[source[1]].values())
+        return False
+
+    bindings = {}
+    for name in sorted(inside):
+        for net in new.inputs[name].values():
+            source = new.driver.get(net)
+            if net in bindings or source is None or source[0] != "inst" or source[1] in inside \
+                    or new.is_boundary(source[1]) or reads_added(net):
+                continue
+            idle = planner.prover.new.value(net, planner.idle_vector, MASK, planner.idle_memo)
+            if not cones.INFORMATIVE_ONES <= ones(idle) <= cones.RANDOM_BITS - cones.INFORMATIVE_ONES:
+                continue
+            hits = by_value.get(idle, [])
+            if not hits:
+                continue
+            hit_set = set(hits)
+            first = [frozen for frozen in hits
+                     if not any(below in hit_set for below in placed.inputs[placed.driver[frozen][1]].values())]
+            bindings[net] = sorted(first or hits)[0]
+            print(f"Input {net} of {name} on frozen net {bindings[net]}")
+
+    # The frozen nets that an output may take over are those of the buffer
+    # and inverter trees of the bound inputs: elsewhere a frozen net of equal
+    # function may serve logic that keeps reading the unchanged value.
+    placed_loads = {}
+    for name, pins in placed.inputs.items():
+        for net in pins.values():
+            placed_loads.setdefault(net, []).append(name)
+    cell_output = {name: net for net, (kind, name, _) in placed.driver.items() if kind == "inst"}
+    trees = set()
+    stack = list(bindings.values())
+    while stack:
+        net = stack.pop()
+        if net is None or net in trees:
+            continue
+        trees.add(net)
+        for name in placed_loads.get(net, []):
+            master = placed.netlist.instances[name][0]
+            if (BUFFER.match(master) or master.startswith("INV")) and len(placed.inputs[name]) == 1:
+                stack.append(cell_output.get(name))
+
     # Each output whose function changes takes over the loads of the frozen
     # nets that compute its function while the added registers are idle.
     # Endpoints whose function stays but whose cones then change are proved
@@ -648,8 +727,8 @@ def rectify_at(planner, placed, new, modules, targets, new_points):
         if full == idle:
             continue
         changed += 1
-        hits = [(frozen, False) for frozen in by_value.get(idle, [])] + \
-               [(frozen, True) for frozen in by_value.get(MASK ^ idle, [])]
+        hits = [(frozen, False) for frozen in by_value.get(idle, []) if frozen in trees] + \
+               [(frozen, True) for frozen in by_value.get(MASK ^ idle, []) if frozen in trees]
         if not hits:
             unmatched += 1
             continue
@@ -709,13 +788,13 @@ def rectify_at(planner, placed, new, modules, targets, new_points):
             kept += 1
     print(f"Rectified at {', '.join(modules)}: {len(outputs)} outputs, {changed} of them changed, "
           f"{unmatched} with no frozen net, {len(points)} frozen nets, {len(extra)} loads moved, "
-          f"{kept} changed endpoints behind them")
-    return extra, plans
+          f"{kept} changed endpoints behind them, {len(bindings)} inputs on frozen nets")
+    return extra, plans, bindings
 
 
 def make_patch(placed, new, cells, frozen_name, new_signer, reuse_prover, reusable, protected,
-               plans, targets, new_targets, new_points):
-    patch = Patch(placed, new, cells, frozen_name, new_signer, reuse_prover, reusable)
+               plans, targets, new_targets, new_points, bindings, kept):
+    patch = Patch(placed, new, cells, frozen_name, new_signer, reuse_prover, reusable, bindings, kept)
 
     # Every node once, children first
     nodes = []
@@ -1180,6 +1259,7 @@ def run(arguments, loaded=None):
     cones.random_vector = patterns.vector
     rebuilt = set(arguments.rebuild or [])
     plans = {}
+    bindings = {}
     failed = []
     for round_index in range(1, arguments.rounds + 1):
         last = round_index == arguments.rounds
@@ -1198,7 +1278,8 @@ def run(arguments, loaded=None):
                           lambda edge: idle[edge] if edge in idle else patterns.vector(edge), added,
                           arguments.allowed)
         if round_index == 1 and arguments.rectify_at:
-            extra, first_plans = rectify_at(planner, placed, new, arguments.rectify_at, targets, new_points)
+            extra, first_plans, bindings = rectify_at(planner, placed, new, arguments.rectify_at, targets,
+                                                      new_points)
             moved = {point for point, _, _ in extra}
             targets = [item for item in targets if item[0] not in moved] + extra
             plans.update(first_plans)
@@ -1229,7 +1310,8 @@ def run(arguments, loaded=None):
               f"on {len(patterns.examples)} counterexamples "
               f"in {time.time() - started:.0f} s, {len(rebuilt)} rebuilt whole")
         patch, counts, nodes = make_patch(placed, new, cells, frozen_name, new_signer, reuse_prover, reusable,
-                                          protected, plans, targets, new_targets, new_points)
+                                          protected, plans, targets, new_targets, new_points, bindings,
+                                          arguments.rectify_at or [])
         failed, examples = prove_patch(placed, new, cells, patch, targets, new_points, added, frozen_name,
                                        new_signer, output_nets, placed_points, arguments, f"round{round_index}")
         if not failed:
