@@ -79,7 +79,7 @@ ifneq ($(BUILD),$(ECO_BUILD))
 # sign-off's frozen check compares with.
 ECO_FROZEN_FILES   = 1_synth.v 6_final.odb 6_final.def 6_final.v
 
-$(ECO_FROZEN)/%: $(FROZEN_BUILD)/%
+$(ECO_FROZEN)/%: $(FROZEN_BUILD)/% FORCE
 	@mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 

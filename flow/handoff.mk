@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# handoff.mk  Hand-off views of both designs
+# handoff.mk  Hand-off views of the three designs
 # ----------------------------------------------------------------------
 
 .PHONY: handoff handoff-design handoff-check handoff-check-fault macro-placement
@@ -7,8 +7,10 @@
 # ----------------------------------------------------------------------
 # Designs
 # ----------------------------------------------------------------------
-# The ECO joins once its final layout exists, or when HANDOFF_BUILDS names it.
-HANDOFF_BUILDS  ?= build/peach_xip $(if $(wildcard build/peach_xip_eco/6_final.odb),build/peach_xip_eco)
+# The ECO and the metal change join once their final layouts exist, or
+# when HANDOFF_BUILDS names them.
+HANDOFF_BUILDS  ?= build/peach_xip $(if $(wildcard build/peach_xip_eco/6_final.odb),build/peach_xip_eco) \
+                   $(if $(wildcard build/peach_xip_metal/6_final.odb),build/peach_xip_metal)
 
 handoff:
 	@for build in $(HANDOFF_BUILDS); do \

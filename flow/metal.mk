@@ -17,7 +17,8 @@ METAL_SPARE_BUILD   = $(METAL_BUILD)/spare_synth
 # these.
 ifeq ($(filter $(METAL_BUILD) $(METAL_SPARE_BUILD),$(BUILD)),)
 
-.PHONY: metal-rtl metal-synth metal-bench metal-spare-synth metal metal-arrivals metal-map-fault metal-clock-fault
+.PHONY: metal-rtl metal-synth metal-bench metal-spare-synth metal metal-arrivals metal-map-fault metal-clock-fault \
+        metal-picture
 
 # ----------------------------------------------------------------------
 # Patched RTL
@@ -77,11 +78,11 @@ metal-bench:
 METAL_FROZEN       = $(METAL_BUILD)/frozen
 METAL_FROZEN_FILES = 6_final.odb 6_final.def 6_final.v
 
-$(METAL_FROZEN)/6_final.%: $(ECO_BUILD)/6_final.%
+$(METAL_FROZEN)/6_final.%: $(ECO_BUILD)/6_final.% FORCE
 	@mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
-$(METAL_FROZEN)/1_synth.v: $(ECO_BUILD)/1_synth.v
+$(METAL_FROZEN)/1_synth.v: $(ECO_BUILD)/1_synth.v FORCE
 	@mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
@@ -91,16 +92,16 @@ $(METAL_FROZEN)/1_synth.v: $(ECO_BUILD)/1_synth.v
 # The patch may use only cells that the layout holds as spares, so the
 # changed RTL is synthesized again from those kinds alone. The endpoints
 # that change are found against the synthesis of the full library.
-# The stronger spares of the plan's at: rows serve cells of the same
-# function (scripts/spare_map.py), and synthesis takes the grid's kinds.
-SPARE_KINDS        = $(sort $(shell awk '!/^#/ && NF && $$4 !~ /^at:/ { print $$1 }' $(SPARE_PLAN)))
+SPARE_KINDS        = $(sort $(shell awk '!/^#/ && NF { print $$1 }' $(SPARE_PLAN)))
 
-# The request ordering of the change is kept whole in that synthesis, and
-# the patch is made at its outputs: the frozen layout holds nets for the
-# ports' requests, where the grants themselves were merged into the ports'
-# and banks' logic.
-METAL_KEEP_MODULES = display_terms display_order display_hold display_record
-METAL_KEEP_INSTANCE = u_crossbar.u_terms u_crossbar.u_order u_crossbar.u_hold u_crossbar.u_record
+# The change's modules are kept whole in that synthesis, and the patch is
+# made at their outputs, each standing on frozen nets: the ports' requests
+# (the grants themselves were merged into the ports' and banks' logic), the
+# pointers' frozen next state, the banks' frozen requests, and the frozen
+# D nets of the read response's and the payload's bit 2.
+METAL_KEEP_MODULES = display_terms display_order display_hold display_record display_view
+METAL_KEEP_INSTANCE = u_crossbar.u_terms u_crossbar.u_order u_crossbar.u_hold u_crossbar.u_record \
+                     u_ring_node.u_view u_config_sync.u_view
 
 
 metal-spare-synth: metal-rtl
@@ -189,6 +190,16 @@ $(METAL_ARRIVALS): $(METAL_FINAL).odb
 	STAGE_INPUT=$(METAL_FINAL).odb STAGE_SPEF=$(METAL_FINAL).spef STAGE_OUT=$@ \
 	    taskset -c $(ECO_CORES) $(PNR_RUN) flow/eco_arrivals.tcl > $(METAL_FINAL)_arrivals.log 2>&1 \
 	    || { tail -30 $(METAL_FINAL)_arrivals.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+METAL_PICTURE      = doc/figures/metal_eco.png
+
+metal-picture: $(METAL_FINAL).odb
+	python3 scripts/metal_picture.py --before $(METAL_FROZEN)/6_final.def --after $(METAL_FINAL).def \
+	    --map $(METAL_MAP) --lef $(SC_LEF) $(addprefix --lef ,$(filter %_SL_1x_220121a.lef,$(ADDITIONAL_LEFS))) \
+	    $(addprefix --lef ,$(MACRO_LEFS)) --output $(METAL_PICTURE)
 
 # ----------------------------------------------------------------------
 # Faults

@@ -62,23 +62,33 @@ set stream [open $::env(METAL_TOUCHED)]
 set names [split [string trim [read $stream]] \n]
 close $stream
 
-# Clock nets are held as special nets while the router works, so that it
-# neither rips them up nor moves their wires aside for the new ones, and
-# are released for extraction and timing
+# Every net that the map did not change, clock nets first among them, is
+# held as a special net while the router works, so that it neither rips
+# such a net up nor moves its wires aside for the new ones. Each rerouted
+# net is then one that the change needs. They are released for extraction
+# and timing.
+set touched_names [dict create]
+foreach name $names { dict set touched_names $name 1 }
 set held_clocks {}
+set held_nets {}
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
-        lappend held_clocks $net
-    }
+    if {[$net isSpecial] || [dict exists $touched_names [$net getName]]} continue
+    lappend held_nets $net
+    if {[$net getSigType] eq "CLOCK"} { lappend held_clocks $net }
 }
 proc hold_clocks {} {
-    foreach net $::held_clocks { $net setSpecial }
+    foreach net $::held_nets { $net setSpecial }
 }
 proc release_clocks {} {
-    foreach net $::held_clocks { $net clearSpecial }
+    foreach net $::held_nets { $net clearSpecial }
+}
+proc release_net {net} {
+    $net clearSpecial
+    set ::held_nets [lsearch -all -inline -not -exact $::held_nets $net]
 }
 hold_clocks
 puts "Metal clock nets held: [llength $held_clocks]"
+puts "Metal nets held: [llength $held_nets]"
 
 global_route -start_incremental
 set rerouted 0
@@ -102,10 +112,50 @@ proc route_again {report} {
         -droute_time_limit $::env(DROUTE_TIME_LIMIT)
     return [count_markers $report]
 }
-set markers [route_again $reports/drc_metal.rpt]
-for {set call 1} {$call <= 4 && $markers > $markers_before} {incr call} {
-    set markers [route_again $reports/drc_metal_$call.rpt]
+# A violation against a held net frees that net alone for the next call
+proc release_marked {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set released 0
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [lsearch -exact $::held_nets $net] >= 0} {
+            release_net $net
+            incr released
+        }
+    }
+    return $released
 }
+
+set report $reports/drc_metal.rpt
+set markers [route_again $report]
+set freed 0
+for {set call 1} {$call <= 4 && $markers > 0} {incr call} {
+    incr freed [release_marked $report]
+    set report $reports/drc_metal_$call.rpt
+    set markers [route_again $report]
+}
+# Violations between changed nets alone that the held wires leave no room
+# to mend free every signal net; the router then moves only what stands
+# around them. Clock nets stay held.
+if {$markers > 0} {
+    set still_held {}
+    foreach net $held_nets {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend still_held $net
+        } else {
+            $net clearSpecial
+        }
+    }
+    set held_nets $still_held
+    for {set call 1} {$call <= 4 && $markers > 0} {incr call} {
+        set report $reports/drc_metal_free_$call.rpt
+        set markers [route_again $report]
+    }
+    puts "Metal signal nets freed after violations among changed nets"
+}
+puts "Metal held nets freed for violations: $freed"
 detailed_route -check_only -output_drc $reports/drc_metal_final.rpt
 set markers [count_markers $reports/drc_metal_final.rpt]
 set antennas [check_antennas -report_file $reports/antenna_metal.rpt]
@@ -184,6 +234,7 @@ for {set round 1} {$round <= 3} {incr round} {
         $iterm disconnect
         $iterm connect $delayed
         foreach touched [list $net $tie $delayed] {
+            release_net $touched
             if {[$touched getWire] ne "NULL"} { odb::dbWire_destroy [$touched getWire] }
         }
         puts [format "Metal hold cell %s ahead of %s (%.1f ps), %.1f um away" [$best getName] $name $slack \

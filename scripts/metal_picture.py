@@ -375,6 +375,20 @@ def main():
         canvas.text(left + LEGEND_SWATCH + LEGEND_GAP, text_top, text, picture.OUTLINE, LEGEND_SCALE)
     canvas.png(args.output)
 
+    # Layers of the changed wiring: each statement's routing layer, and the
+    # vias it places (a via's name after its last point)
+    layers = {}
+    for statements in wiring.values():
+        for statement in statements:
+            words = statement.split()
+            if words:
+                layers[words[0]] = layers.get(words[0], 0) + 1
+            for index, word in enumerate(words[:-1]):
+                if word == ")" and re.match(r"^[A-Za-z]\w*$", words[index + 1]) \
+                        and words[index + 1] not in ("RECT", "VIRTUAL", "MASK"):
+                    layers[words[index + 1]] = layers.get(words[index + 1], 0) + 1
+    print("metal_picture: layers of the changed wiring: "
+          + ", ".join(f"{name} {count}" for name, count in sorted(layers.items())))
     print(f"metal_picture: {len(used)} spares used in {len(kinds)} functions, {len(wiring)} nets rerouted "
           f"({only_after} new, {gone} gone), {len(moved)} frozen pins moved, {drawn} wire segments, "
           f"{args.width} x {height} pixels, {args.output}")
