@@ -368,7 +368,7 @@ produces. The findings are listed in the following table.
        layers, with only D tied (specification, Section 14.3).
      - The floorplan check and ``scripts/scan_shift.py`` on the final
        layouts of C10, C12, E18 and E19 (run record C10 onwards, Sections 1,
-       2 and 5), and the metal design's sign-off on ML2.
+       2 and 5), and on the metal design's layout ML8 with its sign-off.
    * - DR-30
      - A short new path of a metal change, such as the configuration
        capture into the new core copy of CONTROL[2], misses hold at FF, and
@@ -376,9 +376,9 @@ produces. The findings are listed in the following table.
      - medium
      - Spare delay cells (HB1xp67 and HB3xp67) and buffers stand beside the
        spare flops of each clock (specification, Section 14.1).
-     - The metal stage's hold round on the routed wires (ML2: no pin under
-       3 ps at FF, +5.4 ps, no delay cell taken) and the metal design's
-       sign-off hold at FF on ML2.
+     - The metal stage's hold round on the routed wires (ML8: no pin under
+       3 ps at FF, +5.2 ps, no delay cell taken) and the metal design's
+       sign-off hold at FF on ML8 (+3.5 ps).
    * - DR-31
      - The metal route moves a clock wire, which no cell can then repair,
        with the ECO's SS skew close to its limit.
@@ -386,19 +386,20 @@ produces. The findings are listed in the following table.
      - The metal route keeps every clock net's wires, and the map stage
        stops on any change to a clock net.
      - ``scripts/clock_wires.py`` against E19 in ``make metal``: ML1's
-       router moved six clock nets' wires and the stage stopped; ML2 holds
-       the clock nets as special nets while routing and none differs.
-       ``make metal-clock-fault`` fails on a clock wire moved in a copy of
-       ML2's DEF. The clock plan on ML2: 289.8 ps and 27.5 ps at SS.
+       router moved six clock nets' wires and the stage stopped; ML2 and
+       ML8 hold the clock nets as special nets while routing and none
+       differs. ``make metal-clock-fault`` fails on a clock wire moved in a
+       copy of ML8's DEF. The clock plan on ML8: 292.9 ps and 28.0 ps at
+       SS.
    * - DR-32
      - A mapped spare with one input left on its tie computes the wrong
        function while the layout looks complete.
      - high
      - The mapped netlist is proved against the changed RTL before any wire
        is drawn.
-     - ``make metal-map-fault`` on ML2's map: the proof of the mapped
-       netlist fails ("not proved at 1 endpoints, first spare_56_8/D") with
-       ``spare_27_5/A`` left on its tie. The proof of ML2's mapped netlist
+     - ``make metal-map-fault`` on ML8's map: the proof of the mapped
+       netlist fails ("not proved at 1 endpoints, first spare_29_9/D") with
+       ``spare_26_3/A`` left on its tie. The proof of ML8's mapped netlist
        passes (562 endpoints).
    * - DR-33
      - 101 cells of E17 stand in the channels between facing macro pins.
@@ -424,7 +425,18 @@ produces. The findings are listed in the following table.
      - 754 spare cells and 87 ties in C12, their mix from the measured
        patches, holding the display priority patch twice over, and their
        places by query (specification, Section 14). The change fits them
-       (ML2, 193 spares) but misses setup at SS by 741 ps (run record C10
-       onwards, Section 5).
+       (ML8, 118 spares) but misses setup at SS by 466.5 ps (run record C10
+       onwards, Sections 6 and 7).
      - ``make check-spares`` (counts, state and reach) on C10, C12, E18 and
        E19, and ``make check-spares-fault``.
+   * - DR-36
+     - The metal route rips up and reroutes nets that the change does not
+       need, so that the nets rerouted exceed the goal of 250 (571 on ML2,
+       439 on ML6).
+     - medium
+     - Every net that the map did not change is held as a special net while
+       the router works, and only nets in the router's violations are
+       freed. The read view and payload bit are patched behind one gate
+       each (specification, Sections 13.1 and 13.5).
+     - The metal design's sign-off goals on ML8: 234 nets rerouted, of
+       which 231 change their connections.

@@ -602,9 +602,9 @@ is given in the README with its run.
 From run C10 on, the frozen design and the ECO built on it hold spare
 cells in the base layers, for a change that is found after the masks are
 made (Peach-XIP Specification, Section 14). They are not yet part of a
-release: release 1.3 hands off C9 and E17, and only the views of C10 and
-E18 have been written and checked by ``make handoff`` (commit bde9a8e).
-The current plan (C12, E19) has 754 spares and 87 tie cells. A spare drives
+release: release 1.3 hands off C9 and E17. The current plan (C12, E19) has
+754 spares and 87 tie cells, and ``make handoff`` writes and checks the
+views of C12, E19 and the metal design. A spare drives
 nothing and has every input tied low to the TIELO cell of its cluster, so
 it adds leakage and the clock load of its flops and nothing else. The 49
 spare flops sit on leaves of the clock trees (29 on ``core_clk``, 20 on
@@ -618,8 +618,13 @@ clusters over the logic rows, none in a channel between facing macro pins
 or in the rows held beside the tag copies.
 
 The display priority change of the Peach-XIP Interface, Section 10, has a
-metal-only layout on E19 (run ML2) that takes 193 spares and changes the
-routing of 383 nets alone: no cell, fill or clock wire differs from E19
-(the sign-off's frozen check with the base layers kept, and the clock wire
-comparison). It misses setup at SS, so it is not signed off and is no view
-of the block.
+metal-only layout on E19 (run ML8). It takes 118 spares, 92 of them around
+the crossbar and the ports' requests, 25 around the ring node and
+configuration sync in the west and one in the east, and leaves 636 free,
+spread over the grid as on C12. Against E19 it changes the metal layers M1
+to M7 and the cut layers V1 to V6 alone, on 234 nets: no cell, fill, base
+layer or clock wire differs (the sign-off's frozen check with the base
+layers kept, and ``scripts/clock_wires.py``). M8 and M9, which carry the
+supply straps, do not change. It misses setup at SS, so it is not signed
+off and is no view of the block, though ``make handoff`` writes and checks
+its views too.

@@ -1844,23 +1844,40 @@ themselves were merged into the ports' and banks' logic by synthesis.
 it is the same, because a request is held back only while another of the
 same bank stays.
 
+The RTL splits the request module in two, so that the requests pass
+through one holding stage. ``display_terms`` forms, for each of ports 0
+to 2, whether port 3 goes ahead of it (the bit set, port 3's bank equal to
+the port's, and no record at that bank) and whether port 3 stays behind it
+(the bit set, the banks equal, and a record at port 3's bank), from
+registers alone. ``display_order`` then holds back the request of port p
+when port 3 requests and goes ahead of it, and port 3's request when a
+port that it stays behind requests.
+
 The pointer's next state is the round robin's as in the ECO design, reset
-included, and a second module of its own (``display_hold``) keeps the
-pointer where it was in a cycle in which port 3 wants the bank under the
-bit (after ``display_order``) and the core is out of reset. In that cycle
-the round robin, seeing only port 3, would move the pointer to 3 on a
-grant; without a grant its next state is the pointer itself. The pointer
-register then loads the output of ``display_hold`` in every cycle. This
-is the rule above: the pointer does not move on a priority grant. The
-form lets the metal-only patch keep the frozen next-state logic and add
-one selecting gate a bit behind it (Section 13.5).
+included, and ``display_hold`` keeps the pointer where it was in a cycle in
+which port 3 wants the bank under the bit (after ``display_order``) and the
+core is out of reset. In that cycle the round robin, seeing only port 3,
+would move the pointer to 3 on a grant, and without a grant its next state
+is the pointer itself. ``display_record`` gives the record's next state
+from the bank's request to the cache bank as the round robin forms it:
+while the bank is requested, 1 for a grant to port 3 under the bit and 0
+otherwise. The pointer and the record load these modules' outputs in every
+cycle, the reset coming through them.
+
+CONTROL[2] is read and transferred beside the ECO's CONTROL value, which
+keeps bit 2 at 0. The ring node's response and the configuration
+transfer's payload each load their bit 2 through ``display_view``, which
+adds the bit where the ECO design would load CONTROL: a register read of
+address 0, and an offer of CONTROL to the transfer (``offer_display``, a
+new signal from the ring node to the configuration sync beside the offered
+value). The five modules are kept whole in synthesis for the metal-only
+construction of Section 13.5.
 
 A form that held back the requests at each bank (``wanted(b, p)``
-directly) was also tried for the metal-only patch (attempt ML3a, Section
-13.5). It is equal in function, but the frozen layout also reads the
-ports' requests outside those nets: the patch's first proof failed at 264
-endpoints of ports 2 and 3 and bank 0, and the patch grew to 902 cells.
-It was not kept.
+directly) was also tried for the metal-only patch. It is equal in
+function, but the frozen layout also reads the ports' requests outside
+those nets: the patch's first proof failed at 264 endpoints of ports 2 and
+3 and bank 0, and the patch grew to 902 cells. It was not kept.
 
 13.2 Construction
 -----------------
@@ -1877,21 +1894,24 @@ domain.
      - Change
    * - ``ring_node``
      - master flop of CONTROL[2], loaded by a CONTROL write and reset by
-       ``ring_rst_n``, bit 2 of the CONTROL read view, and bit 2 of the
-       CONTROL item's payload. The dirty flag and the transfer order of
-       CONTROL are unchanged.
+       ``ring_rst_n``, bit 2 of a CONTROL read through ``display_view``, and
+       ``offer_display`` beside an offer of CONTROL. The dirty flag and the
+       transfer order of CONTROL are unchanged.
    * - ``config_sync``
-     - core copy of CONTROL[2] (``cfg_display_priority``), loaded from bit 2
+     - bit 2 of the transfer's payload through ``display_view``, and the
+       core copy of CONTROL[2] (``cfg_display_priority``), loaded from bit 2
        of an applied CONTROL item in the cycle that loads ``cfg_enable``,
        and reset by the core reset
    * - ``bank_crossbar``
-     - ``display_order``, which holds back requests as Section 13.1 gives,
-       one flop a bank (``display_last``) recording a grant to port 3 under
-       the bit, and ``display_hold``, which holds the pointer on such a
-       grant
+     - ``display_terms`` and ``display_order``, which hold back requests
+       as Section 13.1 gives, one flop a bank (``display_last``) recording
+       a grant to port 3 under the bit with its next state in
+       ``display_record``, and ``display_hold``, which holds the pointer on
+       such a grant
    * - ``peach_xip``
      - ``cfg_display_priority`` wired from the configuration transfer to the
-       crossbar
+       crossbar, and ``offer_display`` from the ring node to the
+       configuration sync
 
 The grant lies on the path from the ports' burst registers through the
 crossbar's grant to ``lookup_ready`` and back into the burst register of the
@@ -1943,6 +1963,14 @@ whole-design figure does not measure the change. No clock gate is added.
 
 13.4 Equality with the ECO and the wait bounds
 ----------------------------------------------
+
+The checks of this section ran on the RTL of the change in its first
+request form (commit addd8c1), in which one module held back the requests
+and the pointer, record, read view and payload were written in the ECO's
+registers. The split form of Section 13.1 is equal in function to it by
+construction, but it was not put through these checks again: it passes
+``make metal-bench`` and the function and equivalence checks of the metal
+design's sign-off (run ML8).
 
 With the bit at 0 the design was checked equal to the ECO design as
 follows. A copy of the patched RTL with the crossbar's priority input and
@@ -1999,19 +2027,38 @@ The patch depends on where the frozen layout has nets for what the change
 acts on. Formed on the grants, the patch took 1,835 cells of the spare
 kinds on E18, because flat synthesis merged the grants and request selects
 into some 60 gates of each port and into the banks' request logic. Formed
-on the requests (Section 13.1), which are nets of the layout, it takes 189
-cells and 4 flops, at the 4 request nets and the 21 endpoints (the
-crossbar's pointers and records, the ring node's CONTROL bit and read view,
-the core copy) that it drives anew. The spare plan holds that patch twice
-over (Section 14.1).
+on the requests (Section 13.1), which are nets of the layout, it took 189
+cells and 4 flops on E18. The patch stage now makes the patch at the kept
+modules of Section 13.1, each standing on the frozen nets of its inputs:
+the request modules on the ports' requests and bank bits, the pointer hold
+behind the frozen next state, the record on the bank's frozen request, and
+the two view modules behind the frozen D nets of the read response's and
+the payload's bit 2. On E19 the patch is 114 cells and 4 flops, at the 4
+request nets and the 22 endpoints that it drives anew (the crossbar's
+pointers and records, the read response and payload bit, the added
+registers).
 
-The metal-only layout on E19 (run ML2) uses 193 spares, reroutes 383 nets
-and keeps every clock net's wires, and no pin needs a spare delay cell for
-hold at FF. It misses setup at SS by 741 ps: the request logic lies on the
-block's tightest loop, from the ports' burst registers through the grant
-and back, and the pointer's next state is rebuilt 18 spare cells deep, of
-x1 drive and far apart. The metal design is therefore not signed off
-(run record of C10 onwards, Section 5).
+The metal layout is routed with every net that the map did not change held
+as a special net, so that the router moves no other wire. Where changed
+nets meet violations that the held wires leave no room to mend, the nets
+involved, or at last every signal net, are freed for one more call, the
+clock nets staying held. On E19 (run ML8) 231 nets change their
+connections and 234 are rerouted in all, against the goal of 250.
+
+The change stands on the block's tightest loop, from the ports' burst
+registers through the crossbar's grant and back into the burst registers,
+which has 45 to 100 ps to spare at SS at the request nets of E19. The
+request logic adds two holding levels behind three levels of terms from
+the bank bits, built from x1 spares of the grid, so the metal design
+misses setup at SS by 466.5 ps (run record of C10 onwards, Sections 6 and
+7). Two further attempts changed the frozen design and are kept on their
+own branches. Stronger spares of the super-low threshold at the ports'
+requests brought the miss to -315.8 ps, but the ECO on that frozen design
+missed the clock plan's skew at SS by 1.0 ps. A margin of 250 ps designed
+into the request paths by the frozen design's repairs, with those spares,
+brought it to -68.7 ps on 203 endpoints; that frozen design's setup slack
+fell 26 ps below release 1.3's recorded figure, beyond the window that
+the sign-off's record check allows between releases.
 
 14 Spare cells
 ==============

@@ -242,17 +242,205 @@ is the first attempt at the metal layout's timing. Its cause is the
 spares' drive and places and the depth of the rebuilt pointer logic, not
 the clock tree or the routing.
 
-6 Open
+6 Second and third attempts at the metal layout's timing
+=======================================================
+
+6.1 The patch's form (ML3, ML4 on E19)
+-------------------------------------
+
+ML2's worst path showed two causes in the patch itself. The pointer's next
+state was rebuilt from the spare kinds, 18 levels deep, where the frozen
+next state had 330 to 440 ps to spare at SS on E19. The request logic also
+read a frozen net behind the nets whose loads it took (``_045879_``, port
+3's request at bank 0), so that two layers of it stood in series. The
+patch stage now makes the patch at kept modules that stand on frozen nets
+as a buffer would (``scripts/eco_patch.py``, rectify_at): each kept
+module's inputs take the frozen nets of their function while the added
+registers are idle, its outputs take over only nets of those inputs'
+buffer and inverter trees, and a kept module is built whole, without
+frozen nets inside it. ``display_hold`` holds the pointer with one gate
+behind the frozen next state, and ``display_record`` reads the bank's
+frozen request.
+
+The probe of E19 before the change (scratch timing session on E19's
+database and parasitics) gave the ports' four lookup request nets 45 to 75
+ps of slack at SS, and the eight per-bank request nets 45 to 101 ps. The
+forms tried are given in the following table. Figures are the stage's own
+extraction.
+
+============================== ========== ======== =========== ============
+Form                           Run        Cells    Nets        Setup, SS
+============================== ========== ======== =========== ============
+ports' requests, pointer       ML2        189      383         -741.2 ps
+rebuilt
+ports' requests, pointer held  ML3        145      325         -487.4 ps
+held at each bank's requests   ML3a       902      not routed  n/a
+split: terms and holding       ML4        130      287         -485.8 ps
+stage, pointer held, record
+split, view modules, held      ML8        114      234         -495.9 ps
+route (Section 6.4)
+============================== ========== ======== =========== ============
+
+ML3a's first proof failed at 264 endpoints of ports 2 and 3 and bank 0,
+because frozen logic also reads the ports' requests directly (cells of
+E19's patch among it), and the later rounds rebuilt those cones. On ML4
+the worst path runs from port 3's bank bit through the terms and the
+holding stage, six x1 spares of 50 to 120 ps on the grid, into the frozen
+request logic. The form no longer limits the path; the drive and places of
+the spares and the loop's 45 ps do.
+
+6.2 Margin and stronger spares (C13, E20, ML5, ML6)
+---------------------------------------------------
+
+The third attempt went back to the frozen design, as the plan of this
+change asks. Two causes remained, and C13 was built with a fix for each.
+
+- Spare drive and places: the 33 cells of the request modules are held
+  twice over once more as stronger spares of the super-low threshold, one
+  drive up, in four clusters at the drivers of the ports' lookup requests
+  (plan rows ``at:requests``, 66 spares, 783 spares and 91 ties in all,
+  1.71%). A patch cell may take a spare of its function at any drive or
+  threshold, and the map gives those spares to the cells they were
+  planned for.
+- The loop's margin: the repairs after the clock tree, at global route, on
+  extracted wires and in the ECO stage keep every path through the four
+  request nets and the four bank-bit nets 250 ps inside the period
+  (``repair_with_change_margin``, a set_max_delay put on for the repair
+  and taken off after it). A scratch probe of C12's tree database showed
+  that repair reaches about 300 ps there in 15 to 25 s, for 74 um2.
+
+These runs were made from commit fc4dd8d, branch ``spare-margin``. Their
+figures are given in the following table.
+
+=================================== ============ ============ ============ ============
+Figure                              C13          E20          ML5          ML6
+=================================== ============ ============ ============ ============
+requests' margin held               253 ps       233 to 262   n/a          n/a
+                                                 ps
+setup, SS (stage)                   +30.8 ps     +27.1 ps     -212.4 ps    -88.0 ps
+setup, SS (sign-off)                +47.8 ps     not run      not run      -68.7 ps
+hold, FF (sign-off or stage)        +9.1 ps      +5.8 ps      +5.7 ps      +2.5 ps
+core_clk insertion and skew, SS     289.3,       n/a          n/a          n/a
+                                    27.3 ps
+nets rerouted                       n/a          4,881        289          439
+                                                 (stage)      (stage)      (sign-off)
+=================================== ============ ============ ============ ============
+
+C13's sign-off passes every check but record: its setup, +47.8 ps on the
+miss unit's buffer select, is 26 ps below release 1.3's recorded +73.9 ps,
+where the record check allows 20 ps. The miss unit does not touch the
+requests; its paths came out of repair differently. ML5 took the first
+free spare of each function and put the request cells on x1 spares of the
+grid (-212.4 ps). ML6 gives them the stronger spares, and its worst path
+runs from port 3's bank bit through five spares of 20 to 69 ps: the terms
+stage is three levels deep in the spare kinds (an inverter, AO32 and
+OA211), and the holding stage two. ML6's partial sign-off (parasitics,
+slack, electrical) gave -68.7 ps at SS on 203 endpoints and no slew or
+load fault. C14, the same with 350 ps, held 314 ps after routed repair but
+its setup fell to +7.1 ps at the stage, and it was not taken further.
+
+6.3 Stronger spares without the margin (C15, E22, ML7)
+-----------------------------------------------------
+
+The margin moves the frozen design's sign-off figures beyond the record
+check's window, which only a release records again, and release 1.4 waits
+for the metal design. The stronger spares alone were therefore tried
+without it: C15 is C12's placement and tree with the plan of Section 6.2,
+E22 the ECO on it and ML7 the metal layout on E22, from commit 4eef73a,
+branch ``spare-plan-only``. ML7 was routed with every unchanged net held
+(Section 6.4). Their figures are given in the
+following table.
+
+=================================== ============ ============ ============
+Figure                              C15          E22          ML7
+=================================== ============ ============ ============
+sign-off                            PASS (29)    PASS (31)    FAIL (26
+                                                              passed)
+setup, SS (sign-off)                +80.4 ps     +60.6 ps     -315.8 ps
+hold, FF (sign-off)                 +8.3 ps      +2.1 ps      +2.1 ps
+core_clk insertion, SS              285.0 ps     289.1 ps     n/a
+core_clk skew, SS, TT, FF           28.8, 27.5,  **31.0**,    n/a
+                                    27.5 ps      27.8, 27.8
+                                                 ps
+cells added, removed                n/a          2,963, 365   0, 0
+spares used                         0 of 783     0 of 783     134
+nets rerouted (sign-off's count)    n/a          5,766        329
+=================================== ============ ============ ============
+
+E22 misses the clock plan at SS by 1.0 ps: the ECO moved the frozen sinks
+``u_bank0.install_data[124]`` and ``[126]`` from 283.9 to 289.1 ps, where
+C15's tree had 1.2 ps less to spare than C12's (28.8 ps of skew against
+26.2 ps). ML7 misses setup at SS by 315.8 ps (536 endpoints; +55.1 ps at
+TT) and slew on 8 pins, all on the net of the frozen x1 inverter
+``_045402_``, which the change's pointer hold and record read. C15, E22
+and ML7 were not kept: main stays on C12 and E19.
+
+6.4 The read view and payload bit, and held routing (ML8 on E19)
+---------------------------------------------------------------
+
+The ring node's CONTROL read and the configuration payload were rebuilt in
+ML2 to ML7 as wide multiplexers, some 55 cells, because flat synthesis left
+no net for bit 2 alone. The RTL now loads the ECO's value there, with
+CONTROL[2] read as 0, and adds the bit behind one more kept module on each
+of the two registers' bit 2 (``display_view``, specification, Section
+13.1). The patch stage binds that module's input to the frozen register's
+D net, as it binds ``display_hold``'s.
+
+The metal route now holds every net that the map did not change, not only
+the clock nets. A violation between a changed net and a held one frees
+that held net for the next call; violations among changed nets alone that
+the held wires leave no room to mend free every signal net for one more
+call, the clock nets staying held. A trial on ML6's map (ML6h) rerouted
+290 nets by the sign-off's count against 439, and read setup 19 ps worse
+at the stage (-107.3 ps).
+
+ML8 is the metal layout on E19 with both, from commit 5d77e5e. Its patch
+is 114 cells and 4 flops on 118 spares (the two view modules one cell each, the cones of the added registers 55 cells), 231
+nets change their connections, and the route freed one held net, then the
+signal nets for one call, and rerouted three nets more: 234 by the
+sign-off's count, under the goal of 250. Setup at SS reads -495.9 ps at
+the stage, and hold at FF +5.2 ps; no clock net's wiring changed. Before
+it, E19 was built again from that commit (the ECO's stage stamp now reads
+``flow/eco.mk``) and its DEF and netlist are equal by ``cmp`` to those
+signed off. ML8's sign-off ends SIGNOFF OPEN: 27 checks pass, goals,
+frozen with the base layers kept, equiv, rtl, bench, coverage and mutants
+among them, and slack (-466.5 ps at SS on 553 endpoints, -32.5 ps at TT),
+electrical (slew over 0.32 ns on 49 pins at SS) and record stand in the
+pending list. Its own checks pass: the floorplan check against E19, cells,
+the clock plan (292.9 ps and 28.0 ps at SS, 24.7 ps and 26.0 ps of skew at
+TT and FF), the spares with 118 in use, the reset check and the scan
+shift, and both planted faults fail as they should.
+
+7 Open
 ======
 
-- The metal-only layout of the change (ML2) misses setup at SS by 741 ps
-  and its nets rerouted (383) exceed the goal of 250, which was set from
-  the change's size before the first layout run. The next attempt is in
-  the spare plan: spares of stronger drive and low threshold beside the
-  crossbar and the ports' accept logic, and a patch of the pointer that
-  holds it with one gate instead of rebuilding its next state.
+- The metal design misses setup at SS on main: ML8, -466.5 ps on 553
+  endpoints, and -32.5 ps at TT. Its worst path starts at the bank 1
+  record, which the map put on a spare flop of the grid, and runs through
+  the terms and the holding stage into the ports. The best figure is
+  ML6's -68.7 ps on branch ``spare-margin`` (commit fc4dd8d), with stronger
+  spares at the requests and 250 ps designed into the request paths of the
+  frozen design. What limits it there is the depth of the change on the
+  loop: the terms from the bank bits take three levels of the spare kinds
+  (no XNOR among them) and the holding stage two, behind bank bits that
+  arrive about 490 ps into the cycle. The margin moved C13's setup 26 ps
+  below the figure recorded at release 1.3, beyond the record check's
+  window, which only a release records again, and the stronger spares
+  alone (branch ``spare-plan-only``) left an ECO whose skew at SS missed
+  the clock plan by 1.0 ps. Main keeps C12 and E19.
+- Slew on ML8 is over 0.32 ns at 49 pins at SS (worst 0.529 ns at
+  ``spare_10_3/A``), where x1 spares of the grid and frozen x1 drivers
+  drive the change's long wires. ML6, with the stronger spares, had none.
+- The nets rerouted now meet the goal of 250 (234 on ML8), with every
+  unchanged net held while routing and the read view and payload bit
+  behind one gate each.
+- The spare flops are few (29 on ``core_clk``) and follow the grid, so
+  the records land where a spare flop is free: the bank 1 record stands
+  some 35 um below the request logic, at the start of ML8's worst path.
+  The plan holds the flops by the patches' counts, not by where their
+  loads are.
 - The reach target of 150 um is loose for the kinds of few spares (HB3xp67
-  123.7 um, 14 spares), and the delay of such a connection was not
+  123.7 um on C12, 14 spares), and the delay of such a connection was not
   estimated.
 - C10 was signed off with a plan file whose header named the patches'
   cone files by their machine paths; the committed header names them by

@@ -120,6 +120,34 @@ ML1    2026-12-22   metal-only, routed    func     -719.3 n/a    +5.5    0      
                     (clock wires moved)
 ML2    2026-12-22   metal-only, whole     func     -682.1 -2.8e5 +5.4    0         0     n/a
                     sign-off FAIL
+ML3    2026-12-22   metal-only on E19,    func     -487.4 n/a    +5.5    0         0     n/a
+                    pointer held (stage)
+ML4    2026-12-22   metal-only on E19,    func     -485.8 n/a    +5.5    0         0     n/a
+                    split form (stage)
+C13    2026-12-22   request margin 250    func     +47.8  0      +9.1    0         0     8,909
+                    ps, sign-off FAIL
+                    (record only)
+E20    2026-12-22   ECO on C13, stage     func     +27.1  0      +5.8    0         0     n/a
+ML5    2026-12-22   metal-only on E20     func     -212.4 n/a    +5.7    0         0     n/a
+                    (stage)
+ML6    2026-12-22   metal-only on E20,    func     -68.7  n/a    +2.5    0         0     n/a
+                    stronger spares
+                    (partial sign-off)
+C14    2026-12-22   request margin 350    func     +7.1   0      +9.6    0         0     n/a
+                    ps, routed (stage)
+C15    2026-12-22   whole sign-off PASS   func     +80.4  0      +8.3    0         0     8,917
+                    (stronger spares at
+                    the requests)
+E22    2026-12-22   ECO on C15, whole     func     +60.6  0      +2.1    0         0     9,237
+                    sign-off PASS, skew
+                    31.0 ps at SS (own
+                    check fails)
+ML7    2026-12-22   metal-only on E22,    func     -315.8 -8.6e4 +2.1    0         0     n/a
+                    whole sign-off FAIL
+ML8    2026-12-22   metal-only on E19,    func     -466.5 ps -1.7e5 +3.5 ps  0         0     n/a
+                    view modules, held
+                    route, whole
+                    sign-off OPEN
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
@@ -138,7 +166,8 @@ from its partial sign-off (timing and logic checks). Release 1.2 is
 recorded in ``v5-release.rst``, release 1.3 in ``v6-release.rst``. The
 spare cells (C10), the crossbar kept whole (C11) and the trials of the
 display priority patch (MT1 to MT5), C12 and the metal-only layouts ML1 and
-ML2 are recorded in ``c10-spare-cells.rst``,
+ML2, and the later attempts at the metal layout's timing (ML3 to ML7, C13
+to C15, E20, E22) are recorded in ``c10-spare-cells.rst``,
 the ECO on C10 (E18, E18s) in ``e16-eco-patch.rst``, Section 7. WNS and hold of
 the ECO runs are from the ECO stage's extraction. Their WNS and hold of routed runs come from the flow's
 extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist

@@ -47,17 +47,35 @@ between facing macro pins and leaves every spare free
 The display priority change (`peach_xip_metal`, CONTROL[2]) is specified
 (Peach-XIP Interface, Section 10; specification, Section 13), its RTL and
 bench are patches over the ECO's in `metal/`, and `make metal-bench` passes
-all 16 items. Its metal-only layout on E19 (run ML2) takes 193 spares,
-reroutes 571 nets (the sign-off's count) with no router violation, keeps
-every clock net's wires and meets hold, but its sign-off **misses setup at
-SS by 682 ps** and slew on 51 pins, and its nets exceed the goal of 250.
-The change sits on the block's tightest loop, from the ports through the
-grant and back, and spares of x1 drive placed on the grid add some 700 ps
-to it. The metal design is therefore not signed off: its four failing
-checks stand in [signoff/pending](signoff/pending), and release 1.4 waits
-for it. These figures are from runs made by hand outside `make signoff`,
-which now builds and signs off all three designs; with those rows the
-metal design's sign-off ends SIGNOFF OPEN, which is no sign-off.
+all 16 items. The patch is now made at five kept modules that stand on
+frozen nets, and the metal route holds every net that the change does not
+need. Its metal-only layout on E19 (run ML8) takes 118 spares for 114
+cells and 4 flops, reroutes 234 nets (the sign-off's count, under the goal
+of 250), changes only M1 to M7 and their vias, keeps every clock net's
+wires and meets hold, but its sign-off **misses setup at SS by
+466.5 ps** (553 endpoints, and by 32.5 ps at TT) and slew on 49 pins. The change sits on the block's tightest loop, from
+the ports through the grant and back, which has 45 to 100 ps to spare at
+the request nets, and its terms and holding stage add five spare levels
+there. Two attempts through the frozen design are kept on branches and
+not on main: stronger spares at the requests (branch `spare-plan-only`,
+-315.8 ps, but that ECO missed the clock plan's skew by 1.0 ps), and
+250 ps designed into the request paths with those spares (branch
+`spare-margin`, -68.7 ps, but that frozen design's setup fell 26 ps below
+release 1.3's recorded figure). The metal design is therefore not signed
+off: its failing checks stand in [signoff/pending](signoff/pending), and
+release 1.4 waits for it ([runs/c10-spare-cells.rst](runs/c10-spare-cells.rst),
+Sections 6 and 7). These figures are from runs made by hand outside `make
+signoff`, which builds and signs off all three designs; with those rows
+the metal design's sign-off ends SIGNOFF OPEN, which is no sign-off.
+`make handoff` writes and checks the views of all three designs.
+
+![Metal-only change](doc/figures/metal_eco.png)
+
+The picture shows ML8 over E19, drawn by `make metal-picture`: the 118
+spares that the change takes, by function, the wires of the 234 rerouted
+nets in blue, and the 22 frozen pins that moved to the change's nets as
+crosses. The ring node and configuration sync lie in the west, the
+crossbar and the ports' requests in the middle of the strip.
 
 ![Spare cells](doc/figures/spare_cells.png)
 
@@ -122,6 +140,21 @@ regions held for the ECO outlined.
 
 ### Release notes
 
+Release 1.4 is not made: it waits for the metal design's sign-off. Main
+holds these changes since release 1.3.
+
+- `peach_xip`: spare cells, 754 and 87 ties on C12's plan, placed after the
+  clock tree on free sites (runs C10 and C12), with their own checks
+  (`make check-spares`, `make spare-picture`).
+- `peach_xip_eco`: built again on C12 (run E19) with the channels between
+  facing macro pins kept free, the new clock gate's output net of clock
+  use, and every spare left free; the ECO's picture names each kind.
+- `peach_xip_metal`: the display priority change (CONTROL[2]), specified,
+  with RTL and bench patches, a patch made at kept modules and proved on
+  the spares, a metal-only route that holds every other net, its picture
+  (`make metal-picture`) and its hand-off views. Its setup at SS and slew
+  are not met (run ML8, [signoff/pending](signoff/pending)).
+
 Release 1.3 (commit d0710a9):
 
 - `peach_xip_eco`: the ECO is a patch of the routed netlist (run E17,
@@ -168,14 +201,14 @@ plan and the ring frame in the first cycle after a ring reset (run V2,
 The table gives each target of the specification against the measured
 figures of both designs in the release run V6 (commit d0710a9), and of the
 three designs as they stand now: the frozen design C12 (commit 376d807),
-the ECO E19 built on it (commit ff2fb90) and the metal-only change ML2 on
-E19 (commit 9db0849), each run by hand outside `make signoff`, from the runs
-named in [runs/](runs/runs.rst). Figures that rest on the SRAMs'
+the ECO E19 built on it (commit ff2fb90, built again equal from the commit
+of ML8) and the metal-only change ML8 on E19 (commit 5d77e5e), each run by hand
+outside `make signoff`, from the runs named in [runs/](runs/runs.rst). Figures that rest on the SRAMs'
 typical-only views are estimates.
 
-| Target | Limit | peach_xip (V6) | peach_xip_eco (V6) | peach_xip (C12) | peach_xip_eco (E19) | peach_xip_metal (ML2) |
+| Target | Limit | peach_xip (V6) | peach_xip_eco (V6) | peach_xip (C12) | peach_xip_eco (E19) | peach_xip_metal (ML8) |
 |---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +73.9 ps, hold +7.6 ps (FF) | setup +50.0 ps, hold +3.3 ps (FF) | setup +60.6 ps, hold +8.0 ps (FF) | setup +50.1 ps, hold +4.1 ps (FF) | **setup -682.1 ps**, hold +5.4 ps (FF, flow) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +73.9 ps, hold +7.6 ps (FF) | setup +50.0 ps, hold +3.3 ps (FF) | setup +60.6 ps, hold +8.0 ps (FF) | setup +50.1 ps, hold +4.1 ps (FF) | **setup -466.5 ps**, hold +3.5 ps (FF) |
 | Hit latency, AR handshake to first R beat | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles (bench) |
 | Peak fill expansion | at least 1.3 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle (bench) |
 | Cells | 42,351 synthesised (the estimate was 48,000) | 51,219 routed, 1,723 of them delay cells | 53,821 routed | 52,249 placed, 841 of them spares and ties | 54,847 placed | 54,847 placed, none added |
@@ -183,18 +216,18 @@ typical-only views are estimates.
 | Outline | 5:2, long side north, 45,900 to 45,930 um2 | 338.85 x 135.54 um, 45,928 um2 | unchanged | unchanged | unchanged | unchanged |
 | Starting utilisation | 52% | 51.9% (routed 56.4%) | unchanged (routed 57.1%) | unchanged | unchanged | unchanged |
 | Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | sdc check passes, slack fails |
-| Port registers at the mean clock arrival | within 30 ps | 14.4 ps (own check, SS) | 14.3 ps (own check, SS) | 13.7 ps (own check, SS) | 13.9 ps (own check, SS) | 13.8 ps (own check, SS) |
-| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 284.8 ps, 29.0 ps | 287.2 ps, 29.5 ps | 287.3 ps, 26.2 ps | 288.9 ps, 27.1 ps | 289.8 ps, 27.5 ps |
-| Clock plan, skew at TT and FF | 30 ps | 27.8 ps, 28.0 ps | 28.2 ps, 28.3 ps | 24.7 ps, 26.1 ps | 25.1 ps, 26.4 ps | 25.1 ps, 26.1 ps |
+| Port registers at the mean clock arrival | within 30 ps | 14.4 ps (own check, SS) | 14.3 ps (own check, SS) | 13.7 ps (own check, SS) | 13.9 ps (own check, SS) | 14.2 ps (own check, SS) |
+| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 284.8 ps, 29.0 ps | 287.2 ps, 29.5 ps | 287.3 ps, 26.2 ps | 288.9 ps, 27.1 ps | 292.9 ps, 28.0 ps |
+| Clock plan, skew at TT and FF | 30 ps | 27.8 ps, 28.0 ps | 28.2 ps, 28.3 ps | 24.7 ps, 26.1 ps | 25.1 ps, 26.4 ps | 24.7 ps, 26.0 ps |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | routed on M2 to M7 | routing check passes | routing check passes | routing check passes |
 | Static IR drop | at most 3% per rail | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate | 1.44%, estimate | 1.44%, estimate | ir check passes, estimate |
 | Scan | 8 chains, full scan | 8 chains of 1,566 or 1,567 flops | 8 chains of 1,595 or 1,596 flops | 8 chains of 1,572 or 1,573 flops | 8 chains of 1,601 or 1,602 flops | 8 chains of 1,601 or 1,602 flops |
 | DRC and LVS | no error beyond a stock block's | both pass | both pass | both pass | both pass | both pass |
 | ECO size | at most 3,700 cells added and 7,000 nets rerouted, from the patch's estimate (specification 12.6) | n/a | 2,967 cells added, 5,741 nets rerouted | n/a | 2,965 cells added, 5,798 nets rerouted | n/a |
-| Metal change size | no cell added, moved or resized; at most 250 nets rerouted, from the change's estimate | n/a | n/a | n/a | n/a | no cell changed, **571 nets rerouted**, 193 spares used |
-| Spare cells | 1% to 2% of the frozen cells, every one free on the ECO | none | none | 754 and 87 ties, 1.64% | 754 of 754 free | 561 of 754 free |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (29) | SIGNOFF PASS (31) | **SIGNOFF FAIL**: slack, electrical (slew on 51 pins), goals, record |
-| Own checks | all pass | all pass | all pass | all pass | all pass, the floorplan check with its channel item | all pass, with 193 spares in use |
+| Metal change size | no cell added, moved or resized; at most 250 nets rerouted, from the change's estimate | n/a | n/a | n/a | n/a | no cell changed, 234 nets rerouted, 118 spares used |
+| Spare cells | 1% to 2% of the frozen cells, every one free on the ECO | none | none | 754 and 87 ties, 1.64% | 754 of 754 free | 636 of 754 free |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (29) | SIGNOFF PASS (31) | **SIGNOFF OPEN**: 27 checks pass (goals with 234 nets among them); slack, electrical (slew on 49 pins) and record stand in the pending list |
+| Own checks | all pass | all pass | all pass | all pass | all pass, the floorplan check with its channel item | all pass, with 118 spares in use |
 
 ## Building and testing
 
