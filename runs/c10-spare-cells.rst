@@ -1,6 +1,6 @@
-=================================================
+==================================================
 C10 onwards: spare cells and the metal-only change
-=================================================
+==================================================
 
 1 Spare cells in the frozen layout (C10)
 ========================================
@@ -170,7 +170,7 @@ registers does not compute the new function from them. C11 was not taken
 further: its clock plan fails, and the patch would not fit the spares.
 
 5 The request form, C12, E19 and the metal layout
-================================================
+=================================================
 
 The patch can be small where the frozen layout has the nets that the
 change acts on. It has nets for the ports' requests (all 378 inputs of the
@@ -243,10 +243,10 @@ spares' drive and places and the depth of the rebuilt pointer logic, not
 the clock tree or the routing.
 
 6 Second and third attempts at the metal layout's timing
-=======================================================
+========================================================
 
 6.1 The patch's form (ML3, ML4 on E19)
--------------------------------------
+--------------------------------------
 
 ML2's worst path showed two causes in the patch itself. The pointer's next
 state was rebuilt from the spare kinds, 18 levels deep, where the frozen
@@ -340,7 +340,7 @@ load fault. C14, the same with 350 ps, held 314 ps after routed repair but
 its setup fell to +7.1 ps at the stage, and it was not taken further.
 
 6.3 Stronger spares without the margin (C15, E22, ML7)
------------------------------------------------------
+------------------------------------------------------
 
 The margin moves the frozen design's sign-off figures beyond the record
 check's window, which only a release records again, and release 1.4 waits
@@ -376,7 +376,7 @@ TT) and slew on 8 pins, all on the net of the frozen x1 inverter
 and ML7 were not kept: main stays on C12 and E19.
 
 6.4 The read view and payload bit, and held routing (ML8 on E19)
----------------------------------------------------------------
+----------------------------------------------------------------
 
 The ring node's CONTROL read and the configuration payload were rebuilt in
 ML2 to ML7 as wide multiplexers, some 55 cells, because flat synthesis left

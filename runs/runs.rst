@@ -144,7 +144,7 @@ E22    2026-12-22   ECO on C15, whole     func     +60.6  0      +2.1    0      
                     check fails)
 ML7    2026-12-22   metal-only on E22,    func     -315.8 -8.6e4 +2.1    0         0     n/a
                     whole sign-off FAIL
-ML8    2026-12-22   metal-only on E19,    func     -466.5 ps -1.7e5 +3.5 ps  0         0     n/a
+ML8    2026-12-22   metal-only on E19,    func     -466.5 -1.7e5 +3.5    0         0     n/a
                     view modules, held
                     route, whole
                     sign-off OPEN
