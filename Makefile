@@ -253,12 +253,14 @@ check-cells-fault: $(FINAL).odb
 	grep -E '^FAIL  outline .* aspect 1\.0000, target 2\.5000' $(BUILD)/fault_outline.log
 
 # Spare cells: the mix from two patches as proved on the netlist (the
-# range invalidation ECO of E17 and the display priority change on E18's
-# netlist, which the spares must hold twice over), their reach and state on
-# a layout, and their picture. The repair and delay figures are E17's, from
-# its run record.
+# range invalidation ECO of E17 and the display priority change on E19's
+# netlist in its two-gate request form, which the spares must hold twice
+# over, the cells of its request modules once more as stronger spares at
+# the ports' requests, and spare flops there for the registers that those
+# modules read), their reach and state on a layout, and their picture. The
+# repair and delay figures are E17's, from its run record.
 SPARE_E17_CONES   ?= build/spare_inputs/e17_cones.txt
-SPARE_METAL_CONES ?= build/spare_inputs/metal_e18_cones.txt
+SPARE_METAL_CONES ?= build/spare_inputs/metal_e19_gates_cones.txt
 CHECK_SPARES       = python3 scripts/spare_reach.py --plan $(SPARE_PLAN) --floorplan $(FLOORPLAN).json \
                      --max-reach-um 150 --ring-reach-um 30
 SPARE_PICTURE      = doc/figures/spare_cells.png
@@ -266,9 +268,13 @@ MACRO_LEFS         = $(filter %fakeram_256x128.lef %fakeram_256x64.lef %fakeram7
 
 spare-plan:
 	python3 scripts/spare_plan.py --cones "range invalidation ECO E17=$(SPARE_E17_CONES)" \
-	    --cones "display priority on E18=$(SPARE_METAL_CONES)" --frozen-cells 51219 --share-pct 1.5 \
+	    --cones "display priority on E19=$(SPARE_METAL_CONES)" --frozen-cells 51219 --share-pct 1.5 \
 	    --repair 187 --hold HB1xp67_ASAP7_75t_L=121 --hold HB3xp67_ASAP7_75t_L=60 --ring 'u_ring_node.*' \
-	    --clusters 87 --reserve 2 --output $(SPARE_PLAN)
+	    --clusters 87 --reserve 2 --at requests=u_crossbar.u_terms --at requests=u_crossbar.u_claim \
+	    --at requests=u_crossbar.u_order --at requests=u_crossbar.u_busy --at requests=u_crossbar.u_defer \
+	    --at-registers 'requests=u_crossbar.display_*,u_config_sync.cfg_display_priority*' \
+	    --offer 'OA221x2_ASAP7_75t_L=8:request gates in one gate' \
+	    --at-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --output $(SPARE_PLAN)
 
 check-spares: $(FINAL).odb
 	$(CHECK_SPARES) --def $(FINAL).def | tee $(BUILD)/check_spares.log

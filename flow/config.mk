@@ -106,6 +106,20 @@ export TNS_END_PERCENT           = 100
 export SETUP_SLACK_MARGIN        = 0
 
 # ----------------------------------------------------------------------
+# Margin for a metal-only change
+# ----------------------------------------------------------------------
+# The repairs keep the paths through these nets this much (ps) inside the
+# period of the clock named (flow/setup.tcl, repair_with_change_margin).
+# The nets are the ports' lookup requests and the inverted bank bits of
+# their beats as the crossbar reads them, named as synthesis of the frozen
+# RTL names them; the patch stage of the display priority change binds its
+# request module's inputs to these nets (build/peach_xip_metal/cones.log,
+# lines "Input ... on frozen net"). The layout stops if one is missing.
+export CHANGE_MARGIN_NETS        = _015486_ _015489_ _015492_ _015495_ _016093_ _016097_ _016099_ net336
+export CHANGE_MARGIN_PS          = 250
+export CHANGE_MARGIN_CLOCK       = core_clk
+
+# ----------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------
 # Mix from scripts/spare_plan.py. A cluster a grid point, at this pitch in
@@ -114,6 +128,10 @@ export SETUP_SLACK_MARGIN        = 0
 export SPARE_PLAN                = flow/spare_plan.txt
 export SPARE_PITCH               = 28 14
 export SPARE_CLUSTER_WIDTH       = 6
+# Place of the plan's at: rows: one cluster at the centre of the drivers
+# of these nets (the ports' lookup requests, as CHANGE_MARGIN_NETS names
+# them)
+export SPARE_AT_NETS             = requests:_015486_,_015489_,_015492_,_015495_
 export SPARE_HOT_REGIONS         = crossbar:u_crossbar.*,u_bank*.lookup_*,u_bank*.compare_* \
                                    ring:u_ring_node.*,u_config_sync.* \
                                    port0:u_port0.skid_*,u_port0.burst_*,u_port0.arready_q* \

@@ -1283,7 +1283,9 @@ set setup_margin [expr {max($::env(SETUP_SLACK_MARGIN), 30)}]
 estimate_parasitics -placement
 lock_frozen
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT)
+repair_with_change_margin {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT)
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
 unlock_frozen

@@ -92,16 +92,23 @@ $(METAL_FROZEN)/1_synth.v: $(ECO_BUILD)/1_synth.v FORCE
 # The patch may use only cells that the layout holds as spares, so the
 # changed RTL is synthesized again from those kinds alone. The endpoints
 # that change are found against the synthesis of the full library.
-SPARE_KINDS        = $(sort $(shell awk '!/^#/ && NF { print $$1 }' $(SPARE_PLAN)))
+# The stronger spares of the plan's at: rows serve cells of the same
+# function (scripts/spare_map.py). Synthesis takes the grid's kinds and the
+# at: rows' cells in the grid's threshold, so that it may build the request
+# modules from the drives that their spares have (a weaker grid kind can
+# give those modules another form, with one gate more).
+SPARE_KINDS        = $(sort $(shell awk '!/^#/ && NF { sub(/_ASAP7_75t_SL$$/, "_ASAP7_75t_L", $$1); print $$1 }' \
+                         $(SPARE_PLAN)))
 
 # The change's modules are kept whole in that synthesis, and the patch is
 # made at their outputs, each standing on frozen nets: the ports' requests
 # (the grants themselves were merged into the ports' and banks' logic), the
 # pointers' frozen next state, the banks' frozen requests, and the frozen
 # D nets of the read response's and the payload's bit 2.
-METAL_KEEP_MODULES = display_terms display_order display_hold display_record display_view
-METAL_KEEP_INSTANCE = u_crossbar.u_terms u_crossbar.u_order u_crossbar.u_hold u_crossbar.u_record \
-                     u_ring_node.u_view u_config_sync.u_view
+METAL_KEEP_MODULES = display_terms display_claim display_order display_busy display_defer display_hold display_record \
+                     display_view
+METAL_KEEP_INSTANCE = u_crossbar.u_terms u_crossbar.u_claim u_crossbar.u_order u_crossbar.u_busy \
+                     u_crossbar.u_defer u_crossbar.u_hold u_crossbar.u_record u_ring_node.u_view u_config_sync.u_view
 
 
 metal-spare-synth: metal-rtl
@@ -132,8 +139,8 @@ $(METAL_CONES): $(METAL_BUILD)/cones.stamp
 	mv $@.new $@
 	@grep -vE '^Refuted' $(METAL_BUILD)/cones.log
 
-$(METAL_MAP): $(METAL_CONES) $(METAL_FROZEN)/6_final.def scripts/spare_map.py
-	python3 scripts/spare_map.py --cones $(METAL_CONES) --def $(METAL_FROZEN)/6_final.def \
+$(METAL_MAP): $(METAL_CONES) $(METAL_FROZEN)/6_final.def scripts/spare_map.py $(SPARE_PLAN)
+	python3 scripts/spare_map.py --cones $(METAL_CONES) --def $(METAL_FROZEN)/6_final.def --plan $(SPARE_PLAN) \
 	    --output $@ --report $(METAL_BUILD)/spare_map.rpt
 
 # ----------------------------------------------------------------------
@@ -211,7 +218,7 @@ METAL_FAULT        = $(METAL_BUILD)/fault_map
 
 metal-map-fault: $(METAL_CONES) $(METAL_FROZEN)/6_final.odb
 	mkdir -p $(METAL_FAULT)
-	python3 scripts/spare_map.py --cones $(METAL_CONES) --def $(METAL_FROZEN)/6_final.def --plant-fault \
+	python3 scripts/spare_map.py --cones $(METAL_CONES) --def $(METAL_FROZEN)/6_final.def --plan $(SPARE_PLAN) --plant-fault \
 	    --output $(METAL_FAULT)/spare_map.txt --report $(METAL_FAULT)/spare_map.rpt | tee $(METAL_FAULT)/map.log
 	STAGE_INPUT=$(METAL_FROZEN)/6_final.odb STAGE_OUT=$(METAL_FAULT)/6_mapped METAL_CONES=$(METAL_CONES) \
 	    METAL_MAP=$(METAL_FAULT)/spare_map.txt THREADS=$(ECO_THREADS) taskset -c $(ECO_CORES) \

@@ -104,8 +104,12 @@ dict for {item spare} $spare_of {
     if {![dict exists $cells $item] && ![dict exists $registers $item]} {
         error "metal: the map names $item, which the patch does not hold"
     }
-    if {[[$inst getMaster] getName] ne $wanted} {
-        error "metal: $item is a $wanted and its spare $spare a [[$inst getMaster] getName]"
+    # A spare of the same function at another drive or threshold serves
+    set pattern {^([A-Z0-9]+?)(x[0-9]+p?[0-9]*f?|xp[0-9]+)_ASAP7_75t_(L|SL|R)$}
+    set master [[$inst getMaster] getName]
+    if {$master ne $wanted && !([regexp $pattern $master - function] && [regexp $pattern $wanted - wanted_function]
+                                && $function eq $wanted_function)} {
+        error "metal: $item is a $wanted and its spare $spare a $master"
     }
     if {[dict exists $taken $spare]} { error "metal: spare $spare is mapped twice" }
     dict set taken $spare $item

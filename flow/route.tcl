@@ -67,11 +67,13 @@ report_stage_timing "global route, clock sized"
 # ----------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------
-if {[worst_setup] < 0 || [worst_hold] < 0} {
+if {[worst_setup] < 0 || [worst_hold] < 0 || [change_margin_slack] < 0} {
     global_route -start_incremental
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     repair_static_nets -global_routing -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+    repair_with_change_margin {
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+    }
     unset_dont_use [hold_cells]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
     set_dont_use [hold_cells]

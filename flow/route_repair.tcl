@@ -27,7 +27,9 @@ proc count_markers {report} {
 # Setup at SS, hold at FF and SS, and the slew and load limits of the
 # constraints, each judged on extracted wires and routed again in place.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-source $::env(ROUTED_REPAIR_TCL)
+repair_with_change_margin {
+    source $::env(ROUTED_REPAIR_TCL)
+}
 detailed_route -check_only -output_drc $reports/drc_final.rpt
 puts "Router violations: [count_markers $reports/drc_final.rpt]"
 puts "Antenna nets after detailed route: [check_antennas -report_file $reports/antenna.rpt]"

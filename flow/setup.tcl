@@ -100,6 +100,52 @@ proc repair_static_nets {estimate args} {
 }
 
 # ----------------------------------------------------------------------
+# Margin for a metal-only change
+# ----------------------------------------------------------------------
+# A change in the metal layers alone can put spare gates on a path but can
+# resize no cell. The ports' requests to the crossbar (CHANGE_MARGIN_NETS)
+# are where the display priority change acts, on the block's tightest loop,
+# so the repairs of the layout keep every path through them
+# CHANGE_MARGIN_PS faster than the clock asks. The margin is put on for the
+# repair that the body runs and taken off after it, so that the stage's
+# reports and limits, and the sign-off's constraints, are the clock's own.
+proc change_margin_nets {} {
+    set nets {}
+    foreach name $::env(CHANGE_MARGIN_NETS) {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} { error "change margin: the layout has no net $name" }
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Worst setup slack with the margin on
+proc change_margin_slack {} {
+    set nets [change_margin_nets]
+    set mode [lindex $::env(SDC_MODES) 0]
+    set_mode $mode
+    set period [get_property [get_clocks $::env(CHANGE_MARGIN_CLOCK)] period]
+    set_max_delay [expr {$period - $::env(CHANGE_MARGIN_PS)}] -through $nets
+    set slack [worst_slack -max]
+    unset_path_exceptions -setup -through $nets
+    return $slack
+}
+
+proc repair_with_change_margin {body} {
+    set nets [change_margin_nets]
+    set mode [lindex $::env(SDC_MODES) 0]
+    set_mode $mode
+    set period [get_property [get_clocks $::env(CHANGE_MARGIN_CLOCK)] period]
+    set_max_delay [expr {$period - $::env(CHANGE_MARGIN_PS)}] -through $nets
+    puts [format "Change margin: %d nets held %.0f ps inside the period, worst slack %.1f ps" \
+        [llength $nets] $::env(CHANGE_MARGIN_PS) [worst_slack -max]]
+    uplevel 1 $body
+    set_mode $mode
+    puts [format "Change margin: worst slack %.1f ps after the repair" [worst_slack -max]]
+    unset_path_exceptions -setup -through $nets
+}
+
+# ----------------------------------------------------------------------
 # Checks shared by the stages
 # ----------------------------------------------------------------------
 # Every endpoint must be timed and every register clocked, in every mode.

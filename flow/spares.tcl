@@ -178,6 +178,8 @@ proc insert_spare_cells {plan_file floorplan_json leaves} {
             set key [string range $place 7 end]
             if {![dict exists $flop_points $key]} { error "spares: $master beside $key, which has no flops yet" }
             set pool [dict get $flop_points $key]
+        } elseif {[string match at:* $place]} {
+            set pool [spare_at_points [string range $place 3 end]]
         } else {
             set pool [expr {$domain eq "ring_clk" ? $ring_points : $points}]
         }
@@ -188,7 +190,7 @@ proc insert_spare_cells {plan_file floorplan_json leaves} {
             dict lappend members [lindex $pool $slot] [list $master $domain]
             lappend taken [lindex $pool $slot]
         }
-        if {$domain ne "-"} { dict set flop_points $domain $taken }
+        if {$domain ne "-" && ![string match at:* $place]} { dict set flop_points $domain $taken }
         incr offset 7
     }
 
@@ -241,6 +243,40 @@ proc insert_spare_cells {plan_file floorplan_json leaves} {
         puts [format "Spares: hot box %s %.1f %.1f %.1f %.1f" {*}$box]
     }
     return $spares
+}
+
+# The point of a place named in SPARE_AT_NETS (name:net,net,...), where
+# the stronger spares of the plan's at: rows go: one cluster at the centre
+# of the nets' drivers, so that the wires between the change's gates stay
+# short (four clusters, one at each driver, left 30 um and more between
+# gates of one path on ML9)
+proc spare_at_points {name} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach item $::env(SPARE_AT_NETS) {
+        lassign [split $item :] place nets
+        if {$place ne $name} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach net_name [split $nets ,] {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} { error "spares: no net $net_name at $name" }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} { error "spares: net $net_name at $name has no driving cell" }
+            lassign [$driver getLocation] x y
+            set sum_x [expr {$sum_x + $x / double($dbu)}]
+            set sum_y [expr {$sum_y + $y / double($dbu)}]
+            incr count
+        }
+        puts [format "Spares: place %s at %.1f %.1f, the centre of %d drivers" $name \
+            [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+        return [list [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $name]]
+    }
+    error "spares: no place $name in SPARE_AT_NETS"
 }
 
 # The leaf net of a clock nearest a point

@@ -542,6 +542,11 @@ class Patch:
             if net in self.visited:
                 continue
             self.visited.add(net)
+            # A bound input reads its frozen net, also where a register
+            # drives it in the new netlist
+            if net in self.bindings:
+                self.new_ids[net] = self.frozen(self.bindings[net])
+                continue
             edge = self.new_signer.boundary(net)
             if edge == "undriven":
                 raise EcoError(f"net {net} of the new netlist has no driver")
@@ -552,9 +557,6 @@ class Patch:
                 elif edge.startswith("port "):
                     edge = f"port {quote(edge[5:])}"
                 self.boundaries[self.new_id(net)] = edge
-                continue
-            if net in self.bindings:
-                self.new_ids[net] = self.frozen(self.bindings[net])
                 continue
             # A kept module is built whole: a frozen net of equal function
             # inside it may lie behind the nets whose loads it takes
@@ -676,12 +678,36 @@ def rectify_at(planner, placed, new, modules, targets, new_points):
             stack.extend(new.inputs[source[1]].values())
         return False
 
+    # An input that a frozen register drives reads a buffer of that
+    # register where the layout has one, rather than loading the register's
+    # own output with the module's wire.
+    def gates_from_register(start):
+        frontier = {start}
+        seen = set()
+        for level in range(64):
+            following = set()
+            for net in frontier:
+                source = placed.driver.get(net)
+                if source is None or source[0] != "inst" or placed.is_boundary(source[1]):
+                    return level
+                seen.add(net)
+                following.update(below for below in placed.inputs[source[1]].values() if below not in seen)
+            if not following:
+                return level
+            frontier = following
+        return 64
+
+    def drive_of(net):
+        master = placed.netlist.instances[placed.driver[net][1]][0]
+        match = re.search(r"x(\d+)", master)
+        return int(match.group(1)) if match else 0
+
     bindings = {}
     for name in sorted(inside):
         for net in new.inputs[name].values():
             source = new.driver.get(net)
             if net in bindings or source is None or source[0] != "inst" or source[1] in inside \
-                    or new.is_boundary(source[1]) or reads_added(net):
+                    or (new.is_boundary(source[1]) and source[1] in planner.added) or reads_added(net):
                 continue
             idle = planner.prover.new.value(net, planner.idle_vector, MASK, planner.idle_memo)
             if not cones.INFORMATIVE_ONES <= ones(idle) <= cones.RANDOM_BITS - cones.INFORMATIVE_ONES:
@@ -692,7 +718,11 @@ def rectify_at(planner, placed, new, modules, targets, new_points):
             hit_set = set(hits)
             first = [frozen for frozen in hits
                      if not any(below in hit_set for below in placed.inputs[placed.driver[frozen][1]].values())]
-            bindings[net] = sorted(first or hits)[0]
+            # Of several such nets (a register's buffers and the inverter
+            # pairs behind them) the one fewest gates from a register is
+            # taken, then the one of the stronger driver
+            bindings[net] = min(first or hits, key=lambda frozen: (gates_from_register(frozen),
+                                                                    -drive_of(frozen), frozen))
             print(f"Input {net} of {name} on frozen net {bindings[net]}")
 
     # The frozen nets that an output may take over are those of the buffer
@@ -1089,14 +1119,17 @@ def prove_patch(placed, new, cells, patch, targets, new_points, added, frozen_na
 # Main
 # ----------------------------------------------------------------------
 def spare_cells(path):
-    """Cells of the spare plan, and the plain flop whose scan twin the
-    spare flop is."""
+    """Cells of the spare plan, each also in the grid's low threshold (the
+    stronger spares of the plan's at: rows are of the super-low one, and
+    the map gives a patch cell a spare of its function at any threshold),
+    and the plain flop whose scan twin the spare flop is."""
     allowed = set()
     with open(path) as handle:
         for line in handle:
             fields = line.split("#")[0].split()
             if fields:
                 allowed.add(fields[0])
+                allowed.add(re.sub(r"_ASAP7_75t_SL$", "_ASAP7_75t_L", fields[0]))
     if not allowed:
         raise EcoError(f"{path} lists no spare cell")
     if "SDFHx1_ASAP7_75t_L" in allowed:

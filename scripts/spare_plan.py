@@ -47,6 +47,14 @@ def read_cones(path, ring_patterns):
     return cells, flops, others
 
 
+def drive_value(text):
+    """Drive of a cell name's suffix: x1p5 is 1.5, xp33 is 0.33, x6f is 6."""
+    text = text.rstrip("f")
+    if text.startswith("xp"):
+        return float("0." + text[2:])
+    return float(text[1:].replace("p", "."))
+
+
 def lvt(master):
     return re.sub(r"_ASAP7_75t_(SL|R)$", "_ASAP7_75t_L", master)
 
@@ -67,6 +75,18 @@ def main():
     parser.add_argument("--reserve", type=float, default=0.0,
                         help="spares of a kind, at least, for each cell of that kind in the patches after the "
                              "first, which the spares must hold")
+    parser.add_argument("--at", action="append", default=[], metavar="PLACE=MODULE",
+                        help="cells of the patches after the first that stand in this module of the new "
+                             "netlist get spares of their own, one drive up and of the lowest threshold, "
+                             "at the place of that name (flow/spares.tcl, SPARE_AT_NETS), as many as the "
+                             "reserve asks")
+    parser.add_argument("--at-lef", help="cell LEF of the lowest threshold, for the cells that --at may take")
+    parser.add_argument("--at-registers", action="append", default=[], metavar="PLACE=PATTERN[,PATTERN]",
+                        help="registers added by the patches after the first whose names match get spare flops "
+                             "of the core clock at the place of that name, as many as the reserve asks")
+    parser.add_argument("--offer", action="append", default=[], metavar="CELL=COUNT:REASON",
+                        help="a kind on the grid that the synthesis from the spare kinds needs to be offered, "
+                             "with its reason, though the patch may not use it")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -139,6 +159,74 @@ def main():
         ring = max(1, round(count * flop_counts["ring_clk"] / sum(flop_counts.values())))
         rows.append((cell, count - ring, "-", "beside:core_clk", kind))
         rows.append((cell, ring, "-", "beside:ring_clk", kind))
+
+    # Stronger spares at the places named, for the cells of the named
+    # modules: one drive up from the patch's cell, of the lowest threshold
+    if args.at:
+        if not args.at_lef:
+            print("ERROR spare_plan: --at needs --at-lef")
+            return 1
+        with open(args.at_lef) as handle:
+            offered = re.findall(r"^MACRO\s+(\S+)", handle.read(), re.M)
+        drives = {}
+        for master in offered:
+            match = DRIVE.match(master)
+            if match:
+                drives.setdefault(match.group(1), []).append((drive_value(match.group(2)), master))
+        for item in args.at:
+            place, _, module = item.partition("=")
+            found = Counter()
+            for _, path, *_ in patches[1:]:
+                with open(path) as handle:
+                    for line in handle:
+                        fields = line.split()
+                        if len(fields) >= 4 and fields[0] == "cell" and fields[3].strip("{}").startswith(module + "."):
+                            found[fields[2]] += 1
+            if not found:
+                print(f"ERROR spare_plan: no patch cell stands in {module}")
+                return 1
+            for master, count in sorted(found.items()):
+                match = DRIVE.match(master)
+                base, drive = match.group(1), drive_value(match.group(2))
+                choices = sorted(drives.get(base, []))
+                if not choices:
+                    print(f"ERROR spare_plan: {args.at_lef} has no {base} for {master}")
+                    return 1
+                stronger = [name for value, name in choices if value > drive]
+                same = [name for value, name in choices if value == drive]
+                cell = (stronger or same or [choices[-1][1]])[0]
+                rows.append((cell, math.ceil(args.reserve * count) if args.reserve else count, "-", f"at:{place}",
+                             f"{base}, {module}"))
+
+    # Spare flops at the places named, for the registers that the patches
+    # after the first add there
+    for item in args.at_registers:
+        place, _, patterns = item.partition("=")
+        regexes = [re.compile(pattern.replace(".", r"\.").replace("*", ".*")) for pattern in patterns.split(",")]
+        count = 0
+        for _, path, *_ in patches[1:]:
+            with open(path) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if len(fields) >= 3 and fields[0] == "register_added" and fields[2] == PLAIN_FLOP \
+                            and any(regex.fullmatch(fields[1].strip("{}")) for regex in regexes):
+                        count += 1
+        if not count:
+            print(f"ERROR spare_plan: no added register matches {patterns}")
+            return 1
+        rows.append((FLOP, math.ceil(args.reserve * count) if args.reserve else count, "core_clk", f"at:{place}",
+                     f"flop, core_clk, {patterns}"))
+
+    for item in args.offer:
+        cell, _, rest = item.partition("=")
+        count, _, reason = rest.partition(":")
+        if not DRIVE.match(cell) or not count.isdigit() or not reason:
+            print(f"ERROR spare_plan: --offer {item} is not CELL=COUNT:REASON")
+            return 1
+        if any(row[0] == cell for row in rows):
+            print(f"ERROR spare_plan: --offer {cell}, which the patches already give a row")
+            return 1
+        rows.append((cell, int(count), "-", "-", f"{base_of(cell)}, offered: {reason}"))
 
     beside("BUFx2_ASAP7_75t_L", round(patch_like * args.repair / first_total), "repair buffer")
     for cell, count in sorted(hold.items()):

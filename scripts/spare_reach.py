@@ -11,6 +11,7 @@ from collections import Counter, defaultdict
 import numpy
 
 SPARE = re.compile(r"^spare_(\d+)_(\d+)$")
+FUNCTION = re.compile(r"^([A-Z0-9]+?)(x\d+p?\d*f?|xp\d+)_ASAP7_75t_(L|SL|R)$")
 TIE = re.compile(r"^spare_tie_(\d+)$")
 SKIP = re.compile(r"^(TAPCELL|FILLER|fakeram|DECAP)")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
@@ -123,6 +124,13 @@ def main():
     def kind_of(name):
         return (spares[name][0], domains.get(name, "-"))
 
+    # Reach is judged by function, since a patch cell may take a spare of
+    # its function at any drive or threshold
+    def function_of(name):
+        master = spares[name][0]
+        match = FUNCTION.match(master)
+        return (match.group(1) if match and not master.startswith("SDFH") else master, domains.get(name, "-"))
+
     found = Counter(kind_of(name) for name in spares)
     wanted = Counter()
     for master, count, domain in plan:
@@ -165,9 +173,10 @@ def main():
     print(f"spare_reach: {args.def_path}, {len(spares)} spares and {len(ties)} ties, {len(logic)} logic cells outside the keep-outs")
     print(f"{'cell':<24} {'clock':<9} {'spares':>6} {'used':>5} {'reach um':>9} {'95% um':>7}  from")
     used_names = {name for name, _, _ in used}
-    for key in sorted(found):
+    functions = Counter(function_of(name) for name in spares)
+    for key in sorted(functions):
         master, domain = key
-        free = numpy.array([cells[name][1:] for name in spares if kind_of(name) == key])
+        free = numpy.array([cells[name][1:] for name in spares if function_of(name) == key])
         cells_from, limit, origin = (ring, args.ring_reach_um, "ring node") if domain == "ring_clk" \
             else (logic, args.max_reach_um, "logic")
         distance = numpy.full(len(cells_from), numpy.inf)
@@ -175,8 +184,8 @@ def main():
             distance = numpy.minimum(distance, numpy.abs(cells_from[:, 0] - x) + numpy.abs(cells_from[:, 1] - y))
         reach = float(distance.max())
         share = float(numpy.percentile(distance, 95))
-        count_used = sum(1 for name in used_names if kind_of(name) == key)
-        print(f"{master:<24} {domain:<9} {found[key]:>6} {count_used:>5} {reach:>9.1f} {share:>7.1f}  {origin}")
+        count_used = sum(1 for name in used_names if function_of(name) == key)
+        print(f"{master:<24} {domain:<9} {functions[key]:>6} {count_used:>5} {reach:>9.1f} {share:>7.1f}  {origin}")
         if reach > limit:
             failures.append(f"{master} {domain} reaches {reach:.1f} um, more than {limit:.1f} um")
     if args.used:
