@@ -27,6 +27,14 @@ export ECO_ROUTED_HOLD_MARGIN = 3
 # Hold margin of paths from the inputs, in ps: the routed margin and the
 # port driver's delay at FF, which the hand-off models leave out
 export ECO_PORT_HOLD_MARGIN = 13
+# Clock tail trim on the routed wires (flow/eco.tcl): leaf nets with a
+# core_clk sink more than ECO_CLOCK_SKEW_TARGET ps below the latest sink at
+# SS take one load cell of ECO_CLOCK_LOAD_CELL a round, for at most
+# ECO_CLOCK_TRIM_ROUNDS rounds. The target keeps 1 ps of the clock plan's
+# 30 ps in hand for the sign-off's own extraction and the metal change.
+export ECO_CLOCK_SKEW_TARGET = 29
+export ECO_CLOCK_LOAD_CELL = BUFx4f_ASAP7_75t_L
+export ECO_CLOCK_TRIM_ROUNDS = 4
 
 ECO_RTL_FILES      = $(sort $(wildcard $(ECO_BUILD)/rtl/*.sv))
 ECO_FROZEN         = $(ECO_BUILD)/frozen

@@ -1534,6 +1534,101 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "ECO hold cells on the routed wires after round $round: $routed_hold_cells, router violations after: $markers"
 }
 
+# ----------------------------------------------------------------------
+# Clock tail trim on the routed wires
+# ----------------------------------------------------------------------
+# The ECO's new and rerouted wires couple onto the frozen trunk: on E25
+# the trunk nets above bank 0's data memories and port 2's read data took
+# 0.4 to 2.1 fF more, the same wires and loads, and those sinks came
+# 4.7 ps later at SS, the earliest only 2.6 ps, so that core_clk's skew
+# went from C18's 28.7 ps to 30.8 ps. No frozen clock cell may change, so
+# the early tail is brought up instead: each frozen leaf net with a sink
+# more than ECO_CLOCK_SKEW_TARGET below the latest sink at SS takes one
+# load cell of ECO_CLOCK_LOAD_CELL a round (its input on the net, its
+# output open), placed among the net's sinks, and only that connection
+# is routed; the arrivals are measured again on the extracted wires after
+# each round.
+set clock_loads 0
+set clock_load_master [[ord::get_db] findMaster $::env(ECO_CLOCK_LOAD_CELL)]
+if {$clock_load_master eq "NULL"} {
+    error "ECO: no cell $::env(ECO_CLOCK_LOAD_CELL) for the clock loads"
+}
+proc clock_tail {} {
+    set latencies [dict get [::clock_arrival::sinks core_clk] func]
+    set latest -inf
+    dict for {pin latency} $latencies {
+        set latest [expr {max($latest, $latency)}]
+    }
+    set threshold [expr {$latest - $::env(ECO_CLOCK_SKEW_TARGET)}]
+    set early {}
+    set earliest inf
+    dict for {pin latency} $latencies {
+        set earliest [expr {min($earliest, $latency)}]
+        if {$latency >= $threshold} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        dict lappend early [$net getName] $iterm
+    }
+    return [list $latest $earliest $early]
+}
+for {set round 1} {$round <= $::env(ECO_CLOCK_TRIM_ROUNDS) + 1} {incr round} {
+    extracted_timing ${out}_trim_$round.spef
+    lassign [clock_tail] latest earliest early
+    puts [format "ECO clock tail, round %d: latest sink %.1f ps, earliest %.1f ps, skew %.1f ps at SS, %d leaf nets below the target of %.1f ps" \
+        $round $latest $earliest [expr {$latest - $earliest}] [dict size $early] $::env(ECO_CLOCK_SKEW_TARGET)]
+    if {![dict size $early] || $round > $::env(ECO_CLOCK_TRIM_ROUNDS)} break
+
+    set trim_insts {}
+    foreach inst [$block getInsts] {
+        dict set trim_insts $inst [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    dict for {name iterms} $early {
+        set net [$block findNet $name]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [iterm_location $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set load [odb::dbInst_create $block $clock_load_master eco_clkload_$clock_loads]
+        [$load findITerm A] connect $net
+        $load setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+        $load setPlacementStatus PLACED
+        puts "ECO clock load [$load getName] on $name, [llength $iterms] sinks below the target"
+        if {![dict exists $touched_nets $name]} {
+            incr rerouted
+        }
+        touch $net
+        incr clock_loads
+    }
+    detailed_placement
+    clear_channels "clock trim round $round"
+    foreach inst [$block getInsts] {
+        if {[dict exists $trim_insts $inst]} {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus [dict get $trim_insts $inst]
+            }
+            continue
+        }
+        incr added_cells
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco_trim_$round.rpt
+    set latest_report $reports/drc_eco_trim_$round.rpt
+    set markers [route_again $latest_report]
+    for {set call 1} {$call <= 4 && $markers > $markers_before} {incr call} {
+        set latest_report $reports/drc_eco_trim_${round}_$call.rpt
+        set markers [route_again $latest_report]
+    }
+    puts "ECO clock loads after round $round: $clock_loads, router violations after: $markers"
+}
+
 set antennas [check_antennas -report_file $reports/antenna_eco.rpt]
 puts "ECO antenna nets after detailed route: $antennas"
 if {$antennas > 0} {

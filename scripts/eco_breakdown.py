@@ -36,6 +36,7 @@ STAGE_CELLS = (
     ("leaf clock buffers", re.compile(r"eco_clkbuf_\d+")),
     ("branch clock buffers", re.compile(r"eco_clkbranch_\d+")),
     ("gate clock taps", re.compile(r"eco_clktap_\d+")),
+    ("clock load cells", re.compile(r"eco_clkload_\d+")),
     ("scan-enable buffers", re.compile(r"eco_sebuf_\d+")),
     ("constant ties", re.compile(r"eco_tie_\d+")),
 )

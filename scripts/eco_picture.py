@@ -26,7 +26,8 @@ SPARE = (110, 0, 150)
 KINDS = (
     ("patch cells", "blue", (30, 90, 230), 1, (r"eco_\d+",)),
     ("new registers", "green", (0, 170, 80), 2, (r".*\$_.*",)),
-    ("clock buffers", "red", (220, 0, 0), 3, (r"eco_clkbuf_\d+", r"eco_clkbranch_\d+", r"eco_clktap_\d+")),
+    ("clock buffers and loads", "red", (220, 0, 0), 3,
+     (r"eco_clkbuf_\d+", r"eco_clkbranch_\d+", r"eco_clktap_\d+", r"eco_clkload_\d+")),
     ("scan-enable buffers and ties", "orange", (255, 140, 0), 3, (r"eco_sebuf_\d+", r"eco_tie_\d+")),
     ("hold cells on routed wires", "magenta", (210, 0, 210), 3, (r"eco_hold_\d+",)),
     ("repair cells", "cyan", (0, 190, 200), 2,
