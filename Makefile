@@ -400,7 +400,7 @@ model:
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-CI_STEPS = model-test function eco-bench flow-ci check-floorplan-fault scan-shift scan-shift-fault \
+CI_STEPS = model-test function eco-bench metal-bench flow-ci check-floorplan-fault scan-shift scan-shift-fault \
            reset-xcheck reset-xcheck-fault
 
 ci:

@@ -368,7 +368,9 @@ produces. The findings are listed in the following table.
        layers, with only D tied (specification, Section 14.3).
      - The floorplan check and ``scripts/scan_shift.py`` on the final
        layouts of C10, C12, E18 and E19 (run record C10 onwards, Sections 1,
-       2 and 5), and on the metal design's layout ML8 with its sign-off.
+       2 and 5), of C18 and E26 (Section 6.5), and on the metal design's
+       layouts ML8 and ML12 with their sign-offs: 8 chains of 1,573 or
+       1,574 flops on C18 and of 1,602 or 1,603 on E26 and ML12.
    * - DR-30
      - A short new path of a metal change, such as the configuration
        capture into the new core copy of CONTROL[2], misses hold at FF, and
@@ -376,9 +378,9 @@ produces. The findings are listed in the following table.
      - medium
      - Spare delay cells (HB1xp67 and HB3xp67) and buffers stand beside the
        spare flops of each clock (specification, Section 14.1).
-     - The metal stage's hold round on the routed wires (ML8: no pin under
-       3 ps at FF, +5.2 ps, no delay cell taken) and the metal design's
-       sign-off hold at FF on ML8 (+3.5 ps).
+     - The metal stage's hold round on the routed wires (ML12: no pin under
+       3 ps at FF, no delay cell taken) and the metal design's sign-off
+       hold at FF on ML12 (+5.3 ps; +3.5 ps on ML8).
    * - DR-31
      - The metal route moves a clock wire, which no cell can then repair,
        with the ECO's SS skew close to its limit.
@@ -386,21 +388,22 @@ produces. The findings are listed in the following table.
      - The metal route keeps every clock net's wires, and the map stage
        stops on any change to a clock net.
      - ``scripts/clock_wires.py`` against E19 in ``make metal``: ML1's
-       router moved six clock nets' wires and the stage stopped; ML2 and
-       ML8 hold the clock nets as special nets while routing and none
-       differs. ``make metal-clock-fault`` fails on a clock wire moved in a
-       copy of ML8's DEF. The clock plan on ML8: 292.9 ps and 28.0 ps at
-       SS.
+       router moved six clock nets' wires and the stage stopped; ML2, ML8
+       and ML12 hold the clock nets as special nets while routing and none
+       differs (1,449 clock nets on ML12). ``make metal-clock-fault`` fails
+       on a clock wire moved in a copy of ML12's DEF. The clock plan on
+       ML12: 293.6 ps and 28.9 ps at SS.
    * - DR-32
      - A mapped spare with one input left on its tie computes the wrong
        function while the layout looks complete.
      - high
      - The mapped netlist is proved against the changed RTL before any wire
        is drawn.
-     - ``make metal-map-fault`` on ML8's map: the proof of the mapped
-       netlist fails ("not proved at 1 endpoints, first spare_29_9/D") with
-       ``spare_26_3/A`` left on its tie. The proof of ML8's mapped netlist
-       passes (562 endpoints).
+     - ``make metal-map-fault`` on ML12's map: the proof of the mapped
+       netlist fails ("not proved at 1 endpoints, first spare_55_4/D") with
+       ``spare_27_4/A1`` left on its tie (on ML8's map: spare_29_9/D with
+       ``spare_26_3/A``). The proof of ML12's mapped netlist passes (562
+       endpoints).
    * - DR-33
      - 101 cells of E17 stand in the channels between facing macro pins.
      - low
@@ -422,13 +425,15 @@ produces. The findings are listed in the following table.
      - No cell of C9 or E17 is spare, so a change found after the masks are
        made needs new base layers.
      - medium
-     - 754 spare cells and 87 ties in C12, their mix from the measured
-       patches, holding the display priority patch twice over, and their
+     - 732 spare cells and 88 ties in C18, their mix from the measured
+       patches, holding the display priority patch twice over, the request
+       cells once more in a cluster at the ports' requests, and their
        places by query (specification, Section 14). The change fits them
-       (ML8, 118 spares) but misses setup at SS by 466.5 ps (run record C10
-       onwards, Sections 6 and 7).
-     - ``make check-spares`` (counts, state and reach) on C10, C12, E18 and
-       E19, and ``make check-spares-fault``.
+       (ML12, 82 spares) and meets setup at SS by 3.2 ps (run record C10
+       onwards, Section 6.5).
+     - ``make check-spares`` (counts, state and reach) on C10, C12, E18,
+       E19, C18 and E26, with every spare in use named on ML12, and
+       ``make check-spares-fault``.
    * - DR-36
      - The metal route rips up and reroutes nets that the change does not
        need, so that the nets rerouted exceed the goal of 250 (571 on ML2,
@@ -438,5 +443,29 @@ produces. The findings are listed in the following table.
        the router works, and only nets in the router's violations are
        freed. The read view and payload bit are patched behind one gate
        each (specification, Sections 13.1 and 13.5).
-     - The metal design's sign-off goals on ML8: 234 nets rerouted, of
-       which 231 change their connections.
+     - The metal design's sign-off goals: 192 nets rerouted on ML12 (234
+       on ML8).
+   * - DR-37
+     - The ECO's new and rerouted wires couple onto frozen clock trunk wires
+       that keep their shape, and move the clock plan, which no frozen cell
+       may then repair (E25: skew 30.8 ps at SS on C18's 28.7 ps).
+     - medium
+     - The ECO stage trims the early tail of the tree on the routed wires
+       with load cells on the leaf nets, measured on extracted wires after
+       each round (specification, Section 12.5).
+     - The clock check on E25 (fails, 30.8 ps) and on E26 with the trim
+       (28.9 ps at SS, 25.5 ps and 26.3 ps at TT and FF), and on ML12,
+       which keeps E26's clock wires.
+   * - DR-38
+     - The display priority change on x1 spares of the grid misses setup at
+       SS on the block's tightest loop (ML8: -466.5 ps), and no cell can
+       be resized in metal.
+     - high
+     - The two-gate request form, the request spares in one cluster at the
+       request drivers with an offered OA221x2 kind, and 250 ps of margin
+       designed into the frozen design's request paths (specification,
+       Sections 13.1, 13.5 and 14.1).
+     - The metal design's sign-off slack on ML12 (+3.2 ps at SS), and the
+       equivalence of the two-gate form to the split form on the whole
+       crossbar, which fails with a planted fault (specification, Section
+       13.1).

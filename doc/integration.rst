@@ -13,6 +13,13 @@ ASAP7. The block is 338.85 x 135.54 um with its long side north. It contains
 ports are given in the Peach-XIP Interface, and its structure in the
 Peach-XIP Specification.
 
+Release 1.4 hands off three designs: the frozen design of run C18, which
+holds spare cells, the range invalidation ECO built on it (run E26) and the
+display priority change built on the ECO in metal alone (run ML12).
+Section 10 gives their hand-off figures; Sections 2 to 8 give those of
+release 1.3 (runs C9 and E17), whose floorplan, pins, macro placement,
+grid and clock plan C18 keeps. Of release 1.3:
+
 The layout handed off is that of run C9, the flow run on the RTL of release
 1.1 (the frozen RTL with its one change after the freeze) with the clock
 tree of release 1.2. The release run V5 built it again bit for bit from
@@ -601,30 +608,77 @@ is given in the README with its run.
 
 From run C10 on, the frozen design and the ECO built on it hold spare
 cells in the base layers, for a change that is found after the masks are
-made (Peach-XIP Specification, Section 14). They are not yet part of a
-release: release 1.3 hands off C9 and E17. The current plan (C12, E19) has
-754 spares and 87 tie cells, and ``make handoff`` writes and checks the
-views of C12, E19 and the metal design. A spare drives
-nothing and has every input tied low to the TIELO cell of its cluster, so
-it adds leakage and the clock load of its flops and nothing else. The 49
-spare flops sit on leaves of the clock trees (29 on ``core_clk``, 20 on
-``ring_clk`` behind the lockup latch of chain 7) and on the scan chains,
-so the chains of C12 hold 1,572 or 1,573 flops.
+made (Peach-XIP Specification, Section 14). Release 1.4 hands off C18,
+E26 and the metal design ML12. C18's plan has 732 spares and 88 tie
+cells. A spare drives nothing and has every input tied low to the TIELO
+cell of its cluster, so it adds leakage and the clock load of its flops
+and nothing else. The 57 spare flops sit on leaves of the clock trees (36
+on ``core_clk``, 21 on ``ring_clk`` behind the lockup latch of chain 7)
+and on the scan chains, so the chains of C18 hold 1,573 or 1,574 flops.
 
 The spares are named ``spare_<cluster>_<n>`` and their ties
-``spare_tie_<cluster>``, with the tie nets ``spare_low_<cluster>``. All 754
-are free on C12 and on E19, by ``make check-spares``. They stand in 87
-clusters over the logic rows, none in a channel between facing macro pins
-or in the rows held beside the tag copies.
+``spare_tie_<cluster>``, with the tie nets ``spare_low_<cluster>``. All 732
+are free on C18 and on E26, by ``make check-spares``. They stand in 87
+clusters over the logic rows and one more, ``spare_87_*``, at the centre
+of the ports' lookup request drivers (133.7 um, 128.9 um), none in a
+channel between facing macro pins or in the rows held beside the tag
+copies.
 
-The display priority change of the Peach-XIP Interface, Section 10, has a
-metal-only layout on E19 (run ML8). It takes 118 spares, 92 of them around
-the crossbar and the ports' requests, 25 around the ring node and
-configuration sync in the west and one in the east, and leaves 636 free,
-spread over the grid as on C12. Against E19 it changes the metal layers M1
-to M7 and the cut layers V1 to V6 alone, on 234 nets: no cell, fill, base
-layer or clock wire differs (the sign-off's frozen check with the base
-layers kept, and ``scripts/clock_wires.py``). M8 and M9, which carry the
-supply straps, do not change. It misses setup at SS, so it is not signed
-off and is no view of the block, though ``make handoff`` writes and checks
-its views too.
+The display priority change of the Peach-XIP Interface, Section 10, is
+the metal-only layout ML12 on E26. It takes 82 spares: 44 around the
+crossbar and the ports' requests in the middle of the strip (14 of them in
+the cluster at the requests), 34 around the ring node and configuration
+sync in the west and 4 between them, and leaves 650 free, spread over the
+grid as on C18. Against E26 it changes the metal layers M1 to M7 and the
+cut layers V1 to V6 alone, on 192 nets: no cell, fill, base layer or clock
+wire differs (the sign-off's frozen check with the base layers kept, and
+``scripts/clock_wires.py``). M8 and M9, which carry the supply straps, do
+not change. A later metal change can use the 650 free spares; the
+cluster at the requests keeps 18 of its 32.
+
+10 Release 1.4 views
+====================
+
+``make handoff`` writes the views of C18 into ``build/peach_xip/handoff/``,
+of E26 into ``build/peach_xip_eco/handoff/`` and of ML12 into
+``build/peach_xip_metal/handoff/``, under the file names of Section 1.1,
+and the hand-off check passes on each (the pin order, the 17 macros'
+placement, the abstract's 838 pins and its supply pins on M9, the four
+timing models and the three parasitics files). The chip takes one of the
+three designs, with all of its views. The pin shapes, the macro placement
+and the outline of the three are those of Sections 3 and 7. The figures of
+the following table are from ``make handoff`` on the layouts of C18 (commit
+98a4e8e), E26 and ML12 (commit 1eaef31), in the hand-off sessions, whose
+timing reads the flow's own extraction and the constraints without the
+port drivers.
+
+=================================== ============ ============ ============
+Figure                              C18          E26          ML12
+=================================== ============ ============ ============
+nets in the parasitics              52,988       55,729       55,803
+clock to output, func, SS and FF    624.1,       651.2,       686.6,
+                                    399.4 ps     416.1 ps     439.4 ps
+setup WNS, func, SS                 +46.1 ps     +45.8 ps     **-24.7 ps**
+hold WNS, func, FF                  +3.1 ps      +4.3 ps      +3.7 ps
+hold WNS, shift, FF                 +2.5 ps      **-0.2 ps**  **-0.2 ps**
+=================================== ============ ============ ============
+
+Two figures of the table read below zero, and neither is a miss of the
+sign-off, which reads its own extraction with the port drivers of the
+constraints.
+
+- ML12's setup at SS in the hand-off session, -24.7 ps (TNS -39.8 ps),
+  is on the path from port 3's error flag through the display priority
+  change's request spares into ``u_crossbar.last_grant[1]``, inside the
+  block. The sign-off reads +3.2 ps on it, and the flow's timer reads
+  -6.6 ps with the sign-off's parasitics, so the difference lies both in
+  the extraction and in the timer's settings. The timing models carry no
+  internal path; a flat timing of the chip with the hand-off parasitics
+  would show it, and should be judged against the block's sign-off.
+- E26's and ML12's hold in shift mode at FF, -0.2 ps, is the removal check
+  of ``ring_rst_n`` into the ring reset synchroniser, without the port
+  driver that the constraints give (about 10 ps at FF; the sign-off reads
+  +8.8 ps with it). The ECO's ring-domain flops take the ring clock tree
+  from 4.2 ps of skew at SS on C18 to 27.0 ps on E26, so the chip's driver
+  of ``ring_rst_n`` must add at least 0.2 ps at FF in shift mode, which any
+  driver does.

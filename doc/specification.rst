@@ -1590,6 +1590,19 @@ new flip-flops and the gate take the scan enable from buffers of their own,
 at most twelve loads each, because the frozen enable buffers were sized for
 their own loads.
 
+The ECO's new and rerouted wires also couple onto frozen tree wires that
+keep their shape. On C18 the trunk above bank 0's data memories and port
+2's read data took 0.4 to 2.1 fF more, and those sinks came 4.7 ps later
+at SS where the earliest came 2.6 ps later, so the skew went from 28.7 ps
+to 30.8 ps (run E25). No frozen clock cell may change, so the ECO stage
+ends with a trim of the early tail on the routed wires: each leaf net with
+a sink more than 29 ps (``ECO_CLOCK_SKEW_TARGET``) below the latest sink at
+SS takes one load cell (``ECO_CLOCK_LOAD_CELL``, BUFx4f, about 1 fF, its
+output open) a round, placed among the net's sinks, and only that
+connection is routed; the arrivals are extracted again after each round,
+for at most four rounds. On C18 it took 7 load cells on 4 leaf nets of
+the decode lanes, and the skew came to 28.9 ps at SS (run E26).
+
 12.6 Patch of the routed netlist
 --------------------------------
 
@@ -1844,14 +1857,39 @@ themselves were merged into the ports' and banks' logic by synthesis.
 it is the same, because a request is held back only while another of the
 same bank stays.
 
-The RTL splits the request module in two, so that the requests pass
-through one holding stage. ``display_terms`` forms, for each of ports 0
-to 2, whether port 3 goes ahead of it (the bit set, port 3's bank equal to
-the port's, and no record at that bank) and whether port 3 stays behind it
-(the bit set, the banks equal, and a record at port 3's bank), from
-registers alone. ``display_order`` then holds back the request of port p
-when port 3 requests and goes ahead of it, and port 3's request when a
-port that it stays behind requests.
+The RTL builds each port's held request as one gate behind terms that
+are themselves one gate from the registers or the requests, because the
+requests lie on the block's tightest loop (Section 13.5). Each bank bit is
+given in both polarities, and the terms of the bit and the records in the
+polarity that makes each step one gate.
+
+- ``display_terms``, from registers alone: for each bank b,
+  ``first_n(b) = not CONTROL[2] or not display_last(b)`` (low while port 3
+  goes first at b) and ``yield_n(b) = not CONTROL[2] or display_last(b)``
+  (low while port 3 yields at b to a port that waits).
+- ``display_claim``, port 3's claim: ``open(1) = not valid(3) or not
+  bank(3) or first_n(1)`` and ``open(0) = not valid(3) or bank(3) or
+  first_n(0)``, each low while port 3 wants bank b and goes first there
+  (``valid(p)`` is port p's lookup request and ``bank(p)`` the bank bit of
+  its beat).
+- ``display_busy``: ``unwanted(b)``, high while none of ports 0 to 2
+  wants bank b.
+- ``display_order``, the requests of ports 0 to 2: ``valid(p) and (not
+  bank(p) or open(1)) and (bank(p) or open(0))``.
+- ``display_defer``, port 3's request: ``valid(3) and (not bank(3) or
+  yield_n(1) or unwanted(1)) and (bank(3) or yield_n(0) or
+  unwanted(0))``.
+
+A request thus passes one gate of the change, behind a term that is one
+gate from port 3's request or from the other ports' requests. An earlier
+form of the same rule (run ML8) formed the terms over three levels from
+the bank bits and held the requests in a stage of two. The whole crossbar
+of each form (this patch's and that of commit 105757d, each over the ECO's
+RTL) was proved equal to the other, with the registers matched by name,
+by Yosys's equivalence commands (``equiv_make``, ``equiv_simple -seq 2``,
+``equiv_induct``: 666 points proved, none left), outside the repository's
+flow. The same proof with one planted fault in ``display_defer`` (an OR
+of the bank 1 term made an AND) failed at 2 points.
 
 The pointer's next state is the round robin's as in the ECO design, reset
 included, and ``display_hold`` keeps the pointer where it was in a cycle in
@@ -1870,8 +1908,10 @@ transfer's payload each load their bit 2 through ``display_view``, which
 adds the bit where the ECO design would load CONTROL: a register read of
 address 0, and an offer of CONTROL to the transfer (``offer_display``, a
 new signal from the ring node to the configuration sync beside the offered
-value). The five modules are kept whole in synthesis for the metal-only
-construction of Section 13.5.
+value). The eight modules (``display_terms``, ``display_claim``,
+``display_busy``, ``display_order``, ``display_defer``, ``display_hold``,
+``display_record`` and ``display_view``) are kept whole in synthesis for
+the metal-only construction of Section 13.5.
 
 A form that held back the requests at each bank (``wanted(b, p)``
 directly) was also tried for the metal-only patch. It is equal in
@@ -1903,7 +1943,8 @@ domain.
        of an applied CONTROL item in the cycle that loads ``cfg_enable``,
        and reset by the core reset
    * - ``bank_crossbar``
-     - ``display_terms`` and ``display_order``, which hold back requests
+     - ``display_terms``, ``display_claim``, ``display_busy``,
+       ``display_order`` and ``display_defer``, which hold back requests
        as Section 13.1 gives, one flop a bank (``display_last``) recording
        a grant to port 3 under the bit with its next state in
        ``display_record``, and ``display_hold``, which holds the pointer on
@@ -1967,10 +2008,12 @@ whole-design figure does not measure the change. No clock gate is added.
 The checks of this section ran on the RTL of the change in its first
 request form (commit addd8c1), in which one module held back the requests
 and the pointer, record, read view and payload were written in the ECO's
-registers. The split form of Section 13.1 is equal in function to it by
-construction, but it was not put through these checks again: it passes
-``make metal-bench`` and the function and equivalence checks of the metal
-design's sign-off (run ML8).
+registers. The later forms of Section 13.1 (the split form of run ML8 and
+the two-gate form from run ML9 on) are equal in function to it by
+construction, and the two-gate form was proved equal to the split form
+(Section 13.1), but neither was put through these checks again: the
+two-gate form passes ``make metal-bench`` (16 of 16 items, commit 98a4e8e)
+and the function and equivalence checks of the metal design's sign-off.
 
 With the bit at 0 the design was checked equal to the ECO design as
 follows. A copy of the patched RTL with the crossbar's priority input and
@@ -2033,32 +2076,38 @@ modules of Section 13.1, each standing on the frozen nets of its inputs:
 the request modules on the ports' requests and bank bits, the pointer hold
 behind the frozen next state, the record on the bank's frozen request, and
 the two view modules behind the frozen D nets of the read response's and
-the payload's bit 2. On E19 the patch is 114 cells and 4 flops, at the 4
-request nets and the 22 endpoints that it drives anew (the crossbar's
-pointers and records, the read response and payload bit, the added
-registers).
+the payload's bit 2. An input that a frozen register drives is bound to
+one of the register's buffered nets, the one with the fewest gates from
+the register and then the strongest driver, so that the change does not
+load the register's own output. In the two-gate form of Section 13.1 on E26 the
+patch is 78 cells and 4 flops on 82 spares (run ML12), against 114 cells
+and 4 flops in the split form on E19 (run ML8).
 
 The metal layout is routed with every net that the map did not change held
 as a special net, so that the router moves no other wire. Where changed
 nets meet violations that the held wires leave no room to mend, the nets
 involved, or at last every signal net, are freed for one more call, the
-clock nets staying held. On E19 (run ML8) 231 nets change their
-connections and 234 are rerouted in all, against the goal of 250.
+clock nets staying held. On E26 (run ML12) 192 nets are rerouted by the
+sign-off's count, against the goal of 250 (234 on E19 in run ML8).
 
 The change stands on the block's tightest loop, from the ports' burst
 registers through the crossbar's grant and back into the burst registers,
-which has 45 to 100 ps to spare at SS at the request nets of E19. The
-request logic adds two holding levels behind three levels of terms from
-the bank bits, built from x1 spares of the grid, so the metal design
-misses setup at SS by 466.5 ps (run record of C10 onwards, Sections 6 and
-7). Two further attempts changed the frozen design and are kept on their
-own branches. Stronger spares of the super-low threshold at the ports'
-requests brought the miss to -315.8 ps, but the ECO on that frozen design
-missed the clock plan's skew at SS by 1.0 ps. A margin of 250 ps designed
-into the request paths by the frozen design's repairs, with those spares,
-brought it to -68.7 ps on 203 endpoints; that frozen design's setup slack
-fell 26 ps below release 1.3's recorded figure, beyond the window that
-the sign-off's record check allows between releases.
+which has 45 to 100 ps to spare at SS at the request nets of E19. Three
+attempts missed setup at SS there (run record of C10 onwards, Section 6):
+the split form on x1 spares of the grid by 466.5 ps (ML8), with stronger
+spares at the requests by 315.8 ps (ML7), and with those spares and a
+margin of 250 ps designed into the request paths by 68.7 ps (ML6). The
+fourth attempt meets it, with three causes taken together: the two-gate
+form of Section 13.1, which puts one gate of the change on each request;
+the spares of the request modules in one cluster at the centre of the
+request drivers, with an offered OA221x2 kind that lets one OA331 gate
+build each request (Section 14.1); and the same margin of 250 ps in the
+frozen design's repairs. The frozen design C18 keeps 251.5 ps on those
+paths after the routed repair and its own setup at +61.4 ps. The metal
+design on it meets setup at SS by 3.2 ps in the sign-off (ML12, on E26),
+and hold at FF by 5.3 ps. The worst path runs from port 3's error flag
+through the claim and order spares into the pointer hold, which the map
+put on two x1 spares of the grid.
 
 14 Spare cells
 ==============
@@ -2080,52 +2129,83 @@ The mix follows the patches that this design has needed, not a stock
 ratio. ``scripts/spare_plan.py`` counts the cells of two patches as proved
 on the netlist before any layout run: the range invalidation ECO of run E17
 (2,331 cells and 227 registers) and the display priority change of Section
-13 in its request form on E18's netlist (189 cells and 4 registers, found
-by the same patch stage from the spare kinds). Every function that holds at
-least 2% of their logic cells gets a kind of its own, at the drive that
-the patches used most, in the low-threshold library. The flops follow the
-patches' registers by clock. Repair buffers and delay cells follow E17's
-measured ratio to its patch (187 repair buffers and 181 hold cells for 2,558
-cells and registers), and they stand beside the spare flops of each clock,
+13 in its two-gate request form on E19's netlist, found by the same patch
+stage from the spare kinds. Every function that holds at least 2% of their
+logic cells gets a kind of its own, at the drive that the patches used
+most, in the low-threshold library. The flops follow the patches'
+registers by clock. Repair buffers and delay cells follow E17's measured
+ratio to its patch (187 repair buffers and 181 hold cells for 2,558 cells
+and registers), and they stand beside the spare flops of each clock,
 because a metal change cannot add a cell and a hold miss at FF on a short
 new path is fixed only with a spare delay cell. The delay cells are split
-two to one between HB1xp67 and the slower HB3xp67. The plan is sized at
-1.5% of the frozen design's 51,219 cells, with the cluster ties counted,
-before the reserve of the display priority patch, which takes it to
-1.64%.
-The following table lists the plan (``flow/spare_plan.txt``, made by
-``make spare-plan``).
+two to one between HB1xp67 and the slower HB3xp67. The display priority
+patch is held twice over (``--reserve 2``): each kind has at least two
+spares for each cell of that kind in the patch.
+
+Three rows serve the change's request logic, which stands on the block's
+tightest loop (Section 13.5):
+
+- ``at:requests``: the cells of the five request modules of Section 13.1
+  are held once more as spares of the super-low threshold, one drive up,
+  in one cluster at the centre of the drivers of the ports' four lookup
+  request nets (``SPARE_AT_NETS``), with six spare flops of ``core_clk``
+  for the registers that those modules read (the records and the core
+  copy of CONTROL[2]).
+- ``offered``: eight OA221x2 spares of the grid, a kind that neither
+  patch used but that lets the mapper build a port's held request as one
+  OA331 gate; synthesis of the patch is given the plan's kinds, so a kind
+  is offered only with its reason.
+- The repairs of the frozen design keep every path through the four
+  request nets and the four inverted bank-bit nets that the request
+  modules read 250 ps inside the period of ``core_clk``
+  (``CHANGE_MARGIN_NETS``, ``CHANGE_MARGIN_PS``): a set_max_delay is put
+  on for each repair after the clock tree, at global route, on extracted
+  wires and in the ECO stage, and taken off after it. The layout stops if
+  one of the nets is missing.
+
+The plan holds 732 spares and 87 cluster ties, 1.60% of the frozen
+design's 51,219 cells. The following table lists it
+(``flow/spare_plan.txt``, made by ``make spare-plan``).
 
 =================== =========================== ======= ===========================
 Kind                Cell                        Count   Placed
 =================== =========================== ======= ===========================
-inverter            INVx1_ASAP7_75t_L           146     grid
-AO32                AO32x1_ASAP7_75t_L          102     grid
-OA332               OA332x1_ASAP7_75t_L         76      grid
-AO21                AO21x1_ASAP7_75t_L          74      grid
-AND2                AND2x2_ASAP7_75t_L          58      grid
+inverter            INVx1_ASAP7_75t_L           143     grid
+AO32                AO32x1_ASAP7_75t_L          100     grid
+OA332               OA332x1_ASAP7_75t_L         78      grid
+AND2                AND2x2_ASAP7_75t_L          38      grid
 OR2                 OR2x2_ASAP7_75t_L           34      grid
 OR3                 OR3x1_ASAP7_75t_L           24      grid
-OA211               OA211x2_ASAP7_75t_L         20      grid
-NAND2               NAND2x1_ASAP7_75t_L         16      grid
-NOR2                NOR2x1_ASAP7_75t_L          16      grid
-AND3                AND3x1_ASAP7_75t_L          15      grid
+NAND2               NAND2x1_ASAP7_75t_L         17      grid
+AND3                AND3x1_ASAP7_75t_L          16      grid
+AO21                AO21x1_ASAP7_75t_L          16      grid
+OA211               OA211x2_ASAP7_75t_L         15      grid
 AO332               AO332x1_ASAP7_75t_L         14      grid
-OR4                 OR4x1_ASAP7_75t_L           10      grid
-flop, core_clk      SDFHx1_ASAP7_75t_L          29      grid
-flop, ring_clk      SDFHx1_ASAP7_75t_L          20      ring node box
+NOR2                NOR2x1_ASAP7_75t_L          13      grid
+OR4                 OR4x1_ASAP7_75t_L           11      grid
+OA331               OA331x1_ASAP7_75t_L         8       grid
+AO33                AO33x2_ASAP7_75t_L          8       grid
+AOI222              AOI222xp33_ASAP7_75t_L      6       grid
+OA221 (offered)     OA221x2_ASAP7_75t_L         8       grid
+flop, core_clk      SDFHx1_ASAP7_75t_L          30      grid
+flop, ring_clk      SDFHx1_ASAP7_75t_L          21      ring node box
+request cells       INVx2, NAND2x1p5, OR2x4,    26      at the requests
+                    OR3x2, OA331x2 (8),
+                    AOI222xp33, all
+                    ``_ASAP7_75t_SL``
+flop, core_clk      SDFHx1_ASAP7_75t_L          6       at the requests
 buffer              BUFx2_ASAP7_75t_L           43      beside the flops (25 core, 18 ring)
-delay cell          HB1xp67_ASAP7_75t_L         28      beside the flops (17 core, 11 ring)
+delay cell          HB1xp67_ASAP7_75t_L         28      beside the flops (16 core, 12 ring)
 delay cell          HB3xp67_ASAP7_75t_L         14      beside the flops (8 core, 6 ring)
 tie high            TIEHIx1_ASAP7_75t_L         15      grid
 cluster tie         TIELOx1_ASAP7_75t_L         87      one a cluster
-total                                           841     1.64% of 51,219
+total                                           819     1.60% of 51,219
 =================== =========================== ======= ===========================
 
-The plan also holds the display priority patch in the request form of
-Section 13.1, as proved on E18's netlist (189 cells and 4 flops), twice
-over: each kind has at least two spares for each cell of that kind in the
-patch (``--reserve 2``), which raised the AO21 spares from 19 to 74.
+The request cells at the requests are 2 INVx2, 4 NAND2x1p5, 4 OR2x4, 4
+OR3x2, 8 OA331x2 and 4 AOI222xp33. A patch cell may take a spare of its
+function at any drive or threshold, and the map gives the spares at the
+requests to the cells that they were planned for.
 
 14.2 Places
 -----------
@@ -2142,7 +2222,12 @@ the tag copies, which stay for the ECO's placement. Each kind is spread
 evenly over the points in serpentine order, ring-domain flops over the
 points of the ring node's box, and buffers and delay cells over the points
 that hold the flops of their clock. C10 and C12 have 87 clusters, 62 of them in the
-boxes.
+boxes. From C16 on, the plan's at: rows stand in one more cluster, with
+its own tie, at the centre of the drivers of the nets that
+``SPARE_AT_NETS`` names (133.7 um, 128.9 um on C18), so that the wires
+between the change's request gates stay short; four clusters, one at each
+driver, left 30 um and more between gates of one path (run ML9). C18 has
+88 clusters and 88 ties, one more tie than the plan counts.
 
 The spares are placed by the clock tree stage after its repair, on free
 sites nearest their point, so that no placed cell moves for them and the

@@ -418,37 +418,174 @@ E19 and ML8 equal by ``cmp`` to the layouts above and gave SIGNOFF PASS for
 SIGNOFF OPEN for ``peach_xip_metal`` (26 passed; slack, electrical and
 record open), with every own check passing, in 63 minutes.
 
+6.5 Fourth attempt: the two-gate request form, one cluster, C16 to C18, E23 to E26, ML9 to ML12
+-----------------------------------------------------------------------------------------------
+
+ML6's worst path ran from port 3's bank bit through three levels of
+terms and two of holding. The fourth attempt changes the form of the
+patch, the places of its spares and the margin together, each for a cause
+that ML6 and ML8 showed.
+
+- Form: the request logic is built so that each port's request passes one
+  gate of the change, of the form ``v and (not bank or x1) and (bank or
+  x0)``, behind terms that are one gate from the registers or the requests
+  (specification, Section 13.1: ``display_terms``, ``display_claim``,
+  ``display_busy``, ``display_order``, ``display_defer``). The form is
+  proved equal to ML8's by Yosys's equivalence commands on the whole
+  crossbar (666 points, none left; the same proof fails with one planted
+  fault), and ``make metal-bench`` passes its 16 items.
+- Kinds: synthesis of the patch is given OA221x2 (``--offer``), so that
+  one OA331 gate builds each held request; the plan holds the request
+  cells once more as super-low-threshold spares one drive up, and six
+  spare flops beside them for the registers that those modules read
+  (``--at-registers``).
+- Places: the spares of the at: rows stand in one cluster at the centre
+  of the drivers of the ports' four request nets. With four clusters, one
+  at each driver (ML9 on E23), gates of one path stood 30 um and more
+  apart, and ML9 read -153.6 ps at the stage.
+- Margin: the repairs of the frozen design keep the paths through the
+  request nets and the bank-bit nets that the modules read 250 ps inside
+  the period, as in C13 (Section 6.2).
+- Bindings: the patch stage binds a kept module's input that a frozen
+  register drives to that register's buffered net, the one with the
+  fewest gates from the register and then the strongest driver, so that
+  the change does not load the register's own output (trials ML9b to ML9d
+  on E23 read -306 to -162 ps at the stage before this rule).
+
+C16, E23, ML9 and C17, E24, ML10 were built on the previous build machine,
+whose logs were not kept; their figures below are those that were read
+from those runs. C18, E25, E26, ML11 and ML12 were built on this machine:
+C18, E25 and ML11 by one ``make signoff`` from commit 98a4e8e (49 minutes
+50 seconds), E26 and ML12 from commit 1eaef31.
+
+=================================== ============ ============ ============ ============
+Figure                              C17          ML10         C18          ML11
+=================================== ============ ============ ============ ============
+spares offered OA221x2              2            on E24       8            on E25
+sign-off                            not run      partial      PASS (29)    OPEN (29,
+                                    whole                                  record)
+setup, SS (sign-off)                n/a          +9.4 ps      +61.4 ps     +8.9 ps
+hold, FF (sign-off)                 n/a          +0.1 ps      +8.2 ps      +5.3 ps
+core_clk insertion, skew, SS        286.1,       290.1,       289.0,       293.6,
+                                    29.6 ps      29.5 ps      28.7 ps      **30.8 ps**
+spares used                         0            n/a          0            82
+nets rerouted (sign-off's count)    n/a          n/a          n/a          193
+=================================== ============ ============ ============ ============
+
+C16, with the four clusters and without the offer, gave SIGNOFF PASS with
+29 checks, the record among them (setup +58.3 ps, hold +5.6 ps). C17's
+own spare check failed: with two OA221x2 spares the kind's reach was
+192.6 um, over the target of 150 um, so C18 offers eight. On C18 the
+request paths held 251.5 ps of margin after the routed repair, and every
+own check passes: the floorplan check (8 chains of 1,573 or 1,574 flops),
+the clock plan (289.0 ps and 28.7 ps at SS, 25.2 ps and 25.7 ps of skew
+at TT and FF), cells (51,996), the spares (732 and 88 ties, each kind
+within its reach, OA331 the farthest at 142.1 um), the reset check and the
+scan shift.
+
+E25, the ECO on C18, gave SIGNOFF PASS in every check (29, with the
+frozen and rebuilt checks run again after the list of excepted cells was
+renewed from it: setup +58.1 ps, hold +5.3 ps; 3,118 cells added, 376
+removed, 4,907 nets rerouted by the stage's count), but missed the clock
+plan's skew at SS: 30.8 ps of 30. Every sink came 2.6 ps later or more,
+with no new load on the trunk; the trunk nets above bank 0's data
+memories and port 2's read data took 0.4 to 2.1 fF more coupling from new
+and rerouted wires (the root net 2.1 fF from one rerouted frozen net, the
+net above the memories 1.7 fF), so those sinks came 4.7 ps later, the
+latest of all, against 2.6 ps for the earliest. A trial with the ECO's
+signal wires held to M2 to M5 (E25a) left the skew at 30.5 ps and
+setup at -23.8 ps at the stage, and was not kept.
+
+E26 adds a clock tail trim to the ECO stage (commit 1eaef31): a leaf net
+with a sink more than 29 ps below the latest at SS takes a BUFx4f load
+cell a round, its output open, placed among the net's sinks, and only
+that connection is routed. Four leaf nets of the decode lanes took 7 load
+cells in four rounds, and the skew came to 28.9 ps at SS, 25.5 ps at TT
+and 26.3 ps at FF, with insertion at most 293.7 ps; the stage's setup
+(+45.8 ps) and hold (+7.5 ps at FF) did not move. It adds 3,125 cells,
+removes 376 and reroutes 4,911 nets by the stage's count.
+
+ML12 is the metal layout on E26: 82 spares for 78 cells and 4 flops, 192
+nets changed, every clock net's wiring equal to E26's. The stage's own
+extraction reads -24.7 ps at SS, on the path from port 3's error flag
+through the claim and order spares (``spare_87_11``, ``spare_87_17``) and
+the frozen request logic into the pointer hold, which the map put on two
+x1 spares of the grid (``spare_43_1``, ``spare_42_6``) ahead of
+``u_crossbar.last_grant[1]``; the sign-off's slack check reads +3.2 ps
+there, and hold +5.3 ps at FF. ML11 on E25, with the same patch and 193
+nets, read -7.5 ps at the stage and +8.9 ps in the sign-off.
+
+The whole sign-offs of E26 and ML12 ran from commit 1eaef31 on the
+layouts above. E26 passed 30 checks; its macros check stopped with an
+error (no file ``build/peach_xip_eco/rtl/miss_unit.sv``) because a fault
+target run beside it rewrote the ECO's patched RTL copies, which that
+check reads, and run alone on the same layout it passed its 15 items.
+ML12's sign-off ended SIGNOFF OPEN with 29 checks passed and only the
+record open, which a release writes: setup +3.2 ps at SS, hold +5.3 ps at
+FF, IR drop 1.44% and 1.32%, the deck and LVS clean, 192 nets rerouted
+against the goal of 250. Every own check passed on both: the floorplan
+check against the frozen DEF (no ECO cell in a channel), cells (54,745,
+SLVT 6.1%), the clock plan (E26: 293.7 ps and 28.9 ps at SS, 25.5 ps and
+26.3 ps of skew at TT and FF; ML12: 293.6 ps, 28.9, 25.5 and 26.2 ps),
+the spares (all 732 free on E26, 82 in use on ML12), the reset check and
+the scan shift (8 chains of 1,602 or 1,603 flops). The planted faults
+fail as they should on these builds: ``make metal-map-fault`` ("not
+proved at 1 endpoints, first spare_55_4/D" with ``spare_27_4/A1`` left on
+its tie), ``make metal-clock-fault``, ``make check-spares-fault``,
+``make eco-patch-fault`` and ``make eco-cones-fault``; the proof of ML12's
+mapped netlist passes at 562 endpoints.
+
+The following table gives the main figures of the three designs that
+release 1.4 hands off.
+
+=================================== ============ ============ ============
+Figure                              C18          E26          ML12
+=================================== ============ ============ ============
+sign-off                            PASS (29)    PASS (30 and OPEN (29,
+                                                 macros)      record)
+setup, SS (sign-off)                +61.4 ps     +58.2 ps     +3.2 ps
+hold, FF (sign-off)                 +8.2 ps      +5.3 ps      +5.3 ps
+core_clk insertion, SS              289.0 ps     293.7 ps     293.6 ps
+core_clk skew, SS, TT, FF           28.7, 25.2,  28.9, 25.5,  28.9, 25.5,
+                                    25.7 ps      26.3 ps      26.2 ps
+cells (netlist and DEF)             51,996       54,745       54,745
+cells added, removed                n/a          3,125, 376   0, 0
+nets rerouted (sign-off's count)    n/a          5,858        192
+spares used                         0 of 732     0 of 732     82 of 732
+=================================== ============ ============ ============
+
 7 Open
 ======
 
-- The metal design misses setup at SS on main: ML8, -466.5 ps on 553
-  endpoints, and -32.5 ps at TT. Its worst path starts at the bank 1
-  record, which the map put on a spare flop of the grid, and runs through
-  the terms and the holding stage into the ports. The best figure is
-  ML6's -68.7 ps on branch ``spare-margin`` (commit fc4dd8d), with stronger
-  spares at the requests and 250 ps designed into the request paths of the
-  frozen design. What limits it there is the depth of the change on the
-  loop: the terms from the bank bits take three levels of the spare kinds
-  (no XNOR among them) and the holding stage two, behind bank bits that
-  arrive about 490 ps into the cycle. The margin moved C13's setup 26 ps
-  below the figure recorded at release 1.3, beyond the record check's
-  window, which only a release records again, and the stronger spares
-  alone (branch ``spare-plan-only``) left an ECO whose skew at SS missed
-  the clock plan by 1.0 ps. Main keeps C12 and E19.
-- Slew on ML8 is over 0.32 ns at 49 pins at SS (worst 0.529 ns at
-  ``spare_10_3/A``), where x1 spares of the grid and frozen x1 drivers
-  drive the change's long wires. ML6, with the stronger spares, had none.
-- The nets rerouted now meet the goal of 250 (234 on ML8), with every
-  unchanged net held while routing and the read view and payload bit
-  behind one gate each.
-- The spare flops are few (29 on ``core_clk``) and follow the grid, so
-  the records land where a spare flop is free: the bank 1 record stands
-  some 35 um below the request logic, at the start of ML8's worst path.
-  The plan holds the flops by the patches' counts, not by where their
-  loads are.
-- The reach target of 150 um is loose for the kinds of few spares (HB3xp67
-  123.7 um on C12, 14 spares), and the delay of such a connection was not
-  estimated.
+- The metal design meets setup at SS by a thin margin: +3.2 ps on ML12 in
+  the sign-off (+8.9 ps on ML11). Its worst path runs from port 3's error
+  flag through the claim and order spares into the pointer hold, which
+  the map put on two x1 spares of the grid 12 to 27 um from the cluster
+  at the requests (``spare_43_1``, ``spare_42_6``). The plan holds no
+  stronger spare for the pointer hold and the record (``display_hold``,
+  ``display_record``), and the map does not weigh a spare's drive. The
+  stage's own extraction reads this path 28 ps worse than the sign-off
+  (-24.7 ps), so the stage does not tell a pass from a miss here.
+- The hand-off sessions of ``make handoff``, which time the flow's own
+  extraction without the port drivers, read ML12's worst path at -24.7 ps
+  at SS (TNS -39.8 ps), where the sign-off reads +3.2 ps; with the
+  sign-off's parasitics the flow's timer reads -6.6 ps. The difference
+  between the two extractions and between the two timers' settings on
+  this path was not traced further (integration notes, Section 10).
+- The frozen tree leaves the ECO little of the clock plan: C18's skew at
+  SS is 28.7 ps of 30, and the ECO's wires took 2.1 ps of it by coupling
+  onto the unchanged trunk (E25). The ECO's clock tail trim brings it back
+  to 28.9 ps with 7 load cells (E26); a frozen tree with more margin was
+  not tried, and the ECO's coupling onto the trunk is not prevented, only
+  made up for.
+- The reach target of 150 um is loose for the kinds of few spares (OA331
+  142.1 um and AOI222 121.2 um on C18), and the delay of such a
+  connection was not estimated.
+- C16, C17, E23, E24, ML9 and ML10 were built on the previous build
+  machine, and their logs were not kept; their figures in Section 6.5 are
+  those read from the runs at the time.
+- The plan counts 87 cluster ties, and C18 holds 88, one more for the
+  cluster at the requests (``spare_plan.py --clusters 87``).
 - C10 was signed off with a plan file whose header named the patches'
   cone files by their machine paths; the committed header names them by
   their build paths, and the rebuilt C10 is equal by ``cmp``.

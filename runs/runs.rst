@@ -148,6 +148,38 @@ ML8    2026-12-22   metal-only on E19,    func     -466.5 -1.7e5 +3.5    0      
                     view modules, held
                     route, whole
                     sign-off OPEN
+C16    2026-12-22   spares at the         func     +58.3  0      +5.6    0         0     n/a
+                    requests in four
+                    clusters, whole
+                    sign-off PASS
+ML9    2026-12-22   metal-only on E23,    func     -153.6 n/a    n/a     0         0     n/a
+                    two-gate form (stage)
+C17    2026-12-22   one cluster, two      func     n/a    n/a    n/a     0         0     n/a
+                    OA221x2 spares,
+                    routed (spare reach
+                    own check fails)
+ML10   2026-12-22   metal-only on E24,    func     +9.4   0      +0.1    0         0     n/a
+                    partial sign-off
+C18    2026-12-22   one cluster, eight    func     +61.4  0      +8.2    0         0     8,902
+                    OA221x2 spares,
+                    whole sign-off PASS
+E25    2026-12-22   ECO on C18, whole     func     +58.1  0      +5.3    0         0     9,238
+                    sign-off PASS, skew
+                    30.8 ps at SS (own
+                    check fails)
+E25a   2026-12-22   ECO on C18, signal    func     -23.8  n/a    +4.5    0         0     n/a
+                    wires M2 to M5
+                    (stage)
+ML11   2026-12-22   metal-only on E25,    func     +8.9   0      +5.3    0         0     9,238
+                    whole sign-off OPEN
+                    (record only)
+E26    2026-12-22   ECO on C18 with the   func     +58.2  0      +5.3    0         0     9,239
+                    clock tail trim,
+                    whole sign-off PASS
+                    (macros run alone)
+ML12   2026-12-22   metal-only on E26,    func     +3.2   0      +5.3    0         0     9,239
+                    whole sign-off OPEN
+                    (record only)
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
@@ -166,8 +198,8 @@ from its partial sign-off (timing and logic checks). Release 1.2 is
 recorded in ``v5-release.rst``, release 1.3 in ``v6-release.rst``. The
 spare cells (C10), the crossbar kept whole (C11) and the trials of the
 display priority patch (MT1 to MT5), C12 and the metal-only layouts ML1 and
-ML2, and the later attempts at the metal layout's timing (ML3 to ML7, C13
-to C15, E20, E22) are recorded in ``c10-spare-cells.rst``,
+ML2, and the later attempts at the metal layout's timing (ML3 to ML12, C13
+to C18, E20 to E26) are recorded in ``c10-spare-cells.rst``,
 the ECO on C10 (E18, E18s) in ``e16-eco-patch.rst``, Section 7. WNS and hold of
 the ECO runs are from the ECO stage's extraction. Their WNS and hold of routed runs come from the flow's
 extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist
