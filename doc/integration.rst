@@ -648,7 +648,8 @@ timing models and the three parasitics files). The chip takes one of the
 three designs, with all of its views. The pin shapes, the macro placement
 and the outline of the three are those of Sections 3 and 7. The figures of
 the following table are from ``make handoff`` on the layouts of C18 (commit
-98a4e8e), E26 and ML12 (commit 1eaef31), in the hand-off sessions, whose
+98a4e8e), E26 and ML12 (commit 1eaef31), and the same again in the release
+run V7 (commit f424f67), in the hand-off sessions, whose
 timing reads the flow's own extraction and the constraints without the
 port drivers.
 

@@ -180,6 +180,11 @@ E26    2026-12-22   ECO on C18 with the   func     +58.2  0      +5.3    0      
 ML12   2026-12-22   metal-only on E26,    func     +3.2   0      +5.3    0         0     9,239
                     whole sign-off OPEN
                     (record only)
+V7     2026-12-22   release 1.4, three    func     +61.4  0      +8.2    0         0     8,902
+                    whole sign-offs PASS
+                    (frozen design;
+                    ECO +58.2 and +5.3,
+                    metal +3.2 and +5.3)
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
@@ -195,7 +200,8 @@ placement's estimates, their routed builds C7 to C9 and the ECOs E13 to E15
 on C9 are recorded in ``c9-clock-tree.rst``, the ECO as a netlist patch
 (E16 and E17, with E15 split by cause) in ``e16-eco-patch.rst``. C9's WNS, hold and area are
 from its partial sign-off (timing and logic checks). Release 1.2 is
-recorded in ``v5-release.rst``, release 1.3 in ``v6-release.rst``. The
+recorded in ``v5-release.rst``, release 1.3 in ``v6-release.rst``, release
+1.4 in ``v7-release.rst``. The
 spare cells (C10), the crossbar kept whole (C11) and the trials of the
 display priority patch (MT1 to MT5), C12 and the metal-only layouts ML1 and
 ML2, and the later attempts at the metal layout's timing (ML3 to ML12, C13

@@ -32,7 +32,13 @@ fills the rows under the north-edge pins.
 
 ## Status
 
-**Main holds release 1.4 of all three designs.** The frozen
+**Release 1.4 is commit f424f67, with no listed miss.** The release run
+V7, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
+commit, gave **SIGNOFF PASS** for all three designs (28, 30 and 29 checks,
+the lock check included), every own check passed on each, and each layout
+came out bit for bit equal to its run below
+([runs/v7-release.rst](runs/v7-release.rst), figures in
+[runs/signoff.csv](runs/signoff.csv)). The frozen
 design `peach_xip` holds spare cells for changes after the masks are
 made, the range invalidation ECO `peach_xip_eco` is built on it with
 every spare free, and the display priority change `peach_xip_metal`
@@ -52,16 +58,14 @@ spares.
   new clock gate's net of clock use, every spare free, and a trim of the
   clock tree's early tail on the routed wires (7 load cells), because the
   ECO's wires coupled onto the frozen trunk and moved the skew at SS to
-  30.8 ps (run E25). **SIGNOFF PASS** in every check (30 in the whole
-  run; macros, which failed there while another job rewrote the ECO's RTL
-  copies that it reads, passed when run alone): setup +58.2 ps, hold
+  30.8 ps (run E25). **SIGNOFF PASS** (30 checks in V7): setup +58.2 ps, hold
   +5.3 ps, 3,125 cells added, 376 removed, 5,858 nets rerouted (goals
   3,700 and 7,000); clock plan 293.7 ps and 28.9 ps at SS.
 - `peach_xip_metal`, run ML12: the display priority change in metal alone
   on E26: 82 spares for 78 cells and 4 flops, 192 nets rerouted (goal
   250), only M1 to M7 and V1 to V6 changed, every clock net's wires kept.
-  Its sign-off passes every check but record (29 checks), which a release
-  writes: setup **+3.2 ps** at SS, hold +5.3 ps at FF; clock plan 293.6 ps
+  **SIGNOFF PASS** (29 checks in V7): setup **+3.2 ps** at SS, hold
+  +5.3 ps at FF; clock plan 293.6 ps
   and 28.9 ps at SS. Three earlier attempts missed setup at SS by 68.7 to 466.5 ps;
   the fourth meets it with a two-gate form of the request logic, the
   request spares in one cluster and an offered OA221x2 kind, on top of the
@@ -73,11 +77,8 @@ tree leaves the ECO 1.3 ps of the clock plan's skew at SS, so that the
 ECO needs its clock trim; both are listed as weaknesses in the run record
 (Section 7), as is the hand-off sessions' reading of ML12's worst path,
 -24.7 ps on the flow's own extraction (integration notes, Section 10).
-The figures above are from runs of commits 98a4e8e and 1eaef31, whose
-flow the release commit keeps; the release run, one
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of the release
-commit, follows. `make handoff` writes and checks the views of all three
-designs.
+`make handoff` writes and checks the views of all three designs, and
+did so in V7.
 [signoff/pending](signoff/pending) is empty.
 
 ![Metal-only change](doc/figures/metal_eco.png)
@@ -152,7 +153,8 @@ regions held for the ECO outlined.
 
 ### Release notes
 
-Release 1.4 (its release run is recorded in runs/ once made):
+Release 1.4 (commit f424f67, release run V7,
+[runs/v7-release.rst](runs/v7-release.rst)):
 
 - `peach_xip`: spare cells, 732 and 88 ties (run C18), placed after the
   clock tree on free sites, their mix from the measured patches, with the
@@ -221,7 +223,8 @@ The table gives each target of the specification against the measured
 figures of the three designs of release 1.4: the frozen design C18 (commit
 98a4e8e, built by `make signoff`), the ECO E26 built on it (commit
 1eaef31) and the metal-only change ML12 on E26 (commit 1eaef31), from the
-runs named in [runs/](runs/runs.rst), made before the release run. The columns of
+runs named in [runs/](runs/runs.rst), which the release run V7 (commit
+f424f67) built again bit for bit with the same figures. The columns of
 release 1.3 (run V6, commit d0710a9) stay for comparison. Figures that rest
 on the SRAMs' typical-only views are estimates.
 
@@ -245,7 +248,7 @@ on the SRAMs' typical-only views are estimates.
 | ECO size | at most 3,700 cells added and 7,000 nets rerouted, from the patch's estimate (specification 12.6) | n/a | 2,967 cells added, 5,741 nets rerouted | n/a | 3,125 cells added, 5,858 nets rerouted | n/a |
 | Metal change size | no cell added, moved or resized; at most 250 nets rerouted, from the change's estimate | n/a | n/a | n/a | n/a | no cell changed, 192 nets rerouted, 82 spares used |
 | Spare cells | 1% to 2% of the frozen cells, every one free on the ECO | none | none | 732 and 88 ties, 1.60% | 732 of 732 free | 650 of 732 free |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (29) | SIGNOFF PASS (30, macros alone) | SIGNOFF OPEN: 29 checks pass, record waits for the release run |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (28 in V7) | SIGNOFF PASS (30 in V7) | SIGNOFF PASS (29 in V7) |
 | Own checks | all pass | all pass | all pass | all pass | all pass, the clock check with the trim | all pass, with 82 spares in use |
 
 ## Building and testing
