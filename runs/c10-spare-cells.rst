@@ -515,6 +515,41 @@ x1 spares of the grid (``spare_43_1``, ``spare_42_6``) ahead of
 there, and hold +5.3 ps at FF. ML11 on E25, with the same patch and 193
 nets, read -7.5 ps at the stage and +8.9 ps in the sign-off.
 
+ML12's map (``build/peach_xip_metal/spare_map.rpt``) gives the spares used
+by kind and place in the following table, with the distance from each
+spare to the point that its connections would put it at (mean and
+largest, sum of x and y, in um). The new wire is 4,057.8 um by half
+perimeter (17,009.5 um with the first free spares), and the longest new
+path 296.4 um of wire (1,163.2 um).
+
+=================== ================ ======= ========= =========
+Kind                Place            Used    Mean      Largest
+=================== ================ ======= ========= =========
+INV                 grid             18      9.5       31.3
+INV                 at the requests  1       5.2       5.2
+AND2                grid             12      8.9       19.2
+OR2                 grid             7       18.7      34.2
+OR2                 at the requests  2       6.0       6.4
+AND3                grid             5       13.9      17.1
+OR3                 grid             3       6.1       8.8
+OR3                 at the requests  2       19.5      20.2
+OR4                 grid             4       23.9      43.3
+AO21                grid             3       5.6       8.7
+AO32                grid             4       6.9       10.4
+AO33                grid             4       14.1      19.6
+OA211               grid             2       16.1      24.5
+OA331               at the requests  4       12.1      22.3
+AOI222              grid             1       14.0      14.0
+AOI222              at the requests  2       8.0       9.6
+NAND2               grid             1       11.1      11.1
+NAND2               at the requests  2       1.9       3.4
+NOR2                grid             1       17.6      17.6
+flop, core_clk      grid and the     3       7.8       17.1
+                    requests (1)
+flop, ring_clk      ring node box    1       2.7       2.7
+total                                82
+=================== ================ ======= ========= =========
+
 The whole sign-offs of E26 and ML12 ran from commit 1eaef31 on the
 layouts above. E26 passed 30 checks; its macros check stopped with an
 error (no file ``build/peach_xip_eco/rtl/miss_unit.sv``) because a fault
