@@ -50,11 +50,18 @@ set_timing_derate -late  -cell_delay 1.10 $memories
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# Core to ring carries ack, reload_request and the read-back data, each
-# either a level into a two-flop synchroniser or a word held until the
-# ring has seen its qualifier. One core period keeps the bits of a word
-# together at the ring's synchronisers, and in shift mode it also bounds
-# the lockup latch at the end of the last chain, whose half-cycle opening
-# stands in for the hold check that the two unbalanced trees cannot give.
+# Core to ring carries the acknowledge, reload request and core ready, each
+# a level into a two-flop synchroniser, and the read-back symbol. One core
+# period bounds the levels, and in shift mode it also bounds the lockup
+# latch at the end of the last chain, whose half-cycle opening stands in
+# for the hold check that the two unbalanced trees cannot give.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# The ring takes the read-back symbol as a word under the synchronised
+# acknowledge, which rises one core period after the symbol is written.
+# Half of that period bounds every bit, so the word has settled well before
+# the acknowledge can reach the ring's first synchroniser stage.
+set_max_delay 500 -ignore_clock_latency \
+    -from [get_cells u_config_sync.response_payload_symbol*] \
+    -to   [get_cells u_config_sync.read_symbol*]

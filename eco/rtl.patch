@@ -252,7 +252,7 @@ diff -ruN a/rtl/config_sync.sv b/rtl/config_sync.sv
    typedef enum logic [1:0] {
      CORE_IDLE,
      CORE_HOLD,
-@@ -180,6 +187,8 @@
+@@ -169,6 +176,8 @@
    logic        request_lost;
    logic        apply_now;
    logic        apply_invalidate;
@@ -261,7 +261,7 @@ diff -ruN a/rtl/config_sync.sv b/rtl/config_sync.sv
    logic        apply_complete;
  
    // A write is applied after four samples of core_busy low in a row, taken
-@@ -190,13 +199,19 @@
+@@ -179,13 +188,19 @@
    // aborts the write.
    assign apply_now = (core_state == CORE_HOLD) & request_synced & !busy_sampled & (hold_quiet == 2'd3);
    assign apply_invalidate = (capture_kind == KIND_REGISTER) & (capture_index == 8'd0) & capture_value[1];
@@ -281,7 +281,7 @@ diff -ruN a/rtl/config_sync.sv b/rtl/config_sync.sv
      end
    end
  
-@@ -288,6 +303,9 @@
+@@ -276,6 +291,9 @@
        cfg_table_base <= 26'd0;
        cfg_counts <= 108'd0;
        cfg_counts_load <= 1'b0;
@@ -291,7 +291,7 @@ diff -ruN a/rtl/config_sync.sv b/rtl/config_sync.sv
        sym_wr_valid <= 1'b0;
        sym_rd_valid <= 1'b0;
        inv_all <= 1'b0;
-@@ -305,6 +323,17 @@
+@@ -292,6 +310,17 @@
          end
        end
        cfg_counts_load <= apply_register & (capture_index >= 8'd2) & (capture_index <= 8'd13);
@@ -309,7 +309,7 @@ diff -ruN a/rtl/config_sync.sv b/rtl/config_sync.sv
        sym_wr_valid <= apply_now & (capture_kind == KIND_SYMBOL_WRITE);
        sym_rd_valid <= apply_now & (capture_kind == KIND_SYMBOL_READ);
        inv_all <= apply_register & apply_invalidate;
-@@ -319,6 +348,26 @@
+@@ -312,6 +341,26 @@
    assign sym_rd_index = capture_index;
  
    // --------------------------------------------------------------------------
@@ -336,7 +336,7 @@ diff -ruN a/rtl/config_sync.sv b/rtl/config_sync.sv
    // Reload after reset
    // --------------------------------------------------------------------------
  
-@@ -343,7 +392,18 @@
+@@ -336,7 +385,18 @@
        end else if ((settle == 2'd3) & !core_ready & !reload_echo_synced) begin
          reload_request <= 1'b1;
        end
@@ -736,7 +736,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
  
    // CONTROL, TABLE_BASE and COUNT1..COUNT12 carry dirty flags
    localparam int REGISTERS = 14;
-@@ -281,6 +283,61 @@
+@@ -289,6 +291,61 @@
      end
    end
  
@@ -798,7 +798,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
    // sticky flags: symbol overrun, dropped frame, dropped read
    always_ff @(posedge ring_clk) begin
      if (!ring_rst_n) begin
-@@ -306,8 +363,9 @@
+@@ -314,8 +371,9 @@
  
    logic        config_pending;
    logic [25:0] register_view [16];
@@ -809,7 +809,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
  
    always_comb begin
      register_view[0] = {25'd0, control_enable};
-@@ -319,6 +377,17 @@
+@@ -327,6 +385,17 @@
      register_view[15] = 26'd0;
    end
  
@@ -827,7 +827,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
    // --------------------------------------------------------------------------
    // Transfer offer
    // --------------------------------------------------------------------------
-@@ -329,6 +398,9 @@
+@@ -337,6 +406,9 @@
    logic [3:0] dirty_index;
    logic       control_first;
    logic       table_dirty;
@@ -837,7 +837,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
  
    assign control_first = dirty[0] & ~control_enable;
    assign table_dirty = |dirty[REGISTERS-1:1];
-@@ -345,6 +417,28 @@
+@@ -353,6 +425,28 @@
      end
    end
  
@@ -866,7 +866,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
    always_comb begin
      offer_valid = 1'b1;
      offer_kind = KIND_SYMBOL_READ;
-@@ -357,6 +451,10 @@
+@@ -365,6 +459,10 @@
        if (dirty_index == 4'd0) begin
          offer_value[1] = invalidate_pending;
        end
@@ -877,7 +877,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
      end else if (symbol_pending) begin
        offer_kind = KIND_SYMBOL_WRITE;
        offer_index = symbol_index;
-@@ -400,6 +498,8 @@
+@@ -408,6 +506,8 @@
              response_address <= frame_address;
              if (frame_address < 8'd16) begin
                response_data <= register_view[frame_address[3:0]];

@@ -68,7 +68,6 @@ module config_sync (
   logic        reload_request;
   logic        status_ready;
   logic [7:0]  response_payload_symbol;
-  logic [7:0]  response_symbol_synced;
 
   bit_sync u_acknowledge_sync (
     .clk   (ring_clk),
@@ -90,19 +89,6 @@ module config_sync (
     .d     (status_ready),
     .q     (status_core_ready)
   );
-
-  // The read answer passes through synchronisers of the same depth as the
-  // acknowledge, so a core reset that clears both between the acknowledge
-  // and its capture here cannot slip a cleared symbol under a set
-  // acknowledge.
-  for (genvar i = 0; i < 8; i++) begin : g_response_sync
-    bit_sync u_response_symbol_sync (
-      .clk   (ring_clk),
-      .rst_n (ring_rst_n),
-      .d     (response_payload_symbol[i]),
-      .q     (response_symbol_synced[i])
-    );
-  end
 
   // A request starts only after the acknowledge has been seen low in two
   // cycles in a row. After a core reset the core can acknowledge the same
@@ -130,9 +116,12 @@ module config_sync (
         request_payload_value <= offer_value;
       end else if (request & acknowledge_synced) begin
         request <= 1'b0;
+        // The read answer is taken as a word under the synchronised
+        // acknowledge. The core holds it from a cycle before the
+        // acknowledge rises, through a core reset too.
         if (request_payload_kind == KIND_SYMBOL_READ) begin
           read_done <= 1'b1;
-          read_symbol <= response_symbol_synced;
+          read_symbol <= response_payload_symbol;
         end
       end
       reload_seen <= reload_request_synced;
@@ -260,8 +249,7 @@ module config_sync (
             end
           end
         end
-        // The acknowledge rises a cycle after the read answer is stored,
-        // so the answer is settled at the ring's synchronisers first.
+        // The acknowledge rises a cycle after the read answer is stored.
         default: begin
           if (!request_synced) begin
             core_state <= CORE_IDLE;
@@ -291,7 +279,6 @@ module config_sync (
       sym_wr_valid <= 1'b0;
       sym_rd_valid <= 1'b0;
       inv_all <= 1'b0;
-      response_payload_symbol <= 8'd0;
     end else begin
       if (apply_register & (capture_index == 8'd0)) begin
         cfg_enable <= capture_value[0];
@@ -308,9 +295,15 @@ module config_sync (
       sym_wr_valid <= apply_now & (capture_kind == KIND_SYMBOL_WRITE);
       sym_rd_valid <= apply_now & (capture_kind == KIND_SYMBOL_READ);
       inv_all <= apply_register & apply_invalidate;
-      if ((core_state == CORE_APPLY) & (capture_kind == KIND_SYMBOL_READ) & sym_rd_done) begin
-        response_payload_symbol <= sym_rd_symbol;
-      end
+    end
+  end
+
+  // Read answer, left out of the core reset so that a reset during its
+  // acknowledge cannot change it under the ring's capture. It is read only
+  // under the acknowledge, which a read raises only after writing it.
+  always_ff @(posedge core_clk) begin
+    if ((core_state == CORE_APPLY) & (capture_kind == KIND_SYMBOL_READ) & sym_rd_done) begin
+      response_payload_symbol <= sym_rd_symbol;
     end
   end
 

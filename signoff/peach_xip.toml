@@ -39,15 +39,16 @@ model = ["sim/fakeram7_256x32.v"]
 # Bench with bound checkers
 # ----------------------------------------------------------------------------
 # The checkers are bound into RTL modules to watch buffer numbers, build
-# steps and state codes, so they act in the coverage runs. The mutant runs
+# steps, state codes and the symbol read answer under its acknowledge, so
+# they act in the coverage runs. The mutant runs
 # flatten the design, which leaves the checkers nothing to bind to, and there
 # these are plain bench runs.
 [[extra_bench]]
 top      = "peach_xip_tb"
 files    = ["tb/axi_host.sv", "tb/flash_model.sv", "tb/ring_driver.sv", "tb/peach_xip_tb.sv",
             "tb/miss_unit_bounds.sv", "tb/code_table_bounds.sv", "tb/offset_cache_bounds.sv",
-            "tb/ring_node_bounds.sv"]
-plusargs = ["+test=fill", "+test=corrupt", "+test=protocol"]
+            "tb/ring_node_bounds.sv", "tb/config_sync_bounds.sv"]
+plusargs = ["+test=fill", "+test=corrupt", "+test=protocol", "+test=symbol_reset"]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -77,9 +78,8 @@ reason = "the ports answer OKAY or SLVERR only, so bit 0 of RRESP is tied low"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_sync.request", "u_config_sync.reload_seen", "u_config_sync.acknowledge",
-          "u_config_sync.reload_request", "u_config_sync.status_ready",
-          "u_config_sync.response_payload_symbol"]
-reason = "two-flop bit_sync chains between core_clk and ring_clk, one a bit: request and reload echo into the core, acknowledge, reload request, status and the read-back symbol into the ring"
+          "u_config_sync.reload_request", "u_config_sync.status_ready"]
+reason = "two-flop bit_sync chains between core_clk and ring_clk, one a bit: request and reload echo into the core, acknowledge, reload request and status into the ring"
 
 [[crossing]]
 scheme = "reset"
@@ -100,7 +100,13 @@ scheme = "qualified"
 from   = ["u_config_sync.request_payload_kind", "u_config_sync.request_payload_index",
           "u_config_sync.request_payload_value"]
 to     = ["u_config_sync.capture_kind", "u_config_sync.capture_index", "u_config_sync.capture_value"]
-reason = "the ring holds the payload while request is high, and the core captures it only in the cycle that request_synced rises"
+reason = "the ring holds the payload while request is high, and the core captures it only while request_synced is high; a ring reset clears payload and request at one edge, and the core then sees request_synced fall inside its hold window and drops the captured item unapplied"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sync.response_payload_symbol"]
+to     = ["u_config_sync.read_symbol"]
+reason = "the core writes the read-back symbol a cycle before it raises acknowledge and keeps it, through a core reset too, until the next symbol read; the ring takes it as a word only while acknowledge_synced is high"
 
 [[crossing]]
 scheme = "other"

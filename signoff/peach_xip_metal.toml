@@ -27,6 +27,18 @@ keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
 reason = "the change uses spare cells of the base layers and moves only their connections and those of the frozen pins it rewires"
 
 # ----------------------------------------------------------------------------
+# Bench with a bound checker
+# ----------------------------------------------------------------------------
+# The checker holds the symbol read answer stable under the acknowledge
+# while core resets land around it. It is bound into config_sync, so it
+# acts in the RTL runs.
+[[extra_bench]]
+top      = "peach_xip_tb"
+files    = ["build/peach_xip_metal/tb/axi_host.sv", "build/peach_xip_metal/tb/flash_model.sv", "build/peach_xip_metal/tb/ring_driver.sv",
+            "build/peach_xip_metal/tb/peach_xip_tb.sv", "build/peach_xip_metal/tb/config_sync_bounds.sv"]
+plusargs = ["+test=symbol_reset"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
@@ -80,9 +92,8 @@ reason = "the ports answer OKAY or SLVERR only, so bit 0 of RRESP is tied low"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_sync.request", "u_config_sync.reload_seen", "u_config_sync.acknowledge",
-          "u_config_sync.reload_request", "u_config_sync.status_ready",
-          "u_config_sync.response_payload_symbol"]
-reason = "two-flop bit_sync chains between core_clk and ring_clk, one a bit: request and reload echo into the core, acknowledge, reload request, status and the read-back symbol into the ring"
+          "u_config_sync.reload_request", "u_config_sync.status_ready"]
+reason = "two-flop bit_sync chains between core_clk and ring_clk, one a bit: request and reload echo into the core, acknowledge, reload request and status into the ring"
 
 [[crossing]]
 scheme = "reset"
@@ -103,7 +114,13 @@ scheme = "qualified"
 from   = ["u_config_sync.request_payload_kind", "u_config_sync.request_payload_index",
           "u_config_sync.request_payload_value"]
 to     = ["u_config_sync.capture_kind", "u_config_sync.capture_index", "u_config_sync.capture_value"]
-reason = "the ring holds the payload while request is high, and the core captures it only in the cycle that request_synced rises"
+reason = "the ring holds the payload while request is high, and the core captures it only while request_synced is high; a ring reset clears payload and request at one edge, and the core then sees request_synced fall inside its hold window and drops the captured item unapplied"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sync.response_payload_symbol"]
+to     = ["u_config_sync.read_symbol"]
+reason = "the core writes the read-back symbol a cycle before it raises acknowledge and keeps it, through a core reset too, until the next symbol read; the ring takes it as a word only while acknowledge_synced is high"
 
 [[crossing]]
 scheme = "other"
