@@ -58,7 +58,7 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
      end
      expect_register(STATUS, 32'h0000_0001);
  
-@@ -2387,6 +2391,642 @@
+@@ -2510,6 +2514,642 @@
    endtask
  
    // ==========================================================================
@@ -701,7 +701,7 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
    // Run selection
    // ==========================================================================
    initial begin
-@@ -2423,6 +3063,8 @@
+@@ -2547,6 +3187,8 @@
        "workload":     test_workload();
        default:        abort({"unknown test ", test_name});
      endcase

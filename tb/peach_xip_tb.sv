@@ -1846,6 +1846,129 @@ module peach_xip_tb;
   endtask
 
   // ==========================================================================
+  // Test: core reset around a symbol read's acknowledge
+  // ==========================================================================
+  // Port 2 holds an SLVERR beat, so the core keeps a captured symbol read
+  // until the beat is let go PHASE core cycles after a ring edge. This moves
+  // the acknowledge through the ring cycle. The core reset acts at the edge
+  // OFFSET core cycles after the one that raises the acknowledge, or would
+  // have raised it.
+  logic [7:0] reset_symbols [4] = '{8'ha5, 8'h5a, 8'hff, 8'h10};
+  logic [7:0] reset_indices [4] = '{8'h17, 8'h6c, 8'hb3, 8'hf0};
+  int         acknowledge_cycles [10];
+  int         answer_cycles [10];
+  int         answers_first = 0;
+  int         answers_again = 0;
+  int         reset_offset_first = -4;
+  int         reset_offset_last = 40;
+  int         reset_phases = 10;
+
+  task automatic symbol_read_reset(input int slot, input int phase, input int offset, input int length,
+                                   input bit calibrate);
+    logic [7:0]  index;
+    logic [7:0]  symbol;
+    logic [31:0] value;
+    int          released;
+    int          answered;
+    string       what;
+
+    index  = reset_indices[slot];
+    symbol = reset_symbols[slot];
+    what   = $sformatf("SYM[%0d] = %h, phase %0d", index, symbol, phase);
+    if (!calibrate)
+      what = $sformatf("%s, core reset at %0d for %0d cycles", what, offset, length);
+
+    u_host2.set_stall(100);
+    issue(2, 26'h000000, 8'd0, 3'd4, INCR, 0, 1'b0);
+    while (outstanding(2) == 0)
+      @(posedge core_clk);
+    u_ring.read(8'h04, index);
+    wait_arready(1'b0, {what, ", capture"});
+    @(posedge ring_clk);
+    wait_cycles(phase);
+    #0.1 u_host2.set_stall(0);
+
+    // Idle port 0 reopens at the edge that raises the acknowledge.
+    fork
+      begin
+        released = 0;
+        if (calibrate) begin
+          do begin
+            @(posedge core_clk);
+            #0.1;
+            released = released + 1;
+          end while (arready[0] !== 1'b1 && released < 400);
+          if (arready[0] !== 1'b1)
+            abort({what, ": port0 did not reopen"});
+          acknowledge_cycles[phase] = released;
+        end else begin
+          wait_cycles(acknowledge_cycles[phase] + offset - 1);
+          #0.3 core_rst_n = 1'b0;
+          wait_cycles(length);
+          #0.2 core_rst_n = 1'b1;
+        end
+      end
+      begin
+        answered = 0;
+        while (!u_ring.response_seen && answered < 20000) begin
+          @(posedge core_clk);
+          answered = answered + 1;
+        end
+      end
+    join
+    value = u_ring.response_value();
+    if (u_ring.response_bytes[23:16] !== index || value !== {24'd0, symbol})
+      fail($sformatf("%s: response %h, expected address %h and data %h", what, u_ring.response_bytes, index,
+                     symbol));
+
+    // An answer taken at the first acknowledge keeps its time, and a read
+    // sent again comes later. An acknowledge that stays high for a ring
+    // period is always sampled, and one that never rose never is.
+    if (calibrate) begin
+      answer_cycles[phase] = answered;
+    end else if (answered == answer_cycles[phase]) begin
+      answers_first = answers_first + 1;
+      if (offset <= 0)
+        fail({what, ": answered before the acknowledge rose"});
+    end else begin
+      answers_again = answers_again + 1;
+      if (offset >= 10)
+        fail({what, ": read sent again after the ring had sampled the acknowledge"});
+    end
+
+    wait_ready();
+    @(posedge core_clk);
+    #0.1;
+    if (arready[0] !== 1'b1)
+      fail({what, ": port0 closed after the core came back"});
+  endtask
+
+  task automatic test_symbol_reset();
+    int round;
+    watchdog_cycles = 1000000;
+    power_on();
+    set_expect(DISABLED, DISABLED);
+    wait_ready();
+    for (int slot = 0; slot < 4; slot++)
+      u_ring.write_symbol(reset_indices[slot], reset_symbols[slot], symbol_gap);
+    wait_ready();
+    for (int phase = 0; phase < reset_phases; phase++) begin
+      symbol_read_reset(phase % 4, phase, 0, 0, 1'b1);
+      $display("NOTE symbol read, phase %0d: acknowledge %0d and answer %0d core cycles after the release", phase,
+               acknowledge_cycles[phase], answer_cycles[phase]);
+    end
+
+    round = 0;
+    for (int offset = reset_offset_first; offset <= reset_offset_last; offset++)
+      for (int phase = 0; phase < reset_phases; phase++) begin
+        symbol_read_reset(round % 4, phase, offset, 2 + round % 4, 1'b0);
+        round = round + 1;
+      end
+    $display("NOTE symbol read under core reset: %0d rounds answered at the first acknowledge, %0d again",
+             answers_first, answers_again);
+  endtask
+
+  // ==========================================================================
   // Test: invalidate all under traffic
   // ==========================================================================
   // Groups 0..31 are pointed at the records of groups 256..287 in flash, so a
@@ -2417,6 +2540,7 @@ module peach_xip_tb;
         test_ring_release();
       end
       "ring_release": test_ring_release();
+      "symbol_reset": test_symbol_reset();
       "invalidate":   test_invalidate();
       "review":       test_review();
       "protocol":     test_protocol();
