@@ -14,8 +14,11 @@ and reset paths, rows DR-17 to DR-23 from a review of the range
 invalidation of the ECO design, both held to the same rules, row DR-24
 from a review of the ECO's goal on rerouted nets, row DR-25 from the
 review of the ECO as a netlist patch, and rows DR-26 to DR-35 from the
-review of the spare cells and the display priority change. Every fix is
-part of the Peach-XIP Specification or the Peach-XIP Interface.
+review of the spare cells and the display priority change. Rows DR-36 to
+DR-38 come from the runs of the ECO and the metal change, and row DR-39
+from a fault of the symbol read answer that was found after release 1.4,
+each held to the same rules. Every fix is part of the Peach-XIP Specification or the
+Peach-XIP Interface.
 
 Testbench runs are named by their plusargs (``test=NAME``), the protocol
 models by their files, and the project's own scripts by the report that each
@@ -223,7 +226,7 @@ produces. The findings are listed in the following table.
      - medium
      - The ring clears the arm flag when the reload begins, because the reset
        sweep has already cleared every line. At most one pass then runs, and
-       the bounds of 2.8 us and 1.4 to 1.8 us hold.
+       the bounds of 2.8 us and 1.3 to 1.8 us hold.
      - ``test=core_reset,range=core_reset`` of the ECO bench, with a core
        reset in a pass after a second arm, and one while an arm waits unsent
        behind a held item, the ports opening within 2,800 and 1,800 cycles of
@@ -469,3 +472,19 @@ produces. The findings are listed in the following table.
        equivalence of the two-gate form to the split form on the whole
        crossbar, which fails with a planted fault (specification, Section
        13.1).
+   * - DR-39
+     - A core reset whose first edge falls just before the ring first
+       samples the acknowledge of a symbol read clears the acknowledge and
+       the read answer at one edge. The eight answer bits crossed through
+       synchronisers of their own, so the ring could take a cleared or
+       partly cleared symbol under a set acknowledge and send it in the
+       0x84 response, with no flag and no repeat of the read.
+     - high
+     - The read answer is left out of the core reset and held from a cycle
+       before the acknowledge rises until the next symbol read. The ring
+       takes it as a word under its synchronised acknowledge, its bits are
+       bounded to half a core period, and the crossing is declared as
+       qualified by the acknowledge (specification, Sections 1.3 and 6.2).
+     - ``test=symbol_reset`` with the bound checker of ``config_sync``,
+       which fails on the RTL of release 1.4, and the sign-off's crossings
+       check.

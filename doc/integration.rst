@@ -130,8 +130,10 @@ west   M7     0.192                     0.160
 3.1 Clocks
 ----------
 
-The two clocks are asynchronous to each other, and both enter on the west
-edge. Their periods and uncertainties are set by the constraints as given in
+The two clocks are asynchronous to each other in function mode, and both
+enter on the west edge. In shift mode ``ring_clk`` comes from the same test
+clock as ``core_clk``, in phase, with its rising edge within 4 ns of that of
+``core_clk`` at the pins (Section 6). Their periods and uncertainties are set by the constraints as given in
 the following table.
 
 ========== ========== ========== ============= =============
@@ -142,40 +144,37 @@ core_clk   1 ns       10 ns      30 ps         10 ps
 ring_clk   10 ns      10 ns      300 ps        10 ps
 ========== ========== ========== ============= =============
 
-The insertion delays of the built trees in run C9 are given in the following
-table. The register mean, the range and the skew are as
+The insertion delays of the built trees in run C19 are given in the
+following table. The register mean, the range and the skew are as
 ``scripts/check_clocks.py`` reads them from the clock arrivals report of the
 routed layout (``5_route_reports/clock_arrivals.tsv``). The range and the
-skew include the clock pins of the 17 macros. The last column is the mean
-register arrival that the sign-off measured.
+skew include the clock pins of the 17 macros.
 
-========== ====== ============== ================== ========== ==============
-Clock      Corner Register mean  Range (ps)         Skew (ps)  Sign-off mean
-                  (ps)                                         (ps)
-========== ====== ============== ================== ========== ==============
-core_clk   SS     270.4          255.8 to 284.8     29.0       273.7
-core_clk   TT     207.1          194.2 to 222.1     27.8       210.4
-core_clk   FF     173.4          161.5 to 189.5     28.0       176.8
-ring_clk   SS     102.4          100.9 to 103.4     2.4        102.0
-ring_clk   TT     73.8           72.4 to 74.7       2.3        73.6
-ring_clk   FF     58.5           57.0 to 59.4       2.3        58.4
-========== ====== ============== ================== ========== ==============
+========== ====== ============== ================== ==========
+Clock      Corner Register mean  Range (ps)         Skew (ps)
+                  (ps)
+========== ====== ============== ================== ==========
+core_clk   SS     270.5          251.6 to 292.5     40.9
+core_clk   TT     210.3          193.2 to 227.2     34.0
+core_clk   FF     178.3          162.3 to 196.6     34.4
+ring_clk   SS     101.2          99.3 to 104.9      5.6
+ring_clk   TT     73.0           71.0 to 76.1       5.2
+ring_clk   FF     58.3           56.1 to 61.2       5.0
+========== ====== ============== ================== ==========
 
-The ``core_clk`` tree meets the clock plan, 300 ps of insertion and 30 ps
-of skew, at all three corners. Its root buffer stands beside the pin, and
-the tree builder's trunk and distribution (four levels, on M6 and M7 with
-double width and spacing) feed 386 clock gates, the 161 of the netlist and
-copies of them by column of the register area, each placed at the centre
-of its registers and driving them directly or through leaf buffers. The
-memories' clock pins hang at the depth of the leaves and arrive 261.8 to
-284.7 ps after the ``core_clk`` pin at SS. Every port register is clocked
-within 14.4 ps of the register mean at SS and 12.0 ps at FF (the sign-off
-reports 13.8 ps at most), inside the window of 30 ps that the port budgets
-assume. The sign-off's clocks check, which judges the port registers and
-the clock slew (35.0 ps at most), passes. It reports a clock skew of
-31.2 ps as a figure without a limit. The timing models carry the insertion
-delays in their arcs, so the chip balances its own tree against the models
-and not against the block's clock pin.
+The ``core_clk`` tree meets the clock plan's 300 ps of insertion, and misses
+its 30 ps of skew at all three corners (specification, Section 11.9). Its
+root buffer stands beside the pin, and the tree builder's trunk and
+distribution (on M6 and M7 with double width and spacing) feed the clock
+gates, those of the netlist and copies of them by column of the register
+area, each placed at the centre of its registers and driving them directly
+or through leaf buffers. The memories' clock pins hang at the depth of the
+leaves and arrive 259.8 to 286.1 ps after the ``core_clk`` pin at SS. Every
+port register is clocked within 18.9 ps of the register mean at SS and
+16.0 ps at FF, inside the window of 30 ps that the port budgets assume. The
+timing models carry the insertion delays in their arcs, so the chip
+balances its own tree against the models and not against the block's clock
+pin.
 
 3.2 Resets
 ----------
@@ -195,7 +194,7 @@ Reset        Synchroniser               Effect alone
 core_rst_n   u_core_reset_sync          The host ports and the flash return close at the assertion.
                                         Bursts in progress are abandoned. After release the tags are
                                         swept (256 cycles) and the configuration is reloaded from the
-                                        ring, and the ports open about 1.1 to 1.4 us after release. The
+                                        ring, and the ports open 1.0 to 1.4 us after release. The
                                         xSPI controller must be reset with ``core_rst_n``.
 ring_rst_n   u_ring_reset_sync          The ring registers return to their reset values, which disables
                                         the cache. The core keeps its contents, bursts already accepted
@@ -376,7 +375,7 @@ macro of lane 2. In shift mode the worst setup slack is at an output, from
 The block has eight scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the flip-flops are ASAP7 scan flops (SDFHx1), clocked on
 the rising edge. In shift mode ``scan_en`` and ``scan_mode`` are high, and
-both clocks run at 100 MHz. ``scan_out`` is gated by ``scan_mode`` and is low
+both clocks run at 100 MHz from one test clock, in phase. ``scan_out`` is gated by ``scan_mode`` and is low
 while it is low. The reset synchronisers are not on the chains, and
 ``scan_mode`` bypasses them. The chains are stitched by location after
 placement and stitched again after the clock tree
@@ -399,7 +398,33 @@ Chain   Flops      Latches  Polarity     Clock at scan_out
 The chains hold 12,534 flops. The four flops of the reset synchronisers are
 the only ones left off. Chain 7 ends with the 435 ring-domain flops, behind
 the lockup latch ``scan_lockup_7`` (DLLx1), so ``scan_out[7]`` leaves on
-``ring_clk``. The polarity counts the scan flops, which have an inverting
+``ring_clk``.
+
+The latch is transparent while ``core_clk`` is low. It opens half a period
+after the last core flip-flop of chain 7 has launched its bit, and the first
+ring-domain flip-flop must take the latch's old bit at its own rising edge
+and the new bit at the next. Let d be the delay of the rising edge of
+``ring_clk`` after that of ``core_clk`` at the pins, T the shift period of
+10 ns, Lc the insertion of ``core_clk`` to the latch, Lr that of ``ring_clk``
+to the flip-flop, q the latch's delay with its wire, and ts and th the
+flip-flop's setup and hold. The chain then shifts correctly while
+Lc + q + ts - Lr - T/2 < d < T/2 + Lc + q - Lr - th. The shift timing of run
+C19 gives the figures in the following table (early to late arrivals with
+the derates), and th is at most 29 ps at SS and 13 ps at FF in the kit's
+Liberty.
+
+====== ============== ============== ========= ======== =====================
+Corner Lc (ps)        Lr (ps)        q (ps)    ts (ps)  Window for d (ns)
+====== ============== ============== ========= ======== =====================
+SS     266 to 309     92 to 109      54        15       -4.7 to +5.2
+FF     181 to 210     53 to 62       28        10       -4.8 to +5.1
+====== ============== ============== ========= ======== =====================
+
+With the 300 ps of setup uncertainty of ``ring_clk`` on the lower bound, the
+rising edges must lie within 4 ns of each other at the pins. A ``ring_clk``
+about half a period late, or with its edge near the falling edge of
+``core_clk`` plus the insertion, shifts chain 7 one bit out of step or
+corrupts it. The polarity counts the scan flops, which have an inverting
 output only, and the inverters on the chain. It follows from the layout and
 can change with each run.
 
@@ -474,7 +499,7 @@ The pass closes the host ports. With the block idle, each arm holds every
 bursts add the time that they take to finish. A host with a real-time demand,
 such as the display controller, must cover this time from its own buffer.
 The reload after a core reset sends five more registers, so the ports open
-1.4 to 1.8 us after release instead of 1.1 to 1.4 us, and up to 2.8 us when
+1.3 to 1.8 us after release instead of 1.0 to 1.4 us, and up to 2.8 us when
 an arm was in transfer at the reset. The pass makes no flash request.
 
 8.2 What stays the same

@@ -35,6 +35,12 @@ scan_in         8      in    scan chain inputs
 scan_out        8      out   scan chain outputs, low while scan_mode is low
 =============== ====== ===== ================================================
 
+``ring_clk`` is asynchronous to ``core_clk`` in function mode. In shift mode
+``ring_clk`` comes from the same test clock as ``core_clk``, in phase, with
+its rising edge within 4 ns of that of ``core_clk`` at the pins, because the
+last chain passes from the core flip-flops into the ring domain through a
+lockup latch (the integration notes, Section 6).
+
 2.2 Host ports
 --------------
 
@@ -277,7 +283,9 @@ A read is answered with a response frame of 7 bytes (hop count 0, command
 the unused upper bits 0). A register read is ready in the cycle after the
 read frame ends. A symbol read is ready after its transfer to the core
 (specification, Section 6.2). The response starts once ``ring_out`` has been
-idle for one cycle. Bytes that arrive while it goes out are held in an 8-byte
+idle for one cycle and no delayed byte waits, so while passing frames are
+delayed it waits until idle runs longer than one cycle have worked the delay
+off. Bytes that arrive while it goes out are held in an 8-byte
 buffer, and idle runs between later frames shrink to one cycle until the delay
 is worked off. A passing frame is therefore delayed by at most 8 cycles, and
 no frame is lost, cut or merged.
@@ -333,8 +341,9 @@ registers are listed in the following table.
      - [0]
      - read
      - 0
-     - core ready. The core is out of reset and its sweep and reload have
-       ended. Synchronised to the ring clock.
+     - core ready. The core is out of reset, its sweep and reload have
+       ended, and no sweep is running, the invalidate-all sweep included.
+       Synchronised to the ring clock.
    * -
      -
      - [1]
@@ -342,7 +351,9 @@ registers are listed in the following table.
      - 0
      - configuration pending. A register or symbol write has been received
        and not yet applied in the core (a dirty register, the pending symbol
-       write or an unfinished transfer).
+       write or an unfinished transfer). It also reads 1 while the reset
+       values after a ring reset, or the reload after a core reset, are being
+       sent.
    * -
      -
      - [8]
@@ -407,7 +418,7 @@ reset of one domain does not reach the other (specification, Section 8).
      - ring reset
    * - portN AR
      - arready low from the assertion, with no burst taken on that edge, and
-       low after release until the sweep and the reload end (1.1 to 1.4 us
+       low after release until the sweep and the reload end (1.0 to 1.4 us
        with the ring running, longer while the ring is in reset)
      - arready low while a configuration item from the ring's reset values
        waits to be applied, otherwise unaffected
@@ -529,8 +540,9 @@ correct result.
    * - A read while another read is outstanding
      - The later one is dropped, and STATUS[10] is set.
    * - A read response against a passing frame
-     - The response waits for one idle output cycle. Passing bytes that
-       arrive meanwhile are delayed by up to 8 cycles, and no frame is lost.
+     - The response waits for one idle output cycle with no delayed byte
+       waiting. Passing bytes that arrive meanwhile are delayed by up to
+       8 cycles, and no frame is lost.
    * - An AR on the edge at which a core reset asserts
      - It is not accepted, because arready falls with the reset.
    * - An AR in the first cycle after a reset ends
@@ -642,7 +654,8 @@ first condition     flip-flop begins with: the reset sweep and the reload of the
                     configuration have finished (STATUS[0]), and no invalidation
                     pass is running.
 Section 5.2,        core ready. The core is out of reset, its sweep and reload
-STATUS[0]           have ended, and no invalidation pass is running. Synchronised
+STATUS[0]           have ended, no sweep is running, the invalidate-all sweep
+                    included, and no invalidation pass is running. Synchronised
                     to the ring clock, so it follows the pass with up to 3 ring
                     cycles of delay at each end.
 =================== ==============================================================
@@ -683,8 +696,9 @@ table and invalidate all of Section 5.3.
 ----------
 
 The ports behave during and after a reset as Section 6 gives, with the
-following changes. After a core reset the reload sends 20 items, so the ports
-open 1.4 to 1.8 us after release with the ring running. When an arm item was
+following changes. After a core reset the reload sends 20 items, and the ports
+open when the last of them is applied, so they open 1.3 to 1.8 us after
+release with the ring running. When an arm item was
 in transfer at the reset, its pass runs once after the reset sweep, and the
 ports open up to 2.8 us after release. An arm that was written but not yet
 sent runs no pass, because the reset sweep has already cleared every line.

@@ -130,7 +130,7 @@ sit at the west end beside their pins. The sketch below is not to scale.
    | port slices, crossbar and return muxes under their pins                 |
    | ring node  |   miss unit, fill buffers, lanes, code table   | flash intf  |
    +-------------------------------------------------------------------------+
-   | bank 0: 4 data, tag | symbol tables, offset tags, offset ways | bank 1   |
+   | bank 0: 4 data, tag | offset ways, symbol tables, offset tags | bank 1   |
    |                     |                                         | tag, data|
    +-------------------------------------------------------------------------+
    west edge: ring, core_clk, ring_clk, resets, scan
@@ -201,9 +201,12 @@ effect.
 
 The domains meet only at the crossings listed in the following table. Every
 crossing is a level that a ``bit_sync`` takes through two flip-flops, or a
-payload that is held static while its qualifying level is high. Paths between
-the domains are bounded to one core period, so that the bits of a held word
-arrive within one capture edge of each other, and they have no hold check.
+word that is held static while its qualifying level is high and is taken
+whole under that level's synchronised copy. Paths between the domains are
+bounded to one core period and have no hold check. The symbol read data is
+bounded to half a core period, so that it has settled well before the
+acknowledge, which rises a core period after it, can reach the ring's first
+synchroniser stage.
 
 =========================== ============ ==============================================
 Signal                      Direction    Method
@@ -212,9 +215,11 @@ request                     ring to core two-flop synchroniser
 request payload             ring to core static while request is high, captured by the
                                          core after it sees request high
 acknowledge                 core to ring two-flop synchroniser
-symbol read data            core to ring static while acknowledge is high, through
-                                         two-flop synchronisers beside the
-                                         acknowledge
+symbol read data            core to ring written a cycle before acknowledge rises
+                                         and held until the next symbol read,
+                                         through a core reset too, and taken
+                                         by the ring as a word while its
+                                         synchronised acknowledge is high
 reload request              core to ring two-flop synchroniser
 reload seen (echo)          ring to core two-flop synchroniser
 core ready (STATUS[0])      core to ring two-flop synchroniser
@@ -458,11 +463,14 @@ unchanged. A consumed frame is executed in the idle cycle after its last byte.
 A consumed frame of the wrong length or with an unknown command is dropped and
 flagged in STATUS.
 
-One read may be outstanding at the node. Its response frame carries the read's
-address in byte 2 and starts once the output has been idle for one cycle.
-Bytes that arrive while the response goes out wait in an 8-byte buffer, and
-runs of idle cycles shrink to one until the delay is worked off, so a passing
-frame is delayed by up to 8 cycles and never lost.
+One read may be outstanding at the node. A read is outstanding from its
+execution until the last byte of its response has been sent. The response
+frame carries the read's address in byte 2. The response starts once
+``ring_out`` has been idle for one cycle and no delayed byte waits, so while
+passing frames are delayed it waits until idle runs longer than one cycle have
+worked the delay off. Bytes that arrive while the response goes out wait in an
+8-byte buffer, and runs of idle cycles shrink to one until the delay is worked
+off, so a passing frame is delayed by up to 8 cycles and never lost.
 
 6 Registers
 ===========
@@ -531,7 +539,10 @@ entry can be installed behind it.
 
 A ring reset clears ``request``. A core reset clears ``acknowledge``, so an
 item that the core had not acknowledged is sent again and applied again, which
-is harmless because every item is idempotent. The core applies a captured item
+is harmless because every item is idempotent. A core reset leaves the answer
+of a symbol read as it is, so a reset while the acknowledge is high cannot
+change the symbol that the ring takes, whether the ring still sees that
+acknowledge or sends the read again. The core applies a captured item
 only after it has seen ``request`` high for four more cycles, so a capture
 that a ring reset overtook is dropped. An item whose application has already
 started when the ring resets is completed but not acknowledged. The ECO
@@ -606,7 +617,8 @@ into the R register when the R register is free, which keeps the five cycles
 of Section 7.1. Otherwise the beat is written into its slot. The slots have
 two write ports, one for bank results and one for the fill forward, so a hit
 and a forward can reach one port in the same cycle. Slots drain to R in order,
-so one port's responses stay in AR order whatever their IDs. A miss blocks
+so one port's responses stay in AR order whatever their IDs. A beat frees its
+slot when it enters the R register. A miss blocks
 only its own port, and only once that port's slots are used up.
 
 A burst that is illegal, or that arrives while the cache is disabled, issues
@@ -774,8 +786,8 @@ reaches the core domain.
 --------------------
 
 The host ports and the flash return close at once, and every core flip-flop
-except the gated data registers resets at the first core clock edge in
-reset. Bursts in progress are
+except the gated data registers and the symbol read answer (Section 6.2)
+resets at the first core clock edge in reset. Bursts in progress are
 abandoned, so bursts accepted before the reset receive no further beats, and
 the system resets their hosts with the core or discards those reads. The xSPI
 controller is reset by ``core_rst_n`` with this block, so no flash return is
@@ -786,8 +798,11 @@ After release, the tag copies and the offset tags are cleared by a sweep of
 256 cycles. The core first finishes an item that the ring was still
 requesting, then raises its reload request. The ring marks CONTROL,
 TABLE_BASE and COUNT1..COUNT12 dirty, sends them, and ends with a reload done
-item. The ports open when the sweep and the reload are both done, which with
-the ring running is about 15 transfers, or 1.1 to 1.4 us, after release. If
+item. The ports open when the sweep is done and the reload done item is
+applied, before its acknowledge. With the ring running and the core idle the
+first request leaves a few ring cycles after release, so the reload takes 14
+transfers of Section 6.2 in full and part of the fifteenth, and the ports
+open 1.0 to 1.4 us after release. If
 the ring is itself in reset, the core waits. The symbol tables, the ring
 registers and the STATUS flags keep their contents, and STATUS[0] reads 0
 until the ports open.
@@ -926,42 +941,49 @@ the synthesised cell area by the same formula.
 ---------------------------
 
 Each macro has its signal pins on its west edge on M4 and obstructs M1 to M4
-over its whole area, so routes can cross a macro on M5 to M7 only. Every
-macro is paired with a neighbour across a channel that both face, the western
-macro of a pair mirrored about its vertical axis (MY). The row from west to
-east is given below, with each channel's pin count and width.
+over its whole area, so routes can cross a macro on M5 to M7 only. Macros are
+paired across a channel that both face, the western macro of a pair mirrored
+about its vertical axis (MY). The offset ways, and the symbol tables of two
+lanes each, stand in stacked pairs of 42 um macros, so that each fills one
+84 um column. The two tag copies face channels of their own toward the
+middle group, which take the width that the rest of the row leaves. The row
+as the floorplan script builds it is given below from west to east, with each
+channel's pin count and its width between the macro edges.
 
-================================== ======= ====== ============================
-Macros (west to east)              Orient  Pins   Channel to the east (um)
-================================== ======= ====== ============================
-bank 0 data way 0                  MY      267    17.2 (534 pins)
-bank 0 data way 1                  R0      267    none, back to back
-bank 0 data way 2                  MY      267    17.2 (534 pins)
-bank 0 data way 3                  R0      267    none, back to back
-bank 0 tag copy                    MY      139    9.3 (289 pins)
-symbol tables, lanes 0 and 1       R0      150    none, back to back
-symbol tables, lanes 2 and 3       MY      150    7.3 (225 pins)
-offset tags                        R0      75     none, back to back
-offset ways 0 and 1                MY      278    13.4 (417 pins)
-bank 1 tag copy                    R0      139    none, back to back
-bank 1 data way 0                  MY      267    17.2 (534 pins)
-bank 1 data way 1                  R0      267    none, back to back
-bank 1 data way 2                  MY      267    17.2 (534 pins)
-bank 1 data way 3                  R0      267    row end
-================================== ======= ====== ============================
+====================================== ======= ====== ========================
+Macros (west to east)                  Orient  Pins   Channel to the east (um)
+====================================== ======= ====== ========================
+bank 0 data way 0                      MY      267    17.84 (534 pins)
+bank 0 data way 1                      R0      267    none, back to back
+bank 0 data way 2                      MY      267    17.84 (534 pins)
+bank 0 data way 3                      R0      267    none, back to back
+bank 0 tag copy                        MY      139    9.96 (139 pins)
+offset ways 0 and 1, stacked           MY      278    14.65 (428 pins)
+symbol tables, lanes 0 and 1, stacked  R0      150    none, back to back
+symbol tables, lanes 2 and 3, stacked  MY      150    8.70 (225 pins)
+offset tags                            R0      75     9.95 (139 pins)
+bank 1 tag copy                        R0      139    none, back to back
+bank 1 data way 3                      MY      267    17.84 (534 pins)
+bank 1 data way 2                      R0      267    none, back to back
+bank 1 data way 1                      MY      267    17.84 (534 pins)
+bank 1 data way 0                      R0      267    row end
+====================================== ======= ====== ========================
 
-The channel width is the pin count divided by the vertical tracks that the
-channel offers. M3, M5 and M7 give 27.8, 20.8 and 15.6 tracks per um. The
-power straps take about 9% of M5, and half of the remainder is planned for
-signals, which leaves 31.2 tracks per um. The widths include the macro halos
-on both sides. Routes that climb over the macros on M5 and M7 relieve the
-channels, so the widths are an upper bound that the congestion map of the
-first placement checks. The row is 209.0 um of macros, 98.8 um of channels and
-10.8 um of halos at the five back-to-back joints (2.16 um each), 318.6 um in
-all, and it leaves 9.9 um of the 328.5 um core for the two row ends. With
+The offset tags have no pins on their east edge, so the channel east of them
+carries bank 1's tag copy alone. A channel's planned width is its pin count
+divided by the vertical tracks that it offers, plus a halo of 1.08 um on each
+side, rounded up to the site. M3 and M5 give 27.8 and 20.8 tracks per um, of
+which 70% is planned for the macro pins (MACRO_CHANNEL_TRACK_SHARE), which
+leaves 34.0 tracks per um. M7 stays free for the long routes between the
+north pins and the row. Routes that climb over the macros on M5 and M7
+relieve the channels, so the widths are an upper bound that the congestion
+map of the first placement checks. The row is 209.0 um of macros, 114.6 um
+of channels and 10.9 um at the five back-to-back joints (two halos each),
+334.5 um in all, and it fills the 334.53 um core from its west edge. With
 fewer lanes the middle group loses one column of 8.36 um per missing pair of
-symbol tables, and its channel shrinks with the pin count. The logic strip
-above the row is 128.8 - 84 - 1.1 = 43.7 um high.
+symbol tables, and its channel shrinks with the pin count. The stacked
+columns are 84.1 um high (0.1 um between the two macros), so the logic strip
+above the row is 131.2 - 84.1 - 1.1 = 46.0 um high.
 
 11.3 North edge
 ---------------
@@ -983,7 +1005,7 @@ pitch) and M7 (0.064 um). With every pin at least four tracks from the next on
 its own layer, the edge holds 6,750 / 4 + 5,060 / 4 = 2,950 pins, so the 796
 pins use 27% of it. The edge is therefore not limited by pin
 count. The routing behind it is, because the four 128-bit return paths, the
-crossbar and the forward path share the 43.7-um strip, which is why the port
+crossbar and the forward path share the 46.0-um strip, which is why the port
 slices sit directly under their pins.
 
 11.4 Cycle budget
@@ -1187,6 +1209,16 @@ the insertion estimate lie mostly in the trunk's wire, which the router
 laid at the default width although the net carries the wide rule (22.7 ps
 against 10.7 ps estimated).
 
+The tree of run C19, built by the same steps on the placement of the RTL
+with the symbol read change, misses the plan: 292.5 ps of insertion and
+40.9 ps of skew at SS, 34.0 ps at TT and 34.4 ps at FF. The builder's
+distribution placed whole subtrees of 300 to 600 registers 10 to 12 ps
+early and others up to 10 ps late on the routed wires, against the 10 ps of
+spread that the budget above allows, and gave one group of gates an extra
+buffer level. Sizing the distribution buffers to their subtrees' mean
+(``flow/clock_balance.tcl``) took the skew at SS from 46.3 to 40.9 ps. The
+miss is listed in ``signoff/pending``.
+
 Three earlier trees, each a trunk from the pin to the centre of the register
 area with a binary spine to 4 or 8 taps and the builder below the taps, missed
 this budget before routing (runs D1 to D3 of the run record of the clock
@@ -1266,8 +1298,10 @@ reload ends, so no line can be installed in between. An arm written after the
 reload has begun is sent in the reload and runs its pass.
 
 The reload of Section 8.1 sends the five range registers with the others. It
-is therefore 19 registers and the reload done, 20 transfers of 7 to 9 ring
-cycles, or 1.4 to 1.8 us with the ring running and the core idle.
+is therefore 19 registers and the reload done. The ports open when the reload
+done is applied, so the reload takes 19 transfers of 7 to 9 ring cycles in
+full and part of the twentieth, and the ports open 1.3 to 1.8 us after
+release with the ring running and the core idle.
 
 12.2 Arming
 -----------
@@ -1407,7 +1441,7 @@ and the ports have stayed closed. A second arm, written while that item was in
 transfer, is cleared when the reload begins (Section 12.1), so at most one
 pass runs. The ports then open after the sweep, that pass and the reload,
 which is up to 2.8 us after release with the ring running. Without such an
-item they open after the reload of Section 12.1, 1.4 to 1.8 us after release.
+item they open after the reload of Section 12.1, 1.3 to 1.8 us after release.
 Both figures count no range write that arrives after the reload has begun,
 because such a write is applied as usual and may arm a pass of its own.
 
