@@ -31,8 +31,7 @@ export ECO_PORT_HOLD_MARGIN = 13
 # core_clk sink more than ECO_CLOCK_SKEW_TARGET ps below the latest sink at
 # SS take one load cell of ECO_CLOCK_LOAD_CELL a round, for at most
 # ECO_CLOCK_TRIM_ROUNDS rounds. The target keeps 1 ps of the clock plan's
-# 30 ps in hand for the sign-off's own extraction and the metal change. A
-# frozen tree whose own skew is larger is trimmed back to that skew.
+# 30 ps in hand for the sign-off's own extraction and the metal change.
 export ECO_CLOCK_SKEW_TARGET = 29
 export ECO_CLOCK_LOAD_CELL = BUFx4f_ASAP7_75t_L
 export ECO_CLOCK_TRIM_ROUNDS = 4

@@ -92,13 +92,6 @@ extracted_timing ${out}_before.spef
 set slacks_before [scene_slacks]
 report_scene_slacks "before" $slacks_before
 
-# The clock trim aims at ECO_CLOCK_SKEW_TARGET, or at the frozen tree's own
-# skew at SS where that is larger, since no frozen clock cell may change.
-set frozen_latencies [dict values [dict get [::clock_arrival::sinks core_clk] func]]
-set frozen_skew [expr {[tcl::mathfunc::max {*}$frozen_latencies] - [tcl::mathfunc::min {*}$frozen_latencies]}]
-set clock_skew_target [expr {max($::env(ECO_CLOCK_SKEW_TARGET), $frozen_skew)}]
-puts [format "ECO clock skew of the frozen tree: %.1f ps at SS, trim target %.1f ps" $frozen_skew $clock_skew_target]
-
 # ----------------------------------------------------------------------
 # Cone file
 # ----------------------------------------------------------------------
@@ -1550,7 +1543,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # 4.7 ps later at SS, the earliest only 2.6 ps, so that core_clk's skew
 # went from C18's 28.7 ps to 30.8 ps. No frozen clock cell may change, so
 # the early tail is brought up instead: each frozen leaf net with a sink
-# more than the trim target below the latest sink at SS takes one
+# more than ECO_CLOCK_SKEW_TARGET below the latest sink at SS takes one
 # load cell of ECO_CLOCK_LOAD_CELL a round (its input on the net, its
 # output open), placed among the net's sinks, and only that connection
 # is routed; the arrivals are measured again on the extracted wires after
@@ -1566,7 +1559,7 @@ proc clock_tail {} {
     dict for {pin latency} $latencies {
         set latest [expr {max($latest, $latency)}]
     }
-    set threshold [expr {$latest - $::clock_skew_target}]
+    set threshold [expr {$latest - $::env(ECO_CLOCK_SKEW_TARGET)}]
     set early {}
     set earliest inf
     dict for {pin latency} $latencies {
@@ -1584,7 +1577,7 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_TRIM_ROUNDS) + 1} {incr round} {
     extracted_timing ${out}_trim_$round.spef
     lassign [clock_tail] latest earliest early
     puts [format "ECO clock tail, round %d: latest sink %.1f ps, earliest %.1f ps, skew %.1f ps at SS, %d leaf nets below the target of %.1f ps" \
-        $round $latest $earliest [expr {$latest - $earliest}] [dict size $early] $clock_skew_target]
+        $round $latest $earliest [expr {$latest - $earliest}] [dict size $early] $::env(ECO_CLOCK_SKEW_TARGET)]
     if {![dict size $early] || $round > $::env(ECO_CLOCK_TRIM_ROUNDS)} break
 
     set trim_insts {}
