@@ -49,49 +49,6 @@ proc net_sinks {net depth} {
     return $pins
 }
 
-# Sinks behind a net through every tree buffer and clock gate below it
-proc subtree_sinks {net} {
-    set pins {}
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set inst [$load getInst]
-        if {[tree_buffer $inst]} {
-            lappend pins {*}[subtree_sinks [[$inst findITerm Y] getNet]]
-        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-            if {[[$load getMTerm] getName] eq "CLK"} {
-                lappend pins {*}[subtree_sinks [[$inst findITerm GCLK] getNet]]
-            }
-        } else {
-            lappend pins [string map {\\ ""} [$inst getName]]/[[$load getMTerm] getName]
-        }
-    }
-    return $pins
-}
-
-# Offset from the register mean of the sinks behind each tree buffer that
-# drives only gates and buffers, the distribution between the root and
-# the gates. The root, fed by the port, is left out, since it moves every
-# sink alike.
-proc trunk_offsets {reference} {
-    set arrivals [sink_arrivals]
-    set offsets {}
-    foreach net [[ord::get_db_block] getNets] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set inst [$driver getInst]
-        if {![tree_buffer $inst] || [[[$inst findITerm A] getNet] getFirstOutput] eq "NULL"} continue
-        if {[llength [net_sinks $net 1]]} continue
-        set latencies {}
-        foreach name [subtree_sinks $net] {
-            if {[dict exists $arrivals $name]} { lappend latencies [dict get $arrivals $name] }
-        }
-        if {[llength $latencies]} {
-            dict set offsets $inst [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $reference}]
-        }
-    }
-    return $offsets
-}
-
 # Offset from the register mean of the sinks behind each clock gate and
 # each tree buffer that drives sinks
 proc leaf_offsets {reference} {
@@ -126,37 +83,29 @@ proc next_size {inst step} {
     return [lindex $sizes [expr {$index + $step}]]
 }
 
-# Cells whose sinks lie more than CLOCK_SIZE_TOLERANCE from the register
+# Gates whose sinks lie more than CLOCK_SIZE_TOLERANCE from the register
 # mean take the next larger size when late and the next smaller when
-# early: the distribution buffers for trunk_rounds rounds, then the gates
-# for gate_rounds, then the leaf buffers for leaf_rounds. A round tries
-# all its cells at once; a change that leaves its own sinks further from
-# the mean is taken back.
-proc clock_offsets {trunk reference} {
-    if {$trunk} { return [trunk_offsets $reference] }
-    return [leaf_offsets $reference]
-}
-
-proc size_clock_cells {estimate trunk_rounds gate_rounds leaf_rounds} {
+# early, for gate_rounds rounds, then the leaf buffers for leaf_rounds.
+# A round tries all its cells at once; a change that leaves its own sinks
+# further from the mean is taken back.
+proc size_clock_cells {estimate gate_rounds leaf_rounds} {
     set tolerance $::env(CLOCK_SIZE_TOLERANCE)
-    for {set round 1} {$round <= $trunk_rounds + $gate_rounds + $leaf_rounds} {incr round} {
-        set trunk [expr {$round <= $trunk_rounds}]
-        set gates [expr {!$trunk && $round <= $trunk_rounds + $gate_rounds}]
+    for {set round 1} {$round <= $gate_rounds + $leaf_rounds} {incr round} {
         estimate_parasitics $estimate
         set reference [register_mean]
-        set before    [clock_offsets $trunk $reference]
+        set before    [leaf_offsets $reference]
         set changed   {}
         dict for {inst offset} $before {
             if {abs($offset) <= $tolerance} continue
             set gate [string match ICG* [[$inst getMaster] getName]]
-            if {!$trunk && $gate != $gates} continue
+            if {$gate != ($round <= $gate_rounds)} continue
             set cell [next_size $inst [expr {$offset > 0 ? 1 : -1}]]
             if {$cell eq ""} continue
             dict set changed $inst [[$inst getMaster] getName]
             $inst swapMaster [[ord::get_db] findMaster $cell]
         }
         estimate_parasitics $estimate
-        set after [clock_offsets $trunk $reference]
+        set after [leaf_offsets $reference]
         set kept 0
         dict for {inst cell} $changed {
             if {abs([dict get $after $inst]) >= abs([dict get $before $inst])} {

@@ -223,11 +223,10 @@ foreach inst [$block getInsts] {
         [expr {[clock_arrival $memory_name] - $reference}]]
 }
 
-# The distribution buffers, then the clock gates, then the leaf and
-# memory buffers are sized to their sinks' offset from the register mean
-# (flow/clock_balance.tcl), here on the placement's estimates and again at
-# global route.
-size_clock_cells -placement 2 2 3
+# Clock gates, then leaf and memory buffers, are sized to their sinks'
+# offset from the register mean (flow/clock_balance.tcl), here on the
+# placement's estimates and again at global route.
+size_clock_cells -placement 2 3
 detailed_placement
 
 # ----------------------------------------------------------------------

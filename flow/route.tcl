@@ -56,7 +56,7 @@ report_stage_timing "global route"
 # 26 ps and 2.9 ps), so the sizing of the tree stage is done again here.
 source flow/clock_balance.tcl
 global_route -start_incremental
-size_clock_cells -global_routing 2 2 3
+size_clock_cells -global_routing 2 3
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_clock.rpt
 lassign [adjusted_overflow $reports/congestion_clock.rpt] edges tracks
