@@ -29,6 +29,10 @@ set reports ${out}_reports
 set rules   $::env(PLATFORM_DIR)/rcx_patterns.rules
 file mkdir $reports
 
+# Names of the stage's new cells and nets; a later ECO of the same layout
+# takes another prefix (ECO_PREFIX, also given to the patch script)
+set prefix $::env(ECO_PREFIX)
+
 foreach mode $::env(SDC_MODES) {
     define_scene ${mode}_ff -mode $mode -liberty $fast_libraries
 }
@@ -256,19 +260,21 @@ proc flop_count {members} {
 puts "ECO scan chains before: [join [lmap members $chains { flop_count $members }] {, }]"
 
 # Takes a member out of its chain: the next member's scan input goes to
-# the member's own scan input net.
+# the member's own scan input net. Returns the net that the next member
+# left, behind any hold buffers of the old hop, for the sweep.
 proc scan_bypass {chain_index inst} {
     set members [lindex $::chains $chain_index]
     set position [lsearch -exact $members $inst]
     set input [[$inst findITerm SI] getNet]
     set next [scan_successor [scan_output $inst]]
-    touch [$next getNet]
+    set left [$next getNet]
+    touch $left
     $next disconnect
     $next connect $input
     [$inst findITerm SI] disconnect
     touch $input
     lset ::chains $chain_index [lreplace $members $position $position]
-    return [scan_output $inst]
+    return $left
 }
 
 # Puts a flop into a chain just ahead of a member, so that the chain keeps
@@ -280,7 +286,7 @@ proc scan_insert {chain_index inst before} {
     set input [$scan_in getNet]
     set output [scan_output $inst]
     if {$output eq "NULL"} {
-        set output [odb::dbNet_create [ord::get_db_block] "eco_scan_[incr ::scan_nets]"]
+        set output [odb::dbNet_create [ord::get_db_block] "${::prefix}_scan_[incr ::scan_nets]"]
         [$inst findITerm QN] connect $output
     }
     $scan_in disconnect
@@ -509,8 +515,8 @@ proc connect_pin {iterm id} {
     if {[dict exists $::boundaries $id] && [lindex [dict get $::boundaries $id] 0] eq "const"} {
         set value [lindex [dict get $::boundaries $id] 1]
         lassign [expr {$value ? $::env(TIEHI_CELL_AND_PORT) : $::env(TIELO_CELL_AND_PORT)}] cell port
-        set tie [odb::dbInst_create [ord::get_db_block] [master_of $cell] "eco_tie_[incr ::constants]"]
-        set net [odb::dbNet_create [ord::get_db_block] "eco_tie_net_$::constants"]
+        set tie [odb::dbInst_create [ord::get_db_block] [master_of $cell] "${::prefix}_tie_[incr ::constants]"]
+        set net [odb::dbNet_create [ord::get_db_block] "${::prefix}_tie_net_$::constants"]
         [$tie findITerm $port] connect $net
         $iterm connect $net
         lappend ::new_insts $tie
@@ -823,8 +829,8 @@ proc gate_tap {gate net} {
         }
     }
     set master [[ord::get_db] findMaster $::env(ECO_GATE_TAP_CELL)]
-    set tap [odb::dbInst_create $block $master eco_clktap_$::gate_taps]
-    set tap_net [odb::dbNet_create $block eco_clktapnet_$::gate_taps]
+    set tap [odb::dbInst_create $block $master ${::prefix}_clktap_$::gate_taps]
+    set tap_net [odb::dbNet_create $block ${::prefix}_clktapnet_$::gate_taps]
     $tap_net setSigType CLOCK
     [$tap findITerm A] connect $net
     [$tap findITerm Y] connect $tap_net
@@ -887,8 +893,8 @@ proc split_clock_loads {iterms master feed} {
     }}} $iterms]
     for {set first 0} {$first < [llength $sorted]} {incr first $::env(ECO_LEAF_LOADS)} {
         set group [lrange $sorted $first [expr {$first + $::env(ECO_LEAF_LOADS) - 1}]]
-        set buffer [odb::dbInst_create $block $master eco_clkbuf_$::leaf_buffers]
-        set clock_net [odb::dbNet_create $block eco_clknet_$::leaf_buffers]
+        set buffer [odb::dbInst_create $block $master ${::prefix}_clkbuf_$::leaf_buffers]
+        set clock_net [odb::dbNet_create $block ${::prefix}_clknet_$::leaf_buffers]
         $clock_net setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $clock_net
@@ -941,8 +947,8 @@ dict for {feed buffers} $leaf_feeds {
     if {$driver eq "NULL"} continue
     set upper [$driver getInst]
     if {![regexp {^BUF} [[$upper getMaster] getName]]} continue
-    set branch [odb::dbInst_create $block $branch_master eco_clkbranch_$branch_buffers]
-    set branch_net [odb::dbNet_create $block eco_clkbranchnet_$branch_buffers]
+    set branch [odb::dbInst_create $block $branch_master ${::prefix}_clkbranch_$branch_buffers]
+    set branch_net [odb::dbNet_create $block ${::prefix}_clkbranchnet_$branch_buffers]
     $branch_net setSigType CLOCK
     set upper_net [[$upper findITerm A] getNet]
     [$branch findITerm A] connect $upper_net
@@ -1084,8 +1090,21 @@ while {1} {
     set lengths [lmap members $chains { flop_count $members }]
     set longest [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
     if {[lindex $lengths $longest] - [tcl::mathfunc::min {*}$lengths] <= 1} break
+
+    # Removed ring flops leave the last chain the shortest. A core flop of
+    # the longest chain, the one nearest the last chain's final core flop
+    # and never its own chain's last, then joins the last chain's core part.
     if {$longest != $ring_chain} {
-        error "ECO: chain $longest is the longest, which only new core flops could have made so"
+        if {[lindex [shortest_chains] 0] != $ring_chain} {
+            error "ECO: chain $longest is the longest, which only new core flops could have made so"
+        }
+        set members [lindex $chains $longest]
+        set flop [nearest_inst [lindex [core_part [lindex $chains $ring_chain]] end] [lrange $members 0 end-1]]
+        lappend scan_sweep [scan_bypass $longest $flop]
+        lassign [scan_place $flop [list $ring_chain] core_part] chain before
+        scan_insert $chain $flop $before
+        incr moved_flops
+        continue
     }
     set core [core_part [lindex $chains $ring_chain]]
     set flop [lindex $core end-1]
@@ -1095,7 +1114,7 @@ while {1} {
     incr moved_flops
 }
 set chain_lengths [lmap members $chains { flop_count $members }]
-puts "ECO scan: $scan_added new flops stitched, $moved_flops moved from the last chain, chains of [join $chain_lengths {, }]"
+puts "ECO scan: $scan_added new flops stitched, $moved_flops moved between the last chain and the others, chains of [join $chain_lengths {, }]"
 if {[llength $outside_scan]} {
     puts "ECO scan: [llength $outside_scan] new registers without a scan twin stay off the chains: [join $outside_scan {, }]"
 }
@@ -1117,8 +1136,8 @@ proc split_enable_loads {iterms master feed} {
     }}} $iterms]
     for {set first 0} {$first < [llength $sorted]} {incr first $::env(ECO_ENABLE_LOADS)} {
         set group [lrange $sorted $first [expr {$first + $::env(ECO_ENABLE_LOADS) - 1}]]
-        set buffer [odb::dbInst_create $block $master eco_sebuf_$::enable_buffers]
-        set enable_net [odb::dbNet_create $block eco_senet_$::enable_buffers]
+        set buffer [odb::dbInst_create $block $master ${::prefix}_sebuf_$::enable_buffers]
+        set enable_net [odb::dbNet_create $block ${::prefix}_senet_$::enable_buffers]
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $enable_net
         set sum_x 0
@@ -1499,7 +1518,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set y [$box yMin]
         insert_buffer -buffer_cell $hold_cell -load_pins $pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_hold_$routed_hold_cells -net_name eco_holdnet_$routed_hold_cells
+            -buffer_name ${::prefix}_hold_$routed_hold_cells -net_name ${::prefix}_holdnet_$routed_hold_cells
         incr routed_hold_cells
     }
     detailed_placement
@@ -1597,7 +1616,7 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_TRIM_ROUNDS) + 1} {incr round} {
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
         }
-        set load [odb::dbInst_create $block $clock_load_master eco_clkload_$clock_loads]
+        set load [odb::dbInst_create $block $clock_load_master ${::prefix}_clkload_$clock_loads]
         [$load findITerm A] connect $net
         $load setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
         $load setPlacementStatus PLACED
@@ -1661,7 +1680,7 @@ extracted_timing $out.spef
 set slacks_after [scene_slacks]
 report_scene_slacks "after" $slacks_after
 
-set new_pins [get_pins -quiet -of_objects [get_cells -quiet eco_*]]
+set new_pins [get_pins -quiet -of_objects [get_cells -quiet ${::prefix}_*]]
 foreach inst $new_registers {
     lappend new_pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]]]
 }
