@@ -28,6 +28,16 @@ ROUTE           = $(BUILD)/5_route
 FINAL           = $(BUILD)/6_final
 ROUTED_PICTURE  = $(BUILD)/final.png
 
+# Release 1.4's frozen layout (run C18) and its range invalidation ECO
+# (run E26), built again from their own commit, are the starts of the
+# three designs: the symbol read change is an ECO on each of them
+# (FIX_BUILD and ECO_BUILD), and the metal change follows on the second.
+RELEASE_COMMIT    = f424f67
+RELEASE_TREE      = build/release_1_4
+RELEASE_BUILD     = $(RELEASE_TREE)/build/peach_xip
+RELEASE_ECO_BUILD = $(RELEASE_TREE)/build/peach_xip_eco
+FIX_BUILD         = build/peach_xip_fix
+
 export THREADS
 
 .PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-fault \
@@ -299,30 +309,40 @@ SIGNOFF_OUT      = build/signoff/full
 ECO_SIGNOFF_OUT  = build/signoff/full_eco
 SIGNOFF_ARGS    ?=
 
-# The whole sign-off of the frozen design, its own checks, then the ECO
-# built from the frozen layout, its sign-off and its own checks, then the
-# metal-only change built from the ECO's layout, its sign-off and its own
-# checks. Every step runs, and any failure fails the target. SIGNOFF_ARGS=--record renews the
-# recorded figures.
-SIGNOFF_SCRIPTS  = check-floorplan check-clocks check-cells check-spares reset-xcheck
+# The whole sign-off of the frozen design, which is the symbol read change
+# built as an ECO on release 1.4's layout, and its own checks, then the
+# range invalidation ECO on that layout, its sign-off and its own checks,
+# then the metal-only change built from the ECO's layout, its sign-off and
+# its own checks. Every step runs, and any failure fails the target.
+# SIGNOFF_ARGS=--record renews the recorded figures.
 ECO_FINAL_DEF    = build/peach_xip_eco/6_final.def
 ECO_FINAL_V      = build/peach_xip_eco/6_final.v
 METAL_SIGNOFF_OUT = build/signoff/full_metal
 METAL_FINAL_DEF  = build/peach_xip_metal/6_final.def
 METAL_FINAL_V    = build/peach_xip_metal/6_final.v
+RELEASE_FLOORPLAN = $(RELEASE_BUILD)/2_floorplan.json
+CHECK_FLOORPLAN  = python3 scripts/check_floorplan.py --floorplan $(RELEASE_FLOORPLAN) \
+                   --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk
+CHECK_SPARES_RELEASE = python3 scripts/spare_reach.py --plan $(SPARE_PLAN) --floorplan $(RELEASE_FLOORPLAN) \
+                   --max-reach-um 150 --ring-reach-um 30
 
-signoff: $(FINAL).odb
+signoff:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff_full.log || status=1; \
-	for step in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
-	python3 scripts/check_floorplan.py --def $(FINAL).def --floorplan $(FLOORPLAN).json \
-	    --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk || status=1; \
-	python3 scripts/scan_shift.py $(FINAL).v || status=1; \
+	if $(MAKE) --no-print-directory fix fix-arrivals; then \
+	    signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff_full.log || status=1; \
+	    $(CHECK_FLOORPLAN) --def $(FIX_FINAL).def --frozen $(RELEASE_BUILD)/6_final.def || status=1; \
+	    $(CHECK_CLOCKS) --arrivals $(FIX_ARRIVALS) || status=1; \
+	    $(CHECK_CELLS) --netlist $(FIX_FINAL).v --def $(FIX_FINAL).def || status=1; \
+	    $(CHECK_SPARES_RELEASE) --def $(FIX_FINAL).def || status=1; \
+	    python3 scripts/reset_xcheck.py || status=1; \
+	    python3 scripts/scan_shift.py $(FIX_FINAL).v --work build/checks/scan_shift_fix || status=1; \
+	else \
+	    echo "signoff: the symbol read change did not build"; status=1; \
+	fi; \
 	if $(MAKE) --no-print-directory eco-synth && $(MAKE) --no-print-directory eco; then \
 	    signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee build/signoff_eco.log || status=1; \
-	    python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --floorplan $(FLOORPLAN).json \
-	        --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk --frozen $(FINAL).def || status=1; \
-	    $(CHECK_SPARES) --def $(ECO_FINAL_DEF) || status=1; \
+	    $(CHECK_FLOORPLAN) --def $(ECO_FINAL_DEF) --frozen $(RELEASE_BUILD)/6_final.def || status=1; \
+	    $(CHECK_SPARES_RELEASE) --def $(ECO_FINAL_DEF) || status=1; \
 	    $(CHECK_CELLS) --netlist $(ECO_FINAL_V) --def $(ECO_FINAL_DEF) || status=1; \
 	    { $(MAKE) --no-print-directory eco-arrivals && $(CHECK_CLOCKS) --arrivals $(ECO_ARRIVALS); } || status=1; \
 	    python3 scripts/reset_xcheck.py --design eco/design.json --work build/checks/reset_xcheck_eco || status=1; \
@@ -332,11 +352,10 @@ signoff: $(FINAL).odb
 	fi; \
 	if $(MAKE) --no-print-directory metal-synth && $(MAKE) --no-print-directory metal metal-arrivals; then \
 	    signoff run $(METAL_CONFIG) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT) 2>&1 | tee build/signoff_metal.log || status=1; \
-	    python3 scripts/check_floorplan.py --def $(METAL_FINAL_DEF) --floorplan $(FLOORPLAN).json \
-	        --pin-order $(PIN_ORDER_FILE) --settings flow/config.mk --frozen $(ECO_FINAL_DEF) || status=1; \
+	    $(CHECK_FLOORPLAN) --def $(METAL_FINAL_DEF) --frozen $(ECO_FINAL_DEF) || status=1; \
 	    $(CHECK_CELLS) --netlist $(METAL_FINAL_V) --def $(METAL_FINAL_DEF) || status=1; \
 	    $(CHECK_CLOCKS) --arrivals $(METAL_ARRIVALS) || status=1; \
-	    $(CHECK_SPARES) --def $(METAL_FINAL_DEF) --used || status=1; \
+	    $(CHECK_SPARES_RELEASE) --def $(METAL_FINAL_DEF) --used || status=1; \
 	    python3 scripts/reset_xcheck.py --design metal/design.json --work build/checks/reset_xcheck_metal || status=1; \
 	    python3 scripts/scan_shift.py $(METAL_FINAL_V) --work build/checks/scan_shift_metal || status=1; \
 	else \
@@ -420,6 +439,7 @@ clean:
 # ----------------------------------------------------------------------
 # ECO and hand-off
 # ----------------------------------------------------------------------
+include flow/fix.mk
 include flow/eco.mk
 include flow/metal.mk
 include flow/handoff.mk

@@ -7,14 +7,16 @@
 # ----------------------------------------------------------------------
 # Designs
 # ----------------------------------------------------------------------
-# The ECO and the metal change join once their final layouts exist, or
-# when HANDOFF_BUILDS names them.
-HANDOFF_BUILDS  ?= build/peach_xip $(if $(wildcard build/peach_xip_eco/6_final.odb),build/peach_xip_eco) \
+# The frozen design's views come from the symbol read change on release
+# 1.4 (FIX_BUILD). The ECO and the metal change join once their final
+# layouts exist, or when HANDOFF_BUILDS names them.
+HANDOFF_BUILDS  ?= $(FIX_BUILD) $(if $(wildcard build/peach_xip_eco/6_final.odb),build/peach_xip_eco) \
                    $(if $(wildcard build/peach_xip_metal/6_final.odb),build/peach_xip_metal)
 
 handoff:
 	@for build in $(HANDOFF_BUILDS); do \
-	    $(MAKE) --no-print-directory handoff-design BUILD=$$build DESIGN_VIEW=$$(basename $$build) || exit 1; \
+	    view=$$(basename $$build); test $$build != $(FIX_BUILD) || view=peach_xip; \
+	    $(MAKE) --no-print-directory handoff-design BUILD=$$build DESIGN_VIEW=$$view || exit 1; \
 	done
 
 # ----------------------------------------------------------------------

@@ -1,13 +1,31 @@
 # ----------------------------------------------------------------------------
 # peach_xip.toml : sign-off configuration of the flat block
 # ----------------------------------------------------------------------------
-include = "signoff/peach_xip.limits.toml"
+# The layout is release 1.4's frozen layout with the symbol read change
+# built on it as an ECO (flow/fix.mk), from rtl/ as it stands.
+include = ["signoff/peach_xip.limits.toml", "signoff/peach_xip.except.toml"]
 design  = "design.json"
 
 [files]
-synth = "build/peach_xip/1_synth.v"
-def   = "build/peach_xip/6_final.def"
-gds   = "build/peach_xip/6_final.gds"
+synth = "build/peach_xip_fix/1_synth.v"
+def   = "build/peach_xip_fix/6_final.def"
+gds   = "build/peach_xip_fix/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Release 1.4's layout
+# ----------------------------------------------------------------------------
+# The start is release 1.4's routed database as the change's stage copied
+# it. The cells of the old cones that the change removes are excepted by
+# name, in the included list that make fix-except copies from the stage;
+# the rebuilt check holds that list to the layout's.
+[frozen]
+start  = "build/peach_xip_fix/frozen/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the change removes the read answer's synchronisers and the gates of the changed cones, which drive nothing once their endpoints take the new cones; no other cell of release 1.4 moves"
+
+[[rebuilt]]
+committed = "signoff/peach_xip.except.toml"
+built     = "build/peach_xip_fix/frozen_except.toml"
 
 # ----------------------------------------------------------------------------
 # Modes

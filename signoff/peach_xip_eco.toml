@@ -20,14 +20,16 @@ gds   = "$eco/6_final.gds"
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# The start is the frozen design's routed database as the ECO stage copied
-# it. The cells of the old cones that the ECO removes are excepted from
-# the placement by name, in the included list that make eco-except copies
-# from the ECO stage; the rebuilt check holds that list to the layout's.
+# The start is release 1.4's frozen layout (run C18), built again from its
+# commit. The ECO is release 1.4's (run E26, built again alike) with the
+# symbol read change as an ECO on top. The cells of the old cones that the
+# two stages remove are excepted from the placement by name, in the
+# included list that make eco-except writes from both; the rebuilt check
+# holds that list to the layout's.
 [frozen]
-start  = "$eco/frozen/6_final.def"
+start  = "build/release_1_4/build/peach_xip/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO removes the gates and repair buffers of the changed cones, which drive nothing once their endpoints take the new cones; no other frozen cell moves"
+reason = "the ECO stages remove the gates and repair buffers of the changed cones, which drive nothing once their endpoints take the new cones, and the read answer's synchronisers; no other frozen cell moves"
 
 [[rebuilt]]
 committed = "signoff/peach_xip_eco.except.toml"
