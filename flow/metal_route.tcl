@@ -163,13 +163,10 @@ set antennas [check_antennas -report_file $reports/antenna_metal.rpt]
 if {[llength [$block getInsts]] != $cells_before} {
     error "metal: routing changed the cell count from $cells_before to [llength [$block getInsts]]"
 }
+
 # ----------------------------------------------------------------------
-# Hold on the routed wires
+# Spares on the routed wires
 # ----------------------------------------------------------------------
-# A pin under the hold margin at FF on the extracted wires takes the
-# nearest free spare delay cell ahead of it, in metal alone: the delay
-# cell's input leaves its tie for the pin's net, and the pin moves to the
-# delay cell's output. Only those nets are routed again.
 proc extracted_timing {spef} {
     extract_parasitics -ext_model_file $::rules
     write_spef $spef
@@ -178,10 +175,10 @@ proc extracted_timing {spef} {
     read_spef $spef
 }
 
-proc free_delay_cells {} {
+proc free_spares {pattern} {
     set free {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match spare_* [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} continue
+        if {![string match spare_* [$inst getName]] || ![string match $pattern [[$inst getMaster] getName]]} continue
         regexp {^spare_([0-9]+)_} [$inst getName] - cluster
         set tie [[ord::get_db_block] findNet spare_low_$cluster]
         if {[[$inst findITerm A] getNet] eq $tie && [[$inst findITerm Y] getNet] eq "NULL"} {
@@ -191,6 +188,94 @@ proc free_delay_cells {} {
     return $free
 }
 
+proc nearest_spare {free x y} {
+    set best ""
+    set best_distance inf
+    foreach cell $free {
+        lassign [$cell getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+            set best $cell
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+# ----------------------------------------------------------------------
+# Slew on the routed wires
+# ----------------------------------------------------------------------
+# A weak frozen driver can be too slow for the wire to a far spare that
+# the change hangs on its net. A net with a pin over the slew limit at SS
+# on the extracted wires hands its spare loads to the free spare buffer
+# nearest its driver, in metal alone: the buffer's input leaves its tie
+# for the net, and the spare loads move to the buffer's output.
+proc slew_nets {} {
+    set nets {}
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        if {[string match *_ff $scene]} continue
+        with_output_to_variable text { report_check_types -scenes $scene -max_slew -violators }
+        foreach {- name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+            set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+            if {$net ne "NULL"} { dict set nets [$net getName] 1 }
+        }
+    }
+    return [dict keys $nets]
+}
+
+set slew_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+    release_clocks
+    extracted_timing ${out}_slew_$round.spef
+    hold_clocks
+    set nets [slew_nets]
+    puts "Metal nets over the slew limit at SS, round $round: [llength $nets]"
+    if {![llength $nets]} break
+    set free [free_spares BUF*]
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        set loads [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] && [string match spare_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+        }]
+        if {$driver eq "NULL" || ![llength $loads]} {
+            error "metal: net $name is over the slew limit and has no spare load of the change"
+        }
+        lassign [[$driver getInst] getLocation] dx dy
+        lassign [nearest_spare $free $dx $dy] best distance
+        if {$best eq ""} { error "metal: no free spare buffer for net $name" }
+        set free [lsearch -all -inline -not -exact $free $best]
+        set tie [[$best findITerm A] getNet]
+        $best setDoNotTouch 0
+        [$best findITerm A] disconnect
+        [$best findITerm A] connect $net
+        set buffered [odb::dbNet_create $block metal_slew_$slew_buffers]
+        [$best findITerm Y] connect $buffered
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+        foreach touched [list $net $tie $buffered] {
+            release_net $touched
+            if {[$touched getWire] ne "NULL"} { odb::dbWire_destroy [$touched getWire] }
+        }
+        puts [format "Metal slew buffer %s on %s for %d spare loads, %.1f um from its driver" [$best getName] $name \
+            [llength $loads] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+        incr slew_buffers
+        incr rerouted 2
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_metal_slew_$round.rpt
+    set markers [route_again $reports/drc_metal_slew_$round.rpt]
+}
+
+# ----------------------------------------------------------------------
+# Hold on the routed wires
+# ----------------------------------------------------------------------
+# A pin under the hold margin at FF on the extracted wires takes the
+# nearest free spare delay cell ahead of it, in metal alone: the delay
+# cell's input leaves its tie for the pin's net, and the pin moves to the
+# delay cell's output. Only those nets are routed again.
 set hold_cells 0
 for {set round 1} {$round <= 3} {incr round} {
     release_clocks
@@ -206,22 +291,13 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts "Metal hold pins under $::env(METAL_HOLD_MARGIN) ps at FF, round $round: [dict size $pins]"
     if {![dict size $pins]} break
-    set free [free_delay_cells]
+    set free [free_spares HB*]
     global_route -start_incremental
     dict for {name slack} $pins {
         set pin [get_pins $name]
         set iterm [sta::sta_to_db_pin $pin]
         lassign [[$iterm getInst] getLocation] px py
-        set best ""
-        set best_distance inf
-        foreach cell $free {
-            lassign [$cell getLocation] cx cy
-            set distance [expr {abs($cx - $px) + abs($cy - $py)}]
-            if {$distance < $best_distance} {
-                set best $cell
-                set best_distance $distance
-            }
-        }
+        lassign [nearest_spare $free $px $py] best best_distance
         if {$best eq ""} { error "metal: no free spare delay cell for $name ([format %.1f $slack] ps)" }
         set free [lsearch -all -inline -not -exact $free $best]
         set net [$iterm getNet]
@@ -253,6 +329,7 @@ if {[llength [$block getInsts]] != $cells_before} {
 }
 
 release_clocks
+puts "Metal spare buffers taken for slew: $slew_buffers"
 puts "Metal spare delay cells taken for hold: $hold_cells"
 puts "Metal nets rerouted: $rerouted"
 puts "Metal router violations: $markers, $markers_before at the start"
