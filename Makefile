@@ -37,6 +37,7 @@ RELEASE_TREE      = build/release_1_4
 RELEASE_BUILD     = $(RELEASE_TREE)/build/peach_xip
 RELEASE_ECO_BUILD = $(RELEASE_TREE)/build/peach_xip_eco
 FIX_BUILD         = build/peach_xip_fix
+FIX_FINAL         = $(FIX_BUILD)/6_final
 
 export THREADS
 
@@ -175,8 +176,9 @@ $(PICTURE): $(PLACE).odb flow/picture.tcl
 
 picture-routed: $(ROUTED_PICTURE)
 
-$(ROUTED_PICTURE): $(FINAL).odb flow/picture.tcl
-	STAGE_DEF=$(FINAL).def STAGE_PICTURE=$@ PICTURE_WIRES=1 PICTURE_WIDTH=1200 $(VIEW_RUN) flow/picture.tcl \
+# The routed picture is of the frozen design as handed off.
+$(ROUTED_PICTURE): $(FIX_FINAL).odb flow/picture.tcl
+	STAGE_DEF=$(FIX_FINAL).def STAGE_PICTURE=$@ PICTURE_WIRES=1 PICTURE_WIDTH=1200 $(VIEW_RUN) flow/picture.tcl \
 	    > $(BUILD)/picture_routed.log 2>&1 || { tail -20 $(BUILD)/picture_routed.log; exit 1; }
 
 # ----------------------------------------------------------------------
@@ -299,8 +301,8 @@ check-spares-fault: $(FINAL).odb
 	! $(CHECK_SPARES) --def $(FAULT_SPARE) > $(BUILD)/fault_spare_input.log
 	grep -E '^FAIL  1 spares are in use, first spare_0_0 \(A on spare_low_1' $(BUILD)/fault_spare_input.log
 
-spare-picture: $(FINAL).odb
-	python3 scripts/spare_picture.py --def $(FINAL).def --floorplan $(FLOORPLAN).json --lef $(SC_LEF) \
+spare-picture: $(FIX_FINAL).odb
+	python3 scripts/spare_picture.py --def $(FIX_FINAL).def --floorplan $(FLOORPLAN).json --lef $(SC_LEF) \
 	    $(addprefix --lef ,$(filter %_SL_1x_220121a.lef,$(ADDITIONAL_LEFS))) \
 	    $(addprefix --lef ,$(MACRO_LEFS)) --output $(SPARE_PICTURE)
 

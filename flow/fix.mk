@@ -33,7 +33,6 @@ $(RELEASE_DONE):
 # folder of its own, with rtl/ and tb/ as they stand and no patch. Its
 # sign-off configuration is the frozen design's. The change on E26 is the
 # ECO design's own stage (flow/eco.mk).
-FIX_FINAL     = $(FIX_BUILD)/6_final
 FIX_ARRIVALS  = $(FIX_FINAL)_reports/clock_arrivals.tsv
 FIX_MAKE      = $(MAKE) --no-print-directory ECO_BUILD=$(FIX_BUILD) FROZEN_BUILD=$(RELEASE_BUILD) \
                 ECO_PATCHES= ECO_UNPATCHED=1 ECO_EXCEPT_BASE= ECO_CONFIG=signoff/peach_xip.toml \

@@ -319,7 +319,7 @@ def main():
     centre = (sum(p[1] for p in places.values()) / len(places), sum(p[2] for p in places.values()) / len(places))
     position = {}
     for name in items:
-        points = [point for identifier in item_nets[name] for point in fixed[identifier]]
+        points = [point for identifier in sorted(item_nets[name]) for point in fixed[identifier]]
         position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)) \
             if points else centre
 
@@ -344,7 +344,7 @@ def main():
                 return arrival[item]
             arrival[item] = 0.0
             best = 0.0
-            for identifier in item_nets[item]:
+            for identifier in sorted(item_nets[item]):
                 source = driver_of.get(identifier)
                 if source == item:
                     continue
@@ -377,7 +377,7 @@ def main():
         placed = {name: places[spare][1:] for name, spare in mapping.items()}
         for name in items:
             points = []
-            for identifier in item_nets[name]:
+            for identifier in sorted(item_nets[name]):
                 points.extend(fixed[identifier])
                 points.extend(placed[item] for item, _ in members[identifier] if item != name)
             if points:
@@ -394,7 +394,7 @@ def main():
     fault = None
     if args.plant_fault:
         for name in sorted(cells):
-            inputs = [pin for identifier in item_nets[name] for item, pin in members[identifier]
+            inputs = [pin for identifier in sorted(item_nets[name]) for item, pin in members[identifier]
                       if item == name and pin not in ("Y",)]
             if inputs:
                 fault = (name, sorted(inputs)[0])
