@@ -446,8 +446,8 @@ produces. The findings are listed in the following table.
        the router works, and only nets in the router's violations are
        freed. The read view and payload bit are patched behind one gate
        each (specification, Sections 13.1 and 13.5).
-     - The metal design's sign-off goals: 192 nets rerouted on ML12 (234
-       on ML8).
+     - The metal design's sign-off goals: 181 nets rerouted on ML18, 192
+       on ML12 (234 on ML8).
    * - DR-37
      - The ECO's new and rerouted wires couple onto frozen clock trunk wires
        that keep their shape, and move the clock plan, which no frozen cell
@@ -457,8 +457,9 @@ produces. The findings are listed in the following table.
        with load cells on the leaf nets, measured on extracted wires after
        each round (specification, Section 12.5).
      - The clock check on E25 (fails, 30.8 ps) and on E26 with the trim
-       (28.9 ps at SS, 25.5 ps and 26.3 ps at TT and FF), and on ML12,
-       which keeps E26's clock wires.
+       (28.9 ps at SS, 25.5 ps and 26.3 ps at TT and FF), on E30, which is
+       E26 with the symbol read change (28.8 ps at SS), and on ML18, which
+       keeps E30's clock wires.
    * - DR-38
      - The display priority change on x1 spares of the grid misses setup at
        SS on the block's tightest loop (ML8: -466.5 ps), and no cell can
@@ -468,10 +469,10 @@ produces. The findings are listed in the following table.
        request drivers with an offered OA221x2 kind, and 250 ps of margin
        designed into the frozen design's request paths (specification,
        Sections 13.1, 13.5 and 14.1).
-     - The metal design's sign-off slack on ML12 (+3.2 ps at SS), and the
-       equivalence of the two-gate form to the split form on the whole
-       crossbar, which fails with a planted fault (specification, Section
-       13.1).
+     - The metal design's sign-off slack on ML12 (+3.2 ps at SS) and on
+       ML18, built on E30 (+17.3 ps at SS), and the equivalence of the
+       two-gate form to the split form on the whole crossbar, which fails
+       with a planted fault (specification, Section 13.1).
    * - DR-39
      - A core reset whose first edge falls just before the ring first
        samples the acknowledge of a symbol read clears the acknowledge and

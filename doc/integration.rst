@@ -13,26 +13,20 @@ ASAP7. The block is 338.85 x 135.54 um with its long side north. It contains
 ports are given in the Peach-XIP Interface, and its structure in the
 Peach-XIP Specification.
 
-Release 1.4 hands off three designs: the frozen design of run C18, which
-holds spare cells, the range invalidation ECO built on it (run E26) and the
-display priority change built on the ECO in metal alone (run ML12).
-Section 10 gives their hand-off figures; Sections 2 to 8 give those of
-release 1.3 (runs C9 and E17), whose floorplan, pins, macro placement,
-grid and clock plan C18 keeps. Of release 1.3:
-
-The layout handed off is that of run C9, the flow run on the RTL of release
-1.1 (the frozen RTL with its one change after the freeze) with the clock
-tree of release 1.2. The release run V5 built it again bit for bit from
-commit 9f07028. Layout figures are from its database and from its hand-off
-(``make handoff``), and figures that need the whole sign-off are from the
-sign-off of V5. The clock plan's insertion and skew are met at SS, TT and
-FF (Section 3.1). Section 8 gives what the range invalidation ECO changes.
+Release 1.5 hands off three designs, each built as an ECO on its signed-off
+layout of release 1.4 to take the symbol read change (specification,
+Section 15): the frozen design (run C18 with the change), which holds spare
+cells, the range invalidation ECO (run E26 with the change) and the display
+priority change built on the ECO in metal alone. Section 10 gives their
+hand-off figures. Sections 2 to 8 give those of release 1.3 (runs C9 and
+E17), whose floorplan, pins, macro placement, grid and clock plan C18
+keeps, where no later figure is named.
 
 1.1 Views
 ---------
 
 ``make handoff`` writes the views of the frozen design into
-``build/peach_xip/handoff/``. When ``build/peach_xip_eco/6_final.odb`` exists,
+``build/peach_xip_fix/handoff/``. When ``build/peach_xip_eco/6_final.odb`` exists,
 it also writes the views of the ECO into ``build/peach_xip_eco/handoff/``
 under the same file names, so the ECO replaces the frozen design file for
 file. The views are listed in the following table.
@@ -144,37 +138,37 @@ core_clk   1 ns       10 ns      30 ps         10 ps
 ring_clk   10 ns      10 ns      300 ps        10 ps
 ========== ========== ========== ============= =============
 
-The insertion delays of the built trees in run C19 are given in the
-following table. The register mean, the range and the skew are as
-``scripts/check_clocks.py`` reads them from the clock arrivals report of the
-routed layout (``5_route_reports/clock_arrivals.tsv``). The range and the
-skew include the clock pins of the 17 macros.
+The insertion delays of the built trees of the frozen design (run F3, the
+tree of release 1.4's C18) are given in the following table. The register
+mean, the range and the skew are as ``scripts/check_clocks.py`` reads them
+from the clock arrivals report of the layout
+(``6_final_reports/clock_arrivals.tsv``). The range and the skew include
+the clock pins of the 17 macros.
 
 ========== ====== ============== ================== ==========
 Clock      Corner Register mean  Range (ps)         Skew (ps)
                   (ps)
 ========== ====== ============== ================== ==========
-core_clk   SS     270.5          251.6 to 292.5     40.9
-core_clk   TT     210.3          193.2 to 227.2     34.0
-core_clk   FF     178.3          162.3 to 196.6     34.4
-ring_clk   SS     101.2          99.3 to 104.9      5.6
-ring_clk   TT     73.0           71.0 to 76.1       5.2
-ring_clk   FF     58.3           56.1 to 61.2       5.0
+core_clk   SS     272.8          260.2 to 288.9     28.7
+core_clk   TT     209.2          200.3 to 225.5     25.2
+core_clk   FF     175.3          166.8 to 192.3     25.6
+ring_clk   SS     102.9          98.0 to 105.5      7.6
+ring_clk   TT     74.2           70.8 to 76.5       5.7
+ring_clk   FF     58.8           56.3 to 61.0       4.8
 ========== ====== ============== ================== ==========
 
-The ``core_clk`` tree meets the clock plan's 300 ps of insertion, and misses
-its 30 ps of skew at all three corners (specification, Section 11.9). Its
-root buffer stands beside the pin, and the tree builder's trunk and
-distribution (on M6 and M7 with double width and spacing) feed the clock
-gates, those of the netlist and copies of them by column of the register
-area, each placed at the centre of its registers and driving them directly
-or through leaf buffers. The memories' clock pins hang at the depth of the
-leaves and arrive 259.8 to 286.1 ps after the ``core_clk`` pin at SS. Every
-port register is clocked within 18.9 ps of the register mean at SS and
-16.0 ps at FF, inside the window of 30 ps that the port budgets assume. The
-timing models carry the insertion delays in their arcs, so the chip
-balances its own tree against the models and not against the block's clock
-pin.
+The ``core_clk`` tree meets the clock plan, 300 ps of insertion and 30 ps
+of skew, at all three corners. Its root buffer stands beside the pin, and
+the tree builder's trunk and distribution (on M6 and M7 with double width
+and spacing) feed the clock gates, those of the netlist and copies of them
+by column of the register area, each placed at the centre of its registers
+and driving them directly or through leaf buffers. The memories' clock pins
+hang at the depth of the leaves and arrive 264.1 to 288.9 ps after the
+``core_clk`` pin at SS. Every port register is clocked within 15.8 ps of the
+register mean at SS and 12.7 ps at FF, inside the window of 30 ps that the
+port budgets assume. The timing models carry the insertion delays in their
+arcs, so the chip balances its own tree against the models and not against
+the block's clock pin.
 
 3.2 Resets
 ----------
@@ -409,15 +403,15 @@ and the new bit at the next. Let d be the delay of the rising edge of
 to the flip-flop, q the latch's delay with its wire, and ts and th the
 flip-flop's setup and hold. The chain then shifts correctly while
 Lc + q + ts - Lr - T/2 < d < T/2 + Lc + q - Lr - th. The shift timing of run
-C19 gives the figures in the following table (early to late arrivals with
-the derates), and th is at most 29 ps at SS and 13 ps at FF in the kit's
-Liberty.
+F3 (the frozen design) gives the figures in the following table (early to
+late arrivals with the derates, the flow's own extraction), and th is at
+most 29 ps at SS and 13 ps at FF in the kit's Liberty.
 
 ====== ============== ============== ========= ======== =====================
 Corner Lc (ps)        Lr (ps)        q (ps)    ts (ps)  Window for d (ns)
 ====== ============== ============== ========= ======== =====================
-SS     266 to 309     92 to 109      54        15       -4.7 to +5.2
-FF     181 to 210     53 to 62       28        10       -4.8 to +5.1
+SS     258 to 298     91 to 105      57        16       -4.7 to +5.2
+FF     169 to 194     52 to 60       29        11       -4.8 to +5.1
 ====== ============== ============== ========= ======== =====================
 
 With the 300 ps of setup uncertainty of ``ring_clk`` on the lower bound, the
@@ -661,50 +655,41 @@ wire differs (the sign-off's frozen check with the base layers kept, and
 not change. A later metal change can use the 650 free spares; the
 cluster at the requests keeps 18 of its 32.
 
-10 Release 1.4 views
+10 Release 1.5 views
 ====================
 
-``make handoff`` writes the views of C18 into ``build/peach_xip/handoff/``,
-of E26 into ``build/peach_xip_eco/handoff/`` and of ML12 into
+``make handoff`` writes the views of F3 into ``build/peach_xip_fix/handoff/``,
+of E30 into ``build/peach_xip_eco/handoff/`` and of ML18 into
 ``build/peach_xip_metal/handoff/``, under the file names of Section 1.1,
 and the hand-off check passes on each (the pin order, the 17 macros'
-placement, the abstract's 838 pins and its supply pins on M9, the four
+placement, the abstract's 836 pins and its supply pins on M9, the four
 timing models and the three parasitics files). The chip takes one of the
 three designs, with all of its views. The pin shapes, the macro placement
 and the outline of the three are those of Sections 3 and 7. The figures of
-the following table are from ``make handoff`` on the layouts of C18 (commit
-98a4e8e), E26 and ML12 (commit 1eaef31), and the same again in the release
-run V7 (commit f424f67), in the hand-off sessions, whose
-timing reads the flow's own extraction and the constraints without the
-port drivers.
+the following table are from ``make handoff`` on the layouts of F3, E30 and
+ML18, in the hand-off sessions, whose timing reads the flow's own
+extraction and the constraints without the port drivers.
 
 =================================== ============ ============ ============
-Figure                              C18          E26          ML12
+Figure                              F3           E30          ML18
 =================================== ============ ============ ============
-nets in the parasitics              52,988       55,729       55,803
-clock to output, func, SS and FF    624.1,       651.2,       686.6,
-                                    399.4 ps     416.1 ps     439.4 ps
-setup WNS, func, SS                 +46.1 ps     +45.8 ps     **-24.7 ps**
-hold WNS, func, FF                  +3.1 ps      +4.3 ps      +3.7 ps
-hold WNS, shift, FF                 +2.5 ps      **-0.2 ps**  **-0.2 ps**
+nets in the parasitics              52,970       55,703       55,774
+clock to output, func, SS and FF    624.1,       651.2,       665.6,
+                                    399.4 ps     416.1 ps     426.6 ps
+setup WNS, func, SS                 +46.0 ps     +45.8 ps     +1.7 ps
+hold WNS, func, FF                  +6.6 ps      +3.8 ps      +3.7 ps
+hold WNS, shift, FF                 +2.4 ps      **-0.2 ps**  **-0.2 ps**
 =================================== ============ ============ ============
 
 Two figures of the table read below zero, and neither is a miss of the
 sign-off, which reads its own extraction with the port drivers of the
-constraints.
-
-- ML12's setup at SS in the hand-off session, -24.7 ps (TNS -39.8 ps),
-  is on the path from port 3's error flag through the display priority
-  change's request spares into ``u_crossbar.last_grant[1]``, inside the
-  block. The sign-off reads +3.2 ps on it, and the flow's timer reads
-  -6.6 ps with the sign-off's parasitics, so the difference lies both in
-  the extraction and in the timer's settings. The timing models carry no
-  internal path; a flat timing of the chip with the hand-off parasitics
-  would show it, and should be judged against the block's sign-off.
-- E26's and ML12's hold in shift mode at FF, -0.2 ps, is the removal check
-  of ``ring_rst_n`` into the ring reset synchroniser, without the port
-  driver that the constraints give (about 10 ps at FF; the sign-off reads
-  +8.8 ps with it). The ECO's ring-domain flops take the ring clock tree
-  from 4.2 ps of skew at SS on C18 to 27.0 ps on E26, so the chip's driver
-  of ``ring_rst_n`` must add at least 0.2 ps at FF in shift mode, which any
-  driver does.
+constraints. They are the removal check of ``ring_rst_n`` into the ring
+reset synchroniser in shift mode at FF (-0.2 ps on E30 and ML18, TNS
+-0.3 ps), without the port driver that the constraints give (about
+10 ps at FF). The ECO's ring-domain flops load the ring clock tree, so the
+chip's driver of ``ring_rst_n`` must add at least 0.2 ps at FF in shift
+mode, which any driver does. ML18's setup at SS, +1.7 ps in the hand-off
+session, is +17.3 ps in the sign-off on the same path, from
+``u_port3.slot_count[3]`` through the display priority change's request
+spares to ``u_port3.burst_address[4]``. The timing models carry no
+internal path.

@@ -1209,16 +1209,6 @@ the insertion estimate lie mostly in the trunk's wire, which the router
 laid at the default width although the net carries the wide rule (22.7 ps
 against 10.7 ps estimated).
 
-The tree of run C19, built by the same steps on the placement of the RTL
-with the symbol read change, misses the plan: 292.5 ps of insertion and
-40.9 ps of skew at SS, 34.0 ps at TT and 34.4 ps at FF. The builder's
-distribution placed whole subtrees of 300 to 600 registers 10 to 12 ps
-early and others up to 10 ps late on the routed wires, against the 10 ps of
-spread that the budget above allows, and gave one group of gates an extra
-buffer level. Sizing the distribution buffers to their subtrees' mean
-(``flow/clock_balance.tcl``) took the skew at SS from 46.3 to 40.9 ps. The
-miss is listed in ``signoff/pending``.
-
 Three earlier trees, each a trunk from the pin to the centre of the register
 area with a binary spine to 4 or 8 taps and the builder below the taps, missed
 this budget before routing (runs D1 to D3 of the run record of the clock
@@ -2115,14 +2105,19 @@ one of the register's buffered nets, the one with the fewest gates from
 the register and then the strongest driver, so that the change does not
 load the register's own output. In the two-gate form of Section 13.1 on E26 the
 patch is 78 cells and 4 flops on 82 spares (run ML12), against 114 cells
-and 4 flops in the split form on E19 (run ML8).
+and 4 flops in the split form on E19 (run ML8). On E30, the ECO design with
+the symbol read change of Section 15, the map takes 78 spares (run ML18).
 
 The metal layout is routed with every net that the map did not change held
 as a special net, so that the router moves no other wire. Where changed
 nets meet violations that the held wires leave no room to mend, the nets
 involved, or at last every signal net, are freed for one more call, the
-clock nets staying held. On E26 (run ML12) 192 nets are rerouted by the
-sign-off's count, against the goal of 250 (234 on E19 in run ML8).
+clock nets staying held. On E30 (run ML18) 181 nets are rerouted by the
+sign-off's count, against the goal of 250 (192 on E26 in run ML12, 234 on
+E19 in run ML8). A net that the change leaves over the slew limit at SS on
+the extracted wires hands its spare loads to the free spare buffer nearest
+its driver (one net on ML18, whose frozen AND5x1 drove a spare 83 um
+away).
 
 The change stands on the block's tightest loop, from the ports' burst
 registers through the crossbar's grant and back into the burst registers,
@@ -2138,10 +2133,10 @@ request drivers, with an offered OA221x2 kind that lets one OA331 gate
 build each request (Section 14.1); and the same margin of 250 ps in the
 frozen design's repairs. The frozen design C18 keeps 251.5 ps on those
 paths after the routed repair and its own setup at +61.4 ps. The metal
-design on it meets setup at SS by 3.2 ps in the sign-off (ML12, on E26),
-and hold at FF by 5.3 ps. The worst path runs from port 3's error flag
-through the claim and order spares into the pointer hold, which the map
-put on two x1 spares of the grid.
+design on E30 meets setup at SS by 17.3 ps in the sign-off (ML18), and
+hold at FF by 5.2 ps. The worst path runs from port 3's slot count through
+the request spares (``spare_87_12`` and ``spare_87_17``) and the grant back
+into port 3's burst address.
 
 14 Spare cells
 ==============
@@ -2291,3 +2286,33 @@ length is not estimated here: the metal change's own sign-off timing is
 what binds. ``make check-spares`` measures it, with the
 95th percentile, and also checks the count of each kind against the plan
 and that every spare is still free.
+
+15 Symbol read change (ECO on release 1.4)
+==========================================
+
+15.1 Construction
+-----------------
+
+The symbol read change of Sections 1.3 and 6.2 came after release 1.4, whose
+three designs were laid out and signed off. It is built as an ECO on each of
+them, so that the placement, the clock tree, the spare cells and the ECO's
+patch stay as they were signed off. ``make release-base`` takes release
+1.4's tree from its commit and builds its frozen layout (run C18) and its
+range invalidation ECO (run E26) with that tree's own Makefile and scripts.
+The ECO stage of Section 12.6 then runs twice with ``rtl/`` as it stands:
+
+- on C18, with no patch, in ``build/peach_xip_fix`` (``make fix``), which is
+  the frozen design ``peach_xip``,
+- on E26, with the range invalidation patches, in ``build/peach_xip_eco``
+  (``make eco``), which is the ECO design ``peach_xip_eco``.
+
+The metal change is built on the second as before (Section 13), so it holds
+the change as well. The frozen check of the ECO design counts from C18, and
+its list of excepted cells holds the cells that E26 and the change remove.
+
+The change takes out the 16 flip-flops of the eight answer synchronisers,
+gives ``response_payload_symbol`` and ``read_symbol`` new input cones and
+removes the gates of the old ones. Removed ring-domain flip-flops leave the
+last chain short, so core flip-flops of the longest chains join its core
+part until the lengths differ by one at most. A flop's old scan hop is
+swept with the hold buffers on it.

@@ -185,6 +185,55 @@ V7     2026-12-22   release 1.4, three    func     +61.4  0      +8.2    0      
                     (frozen design;
                     ECO +58.2 and +5.3,
                     metal +3.2 and +5.3)
+C19    2026-12-23   new layout of the     func     +54.1  0      +8.1    0         0     n/a
+                    mended RTL, routed,
+                    sign-off without the
+                    bench (skew 46.3 ps,
+                    own check fails)
+C19b   2026-12-23   distribution sized,   func     +34.3  0      +7.5    0         0     n/a
+                    routed (skew 40.9 ps)
+C19c   2026-12-23   sizing on extracted   func     +34.1  0      +24.9   0         0     n/a
+                    wires (sinks to
+                    313.2 ps), dropped
+C19d   2026-12-23   builder skew limit    func     +34.3  0      +7.5    0         0     n/a
+                    42 ps (as C19b)
+E27    2026-12-23   ECO on C19b (stage,   func     +25.1  0      +3.4    0         0     n/a
+                    skew 44.5 ps)
+ML13   2026-12-23   metal on E27, map     n/a      n/a    n/a    n/a     n/a       n/a   n/a
+                    failed (1,162 cells)
+C18r   2026-12-23   release 1.4's C18     func     +46.1  0      +10.2   0         0     n/a
+                    built again (stage)
+E26r   2026-12-23   release 1.4's E26     func     n/a    n/a    n/a     0         0     n/a
+                    built again (stage)
+F1     2026-12-23   change on C18r,       func     +46.0  0      +7.7    0         0     n/a
+                    sign-off FAIL
+                    (structure, record)
+F2     2026-12-23   F1 with the hop       func     +46.0  0      +7.7    0         0     n/a
+                    sweep, sign-off FAIL
+                    (record only)
+F3     2026-12-23   F2 with a name        func     +46.0  0      +7.7    0         0     n/a
+                    prefix (stage)
+E28    2026-12-23   range ECO on C18r     func     +45.8  0      +3.1    0         0     n/a
+                    from the mended RTL
+                    (stage)
+ML14   2026-12-23   metal on E28 (stage)  func     -60.5  n/a    +7.7    0         0     n/a
+E29    2026-12-23   E28 with ten patch    func     +45.9  0      +7.9    0         0     n/a
+                    rounds (stage)
+ML15   2026-12-23   metal on E29, slack   func     -43.6  n/a    +7.1    0         n/a   n/a
+                    and electrical
+                    sign-off FAIL
+E30    2026-12-23   change on E26r        func     +45.8  0      +7.6    0         0     n/a
+                    (stage)
+ML16   2026-12-23   metal on E30, sign-   func     +0.8   0      +7.5    0         0     n/a
+                    off: slack PASS,
+                    electrical FAIL
+ML17   2026-12-23   ML16 with the slew    func     +16.6  0      +5.2    0         0     9,232
+                    buffer, whole sign-
+                    off FAIL (record
+                    only)
+ML18   2026-12-23   ML17 with the map in  func     +17.3  0      +5.2    0         0     9,232
+                    sorted order
+                    (release runs)
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
@@ -206,7 +255,10 @@ spare cells (C10), the crossbar kept whole (C11) and the trials of the
 display priority patch (MT1 to MT5), C12 and the metal-only layouts ML1 and
 ML2, and the later attempts at the metal layout's timing (ML3 to ML12, C13
 to C18, E20 to E26) are recorded in ``c10-spare-cells.rst``,
-the ECO on C10 (E18, E18s) in ``e16-eco-patch.rst``, Section 7. WNS and hold of
+the ECO on C10 (E18, E18s) in ``e16-eco-patch.rst``, Section 7. The
+layouts of the symbol read change (C19 to C19d, E27 to E30, ML13 to ML18,
+and release 1.4's C18r and E26r built again, with F1 to F3) are recorded in
+``f1-symbol-read.rst``, and release 1.5 in ``v8-release.rst``. WNS and hold of
 the ECO runs are from the ECO stage's extraction. Their WNS and hold of routed runs come from the flow's
 extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist
 in T1, the placed design area with macros in P1, and the sign-off's cell

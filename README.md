@@ -12,15 +12,17 @@ A late change, range invalidation for over-the-air updates, is built as an
 ECO of the signed-off layout, `peach_xip_eco`, and a second one, display
 priority for the display controller's port (CONTROL[2]), is built on the
 ECO in the metal layers alone, on spare cells of the frozen layout,
-`peach_xip_metal`. The specification is
+`peach_xip_metal`. A fix found after release 1.4, the symbol read answer
+held through a core reset and taken whole by the ring, is built as an ECO
+on each of release 1.4's layouts. The specification is
 [doc/specification.rst](doc/specification.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), and the notes for chip
 integration [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](doc/figures/routed.png)
 
-The picture is the routed layout of the frozen design (run C18),
-drawn by `make picture-routed` at 1,200 pixels with the supply nets and the
+The picture is the routed layout of the frozen design (run F3, C18 with
+the symbol read change), drawn by `make picture-routed` at 1,200 pixels with the supply nets and the
 wiring above M2 left out. The macro row lies on the south edge: bank 0's
 data macros and tag copy in the west, bank 1's in the east, and the offset
 cache and the symbol tables in the middle, stacked in pairs. The hatched
@@ -32,7 +34,66 @@ fills the rows under the north-edge pins.
 
 ## Status
 
-**Release 1.4 is commit f424f67, with no listed miss.** The release run
+**Release 1.5 is commit 738dcd9, with no listed miss.** It carries the symbol
+read change: a core reset could clear a symbol read's answer and its
+acknowledge at one edge while the eight answer bits crossed to the ring one
+by one, so the ring could send a cleared symbol in the 0x84 response
+(review table, DR-39). The answer now stays through a core reset and the
+ring takes it as one word under the synchronised acknowledge (specification,
+Sections 1.3, 6.2 and 15). The change is built as an ECO on each of release
+1.4's signed-off layouts, which `make release-base` builds again from their
+commit, so the clock tree, the spares and the range ECO's patch stay as they
+were signed off. The release run V9, one `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of that commit, gave **SIGNOFF PASS** for all three
+designs (30, 30 and 29 checks, the lock check included), and every own check
+passed on each; the run before it, V8 on commit 8ea76ac, gave the same
+layouts ([runs/v8-release.rst](runs/v8-release.rst), figures in
+[runs/signoff.csv](runs/signoff.csv)).
+
+- `peach_xip`, run F3: release 1.4's C18 with the change, 27 cells added
+  and 45 removed, the 16 answer synchronisers among them. **SIGNOFF PASS**
+  (30 checks): setup +61.4 ps at SS, hold +7.5 ps at FF; clock plan 288.9 ps
+  and 28.7 ps at SS.
+- `peach_xip_eco`, run E30: release 1.4's E26 with the change, 3,145 cells
+  added and 421 removed from C18, 5,978 nets rerouted (goals 3,700 and
+  7,000). **SIGNOFF PASS** (30 checks): setup +58.1 ps, hold +5.3 ps; clock plan
+  293.8 ps and 28.8 ps at SS.
+- `peach_xip_metal`, run ML18: the display priority change in metal alone
+  on E30, 79 spares (one of them a buffer for a net over the slew limit),
+  181 nets rerouted (goal 250). **SIGNOFF PASS** (29 checks): setup
+  +17.3 ps at SS, hold +5.2 ps at FF; clock plan 293.9 ps and 28.9 ps at
+  SS.
+
+A new layout of the changed RTL (run C19) missed the clock plan (40.9 ps of
+skew at SS after three attempts), and the display priority patch did not fit
+the spares of a range ECO built on it; a range ECO built again on C18 from
+the changed RTL left the metal design 43.6 ps short at SS
+([runs/f1-symbol-read.rst](runs/f1-symbol-read.rst)). The frozen design's
+flow from the clock tree to GDS (`flow/cts.tcl` to `flow/finish.tcl`) is
+therefore not run by `make signoff`: it built release 1.4's layout at
+commit f424f67, from which `make release-base` builds it, and CI runs the
+flow through placement on the current RTL. `make handoff` writes and checks
+the views of the three designs (integration notes, Section 10).
+[signoff/pending](signoff/pending) is empty.
+
+![Metal-only change](doc/figures/metal_eco.png)
+
+The picture shows ML18 over E30, drawn by `make metal-picture`: the 78
+spares of the change's map, by function, the wires of the 181 rerouted
+nets in blue, and the 23 frozen pins that moved to the change's nets as
+crosses. The ring node and configuration sync lie in the west, the
+crossbar and the ports' requests in the middle of the strip.
+
+![Spare cells](doc/figures/spare_cells.png)
+
+The picture shows the spare cells of F3 (those of C18) by kind over the
+layout, drawn by `make spare-picture`: clusters on a 28 x 14 um grid over the logic rows,
+twice as dense over the crossbar and bank requests, the ring node and
+configuration sync and the ports' accept registers, one more cluster at
+the ports' lookup requests, none in the channels (dashed green) or the
+rows held beside the tag copies (dashed purple).
+
+**Release 1.4 is commit f424f67.** The release run
 V7, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
 commit, gave **SIGNOFF PASS** for all three designs (28, 30 and 29 checks,
 the lock check included), every own check passed on each, and each layout
@@ -80,23 +141,6 @@ ECO needs its clock trim; both are listed as weaknesses in the run record
 `make handoff` writes and checks the views of all three designs, and
 did so in V7.
 [signoff/pending](signoff/pending) is empty.
-
-![Metal-only change](doc/figures/metal_eco.png)
-
-The picture shows ML12 over E26, drawn by `make metal-picture`: the 82
-spares that the change takes, by function, the wires of the 192 rerouted
-nets in blue, and the 23 frozen pins that moved to the change's nets as
-crosses. The ring node and configuration sync lie in the west, the
-crossbar and the ports' requests in the middle of the strip.
-
-![Spare cells](doc/figures/spare_cells.png)
-
-The picture shows C18's spare cells by kind over the layout, drawn by
-`make spare-picture`: clusters on a 28 x 14 um grid over the logic rows,
-twice as dense over the crossbar and bank requests, the ring node and
-configuration sync and the ports' accept registers, one more cluster at
-the ports' lookup requests, none in the channels (dashed green) or the
-rows held beside the tag copies (dashed purple).
 
 **Release 1.3 is commit d0710a9, with no listed miss.** The release run
 V6, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
@@ -152,6 +196,24 @@ in cyan and magenta, and removed frozen cells as crosses, with the two
 regions held for the ECO outlined.
 
 ### Release notes
+
+Release 1.5 (commit 738dcd9, release run V9,
+[runs/v8-release.rst](runs/v8-release.rst)):
+
+- The symbol read answer (`response_payload_symbol`) is out of the core
+  reset, and the ring takes it as one word under the synchronised
+  acknowledge, bounded to 500 ps and declared as a qualified crossing; a
+  bench run with a bound checker (`test=symbol_reset`) fails on release
+  1.4's RTL and passes now.
+- The three designs are ECOs on release 1.4's layouts (`make
+  release-base`, `make fix`, `make eco`, `make metal`), the ECO stage takes
+  out removed registers and balances the chains for them, and the metal
+  route gives a net over the slew limit a spare buffer.
+- Documents: the reload time after a core reset (1.0 to 1.4 us, and 1.3
+  to 1.8 us in the ECO and metal designs), the ring read response and
+  when a read stops being outstanding, STATUS[0] and STATUS[1], return
+  slots, the phase of the two clocks in scan shift (within 4 ns) and the
+  macro row as built.
 
 Release 1.4 (commit f424f67, release run V7,
 [runs/v7-release.rst](runs/v7-release.rst)):
@@ -220,36 +282,36 @@ plan and the ring frame in the first cycle after a ring reset (run V2,
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figures of the three designs of release 1.4: the frozen design C18 (commit
-98a4e8e, built by `make signoff`), the ECO E26 built on it (commit
-1eaef31) and the metal-only change ML12 on E26 (commit 1eaef31), from the
-runs named in [runs/](runs/runs.rst), which the release run V7 (commit
-f424f67) built again bit for bit with the same figures. The columns of
-release 1.3 (run V6, commit d0710a9) stay for comparison. Figures that rest
-on the SRAMs' typical-only views are estimates.
+figures of the three designs of release 1.5, from the release run V9
+(commit 738dcd9, [runs/v8-release.rst](runs/v8-release.rst)): the frozen
+design F3 (release 1.4's C18 with the symbol read change), the ECO E30
+(release 1.4's E26 with the change) and the metal-only change ML18 on E30.
+The columns of release 1.4 (run V7, commit f424f67: C18, E26 and ML12)
+stay for comparison. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
-| Target | Limit | peach_xip (V6) | peach_xip_eco (V6) | peach_xip (C18) | peach_xip_eco (E26) | peach_xip_metal (ML12) |
-|---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +73.9 ps, hold +7.6 ps (FF) | setup +50.0 ps, hold +3.3 ps (FF) | setup +61.4 ps, hold +8.2 ps (FF) | setup +58.2 ps, hold +5.3 ps (FF) | setup +3.2 ps, hold +5.3 ps (FF) |
-| Hit latency, AR handshake to first R beat | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
-| Peak fill expansion | at least 1.3 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle |
-| Cells | 42,351 synthesised (the estimate was 48,000) | 51,219 routed, 1,723 of them delay cells | 53,821 routed | 51,996 routed, 820 of them spares and ties | 54,745 routed | 54,745 routed, none added |
-| SLVT share of cells | at most 32% | 3.9% | 4.2% | 5.1% | 6.1% | 6.1% |
-| Outline | 5:2, long side north, 45,900 to 45,930 um2 | 338.85 x 135.54 um, 45,928 um2 | unchanged | unchanged | unchanged | unchanged |
-| Starting utilisation | 52% | 51.9% (routed 56.4%) | unchanged (routed 57.1%) | unchanged | unchanged | unchanged |
-| Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass |
-| Port registers at the mean clock arrival | within 30 ps | 14.4 ps (own check, SS) | 14.3 ps (own check, SS) | 15.8 ps (own check, SS) | 16.7 ps (own check, SS) | 16.9 ps (own check, SS) |
-| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 284.8 ps, 29.0 ps | 287.2 ps, 29.5 ps | 289.0 ps, 28.7 ps | 293.7 ps, 28.9 ps | 293.6 ps, 28.9 ps |
-| Clock plan, skew at TT and FF | 30 ps | 27.8 ps, 28.0 ps | 28.2 ps, 28.3 ps | 25.2 ps, 25.7 ps | 25.5 ps, 26.3 ps | 25.5 ps, 26.2 ps |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | routed on M2 to M7 | routing check passes | routing check passes | routing check passes, M1 to M7 changed |
-| Static IR drop | at most 3% per rail | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate |
-| Scan | 8 chains, full scan | 8 chains of 1,566 or 1,567 flops | 8 chains of 1,595 or 1,596 flops | 8 chains of 1,573 or 1,574 flops | 8 chains of 1,602 or 1,603 flops | 8 chains of 1,602 or 1,603 flops |
-| DRC and LVS | no error beyond a stock block's | both pass | both pass | both pass | both pass | both pass |
-| ECO size | at most 3,700 cells added and 7,000 nets rerouted, from the patch's estimate (specification 12.6) | n/a | 2,967 cells added, 5,741 nets rerouted | n/a | 3,125 cells added, 5,858 nets rerouted | n/a |
-| Metal change size | no cell added, moved or resized; at most 250 nets rerouted, from the change's estimate | n/a | n/a | n/a | n/a | no cell changed, 192 nets rerouted, 82 spares used |
-| Spare cells | 1% to 2% of the frozen cells, every one free on the ECO | none | none | 732 and 88 ties, 1.60% | 732 of 732 free | 650 of 732 free |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (28 in V7) | SIGNOFF PASS (30 in V7) | SIGNOFF PASS (29 in V7) |
-| Own checks | all pass | all pass | all pass | all pass | all pass, the clock check with the trim | all pass, with 82 spares in use |
+| Target | Limit | peach_xip (F3) | peach_xip_eco (E30) | peach_xip_metal (ML18) | peach_xip (C18) | peach_xip_eco (E26) | peach_xip_metal (ML12) |
+|---|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +61.4 ps, hold +7.5 ps (FF) | setup +58.1 ps, hold +5.3 ps (FF) | setup +17.3 ps, hold +5.2 ps (FF) | setup +61.4 ps, hold +8.2 ps (FF) | setup +58.2 ps, hold +5.3 ps (FF) | setup +3.2 ps, hold +5.3 ps (FF) |
+| Hit latency, AR handshake to first R beat | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
+| Peak fill expansion | at least 1.3 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle | 3.70 bytes per cycle |
+| Cells | 42,351 synthesised (the estimate was 48,000) | 51,978 routed, 820 of them spares and ties | 54,720 routed | 54,720 routed, none added | 51,996 routed, 820 of them spares and ties | 54,745 routed | 54,745 routed, none added |
+| SLVT share of cells | at most 32% | 5.1% | 6.1% | 6.1% | 5.1% | 6.1% | 6.1% |
+| Outline | 5:2, long side north, 45,900 to 45,930 um2 | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged |
+| Starting utilisation | 52% | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged |
+| Port budgets (400, 500 and 4,500 ps) | as specified | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass |
+| Port registers at the mean clock arrival | within 30 ps | 15.8 ps (own check, SS) | 16.7 ps (own check, SS) | 16.7 ps (own check, SS) | 15.8 ps (own check, SS) | 16.7 ps (own check, SS) | 16.9 ps (own check, SS) |
+| Clock plan, insertion and skew at SS | 300 ps, 30 ps | 288.9 ps, 28.7 ps | 293.8 ps, 28.8 ps | 293.9 ps, 28.9 ps | 289.0 ps, 28.7 ps | 293.7 ps, 28.9 ps | 293.6 ps, 28.9 ps |
+| Clock plan, skew at TT and FF | 30 ps | 25.2 ps, 25.6 ps | 25.4 ps, 26.4 ps | 25.5 ps, 26.2 ps | 25.2 ps, 25.7 ps | 25.5 ps, 26.3 ps | 25.5 ps, 26.2 ps |
+| Signal layers | M1 to M7, M8 and M9 for power | routing check passes | routing check passes | routing check passes, M1 to M7 changed | routing check passes | routing check passes | routing check passes, M1 to M7 changed |
+| Static IR drop | at most 3% per rail | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate | 1.44% VDD, 1.32% VSS, estimate |
+| Scan | 8 chains, full scan | 8 chains of 1,571 or 1,572 flops | 8 chains of 1,600 or 1,601 flops | 8 chains of 1,600 or 1,601 flops | 8 chains of 1,573 or 1,574 flops | 8 chains of 1,602 or 1,603 flops | 8 chains of 1,602 or 1,603 flops |
+| DRC and LVS | no error beyond a stock block's | both pass | both pass | both pass | both pass | both pass | both pass |
+| ECO size | at most 3,700 cells added and 7,000 nets rerouted, from the patch's estimate (specification 12.6) | 27 cells added, 45 removed, 164 nets rerouted (the symbol read change on C18) | 3,145 cells added, 421 removed, 5,978 nets rerouted from C18 | n/a | n/a | 3,125 cells added, 5,858 nets rerouted | n/a |
+| Metal change size | no cell added, moved or resized; at most 250 nets rerouted, from the change's estimate | n/a | n/a | no cell changed, 181 nets rerouted, 79 spares used | n/a | n/a | no cell changed, 192 nets rerouted, 82 spares used |
+| Spare cells | 1% to 2% of the frozen cells, every one free on the ECO | 732 and 88 ties, 1.60% (C18's) | 732 of 732 free | 653 of 732 free | 732 and 88 ties, 1.60% | 732 of 732 free | 650 of 732 free |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (30 in V8) | SIGNOFF PASS (30 in V8) | SIGNOFF PASS (29 in V8) | SIGNOFF PASS (28 in V7) | SIGNOFF PASS (30 in V7) | SIGNOFF PASS (29 in V7) |
+| Own checks | all pass | all pass | all pass, the clock check with one trim load | all pass, one spare buffer for slew | all pass | all pass, the clock check with the trim | all pass, with 82 spares in use |
 
 ## Building and testing
 
@@ -259,12 +321,14 @@ command, the ECO's and the metal change's benches on their patched copies,
 the flow through placement
 with equivalence, the early sign-off and the floorplan check, the scan shift
 simulation and the four-state reset check, each own check also on a planted
-fault. `make signoff` builds the frozen design from synthesis to GDS, runs
-its whole sign-off and the project's own checks (floorplan, clocks, cells
-and SLVT share, four-state reset, scan shift), then builds the ECO from the
-frozen layout and runs its sign-off and own checks, then builds the
-metal-only change from the ECO's layout and runs its sign-off and own
-checks. `make handoff` writes the views for chip integration of all three
+fault. `make signoff` builds release 1.4's frozen layout and its ECO again
+from commit f424f67 (`make release-base`, with that tree's own Makefile),
+builds the symbol read change as an ECO on the frozen layout and runs its
+whole sign-off and the project's own checks (floorplan, clocks, cells and
+SLVT share, spares, four-state reset, scan shift), then builds the change
+on release 1.4's ECO with the range patches and runs its sign-off and own
+checks, then builds the metal-only change from that layout and runs its
+sign-off and own checks. It needs the clone's history for that commit. `make handoff` writes the views for chip integration of all three
 designs. `make model` runs the Murphi
 models of the miss path (Debian package rumur), outside CI.
 
