@@ -234,6 +234,16 @@ ML17   2026-12-23   ML16 with the slew    func     +16.6  0      +5.2    0      
 ML18   2026-12-23   ML17 with the map in  func     +17.3  0      +5.2    0         0     9,232
                     sorted order
                     (release runs)
+V8     2026-12-23   release run on        func     +61.4  0      +7.5    0         0     8,896
+                    8ea76ac, three whole
+                    sign-offs PASS
+                    (frozen design; ECO
+                    +58.1 and +5.3,
+                    metal +17.3 and
+                    +5.2)
+V9     2026-12-23   release 1.5 on        func     +61.4  0      +7.5    0         0     8,896
+                    738dcd9, as V8, equal
+                    by cmp
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
