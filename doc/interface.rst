@@ -352,8 +352,10 @@ registers are listed in the following table.
      - configuration pending. A register or symbol write has been received
        and not yet applied in the core (a dirty register, the pending symbol
        write or an unfinished transfer). It also reads 1 while the reset
-       values after a ring reset, or the reload after a core reset, are being
-       sent.
+       values after a ring reset, or the registers of the reload after a
+       core reset, are being sent, and while the reload done is in transfer.
+       Between the reload's last register and its reload done it reads 0 for
+       4 ring cycles.
    * -
      -
      - [8]
