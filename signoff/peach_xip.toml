@@ -66,7 +66,7 @@ top      = "peach_xip_tb"
 files    = ["tb/axi_host.sv", "tb/flash_model.sv", "tb/ring_driver.sv", "tb/peach_xip_tb.sv",
             "tb/miss_unit_bounds.sv", "tb/code_table_bounds.sv", "tb/offset_cache_bounds.sv",
             "tb/ring_node_bounds.sv", "tb/config_sync_bounds.sv"]
-plusargs = ["+test=fill", "+test=corrupt", "+test=protocol", "+test=symbol_reset"]
+plusargs = ["+test=fill", "+test=corrupt", "+test=protocol", "+test=symbol_reset", "+test=corners"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -317,10 +317,15 @@ module peach_xip_tb;
   int hit_probes = 64;
   int collision_delays = 64;
 
+  // While set, a line with address bit 25 set reads as its twin below it
+  bit high_alias = 0;
+
   function automatic logic [129:0] lookup(input bit second, input logic [25:0] address);
     logic [127:0] data;
     logic [1:0]   response;
     int           base;
+    if (high_alias)
+      address[25] = 1'b0;
     if (int'(address) >= window_bytes)
       return {2'd2, 128'd0};
     base = int'(address) & ~15;
@@ -2483,6 +2488,197 @@ module peach_xip_tb;
   endtask
 
   // ==========================================================================
+  // Test: corner cases of the fill path
+  // ==========================================================================
+  // Line LINE + HIGH_LINES has address bit 25 set. With TABLE_BASE moved
+  // down by 2 MB it reads the offset entry of LINE, so it holds LINE's data.
+  localparam int          HIGH_LINES = 1 << 20;
+  localparam logic [25:0] HIGH_SHIFT = 26'h020_0000;
+
+  task automatic wait_rvalid(input int port, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (rvalid[port] !== 1'b1 && waited < limit) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+    end
+    if (rvalid[port] !== 1'b1)
+      abort($sformatf("%s: no beat on port%0d after %0d cycles", what, port, limit));
+  endtask
+
+  // First good line from FIRST on that is outside set SKIP
+  function automatic int cold_line(input int first, input int skip);
+    logic [32:0] record;
+    for (int l = first; l < window_lines; l++) begin
+      record = record_of(l);
+      if (status0[l] == 8'd0 && record[32] && l % 256 != skip)
+        return l;
+    end
+    abort("corners: out of good lines");
+    return 0;
+  endfunction
+
+  task automatic test_corners();
+    int          set;
+    int          failed;
+    int          other;
+    int          fetches;
+    int          bursts;
+    int          requests;
+    int          waited;
+    int          cursor;
+    int          port;
+    int          slot;
+    logic [7:0]  old_symbol;
+    logic [7:0]  new_symbol;
+    logic [32:0] record;
+    logic [32:0] record_high;
+
+    load_case("corrupt");
+    power_on();
+    flash_fast();
+    boot(1'b1);
+    set_expect(IMAGE0, IMAGE0);
+
+    // A symbol write is captured while a beat waits in R and the rest of its
+    // line is still on the way from the flash. The write waits for the whole
+    // fill, so the other half is cached with the old symbol.
+    old_symbol = code[12][7:0];
+    new_symbol = ~old_symbol;
+    symbol_lines(old_symbol, new_symbol);
+    u_flash.set_rate(30, 30, 2, 0);
+    u_host0.set_stall(100);
+    issue(0, 26'(32 * transfer_lines[0]), 8'd0, 3'd4, INCR, 0, 1'b0);
+    while (outstanding(0) == 0)
+      @(posedge core_clk);
+    u_ring.write_symbol(8'd0, new_symbol, 1);
+    wait_arready(1'b0, "corners, symbol write capture");
+    wait_rvalid(0, 20000, "corners, symbol write");
+    if (u_flash.idle())
+      fail($sformatf("corners: line %0d was complete before its first beat was taken, so the case was not set up",
+                     transfer_lines[0]));
+    u_host0.set_stall(0);
+    wait_ready();
+    issue(0, 26'(32 * transfer_lines[0] + 16), 8'd0, 3'd4, INCR, 0, 1'b0);
+    wait_idle(20000);
+    if (u_host0.last_latency > 6)
+      fail($sformatf("corners: line %0d half 1 took %0d cycles, a hit was expected", transfer_lines[0],
+                     u_host0.last_latency));
+
+    // Lines fetched after the write decode with the new symbol.
+    set_expect(IMAGE1, IMAGE1);
+    read_line(1, transfer_lines[1], 0);
+    wait_idle(50000);
+
+    // Old symbol back, then invalidate all
+    u_ring.write_symbol(8'd0, old_symbol, 1);
+    u_ring.write_register(CONTROL, 32'd3);
+    wait_ready();
+    set_expect(IMAGE0, IMAGE0);
+    flash_fast();
+
+    // Four lines of one set with tags 0, 1, 0x1000 and 0x1001, installed in
+    // that order, so the last one takes way 3 with tag bit 12 set.
+    set = -1;
+    for (int s = 0; s < 256 && set < 0; s++) begin
+      record      = record_of(s);
+      record_high = record_of(256 + s);
+      if (status0[s] == 8'd0 && status0[256 + s] == 8'd0 && record[32] && record_high[32])
+        set = s;
+    end
+    if (set < 0)
+      abort("corners: no set with two good lines");
+    read_line(0, set, 0);
+    wait_idle(20000);
+    read_line(0, 256 + set, 0);
+    wait_idle(20000);
+    u_ring.write_register(TABLE_BASE, 32'(table_base - HIGH_SHIFT));
+    wait_ready();
+    high_alias = 1;
+    read_line(0, HIGH_LINES + set, 0);
+    wait_idle(20000);
+    read_line(0, HIGH_LINES + 256 + set, 0);
+    wait_idle(20000);
+
+    // All four hit in both banks, with no flash request.
+    requests = u_flash.requests;
+    for (int t = 0; t < 4; t++) begin
+      other = (t >= 2 ? HIGH_LINES : 0) + 256 * (t % 2) + set;
+      for (int half = 0; half < 2; half++) begin
+        issue(0, 26'(32 * other + 16 * half), 8'd0, 3'd4, INCR, 0, 1'b0);
+        wait_idle(5000);
+        if (u_host0.last_latency > 6)
+          fail($sformatf("corners: line %h half %0d took %0d cycles, a hit was expected", other, half,
+                         u_host0.last_latency));
+      end
+    end
+    if (u_flash.requests != requests)
+      fail($sformatf("corners: hits in set %0d made %0d flash requests", set, u_flash.requests - requests));
+    u_ring.write_register(TABLE_BASE, 32'(table_base));
+    wait_ready();
+    high_alias = 0;
+
+    // A failing line is read again while another line still fills. Its
+    // buffer is released once its own beats are answered, so the second read
+    // fetches the record again. Round B holds B lines in flight first, so the
+    // failing line takes buffer B, and the other line's miss takes a slot
+    // that moves from round to round.
+    failed = -1;
+    for (int l = 0; l < window_lines && failed < 0; l++) begin
+      record = record_of(l);
+      if (status0[l] == 8'h22 && record[32])
+        failed = l;
+    end
+    if (failed < 0)
+      abort("corners: no failing line");
+    cursor = 0;
+    u_flash.set_rate(16, 16, 2, 0);
+
+    // Its offset entry is cached first, so its record is asked for ahead of
+    // the other line's.
+    read_line(0, failed, 0);
+    wait_idle(20000);
+    for (int b = 0; b < 6; b++) begin
+      port = 3 - b % 3;
+      slot = (2 * b) % 8;
+
+      // Hits on the cached line bring PORT to slot SLOT
+      for (int k = (slot - host_beats(port) % 8 + 8) % 8; k > 0; k--)
+        issue(port, 26'(32 * set), 8'd0, 3'd4, INCR, 0, 1'b0);
+      wait_idle(5000);
+
+      // B lines in flight, then the failing line, then the other line
+      for (int k = 0; k < b; k++) begin
+        cursor = cold_line(cursor, set);
+        read_line(k % 2 == 0 ? port % 3 + 1 : (port + 1) % 3 + 1, cursor, 0);
+        cursor = cursor + 1;
+      end
+      wait_cycles(16);
+      fetches = record_count(failed);
+      bursts = u_host0.bursts;
+      read_line(0, failed, 0);
+      wait_cycles(16);
+      other = cold_line(cursor, set);
+      cursor = other + 1;
+      issue(port, 26'(32 * other), 8'd0, 3'd4, INCR, 0, 1'b0);
+      waited = 0;
+      while (u_host0.bursts == bursts && waited < 20000) begin
+        @(posedge core_clk);
+        waited = waited + 1;
+      end
+      if (port_idle(port))
+        fail($sformatf("corners: line %0d was complete before line %0d was answered, so the case was not set up",
+                       other, failed));
+      read_line(0, failed, 0);
+      wait_idle(50000);
+      if (record_count(failed) - fetches != 2)
+        fail($sformatf("corners, buffer %0d: failing line %0d record fetched %0d times over two reads, 2 expected",
+                       b, failed, record_count(failed) - fetches));
+    end
+    flash_fast();
+  endtask
+
+  // ==========================================================================
   // Test: sustained workload at the flash rate
   // ==========================================================================
   task automatic test_workload();
@@ -2544,6 +2740,7 @@ module peach_xip_tb;
       "invalidate":   test_invalidate();
       "review":       test_review();
       "protocol":     test_protocol();
+      "corners":      test_corners();
       "workload":     test_workload();
       default:        abort({"unknown test ", test_name});
     endcase
