@@ -2523,12 +2523,12 @@ module peach_xip_tb;
     int          failed;
     int          other;
     int          fetches;
-    int          bursts;
     int          requests;
     int          waited;
     int          cursor;
+    int          buffer;
     int          port;
-    int          slot;
+    int          host;
     logic [7:0]  old_symbol;
     logic [7:0]  new_symbol;
     logic [32:0] record;
@@ -2620,9 +2620,10 @@ module peach_xip_tb;
 
     // A failing line is read again while another line still fills. Its
     // buffer is released once its own beats are answered, so the second read
-    // fetches the record again. Round B holds B lines in flight first, so the
-    // failing line takes buffer B, and the other line's miss takes a slot
-    // that moves from round to round.
+    // fetches the record again. Each round holds BUFFER lines in flight first,
+    // so the failing line takes buffer BUFFER, and then eight beats of the
+    // other line wait in every slot of PORT. The rounds take every buffer and
+    // port.
     failed = -1;
     for (int l = 0; l < window_lines && failed < 0; l++) begin
       record = record_of(l);
@@ -2638,42 +2639,42 @@ module peach_xip_tb;
     // the other line's.
     read_line(0, failed, 0);
     wait_idle(20000);
-    for (int b = 0; b < 6; b++) begin
-      port = 3 - b % 3;
-      slot = (2 * b) % 8;
+    for (int round = 0; round < 24; round++) begin
+      buffer = round % 6;
+      port   = round / 6;
+      host   = (port + 1) % 4;
 
-      // Hits on the cached line bring PORT to slot SLOT
-      for (int k = (slot - host_beats(port) % 8 + 8) % 8; k > 0; k--)
+      // Hits on the cached line bring PORT to slot 0
+      for (int k = (8 - host_beats(port) % 8) % 8; k > 0; k--)
         issue(port, 26'(32 * set), 8'd0, 3'd4, INCR, 0, 1'b0);
       wait_idle(5000);
 
-      // B lines in flight, then the failing line, then the other line
-      for (int k = 0; k < b; k++) begin
+      // Lines in flight, the failing line, then the other line's beats
+      for (int k = 0; k < buffer; k++) begin
         cursor = cold_line(cursor, set);
-        read_line(k % 2 == 0 ? port % 3 + 1 : (port + 1) % 3 + 1, cursor, 0);
+        read_line((port + 2 + k % 2) % 4, cursor, 0);
         cursor = cursor + 1;
       end
       wait_cycles(16);
       fetches = record_count(failed);
-      bursts = u_host0.bursts;
-      read_line(0, failed, 0);
+      read_line(host, failed, 0);
       wait_cycles(16);
       other = cold_line(cursor, set);
       cursor = other + 1;
-      issue(port, 26'(32 * other), 8'd0, 3'd4, INCR, 0, 1'b0);
+      issue(port, 26'(32 * other), 8'd7, 3'd4, FIXED, 0, 1'b0);
       waited = 0;
-      while (u_host0.bursts == bursts && waited < 20000) begin
+      while (!port_idle(host) && waited < 20000) begin
         @(posedge core_clk);
         waited = waited + 1;
       end
       if (port_idle(port))
         fail($sformatf("corners: line %0d was complete before line %0d was answered, so the case was not set up",
                        other, failed));
-      read_line(0, failed, 0);
+      read_line(host, failed, 0);
       wait_idle(50000);
       if (record_count(failed) - fetches != 2)
-        fail($sformatf("corners, buffer %0d: failing line %0d record fetched %0d times over two reads, 2 expected",
-                       b, failed, record_count(failed) - fetches));
+        fail($sformatf("corners, buffer %0d, port%0d: failing line %0d record fetched %0d times over two reads, 2 expected",
+                       buffer, port, failed, record_count(failed) - fetches));
     end
     flash_fast();
   endtask
