@@ -1,6 +1,6 @@
 diff -ruN a/tb/flash_model.sv b/tb/flash_model.sv
---- a/tb/flash_model.sv
-+++ b/tb/flash_model.sv
+--- a/tb/flash_model.sv	2026-12-23 08:15:23.411671434 +0000
++++ b/tb/flash_model.sv	2026-12-23 08:15:23.413673588 +0000
 @@ -101,6 +101,15 @@
        image[20'(address + 26'(k))] = value[8*k +: 8];
    endfunction
@@ -18,8 +18,8 @@ diff -ruN a/tb/flash_model.sv b/tb/flash_model.sv
    function automatic void set_rate(input int low, input int high, input int first_word, input int stall);
      gap_min             = low;
 diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
---- a/tb/peach_xip_tb.sv
-+++ b/tb/peach_xip_tb.sv
+--- a/tb/peach_xip_tb.sv	2026-12-23 08:15:23.411422598 +0000
++++ b/tb/peach_xip_tb.sv	2026-12-23 08:15:23.413440181 +0000
 @@ -306,6 +306,7 @@
    logic [11:0] code [268];
    int          window_bytes = 0;
@@ -28,16 +28,16 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
    logic [25:0] table_base = '0;
    int          code_count = 0;
    string       case_name = "program";
-@@ -321,7 +322,7 @@
-     logic [127:0] data;
-     logic [1:0]   response;
+@@ -326,7 +327,7 @@
      int           base;
+     if (high_alias)
+       address[25] = 1'b0;
 -    if (int'(address) >= window_bytes)
 +    if (int'(address) >= (second ? window1_bytes : window_bytes))
        return {2'd2, 128'd0};
      base = int'(address) & ~15;
      for (int k = 0; k < 16; k++)
-@@ -500,6 +501,7 @@
+@@ -505,6 +506,7 @@
      window_bytes = int'(params[1]);
      code_count   = int'(params[2]);
      window_lines = window_bytes / 32;
@@ -45,7 +45,7 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
      if (window_bytes <= 0 || window_bytes > WINDOW_MAX || window_bytes % 128 != 0 || code_count > 256)
        abort($sformatf("case %s: unusable params.memh (window %0d bytes, %0d codes)", name,
                        window_bytes, code_count));
-@@ -1220,9 +1222,11 @@
+@@ -1225,9 +1227,11 @@
      expect_register(COUNT1 + 8'd11, 32'(code[11]));
      u_ring.write_register(CONTROL, 32'hffff_fffc);
      expect_register(CONTROL, 32'd0);
@@ -58,7 +58,7 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
      end
      expect_register(STATUS, 32'h0000_0001);
  
-@@ -2510,6 +2514,642 @@
+@@ -2707,6 +2711,642 @@
    endtask
  
    // ==========================================================================
@@ -701,7 +701,7 @@ diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
    // Run selection
    // ==========================================================================
    initial begin
-@@ -2547,6 +3187,8 @@
+@@ -2745,6 +3385,8 @@
        "workload":     test_workload();
        default:        abort({"unknown test ", test_name});
      endcase

@@ -40,12 +40,12 @@ built     = "$eco/frozen_except.toml"
 # ----------------------------------------------------------------------------
 # The checker holds the symbol read answer stable under the acknowledge
 # while core resets land around it. It is bound into config_sync, so it
-# acts in the RTL runs.
+# acts in the RTL runs. The fill path's corner cases run here too.
 [[extra_bench]]
 top      = "peach_xip_tb"
 files    = ["build/peach_xip_eco/tb/axi_host.sv", "build/peach_xip_eco/tb/flash_model.sv", "build/peach_xip_eco/tb/ring_driver.sv",
             "build/peach_xip_eco/tb/peach_xip_tb.sv", "build/peach_xip_eco/tb/config_sync_bounds.sv"]
-plusargs = ["+test=symbol_reset"]
+plusargs = ["+test=symbol_reset", "+test=corners"]
 
 # ----------------------------------------------------------------------------
 # Modes
