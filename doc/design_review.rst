@@ -339,9 +339,9 @@ produces. The findings are listed in the following table.
      - A priority grant does not move the pointer, each bank keeps one flop
        recording a grant to port 3, and the round robin passes over port 3
        while the bit is set (specification, Section 13.1).
-     - ``test=review +priority``: "bit 1, four ports at bank 0" and "at
-       both banks" (port 3 at most 1 grant, ports 0 to 2 at most 5, shares
-       451, 150, 150, 150 of 901 grants).
+     - ``test=review +priority``: "bit 1, four ports at bank 0", "at bank
+       1" and "at both banks" (port 3 at most 1 grant, ports 0 to 2 at most
+       5, shares 451, 150, 150, 150 of 901 grants at each single bank).
    * - DR-27
      - The ECO's configuration run writes CONTROL with 0xFFFF_FFFC and
        expects 0 back, which bit 2 breaks on the metal design.
