@@ -1,6 +1,6 @@
 diff -ruN a/tb/flash_model.sv b/tb/flash_model.sv
---- a/tb/flash_model.sv	2026-12-23 08:15:23.411671434 +0000
-+++ b/tb/flash_model.sv	2026-12-23 08:15:23.413673588 +0000
+--- a/tb/flash_model.sv
++++ b/tb/flash_model.sv
 @@ -101,6 +101,15 @@
        image[20'(address + 26'(k))] = value[8*k +: 8];
    endfunction
@@ -18,8 +18,8 @@ diff -ruN a/tb/flash_model.sv b/tb/flash_model.sv
    function automatic void set_rate(input int low, input int high, input int first_word, input int stall);
      gap_min             = low;
 diff -ruN a/tb/peach_xip_tb.sv b/tb/peach_xip_tb.sv
---- a/tb/peach_xip_tb.sv	2026-12-23 08:15:23.411422598 +0000
-+++ b/tb/peach_xip_tb.sv	2026-12-23 08:15:23.413440181 +0000
+--- a/tb/peach_xip_tb.sv
++++ b/tb/peach_xip_tb.sv
 @@ -306,6 +306,7 @@
    logic [11:0] code [268];
    int          window_bytes = 0;
