@@ -244,6 +244,19 @@ V8     2026-12-23   release run on        func     +61.4  0      +7.5    0      
 V9     2026-12-23   release 1.5 on        func     +61.4  0      +7.5    0         0     8,896
                     738dcd9, as V8, equal
                     by cmp
+S1     2026-12-23   mutants, seed 2,      n/a      n/a    n/a    n/a     n/a       n/a   n/a
+                    frozen design
+S2     2026-12-23   bench, coverage,      n/a      n/a    n/a    n/a     n/a       n/a   n/a
+                    mutants, seed 2, with
+                    test=corners
+S3     2026-12-23   S2 with the default   n/a      n/a    n/a    n/a     n/a       n/a   n/a
+                    draw
+S4     2026-12-23   bench, coverage,      n/a      n/a    n/a    n/a     n/a       n/a   n/a
+                    mutants, ECO design
+S5     2026-12-23   bench, coverage,      n/a      n/a    n/a    n/a     n/a       n/a   n/a
+                    mutants, metal design
+S6     2026-12-23   S5 with the bank 1    n/a      n/a    n/a    n/a     n/a       n/a   n/a
+                    priority case
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
@@ -268,7 +281,9 @@ to C18, E20 to E26) are recorded in ``c10-spare-cells.rst``,
 the ECO on C10 (E18, E18s) in ``e16-eco-patch.rst``, Section 7. The
 layouts of the symbol read change (C19 to C19d, E27 to E30, ML13 to ML18,
 and release 1.4's C18r and E26r built again, with F1 to F3) are recorded in
-``f1-symbol-read.rst``, and release 1.5 in ``v8-release.rst``. WNS and hold of
+``f1-symbol-read.rst``, and release 1.5 in ``v8-release.rst``. The second
+mutant draw and the bench cases that answer it (S1 to S6) are recorded in
+``s1-mutant-draws.rst``. WNS and hold of
 the ECO runs are from the ECO stage's extraction. Their WNS and hold of routed runs come from the flow's
 extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist
 in T1, the placed design area with macros in P1, and the sign-off's cell
