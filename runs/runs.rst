@@ -257,6 +257,9 @@ S5     2026-12-23   bench, coverage,      n/a      n/a    n/a    n/a     n/a    
                     mutants, metal design
 S6     2026-12-23   S5 with the bank 1    n/a      n/a    n/a    n/a     n/a       n/a   n/a
                     priority case
+V10    2026-12-23   release 1.6 on        func     +61.4  0      +7.5    0         0     8,896
+                    2418e5e, layouts
+                    equal to V9's by cmp
 ====== ============ ===================== ======== ====== ====== ======= ========= ===== =================
 
 The records are ``m1-protocol-models.rst``, ``t1-trial-synthesis.rst``,
@@ -283,7 +286,7 @@ layouts of the symbol read change (C19 to C19d, E27 to E30, ML13 to ML18,
 and release 1.4's C18r and E26r built again, with F1 to F3) are recorded in
 ``f1-symbol-read.rst``, and release 1.5 in ``v8-release.rst``. The second
 mutant draw and the bench cases that answer it (S1 to S6) are recorded in
-``s1-mutant-draws.rst``. WNS and hold of
+``s1-mutant-draws.rst``, and release 1.6 in ``v10-release.rst``. WNS and hold of
 the ECO runs are from the ECO stage's extraction. Their WNS and hold of routed runs come from the flow's
 extracted timing, those of whole sign-off runs from the sign-off. Area is the cell area of the synthesised netlist
 in T1, the placed design area with macros in P1, and the sign-off's cell

@@ -34,6 +34,20 @@ fills the rows under the north-edge pins.
 
 ## Status
 
+**Release 1.6 is commit 2418e5e, with no listed miss.** It keeps release
+1.5's RTL, constraints and layouts and adds bench cases: `test=corners`
+(a configuration write during a fill's tail, a tag with bit 12 set, a
+failing line read again in every fill buffer) and the display priority
+case with four ports at bank 1, which answer surviving mutants of a second
+mutant draw and of the metal design's default draw
+([runs/s1-mutant-draws.rst](runs/s1-mutant-draws.rst)). The release run
+V10, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
+commit, gave **SIGNOFF PASS** for all three designs (30, 30 and 29 checks,
+the lock check included), every own check passed, and every layout came
+out equal by `cmp` to V9's, so the figures below hold
+([runs/v10-release.rst](runs/v10-release.rst)). The metal design's
+mutants are now 30 of 30.
+
 **Release 1.5 is commit 738dcd9, with no listed miss.** It carries the symbol
 read change: a core reset could clear a symbol read's answer and its
 acknowledge at one edge while the eight answer bits crossed to the ring one
@@ -197,6 +211,20 @@ regions held for the ECO outlined.
 
 ### Release notes
 
+Release 1.6 (commit 2418e5e, release run V10,
+[runs/v10-release.rst](runs/v10-release.rst)):
+
+- Bench: `test=corners` in the extra bench of the three designs, and the
+  display priority case with four ports at bank 1 in the metal design's
+  bench. The second mutant draw (`--seed 2`) on the frozen design's RTL
+  goes from 26 to 28 of 30 and from 16 to 17 of 20 with all benches, and
+  the metal design's default draw from 29 to 30 of 30. Five survivors of
+  the second draw are left, with the evidence that they change no output
+  ([runs/s1-mutant-draws.rst](runs/s1-mutant-draws.rst), Section 2).
+- Documents: STATUS[1] reads 0 for 4 ring cycles between the reload's last
+  register and its reload done (Interface, Section 5.2).
+- Layouts, RTL and constraints as in release 1.5.
+
 Release 1.5 (commit 738dcd9, release run V9,
 [runs/v8-release.rst](runs/v8-release.rst)):
 
@@ -283,7 +311,8 @@ plan and the ring frame in the first cycle after a ring reset (run V2,
 
 The table gives each target of the specification against the measured
 figures of the three designs of release 1.5, from the release run V9
-(commit 738dcd9, [runs/v8-release.rst](runs/v8-release.rst)): the frozen
+(commit 738dcd9, [runs/v8-release.rst](runs/v8-release.rst)), which
+release 1.6's run V10 (commit 2418e5e) gave again with equal layouts: the frozen
 design F3 (release 1.4's C18 with the symbol read change), the ECO E30
 (release 1.4's E26 with the change) and the metal-only change ML18 on E30.
 The columns of release 1.4 (run V7, commit f424f67: C18, E26 and ML12)
@@ -310,7 +339,7 @@ estimates.
 | ECO size | at most 3,700 cells added and 7,000 nets rerouted, from the patch's estimate (specification 12.6) | 27 cells added, 45 removed, 164 nets rerouted (the symbol read change on C18) | 3,145 cells added, 421 removed, 5,978 nets rerouted from C18 | n/a | n/a | 3,125 cells added, 5,858 nets rerouted | n/a |
 | Metal change size | no cell added, moved or resized; at most 250 nets rerouted, from the change's estimate | n/a | n/a | no cell changed, 181 nets rerouted, 79 spares used | n/a | n/a | no cell changed, 192 nets rerouted, 82 spares used |
 | Spare cells | 1% to 2% of the frozen cells, every one free on the ECO | 732 and 88 ties, 1.60% (C18's) | 732 of 732 free | 653 of 732 free | 732 and 88 ties, 1.60% | 732 of 732 free | 650 of 732 free |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (30 in V8) | SIGNOFF PASS (30 in V8) | SIGNOFF PASS (29 in V8) | SIGNOFF PASS (28 in V7) | SIGNOFF PASS (30 in V7) | SIGNOFF PASS (29 in V7) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (30 in V8, V9 and V10) | SIGNOFF PASS (30 in V8, V9 and V10) | SIGNOFF PASS (29 in V8, V9 and V10) | SIGNOFF PASS (28 in V7) | SIGNOFF PASS (30 in V7) | SIGNOFF PASS (29 in V7) |
 | Own checks | all pass | all pass | all pass, the clock check with one trim load | all pass, one spare buffer for slew | all pass | all pass, the clock check with the trim | all pass, with 82 spares in use |
 
 ## Building and testing
